@@ -1,0 +1,359 @@
+===================================
+Enargite-SW interface specification
+===================================
+
+Enargite-SW has two levels. The top, ``enargite_switch``, carries the eight
+ingress and eight egress links, the register ring and the scan ports. The
+egress partition, ``output_port``, is placed eight times as ``u_port0`` to
+``u_port7``, and ``u_portN`` drives egress N. This is what both levels show
+at their ports and registers. A cycle is a ``core_clk`` cycle unless a ring
+cycle is named, and every edge is a rising edge.
+
+An input budget is the time after the launching edge at which the outside
+delivers the signal. An output budget is the time that the outside needs
+before the capturing edge. Max is for setup at SS and min for hold at FF.
+The top's budgets are the requirements'. The partition's are planned figures,
+derived in the Enargite-SW plan, section Timing budgets, and checked by flat
+timing.
+
+Top-level ports
+===============
+
+N is 0 to 7. Bit k of ``egrN_flit`` leaves at the x of slice k of
+``u_portN``.
+
+====================  ===  =====  =====  ===================  ==================
+Port                  Dir  Width  Clock  Budget, max / min    Edge
+====================  ===  =====  =====  ===================  ==================
+``core_clk``          in   1             937.5 ps period      west, at the spine
+``ring_clk``          in   1             10 ns period         west, at the spine
+``core_rst_n``        in   1      core   asynchronous         west, at the spine
+``ring_rst_n``        in   1      ring   asynchronous         west, at the spine
+``ingN_valid``        in   1      core   470 / 0 ps in        south, ingress N
+``ingN_flit``         in   284    core   470 / 0 ps in        south, ingress N
+``ingN_credit``       out  1      core   515 / 0 ps out       south, ingress N
+``ingN_pressure``     out  2      core   515 / 0 ps out       south, ingress N
+``egrN_valid``        out  1      core   420 / 0 ps out       north, ``u_portN``
+``egrN_flit``         out  284    core   420 / 0 ps out       north, ``u_portN``
+``egrN_credit``       in   1      core   515 / 0 ps in        north, ``u_portN``
+``egrN_pressure``     in   2      core   515 / 0 ps in        north, ``u_portN``
+``ring_in_valid``     in   1      ring   4 / 0 ns in          west
+``ring_in_data``      in   48     ring   4 / 0 ns in          west
+``ring_out_valid``    out  1      ring   4 / 0 ns out         east
+``ring_out_data``     out  48     ring   4 / 0 ns out         east
+``ring_id``           in   6      ring   4 / 0 ns in          west, strapped
+``scan_en``           in   1             constant per mode    west
+``test_mode``         in   1             constant per mode    west
+``scan_in``           in   48     shift  2 / 0 ns in          west
+``scan_out``          out  48     shift  2 / 0 ns out         east
+====================  ===  =====  =====  ===================  ==================
+
+The resets assert asynchronously in ``func`` mode, and their paths into the
+synchronizers are bounded by one period of their clock. In ``shift`` mode
+(``test_mode`` = 1) they act directly as synchronous resets with a 2 ns
+budget. The scan budgets are planned. Scan bits 4p+c connect to chain c of
+``u_portP``, bits 32 to 46 are the top's core chains and bit 47 is the ring
+chain.
+
+Partition ports
+===============
+
+All budgets are planned. ``STAGE_DEPTH`` defaults to 6 (legal 5 and 6), and
+the top sets no override.
+
+==================  ===  =====  =====  ===================  ===================
+Port                Dir  Width  Clock  Budget, max / min    Edge
+==================  ===  =====  =====  ===================  ===================
+``core_clk``        in   1             937.5 ps period      south, centre
+``core_rst_n``      in   1      core   600 / 40 ps in       west
+``head_flit``       in   2272   core   760 / 40 ps in       south, by bit
+``head_valid``      in   8      core   760 / 40 ps in       south, centre
+``req_valid``       in   8      core   760 / 40 ps in       south, centre
+``req_urgency``     in   24     core   760 / 40 ps in       south, centre
+``grant``           out  8      core   730 / 0 ps out       south, centre
+``egr_valid``       out  1      core   480 / 0 ps out       north
+``egr_flit``        out  284    core   480 / 0 ps out       north, bit k at
+                                                            slice k
+``egr_credit``      in   1      core   575 / 0 ps in        north
+``egr_pressure``    in   2      core   575 / 0 ps in        west
+``port_pressure``   out  2      core   730 / 0 ps out       east
+``ring_event``      out  2      core   730 / 0 ps out       east
+``scan_en``         in   1             constant per mode    west
+``test_mode``       in   1             constant per mode    west
+``scan_in``         in   4      shift  2 / 0 ns in          west
+``scan_out``        out  4      shift  2 / 0 ns out         east
+==================  ===  =====  =====  ===================  ===================
+
+Ingress i occupies ``head_flit[284i+283:284i]``, ``req_urgency[3i+2:3i]`` and
+bit i of ``head_valid``, ``req_valid`` and ``grant``. ``ring_event[0]`` marks
+a flit sent and ``ring_event[1]`` a credit-stall cycle. ``core_rst_n`` is the
+top's synchronized reset, synchronous and active low. The head pins are
+ordered bit by bit, bit k of ingress 0 to 7 side by side, alternating M3 and
+M5.
+
+Inside the top the spine drives ``req_valid[i]`` at ``u_portJ`` when the
+request of ingress i is valid and bound for egress J, and ``head_valid[i]``
+when the send register of ingress i is valid and bound for egress J. Each
+ingress registers bit i of all eight ``grant`` buses.
+
+Ingress link
+============
+
+Link N carries flits from the upstream sender into ingress N, and credits and
+pressure back.
+
+- A flit is one cycle with ``ingN_valid`` high and the flit on ``ingN_flit``.
+  Valid may be high in every cycle. ``ingN_flit`` is ignored while valid is
+  low.
+- The sender's credit count is 0 after reset. It adds one for every cycle
+  with ``ingN_credit`` high and spends one per flit, and the sender sends
+  only with a credit. The ingress drops a flit sent without a credit, and an
+  assertion reports the sender's protocol error.
+- ``ingN_credit`` comes from a register and is high for one cycle per credit,
+  at most once per cycle. After a core reset the ingress returns the 64
+  credits of its queue (see Reset timing), and then one for each flit that
+  leaves the queue. The credit for a flit that leaves at send edge c can
+  appear from edge c+1 on, behind any credits still pending.
+- Credits returned never exceed the flits accepted by more than 64. Once
+  every accepted flit has left the switch, they exceed them by exactly 64.
+- ``ingN_pressure`` holds a level from 0 to 3 in every cycle. A change of
+  the ingress's own state (blocked urgency, head destination, empty queue)
+  shows on it within 4 cycles, and it is 0 for an ingress that has held no
+  flit for 4 cycles.
+
+A flit driven from edge e that finds an empty queue and a free egress with a
+credit appears on the egress named in its header after edge e+7.
+
+Egress link
+===========
+
+- A flit is one cycle with ``egrN_valid`` high and the flit on ``egrN_flit``.
+  ``egrN_flit`` is undefined while valid is low.
+- The egress sends at edge c only when its credit count after edge c-1 is
+  above zero. The count is 0 after a core reset, adds one for every edge that
+  samples ``egrN_credit`` high from the first working edge after the reset,
+  and takes one per flit sent. A credit sampled at edge c is added at edge
+  c+1 and allows a send from edge c+2.
+- The count has 7 bits, so the partner may hold at most 127 credits out.
+- ``egrN_pressure`` is sampled at every edge. A level driven from edge e
+  reaches ``ingM_pressure`` after edge e+4 for every ingress M whose head
+  waits on egress N.
+
+The partner returns credits by the same rule as an Enargite-SW ingress. It
+may release its core reset up to 31 cycles before or after the switch, and
+returns no credit earlier than 32 cycles after its own reset ends, so the
+first credit always reaches a working counter.
+
+Reset timing at the pins
+========================
+
+Both resets are active low and behave alike on their own clocks. Let A be the
+first ``core_clk`` edge after ``core_rst_n`` falls. The logic still works at
+edges A and A+1 and is in reset from edge A+2, so the outputs take their
+reset values after A+2. Let R be the first edge that samples ``core_rst_n``
+high. The logic stays in reset through edge R+3, and R+4 is its first working
+edge, the first at which a port accepts a transfer. ``ring_rst_n`` behaves the
+same with ``ring_clk``. With ``test_mode`` = 1 the pins act directly as
+synchronous resets.
+
+After a core reset the egress counters count credits sampled from edge R+4.
+``ingN_credit`` stays low through edge R+35 at least, and further until the
+first configuration copy after the reset has completed (config ready). That
+copy needs ``ring_clk`` running and the ring out of reset. The ingress then
+returns its 64 credits, one per cycle.
+
+Reset behaviour at the ports
+============================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - During a core reset
+     - During a ring reset
+   * - ``ingN_valid``, ``ingN_flit``
+     - ignored
+     - as usual
+   * - ``ingN_credit``, ``ingN_pressure``
+     - held at 0
+     - as usual
+   * - ``egrN_valid``
+     - held at 0
+     - as usual
+   * - ``egrN_credit``, ``egrN_pressure``
+     - ignored
+     - as usual
+   * - ``ring_in_valid``, ``ring_in_data``
+     - served
+     - ignored, the message is lost
+   * - ``ring_out_valid``
+     - as usual
+     - held at 0
+   * - State
+     - flits dropped, counters cleared, shadows to defaults and reload
+       asked, working registers and last snapshot kept
+     - working registers to defaults, configuration in use, counters and
+       traffic kept
+
+Ring protocol
+=============
+
+The ring runs on ``ring_clk`` with 48-bit messages and no back-pressure.
+
+============  ==========================================================
+Bits          Field
+============  ==========================================================
+47:42         node id
+41:40         op (01 write, 10 read, 11 response, 00 other)
+39:32         register address
+31:0          data
+============  ==========================================================
+
+- At ring edge r the node registers ``ring_in_valid`` and ``ring_in_data``.
+- A valid write or read whose id equals ``ring_id`` is performed at r+1 and
+  becomes a response at r+1. The response has op 11, id ``ring_id``, the same
+  address, and as data the register's value after the write, or the read
+  data.
+- Every other valid message, including responses and op 00, is forwarded
+  unchanged at r+1.
+- An invalid input gives an invalid output at r+1. ``ring_out_data`` is
+  undefined while ``ring_out_valid`` is low.
+
+A message sampled at ring edge r therefore appears on ``ring_out`` after edge
+r+1. The node takes a message in every ring cycle and keeps their order.
+
+Register map
+============
+
+Registers are 32 bits. Unused bits read 0. A write to a read-only or unmapped
+address is ignored and answered with the read value. A read of an unmapped
+address (0x0C to 0x0F, 0x30 to 0xFF) returns 0.
+
+==========  ============  ======  ============  ===================================
+Address     Name          Access  Reset         Contents
+==========  ============  ======  ============  ===================================
+0x00..0x07  MAP_N         rw      0x00FAC688    urgency map of ingress N, mapped
+                                                urgency for raw urgency k at bits
+                                                3k+2:3k (identity by default)
+0x08        THRESH        rw      0x000001A2    T1 at 2:0, T2 at 5:3, T3 at 8:6
+                                                (2, 4 and 6 by default)
+0x09        CTRL          w       reads 0       writing 1 to bit 0 takes a
+                                                counter snapshot
+0x0A        STATUS        ro      see below     bit 0 snapshot busy, bit 1
+                                                configuration transfer busy
+0x0B        ID            ro      0x454E5357    block identifier
+0x10..0x17  FLITS_IN_N    ro      0             flits accepted by ingress N
+0x18..0x1F  PROMOTED_N    ro      0             flits of ingress N sent promoted
+0x20..0x27  FLITS_OUT_N   ro      0             flits sent on egress N
+0x28..0x2F  STALLS_N      ro      0             cycles in which egress N held a
+                                                flit in staging with no credit
+==========  ============  ======  ============  ===================================
+
+MAP_N and THRESH take their reset values from a ring reset. The counters take
+0 from a core reset and keep counting through a ring reset. A counter address
+returns the last snapshot, and 0 before the first snapshot after a ring
+reset. STATUS reads 0 after a ring reset, except that bit 1 reads 1 while the
+core asks for a reload.
+
+The counters are 32-bit core state and wrap. ``FLITS_IN_N`` counts the
+cycles with ``ingN_valid`` high that the ingress accepts, and ``FLITS_OUT_N``
+the cycles with ``egrN_valid`` high. A flit counts in ``PROMOTED_N`` when, at
+its send edge, a flit held behind it had a higher mapped urgency than its
+own.
+
+Configuration
+-------------
+
+- A write to MAP_N or THRESH changes the working register at once, and a read
+  returns the working value.
+- Every such write marks the configuration for transfer. STATUS bit 1 reads 1
+  from the write until the core has copied a configuration that contains it
+  and the handshake is idle again.
+- Each flit sees one whole configuration, taken as it enters the input
+  register. Every flit that arrives after the response of a later STATUS
+  read with bit 1 clear uses the written values. Queued flits keep their mapped
+  urgency.
+- After a ring reset the readback shows the defaults while the core keeps the
+  configuration in use. The next transfer carries every register, so
+  software must rewrite the whole configuration.
+
+Snapshots
+---------
+
+- Writing 1 to CTRL bit 0 starts a snapshot. STATUS bit 0 reads 1 from that
+  write until the handshake is idle again, and a CTRL write meanwhile is
+  ignored.
+- While STATUS bit 0 reads 1, every counter read returns 0. Afterwards the
+  counter addresses return the snapshot, which stays stable until the next
+  one.
+- For every counter the snapshot lies between the count of port events before
+  the ring edge that sampled the CTRL write and the count before the ring
+  edge that performed the first STATUS read with bit 0 clear.
+- A core reset clears the counters but not the snapshot, so the first
+  snapshot after a core reset holds the counts since that reset.
+
+Concurrent requests
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Grants from two partitions to one ingress in one cycle
+     - Cannot happen. A request lasts one cycle, goes to one partition, and
+       every partition answers at the same edge, so the grant bits an ingress
+       registers in one cycle answer one request (asserted one-hot).
+   * - A grant that finds no valid matching history entry
+     - Ignored, and nothing is sent. The partition sees ``head_valid[i]``
+       low three edges after the grant and frees the reserved slot.
+   * - Grants from two partitions to two ingresses in one cycle
+     - Independent. Each ingress sends on its own head bus.
+   * - Two flits landing at one partition in one cycle
+     - Cannot happen, because a partition grants one ingress per cycle.
+   * - ``ingN_credit`` high in the cycle a flit arrives
+     - Both count, independently.
+   * - A flit leaves the queue in the cycle a credit is returned
+     - The pending count takes both, and no credit is lost.
+   * - A credit added at the edge that sends a flit
+     - Net zero. The send used a credit counted before.
+   * - Staging takes and gives a flit at one edge
+     - Both happen, in FIFO order.
+   * - A ring write to a map or the thresholds in use
+     - Takes effect at the next copy and applies to flits entering after it.
+       A flit taken at the copy edge uses the old values.
+   * - Writes during a configuration transfer
+     - The transfer under way carries the set loaded at its start. The write
+       causes another transfer after it, and the core never sees part of a
+       set.
+   * - A counter increment in the cycle of its snapshot
+     - Not in the snapshot, counted in the counter.
+   * - A counter increment at the clear of a core reset
+     - Lost. The counter restarts at 0.
+   * - An SRAM read and write of one word in one cycle
+     - The SRAM model returns the old word. The design never does it,
+       because a flit that would be read in the cycle it is written goes
+       straight into a slot (asserted).
+   * - Two ring messages in flight
+     - Served in order, one per ring cycle. Each sees the effect of every
+       earlier one, so a read right behind a write returns the written
+       value.
+   * - A counter read while a snapshot is busy
+     - Returns 0.
+   * - A CTRL write while STATUS bit 0 reads 1
+     - Ignored. The snapshot under way serves it.
+   * - A core reset during a snapshot
+     - The snapshot completes after the reset with the counts since then,
+       and counter reads return 0 meanwhile.
+   * - A ring reset during a snapshot
+     - STATUS bit 0 clears, and counter reads return 0 until the next
+       snapshot.
+   * - A ring reset during a configuration transfer
+     - The core keeps the whole old or the whole new configuration.
+   * - A core reset during a configuration transfer
+     - The core copies again after its reset, and config ready follows that
+       copy.
