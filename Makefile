@@ -1,0 +1,124 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+export THREADS ?= 8
+export TMPDIR := /tmp
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT := build/kit
+
+.PHONY: all place-output_port synth-output_port floorplan-output_port views-output_port \
+        picture-output_port check-output_port early-output_port clean-output_port FORCE
+.DELETE_ON_ERROR:
+
+all: place-output_port
+
+# KIT
+# Run-time copies of the slow, typical and fast Liberty, unpacked for the timer.
+# LVT comes first everywhere, so it sets the units.
+VTS := LVT RVT SLVT
+lib_files = $(foreach vt,$(VTS),$(patsubst %,$(KIT)/lib/asap7sc7p5t_%.lib,\
+    AO_$(vt)_$(1)_nldm_211120 INVBUF_$(vt)_$(1)_nldm_220122 OA_$(vt)_$(1)_nldm_211120 \
+    SIMPLE_$(vt)_$(1)_nldm_211120 SEQ_$(vt)_$(1)_nldm_220123))
+export LIB_SS := $(call lib_files,SS)
+export LIB_TT := $(call lib_files,TT)
+export LIB_FF := $(call lib_files,FF)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(patsubst %,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_%_1x_220121a.lef,L R SL)
+
+$(KIT)/lib/%.lib:
+	@mkdir -p $(@D)
+	@source=$(PLATFORM_DIR)/lib/NLDM/$*.lib; \
+	if [ -f $$source.gz ]; then gunzip -c $$source.gz > $@; else cp $$source $@; fi
+
+# CONTENT STAMPS
+# A stamp holds the sums of a stage's inputs and its settings, and is rewritten
+# only when they change, so a stage is redone on new content, never on a new date.
+# stamp FILES,SETTINGS
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "  $@: inputs changed"; fi
+endef
+
+# OUTPUT_PORT
+OP := build/output_port
+OP_RTL := $(addprefix rtl/,output_port.sv age_arbiter.sv xbar_column.sv output_staging.sv egress_credit.sv clock_gate.sv)
+OP_FUNC_SDC := constraints/output_port/func.sdc
+OP_SHIFT_SDC := constraints/output_port/shift.sdc
+OP_FLOW := flow/lib/flow.tcl flow/output_port/setup.tcl
+OP_DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+
+OP_ENV := DESIGN_BUILD=$(OP) FUNC_SDC=$(OP_FUNC_SDC) SHIFT_SDC=$(OP_SHIFT_SDC) DONT_USE="$(OP_DONT_USE)"
+
+synth-output_port: $(OP)/synth/output_port.v
+floorplan-output_port: $(OP)/1_floorplan.odb
+place-output_port: $(OP)/2_place.odb $(OP)/reports/place_timing.rpt
+views-output_port: $(OP)/views/output_port.lef
+picture-output_port: $(OP)/output_port.png
+
+# SYNTHESIS
+$(OP)/synth.stamp: FORCE $(LIB_SS)
+	$(call stamp,$(OP_RTL) $(OP_FUNC_SDC) $(SYNTH_SCRIPT) $(LIB_SS),$(SYNTH_VERSION) $(OP_DONT_USE))
+
+$(OP)/synth/output_port.v: $(OP)/synth.stamp
+	@mkdir -p $(@D)
+	@echo "  synthesis of output_port"
+	@$(OP_ENV) DESIGN=output_port RTL_FILES="$(OP_RTL)" SDC_FILE=$(OP_FUNC_SDC) SDC_DIR=/opt/signoff \
+	  LIB_FILES="$(LIB_SS)" OUT_DIR=$(@D) $(call run_synthesis,$(@D)) || { tail -20 $(@D)/synth.log; exit 1; }
+	@python3 scripts/count_cells.py $@ $(LIB_SS) > $(@D)/cells.txt
+	@cat $(@D)/cells.txt
+
+# FLOORPLAN
+$(OP)/floorplan.stamp: FORCE $(OP)/synth/output_port.v
+	$(call stamp,$(OP)/synth/output_port.v $(OP_FUNC_SDC) $(OP_FLOW) flow/lib/pins.tcl flow/lib/scan.tcl \
+	  flow/output_port/floorplan.tcl flow/output_port/pdn.tcl,$(PNR_VERSION))
+
+$(OP)/1_floorplan.odb: $(OP)/floorplan.stamp
+	@mkdir -p $(OP)/logs
+	@echo "  floorplan of output_port"
+	@$(OP_ENV) $(call run_pnr,flow/output_port/floorplan.tcl,$(OP)/logs/1_floorplan.log) || { tail -20 $(OP)/logs/1_floorplan.log; exit 1; }
+
+# PLACEMENT
+$(OP)/place.stamp: FORCE $(OP)/1_floorplan.odb
+	$(call stamp,$(OP)/1_floorplan.def $(OP_FUNC_SDC) $(OP_FLOW) flow/lib/scan.tcl \
+	  flow/output_port/place.tcl,$(PNR_VERSION))
+
+$(OP)/2_place.odb $(OP)/reports/place_timing.rpt &: $(OP)/place.stamp
+	@mkdir -p $(OP)/logs $(OP)/reports
+	@echo "  placement of output_port"
+	@$(OP_ENV) $(call run_pnr,flow/output_port/place.tcl,$(OP)/logs/2_place.log) || { tail -20 $(OP)/logs/2_place.log; exit 1; }
+	@grep -A3 "^worst setup slack" $(OP)/reports/place_timing.rpt
+
+# VIEWS
+# Each corner's timing view is written in a session of its own, from the
+# functional constraints without the driving cells.
+$(OP)/views/views.sdc: $(OP_FUNC_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+
+$(OP)/views.stamp: FORCE $(OP)/2_place.odb $(OP)/views/views.sdc $(LIB_TT) $(LIB_FF)
+	$(call stamp,$(OP)/2_place.def $(OP)/views/views.sdc $(OP_FLOW) flow/output_port/views.tcl,$(PNR_VERSION))
+
+$(OP)/views/output_port.lef: $(OP)/views.stamp
+	@echo "  views of output_port"
+	@for corner in SS TT FF; do \
+	  $(OP_ENV) CORNER=$$corner $(call run_pnr,flow/output_port/views.tcl,$(OP)/logs/views_$$corner.log) \
+	    || { tail -20 $(OP)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# PICTURE
+$(OP)/output_port.png: $(OP)/2_place.odb flow/lib/picture.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$(OP)/2_place.def IMAGE=$@ \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl > $(OP)/logs/picture.log 2>&1 \
+	  || { tail -20 $(OP)/logs/picture.log; exit 1; }
+
+# CHECKS
+check-output_port: $(OP)/2_place.odb
+	python3 scripts/check_floorplan.py --def $(OP)/2_place.def --settings flow/output_port/setup.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEFS)
+
+early-output_port: $(OP)/2_place.odb
+	signoff run signoff/output_port.toml --early $(OP)/2_place.def
+
+clean-output_port:
+	rm -rf $(OP)

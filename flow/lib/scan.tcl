@@ -1,0 +1,155 @@
+# Replace every plain flop whose cell matches pattern by the scan flop that
+# regsub makes of its name. The instance keeps its name and its D, CLK and
+# output nets; the scan enable goes on the enable port's net, and the scan
+# input stays open until the chains are stitched. Returns the count.
+proc swap_scan_flops {pattern replacement enable_port} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm $enable_port] getNet]
+    set count 0
+    foreach inst [$block getInsts] {
+        set cell [[$inst getMaster] getName]
+        if {![regsub $pattern $cell $replacement scan_cell]} {
+            continue
+        }
+        set scan_master [$db findMaster $scan_cell]
+        if {$scan_master eq "NULL"} {
+            error "no scan twin $scan_cell for [$inst getName]"
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+                dict set nets [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $scan_master $name]
+        dict for {pin net} $nets {
+            [$scan findITerm $pin] connect $net
+        }
+        [$scan findITerm SE] connect $enable
+        incr count
+    }
+    return $count
+}
+
+# Cut the flops of the scan cells into chains of equal length by their
+# placed location: horizontal strips from south to north, one a chain, and
+# inside a strip columns walked up and down from west to east. Returns a
+# list of chains, each a list of instances in shift order.
+proc order_scan_chains {cell_pattern chain_count} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $cell_pattern [[$inst getMaster] getName]]} {
+            lassign [$inst getLocation] x y
+            lappend flops [list $inst $x $y]
+        }
+    }
+    set flops [lsort -integer -index 2 $flops]
+    set total [llength $flops]
+    set chains {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set first [expr {$chain * $total / $chain_count}]
+        set last [expr {($chain + 1) * $total / $chain_count - 1}]
+        set strip [lrange $flops $first $last]
+        set low [lindex $strip 0 2]
+        set high [lindex $strip end 2]
+        set column_width [expr {max(1, $high - $low)}]
+        set columns {}
+        foreach flop $strip {
+            dict lappend columns [expr {[lindex $flop 1] / $column_width}] $flop
+        }
+        set order {}
+        set upward 1
+        foreach column [lsort -integer [dict keys $columns]] {
+            set members [lsort -integer -index 2 [dict get $columns $column]]
+            if {!$upward} {
+                set members [lreverse $members]
+            }
+            lappend order {*}[lmap flop $members { lindex $flop 0 }]
+            set upward [expr {!$upward}]
+        }
+        lappend chains $order
+    }
+    return $chains
+}
+
+# The net on a port, made if the port has none
+proc port_net {port_name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port_name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $port_name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# The net on an output pin, made if the pin has none
+proc output_net {inst pin_name} {
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin_name"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Move an output port onto a new driver's net. What drove the port before
+# (the RTL ties scan outputs low) is removed if nothing else reads it.
+proc rewire_output_port {port_name net} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port_name]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    if {$old eq "NULL" || [llength [$old getBTerms]] > 0} {
+        return
+    }
+    set readers 0
+    set drivers {}
+    foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr readers
+        }
+    }
+    if {$readers == 0} {
+        foreach inst $drivers {
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $old
+    }
+}
+
+# Stitch chains through scan input SI from the output pin of the flop before,
+# from scan_in[c] at the head to scan_out[c] at the tail.
+proc stitch_scan_chains {chains output_pin in_port out_port} {
+    set index 0
+    foreach chain $chains {
+        set previous [port_net "$in_port\[$index\]"]
+        foreach inst $chain {
+            [$inst findITerm SI] connect $previous
+            set previous [output_net $inst $output_pin]
+        }
+        rewire_output_port "$out_port\[$index\]" $previous
+        incr index
+    }
+}
+
+# One line a chain: ports, length and the first and last flop
+proc write_scan_chains {chains in_port out_port file} {
+    set out [open $file w]
+    set index 0
+    foreach chain $chains {
+        puts $out [format "%s\[%d\] %s\[%d\] %d %s %s" $in_port $index $out_port $index \
+            [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+        incr index
+    }
+    close $out
+}

@@ -1,0 +1,50 @@
+source flow/lib/flow.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+
+set design output_port
+set build $::env(DESIGN_BUILD)
+
+# FLOORPLAN
+set core_utilization 0.54
+set area_growth 1.2
+set core_aspect 0.5                       ;# height over width
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+# Margins from core to die: south, north, west, east. The south band holds
+# the head pins, and no row or strap enters it.
+set core_margins {2.16 1.08 1.08 1.08}
+
+# PINS
+set pin_sides {
+    south {head_flit head_valid req_valid req_urgency grant core_clk}
+    north {egr_flit egr_valid egr_credit}
+    west {egr_pressure core_rst_n scan_en test_mode scan_in}
+    east {port_pressure ring_event scan_out}
+}
+set head_layers {M3 M5}
+set egress_layer M5
+set side_layer M4
+set side_pitch 0.96
+set pin_depth 0.1
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# SCAN
+set plain_flop {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$}
+set scan_flop {SDFH\1}
+set scan_cell {^SDFHx[0-9]+_ASAP7_75t_}
+set scan_output QN
+set scan_chain_count 4
+
+# LAYERS
+set signal_layers M2-M6
+set clock_layers M4-M6
+set supply_pin_layer M7
+
+# PLACEMENT
+set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_L
