@@ -1,0 +1,1934 @@
+// Self-checking top-level testbench of the Enargite-SW switch.
+`timescale 1ns/1ps
+
+module enargite_tb;
+
+  // SIZES AND LIMITS
+  localparam int PORTS = 8;
+  localparam int FLIT_BITS = 284;
+  localparam int QUEUE_CREDITS = 64;
+  localparam int DOWNSTREAM_CREDITS = 64;
+  localparam int STAGE_DEPTH = 6;
+  localparam int CREDIT_START_DELAY = 32;
+  localparam int RELEASE_EDGES = 4;            // two synchronizer flops and two plain flops
+  localparam int ZERO_LOAD_LIMIT = 8;
+  localparam int PRESSURE_LIMIT = 5;
+  localparam int ERROR_LIMIT = 40;
+  localparam logic [5:0] RING_ID = 6'd5;
+  localparam real RING_PERIOD = 10.0;
+  localparam real RING_PHASE = 3.3;            // first ring edge, off the core clock grid
+
+  // RING MESSAGES
+  localparam logic [1:0] OP_OTHER = 2'b00;
+  localparam logic [1:0] OP_WRITE = 2'b01;
+  localparam logic [1:0] OP_READ = 2'b10;
+  localparam logic [1:0] OP_RESPONSE = 2'b11;
+
+  // REGISTER MAP
+  localparam logic [7:0] REG_MAP = 8'h00;
+  localparam logic [7:0] REG_THRESH = 8'h08;
+  localparam logic [7:0] REG_CTRL = 8'h09;
+  localparam logic [7:0] REG_STATUS = 8'h0A;
+  localparam logic [7:0] REG_ID = 8'h0B;
+  localparam logic [7:0] REG_FLITS_IN = 8'h10;
+  localparam logic [7:0] REG_PROMOTED = 8'h18;
+  localparam logic [7:0] REG_FLITS_OUT = 8'h20;
+  localparam logic [7:0] REG_STALLS = 8'h28;
+  localparam logic [31:0] ID_VALUE = 32'h454E5357;
+  localparam logic [23:0] IDENTITY_MAP = 24'hFAC688;
+  localparam logic [8:0] DEFAULT_THRESH = 9'h1A2;
+
+  // TRAFFIC KINDS
+  localparam int STREAM_OFF = 0;
+  localparam int STREAM_FIXED = 1;
+  localparam int STREAM_ROTATE = 2;
+  localparam int STREAM_ALTERNATE = 3;
+  localparam int STREAM_RANDOM = 4;
+  localparam int URGENCY_FIXED = 0;
+  localparam int URGENCY_RANDOM = 1;
+  localparam int URGENCY_BURST = 2;            // urgency 7 on every 100th flit
+
+  typedef struct packed {
+    logic        zero_load;
+    logic [63:0] stamp;
+    logic [FLIT_BITS-1:0] flit;
+  } entry_t;
+
+  typedef struct packed {
+    logic [2:0]  ingress;
+    logic [2:0]  urgency;
+    logic [21:0] tag;
+    logic [15:0] latency;
+    logic [63:0] stamp;
+  } delivery_t;
+
+  typedef struct packed {
+    logic [63:0] not_before;
+    logic        expect_output;
+    logic [47:0] message;
+    logic [47:0] expected;
+    logic [47:0] mask;
+    logic [31:0] ticket;
+  } ring_item_t;
+
+  // CLOCKS AND RESETS
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  real core_period = 0.9375;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.9375;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(RING_PHASE);
+    forever begin
+      ring_clk = ~ring_clk;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  // DUT
+  logic [PORTS-1:0] ing_valid = '0;
+  logic [FLIT_BITS-1:0] ing_flit [PORTS] = '{default: '0};
+  wire [PORTS-1:0] ing_credit;
+  wire [1:0] ing_pressure [PORTS];
+  wire [PORTS-1:0] egr_valid;
+  wire [FLIT_BITS-1:0] egr_flit [PORTS];
+  logic [PORTS-1:0] egr_credit = '0;
+  logic [1:0] egr_pressure [PORTS] = '{default: 2'b00};
+  logic ring_in_valid = 1'b0;
+  logic [47:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire [47:0] ring_out_data;
+  logic [5:0] ring_id = RING_ID;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [47:0] scan_in = '0;
+  wire [47:0] scan_out;
+
+`define ENARGITE_LINK(n) \
+    .ing``n``_valid(ing_valid[n]), \
+    .ing``n``_flit(ing_flit[n]), \
+    .ing``n``_credit(ing_credit[n]), \
+    .ing``n``_pressure(ing_pressure[n]), \
+    .egr``n``_valid(egr_valid[n]), \
+    .egr``n``_flit(egr_flit[n]), \
+    .egr``n``_credit(egr_credit[n]), \
+    .egr``n``_pressure(egr_pressure[n]),
+
+  enargite_switch dut (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .core_rst_n(core_rst_n),
+    .ring_rst_n(ring_rst_n),
+    `ENARGITE_LINK(0)
+    `ENARGITE_LINK(1)
+    `ENARGITE_LINK(2)
+    `ENARGITE_LINK(3)
+    `ENARGITE_LINK(4)
+    `ENARGITE_LINK(5)
+    `ENARGITE_LINK(6)
+    `ENARGITE_LINK(7)
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .ring_id(ring_id),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+`undef ENARGITE_LINK
+
+  // BENCH STATE
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  int error_count = 0;
+  string test_name = "workload";
+  int seed = 1;
+
+  // core reset tracking, in core edges as counted by cycle
+  bit core_reset_seen = 1'b0;
+  longint core_assert_cycle = 0;               // first edge that saw the pin low
+  longint core_release_cycle = 0;              // last edge before the pin rose
+  longint core_live_cycle = 64'h3FFF_FFFF_FFFF_FFFF;   // first edge at which the logic runs
+  longint core_credit_cycle = 64'h3FFF_FFFF_FFFF_FFFF; // first edge a late partner still counts
+
+  // ring reset tracking, in ring edges
+  bit ring_reset_seen = 1'b0;
+  longint ring_assert_cycle = 0;
+  longint ring_release_cycle = 0;
+  longint ring_live_cycle = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  // upstream link models
+  entry_t offer_queue [PORTS][$];
+  int up_credits [PORTS] = '{default: 0};
+  int up_pulses [PORTS] = '{default: 0};
+  longint up_first_pulse [PORTS] = '{default: 0};
+  longint up_last_initial_pulse [PORTS] = '{default: 0};
+  int stream_mode [PORTS] = '{default: 0};
+  int stream_dest [PORTS] = '{default: 0};
+  int stream_second [PORTS] = '{default: 0};
+  int stream_urgency_mode [PORTS] = '{default: 0};
+  int stream_urgency [PORTS] = '{default: 0};
+  int stream_remaining [PORTS] = '{default: 0};
+  int stream_gap [PORTS] = '{default: 0};
+  int stream_percent [PORTS] = '{default: 100};
+  int stream_index [PORTS] = '{default: 0};
+  int stream_wait [PORTS] = '{default: 0};
+  int flit_sequence [PORTS] = '{default: 0};
+
+  // downstream link models
+  int down_buffer [PORTS] = '{default: 0};
+  int switch_credits [PORTS] = '{default: 0};
+  bit down_pulse_last [PORTS] = '{default: 1'b0};
+  bit drain_enable [PORTS] = '{default: 1'b1};
+  int drain_period [PORTS] = '{default: 1};
+  int drain_percent [PORTS] = '{default: 100};
+  bit return_enable [PORTS] = '{default: 1'b1};
+  int credit_delay [PORTS] = '{default: 2};
+  int credit_skew [PORTS] = '{default: 0};
+  longint credit_due [PORTS][$];
+  int initial_remaining [PORTS] = '{default: 0};
+  longint initial_start [PORTS] = '{default: 0};
+  longint zero_credit_cycle [PORTS] = '{default: 0};
+  longint restart_pulse_cycle [PORTS] = '{default: 0};
+  bit watch_restart [PORTS] = '{default: 1'b0};
+
+  // progress and pressure watch
+  longint last_output_cycle [PORTS] = '{default: 0};
+  longint last_starved_cycle [PORTS] = '{default: 0};
+  bit stall_reported [PORTS] = '{default: 1'b0};
+  logic [1:0] pressure_now [PORTS] = '{default: 2'b00};
+  longint pressure_change_cycle [PORTS] = '{default: 0};
+
+  // scoreboard
+  entry_t expect_queue [PORTS][PORTS][$];
+  int outstanding = 0;
+  longint bench_flits_in [PORTS] = '{default: 0};
+  longint bench_flits_out [PORTS] = '{default: 0};
+  longint dropped_flits = 0;
+  longint latency_max = 0;
+  longint latency_by_ingress [PORTS] = '{default: 0};
+  longint zero_load_max = -1;
+  int zero_load_count = 0;
+  delivery_t delivery_log [PORTS][$];
+  bit log_on [PORTS] = '{default: 1'b0};
+
+  // ring master and register model
+  ring_item_t ring_send [$];
+  ring_item_t ring_expect [$];
+  longint ring_deadline [$];
+  logic [31:0] ring_result [4096];
+  bit ring_done [4096];
+  int ring_sequence = 0;
+  int ring_background_percent = 0;
+  logic [23:0] work_map [PORTS] = '{default: IDENTITY_MAP};
+  logic [8:0] work_thresh = DEFAULT_THRESH;
+  logic [23:0] use_map [PORTS] = '{default: IDENTITY_MAP};
+  logic [8:0] use_thresh = DEFAULT_THRESH;
+
+  logic [31:0] counter_value [32];
+
+  // arbitration reference
+  int contest_urgency [PORTS][$];
+  int contest_age [$];
+  int ideal [$];
+  int ideal_exact = 0;
+
+  logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+
+  // TESTBENCH METHODS
+  // The helpers are static methods of a class so that the simulator builds each one once. As plain
+  // tasks they were inlined at every call and the bench took too long to compile.
+  class bench;
+
+    // RANDOM NUMBERS
+    static function automatic logic [31:0] random32();
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 7);
+      random_state = random_state ^ (random_state << 17);
+      return random_state[63:32];
+    endfunction
+
+    static function automatic int random_below(int limit);
+      return int'(random32() % 32'(limit));
+    endfunction
+
+    // REPORTING
+    static function automatic void fail(string text);
+      error_count++;
+      if (error_count <= ERROR_LIMIT) $display("BENCH ERROR cycle %0d: %s", cycle, text);
+    endfunction
+
+    static function automatic void note(string text);
+      $display("bench: cycle %0d: %s", cycle, text);
+    endfunction
+
+    static task automatic finish_run();
+      $display("FIGURE cycles %0d", cycle);
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+        $finish;
+        return;
+      end
+      $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
+      $fatal(1, "bench failed");
+    endtask
+
+
+
+    // FLITS
+    static function automatic logic [FLIT_BITS-1:0] make_flit(int ingress, int dest, int urgency);
+      logic [FLIT_BITS-1:0] flit;
+      for (int word = 0; word < 8; word++) flit[32*word +: 32] = random32();
+      flit[258:256] = 3'(dest);
+      flit[261:259] = 3'(urgency);
+      flit[283:281] = 3'(ingress);
+      flit[280:262] = 19'(flit_sequence[ingress]);
+      flit_sequence[ingress]++;
+      return flit;
+    endfunction
+
+    static function automatic int mapped(int ingress, int raw);
+      return int'(use_map[ingress][3*raw +: 3]);
+    endfunction
+
+    static function automatic logic [FLIT_BITS-1:0] stream_flit(int ingress);
+      int index = stream_index[ingress];
+      int dest;
+      int urgency;
+      case (stream_mode[ingress])
+        STREAM_ROTATE: dest = (ingress + index) % PORTS;
+        STREAM_ALTERNATE: dest = (index % 2 == 0) ? stream_dest[ingress] : stream_second[ingress];
+        STREAM_RANDOM: dest = random_below((stream_second[ingress] > 0) ? stream_second[ingress] : PORTS);
+        default: dest = stream_dest[ingress];
+      endcase
+      case (stream_urgency_mode[ingress])
+        URGENCY_RANDOM: urgency = random_below(8);
+        URGENCY_BURST: urgency = (index % 100 == 99) ? 7 : stream_urgency[ingress];
+        default: urgency = stream_urgency[ingress];
+      endcase
+      stream_index[ingress]++;
+      return make_flit(ingress, dest, urgency);
+    endfunction
+
+    // SCOREBOARD
+    static function automatic void scoreboard_check(int egress, logic [FLIT_BITS-1:0] flit);
+      int dest = int'(flit[258:256]);
+      int ingress = int'(flit[283:281]);
+      int found = -1;
+      entry_t head;
+      longint latency;
+      if (dest != egress) begin
+        fail($sformatf("flit tag %h for egress %0d left egress %0d", flit[283:262], dest, egress));
+        return;
+      end
+      if (expect_queue[ingress][egress].size() == 0) begin
+        fail($sformatf("egress %0d sent tag %h, which ingress %0d has not outstanding (duplicate or corrupted)",
+                       egress, flit[283:262], ingress));
+        return;
+      end
+      head = expect_queue[ingress][egress][0];
+      if (head.flit !== flit) begin
+        for (int k = 1; k < expect_queue[ingress][egress].size(); k++)
+          if (expect_queue[ingress][egress][k].flit === flit) begin
+            found = k;
+            break;
+          end
+        if (found > 0) begin
+          fail($sformatf("pair %0d->%0d out of order: tag %h overtook %0d older flits (next due %h)",
+                         ingress, egress, flit[283:262], found, head.flit[283:262]));
+          expect_queue[ingress][egress].delete(found);
+          outstanding--;
+        end else if (head.flit[283:262] === flit[283:262]) begin
+          fail($sformatf("pair %0d->%0d tag %h corrupted: sent %h got %h", ingress, egress, flit[283:262],
+                         head.flit, flit));
+          void'(expect_queue[ingress][egress].pop_front());
+          outstanding--;
+        end else
+          fail($sformatf("egress %0d sent %h, which matches no flit sent on pair %0d->%0d", egress, flit,
+                         ingress, egress));
+        return;
+      end
+      void'(expect_queue[ingress][egress].pop_front());
+      outstanding--;
+      latency = (cycle - 1) - longint'(head.stamp);
+      if (latency > latency_max) latency_max = latency;
+      if (latency > latency_by_ingress[ingress]) latency_by_ingress[ingress] = latency;
+      if (head.zero_load) begin
+        zero_load_count++;
+        if (latency > zero_load_max) zero_load_max = latency;
+        if (latency > ZERO_LOAD_LIMIT)
+          fail($sformatf("zero-load flit %0d->%0d took %0d cycles", ingress, egress, latency));
+      end
+      if (log_on[egress])
+        delivery_log[egress].push_back({3'(ingress), flit[261:259], flit[283:262], 16'(latency), 64'(cycle - 1)});
+    endfunction
+
+    static function automatic void flush_after_reset();
+      for (int i = 0; i < PORTS; i++)
+        for (int j = 0; j < PORTS; j++) begin
+          dropped_flits += expect_queue[i][j].size();
+          outstanding -= expect_queue[i][j].size();
+          expect_queue[i][j].delete();
+        end
+      for (int i = 0; i < PORTS; i++) begin
+        bench_flits_in[i] = 0;
+        bench_flits_out[i] = 0;
+        switch_credits[i] = 0;
+        up_pulses[i] = 0;
+      end
+    endfunction
+
+    // CORE SIDE MODELS
+    static function automatic bit core_quiet(longint edge_count);
+      return edge_count >= core_assert_cycle + 5 && edge_count <= core_live_cycle;
+    endfunction
+
+
+    // RING MASTER
+    static function automatic logic [47:0] foreign_message();
+      logic [31:0] bits = random32();
+      logic [5:0] id = bits[5:0];
+      logic [1:0] op = bits[7:6];
+      if (id == RING_ID && (op == OP_WRITE || op == OP_READ)) op = bits[8] ? OP_RESPONSE : OP_OTHER;
+      return {id, op, bits[23:16], random32()};
+    endfunction
+
+
+    // REGISTER MODEL
+    static task automatic register_model(logic [1:0] op, logic [7:0] address, logic [31:0] data,
+                                  output logic [31:0] value, output logic [31:0] mask);
+      value = '0;
+      mask = '1;
+      if (address < 8'h08) begin
+        if (op == OP_WRITE) work_map[address[2:0]] = data[23:0];
+        value = {8'h00, work_map[address[2:0]]};
+      end else if (address == REG_THRESH) begin
+        if (op == OP_WRITE) work_thresh = data[8:0];
+        value = {23'h0, work_thresh};
+      end else if (address == REG_STATUS)
+        mask = 32'hFFFF_FFFC;
+      else if (address == REG_ID)
+        value = ID_VALUE;
+      else if (address >= REG_FLITS_IN && address <= REG_STALLS + 8'h07)
+        mask = '0;
+    endtask
+
+    static task automatic ring_sync();
+      @(negedge ring_clk);
+    endtask
+
+    static task automatic ring_issue(logic [1:0] op, logic [7:0] address, logic [31:0] data, output int ticket,
+                              input longint not_before = 0, input bit expect_output = 1'b1);
+      ring_item_t item;
+      logic [31:0] value;
+      logic [31:0] mask;
+      register_model(op, address, data, value, mask);
+      item.message = {RING_ID, op, address, data};
+      item.expected = {RING_ID, OP_RESPONSE, address, value};
+      item.mask = {16'hFFFF, mask};
+      item.not_before = 64'(not_before);
+      item.expect_output = expect_output;
+      ticket = ring_sequence;
+      item.ticket = 32'(ticket);
+      ring_sequence = (ring_sequence + 1) % 4095;
+      ring_done[ticket] = 1'b0;
+      ring_send.push_back(item);
+    endtask
+
+    static task automatic ring_issue_raw(logic [47:0] message, logic [47:0] expected, output int ticket,
+                                  input longint not_before = 0, input bit expect_output = 1'b1);
+      ring_item_t item;
+      item.message = message;
+      item.expected = expected;
+      item.mask = '1;
+      item.not_before = 64'(not_before);
+      item.expect_output = expect_output;
+      ticket = ring_sequence;
+      item.ticket = 32'(ticket);
+      ring_sequence = (ring_sequence + 1) % 4095;
+      ring_done[ticket] = 1'b0;
+      ring_send.push_back(item);
+    endtask
+
+    static task automatic ring_wait(int ticket);
+      for (int k = 0; k < 200; k++) begin
+        if (ring_done[ticket]) return;
+        @(negedge ring_clk);
+      end
+      fail($sformatf("ring message %0d never left the ring master", ticket));
+    endtask
+
+    static task automatic ring_write(logic [7:0] address, logic [31:0] data);
+      int ticket;
+      ring_sync();
+      ring_issue(OP_WRITE, address, data, ticket);
+      ring_wait(ticket);
+      @(negedge core_clk);
+    endtask
+
+    static task automatic ring_read(logic [7:0] address, output logic [31:0] data);
+      int ticket;
+      ring_sync();
+      ring_issue(OP_READ, address, 32'h0, ticket);
+      ring_wait(ticket);
+      data = ring_result[ticket];
+      @(negedge core_clk);
+    endtask
+
+    static task automatic wait_config();
+      logic [31:0] status;
+      bit idle = 1'b0;
+      repeat (2) ring_sync();
+      for (int k = 0; k < 60 && !idle; k++) begin
+        ring_read(REG_STATUS, status);
+        idle = status[1] === 1'b0;
+      end
+      if (!idle) fail("configuration transfer stayed busy");
+      repeat (2) ring_sync();
+      @(negedge core_clk);
+      use_map = work_map;
+      use_thresh = work_thresh;
+    endtask
+
+    static task automatic take_snapshot();
+      logic [31:0] status;
+      bit idle = 1'b0;
+      ring_write(REG_CTRL, 32'h1);
+      for (int k = 0; k < 60 && !idle; k++) begin
+        ring_read(REG_STATUS, status);
+        idle = status[0] === 1'b0;
+      end
+      if (!idle) fail("counter snapshot stayed busy");
+    endtask
+
+    static task automatic read_counters();
+      int ticket [32];
+      take_snapshot();
+      ring_sync();
+      for (int k = 0; k < 32; k++) ring_issue(OP_READ, REG_FLITS_IN + 8'(k), 32'h0, ticket[k]);
+      for (int k = 0; k < 32; k++) begin
+        ring_wait(ticket[k]);
+        counter_value[k] = ring_result[ticket[k]];
+      end
+      @(negedge core_clk);
+    endtask
+
+    // counters against the bench's own counts; promotions and stalls against given values or skipped (-1)
+    static task automatic check_counters(int promoted [PORTS], int stalls [PORTS]);
+      read_counters();
+      for (int n = 0; n < PORTS; n++) begin
+        if (counter_value[n] !== 32'(bench_flits_in[n]))
+          fail($sformatf("FLITS_IN_%0d reads %0d, %0d flits were accepted", n, counter_value[n], bench_flits_in[n]));
+        if (counter_value[16+n] !== 32'(bench_flits_out[n]))
+          fail($sformatf("FLITS_OUT_%0d reads %0d, %0d flits were sent", n, counter_value[16+n], bench_flits_out[n]));
+        if (promoted[n] >= 0 && counter_value[8+n] !== 32'(promoted[n]))
+          fail($sformatf("PROMOTED_%0d reads %0d, expected %0d", n, counter_value[8+n], promoted[n]));
+        if (promoted[n] < 0 && counter_value[8+n] > counter_value[n])
+          fail($sformatf("PROMOTED_%0d reads %0d, more than the flits accepted", n, counter_value[8+n]));
+        if (stalls[n] >= 0 && counter_value[24+n] !== 32'(stalls[n]))
+          fail($sformatf("STALLS_%0d reads %0d, expected %0d", n, counter_value[24+n], stalls[n]));
+      end
+    endtask
+
+    static task automatic check_counters_plain();
+      int none [PORTS] = '{default: -1};
+      check_counters(none, none);
+    endtask
+
+    // RESETS
+    static task automatic release_core();
+      core_rst_n = 1'b1;
+      core_release_cycle = cycle;
+      core_live_cycle = cycle + RELEASE_EDGES + 1;
+      core_credit_cycle = cycle + RELEASE_EDGES + CREDIT_START_DELAY;
+      core_reset_seen = 1'b0;
+      for (int j = 0; j < PORTS; j++) begin
+        initial_remaining[j] = DOWNSTREAM_CREDITS;
+        initial_start[j] = cycle + RELEASE_EDGES + CREDIT_START_DELAY + credit_skew[j];
+      end
+      use_map = work_map;
+      use_thresh = work_thresh;
+    endtask
+
+    static task automatic assert_core_reset();
+      @(negedge core_clk);
+      #(core_period * (0.02 + 0.96 * real'(random_below(1000)) / 1000.0));
+      core_rst_n = 1'b0;
+      @(negedge core_clk);
+    endtask
+
+    static task automatic core_reset(int hold_cycles);
+      assert_core_reset();
+      repeat (hold_cycles) @(negedge core_clk);
+      release_core();
+    endtask
+
+    static task automatic release_ring();
+      ring_rst_n = 1'b1;
+      ring_release_cycle = ring_cycle;
+      ring_live_cycle = ring_cycle + RELEASE_EDGES + 1;
+      ring_reset_seen = 1'b0;
+      work_map = '{default: IDENTITY_MAP};
+      work_thresh = DEFAULT_THRESH;
+    endtask
+
+    static task automatic assert_ring_reset(real delay_ns);
+      #(delay_ns);
+      ring_rst_n = 1'b0;
+    endtask
+
+    static task automatic ring_reset(int hold_cycles);
+      ring_sync();
+      assert_ring_reset(RING_PERIOD * (0.02 + 0.96 * real'(random_below(1000)) / 1000.0));
+      repeat (hold_cycles) @(negedge ring_clk);
+      release_ring();
+    endtask
+
+    // SEQUENCING HELPERS
+    static task automatic wait_cycles(int count);
+      repeat (count) @(negedge core_clk);
+    endtask
+
+    static function automatic bit credits_home();
+      for (int i = 0; i < PORTS; i++) begin
+        if (up_credits[i] != QUEUE_CREDITS) return 1'b0;
+        if (switch_credits[i] != DOWNSTREAM_CREDITS || initial_remaining[i] != 0) return 1'b0;
+        if (down_buffer[i] != 0 || credit_due[i].size() != 0) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    static function automatic bit flits_home();
+      if (outstanding != 0) return 1'b0;
+      for (int i = 0; i < PORTS; i++) begin
+        if (offer_queue[i].size() != 0) return 1'b0;
+        if (stream_mode[i] != STREAM_OFF && stream_remaining[i] != 0) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    static task automatic report_outstanding();
+      for (int i = 0; i < PORTS; i++)
+        for (int j = 0; j < PORTS; j++)
+          if (expect_queue[i][j].size() > 0)
+            note($sformatf("pair %0d->%0d still holds %0d flits, oldest tag %h sent at cycle %0d", i, j,
+                           expect_queue[i][j].size(), expect_queue[i][j][0].flit[283:262],
+                           expect_queue[i][j][0].stamp));
+      for (int i = 0; i < PORTS; i++)
+        note($sformatf("port %0d: upstream credits %0d, switch credits %0d, downstream buffer %0d, offers %0d", i,
+                       up_credits[i], switch_credits[i], down_buffer[i], offer_queue[i].size()));
+    endtask
+
+    // wait until every flit sent has come out
+    static task automatic drain_flits(int limit = 8000);
+      int idle = 0;
+      for (int k = 0; k < limit; k++) begin
+        @(negedge core_clk);
+        idle = flits_home() ? idle + 1 : 0;
+        if (idle >= 8) return;
+      end
+      fail($sformatf("%0d flits never came out", outstanding));
+      report_outstanding();
+    endtask
+
+    // wait until every flit is out and every credit is back at its owner
+    static task automatic settle(int limit = 8000);
+      int idle = 0;
+      for (int j = 0; j < PORTS; j++) begin
+        drain_enable[j] = 1'b1;
+        return_enable[j] = 1'b1;
+      end
+      for (int k = 0; k < limit; k++) begin
+        @(negedge core_clk);
+        idle = (flits_home() && credits_home()) ? idle + 1 : 0;
+        if (idle >= 8) return;
+      end
+      fail("the switch did not settle with every flit out and every credit home");
+      report_outstanding();
+    endtask
+
+    static task automatic wait_output_stops(int egress, int quiet);
+      longint last = bench_flits_out[egress];
+      int still = 0;
+      for (int k = 0; k < 4000 && still < quiet; k++) begin
+        @(negedge core_clk);
+        if (bench_flits_out[egress] == last) still++;
+        else begin
+          still = 0;
+          last = bench_flits_out[egress];
+        end
+      end
+    endtask
+
+    static task automatic stop_streams();
+      for (int i = 0; i < PORTS; i++) begin
+        stream_remaining[i] = 0;
+        stream_mode[i] = STREAM_OFF;
+      end
+    endtask
+
+    static task automatic start_stream(int ingress, int mode, int dest, int second, int urgency_mode, int urgency,
+                                int gap = 0, int percent = 100, int count = -1);
+      stream_mode[ingress] = mode;
+      stream_dest[ingress] = dest;
+      stream_second[ingress] = second;
+      stream_urgency_mode[ingress] = urgency_mode;
+      stream_urgency[ingress] = urgency;
+      stream_gap[ingress] = gap;
+      stream_percent[ingress] = percent;
+      stream_remaining[ingress] = count;
+      stream_index[ingress] = 0;
+      stream_wait[ingress] = 0;
+    endtask
+
+    static task automatic offer(int ingress, int dest, int raw_urgency, longint not_before = 0, bit zero_load = 1'b0);
+      entry_t item;
+      item.flit = make_flit(ingress, dest, raw_urgency);
+      item.stamp = 64'(not_before);
+      item.zero_load = zero_load;
+      offer_queue[ingress].push_back(item);
+    endtask
+
+    static task automatic start_up();
+      repeat (6) @(negedge ring_clk);
+      release_ring();
+      repeat (3) @(negedge core_clk);
+      release_core();
+      wait_ready();
+    endtask
+
+    static task automatic wait_ready(int limit = 3000);
+      for (int k = 0; k < limit; k++) begin
+        @(negedge core_clk);
+        if (credits_home()) return;
+      end
+      fail("credits did not come home after the core reset");
+      report_outstanding();
+    endtask
+
+    static task automatic zero_load_probe(int offset);
+      longint start;
+      settle();
+      start = cycle + 2;
+      for (int i = 0; i < PORTS; i++) offer(i, (i + offset) % PORTS, random_below(8), start, 1'b1);
+      drain_flits();
+    endtask
+
+    // two flits enter empty queues in the same cycle and race for one idle egress
+    static task automatic probe_pair(int first, int first_raw, int second, int second_raw, int egress, output int winner);
+      longint start;
+      settle();
+      delivery_log[egress].delete();
+      log_on[egress] = 1'b1;
+      start = cycle + 2;
+      offer(first, egress, first_raw, start);
+      offer(second, egress, second_raw, start);
+      drain_flits();
+      log_on[egress] = 1'b0;
+      winner = -1;
+      if (delivery_log[egress].size() != 2) fail("probe flits went missing");
+      else winner = int'(delivery_log[egress][0].ingress);
+    endtask
+
+    static task automatic expect_winner(int first, int first_raw, int second, int second_raw, int egress, string label);
+      int winner;
+      int expected;
+      expected = mapped(first, first_raw) > mapped(second, second_raw) ? first : second;
+      probe_pair(first, first_raw, second, second_raw, egress, winner);
+      if (winner != expected)
+        fail($sformatf("%s: ingress %0d (raw %0d, mapped %0d) and %0d (raw %0d, mapped %0d) raced, %0d won", label,
+                       first, first_raw, mapped(first, first_raw), second, second_raw, mapped(second, second_raw),
+                       winner));
+    endtask
+
+    static function automatic logic [23:0] map_entry(logic [23:0] map, int raw, int value);
+      logic [23:0] result = map;
+      result[3*raw +: 3] = 3'(value);
+      return result;
+    endfunction
+
+    static function automatic logic [23:0] map_pattern(int even_value, int odd_value);
+      logic [23:0] result;
+      for (int raw = 0; raw < 8; raw++) result[3*raw +: 3] = 3'((raw % 2 == 0) ? even_value : odd_value);
+      return result;
+    endfunction
+
+    static task automatic random_permutation(output int order [PORTS]);
+      for (int k = 0; k < PORTS; k++) order[k] = k;
+      for (int k = PORTS - 1; k > 0; k--) begin
+        int other = random_below(k + 1);
+        int keep = order[k];
+        order[k] = order[other];
+        order[other] = keep;
+      end
+    endtask
+
+    static function automatic bit same_sequence(int first [$], int second [$]);
+      if (first.size() != second.size()) return 1'b0;
+      foreach (first[k]) if (first[k] != second[k]) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    static function automatic string sequence_text(int items [$]);
+      string text = "";
+      foreach (items[k]) text = {text, $sformatf("%0d", items[k])};
+      return text;
+    endfunction
+
+    // ARBITRATION REFERENCE
+    // Highest effective urgency, then the least recently granted ingress. The order is compared exactly
+    // while every refused ingress holds four or more flits of one urgency, because requests run up to
+    // four flits ahead and a shorter or mixed queue may skip a cycle; "whole" compares everything.
+    static function automatic void ideal_order(bit whole);
+      int left [PORTS][$];
+      int age [$];
+      ideal.delete();
+      ideal_exact = -1;
+      age = contest_age;
+      for (int i = 0; i < PORTS; i++) begin
+        bit listed = 1'b0;
+        for (int q = 0; q < contest_urgency[i].size(); q++) left[i].push_back(mapped(i, contest_urgency[i][q]));
+        foreach (age[k]) if (age[k] == i) listed = 1'b1;
+        if (!listed && left[i].size() > 0) age.push_back(i);
+      end
+      forever begin
+        int best = -1;
+        int best_effective = -1;
+        int best_slot = -1;
+        foreach (age[k]) begin
+          int i = age[k];
+          int effective = -1;
+          if (left[i].size() == 0) continue;
+          for (int q = 0; q < left[i].size(); q++) if (left[i][q] > effective) effective = left[i][q];
+          if (effective > best_effective) begin
+            best = i;
+            best_effective = effective;
+            best_slot = k;
+          end
+        end
+        if (best < 0) break;
+        if (!whole && ideal_exact < 0)
+          foreach (age[k]) begin
+            int i = age[k];
+            int head_effective = -1;
+            int deep_effective = -1;
+            if (i == best || left[i].size() == 0) continue;
+            for (int q = 0; q < left[i].size(); q++) begin
+              if (left[i][q] > head_effective) head_effective = left[i][q];
+              if (q >= 3 && left[i][q] > deep_effective) deep_effective = left[i][q];
+            end
+            if (left[i].size() < 4 || deep_effective != head_effective) ideal_exact = ideal.size();
+          end
+        ideal.push_back(best);
+        void'(left[best].pop_front());
+        age.delete(best_slot);
+        age.push_back(best);
+      end
+      if (ideal_exact < 0) ideal_exact = ideal.size();
+    endfunction
+
+    // Fill the downstream buffer and staging of one egress from a filler ingress, queue the contest
+    // behind the stall, open the egress and compare its order with the reference.
+    static task automatic blocked_contest(int egress, int filler, bit whole, string label);
+      int observed [$];
+      int total = 0;
+      int first_contest = -1;
+      int last_contest = -1;
+      settle();
+      drain_enable[egress] = 1'b0;
+      for (int k = 0; k < DOWNSTREAM_CREDITS + STAGE_DEPTH + 4; k++) offer(filler, egress, 0);
+      wait_output_stops(egress, 40);
+      if (down_buffer[egress] != DOWNSTREAM_CREDITS)
+        fail($sformatf("%s: egress %0d passed %0d flits on 64 credits", label, egress, down_buffer[egress]));
+      delivery_log[egress].delete();
+      log_on[egress] = 1'b1;
+      for (int i = 0; i < PORTS; i++) begin
+        for (int q = 0; q < contest_urgency[i].size(); q++) offer(i, egress, contest_urgency[i][q]);
+        total += contest_urgency[i].size();
+      end
+      wait_cycles(60);
+      if (delivery_log[egress].size() != 0) fail($sformatf("%s: egress %0d sent without a credit", label, egress));
+      drain_enable[egress] = 1'b1;
+      drain_flits();
+      log_on[egress] = 1'b0;
+
+      for (int k = 0; k < delivery_log[egress].size(); k++)
+        if (int'(delivery_log[egress][k].ingress) != filler) begin
+          observed.push_back(int'(delivery_log[egress][k].ingress));
+          if (first_contest < 0) first_contest = k;
+          last_contest = k;
+        end
+      ideal_order(whole);
+      if (observed.size() != total) fail($sformatf("%s: %0d of %0d contest flits came out", label, observed.size(), total));
+      for (int k = 0; k < ideal_exact && k < observed.size(); k++)
+        if (observed[k] != ideal[k]) begin
+          fail($sformatf("%s: grant %0d went to ingress %0d, expected %0d; order seen %s, expected %s", label, k,
+                         observed[k], ideal[k], sequence_text(observed), sequence_text(ideal)));
+          break;
+        end
+      for (int k = first_contest; k <= last_contest; k++)
+        if (int'(delivery_log[egress][k].ingress) == filler) begin
+          int earlier = 0;
+          for (int m = first_contest; m < k; m++) if (int'(delivery_log[egress][m].ingress) != filler) earlier++;
+          if (whole || earlier < ideal_exact)
+            fail($sformatf("%s: an urgency-0 filler flit went out after %0d contest flits", label, earlier));
+          break;
+        end
+      note($sformatf("%s: order %s (exact over the first %0d)", label, sequence_text(observed), ideal_exact));
+      for (int i = 0; i < PORTS; i++) contest_urgency[i].delete();
+      contest_age.delete();
+    endtask
+
+    // single flits, one after the other, so the oldest at this egress is the first listed
+    static task automatic establish_age(int egress, int order [$]);
+      settle();
+      foreach (order[k]) begin
+        offer(order[k], egress, 0);
+        wait_cycles(14);
+      end
+      drain_flits();
+    endtask
+
+    // TESTS
+    static task automatic run_workload();
+      int order [PORTS];
+      longint start_count [PORTS];
+      longint total;
+      longint slowest;
+      real start_ns;
+      int warm = 300;
+      int window = 2000;
+
+      start_up();
+      zero_load_probe(1);
+      zero_load_probe(6);
+
+      // fixed permutation at full rate
+      random_permutation(order);
+      settle();
+      for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_FIXED, order[i], 0, URGENCY_RANDOM, 0);
+      wait_cycles(warm);
+      for (int j = 0; j < PORTS; j++) start_count[j] = bench_flits_out[j];
+      latency_max = 0;
+      start_ns = $realtime;
+      wait_cycles(window);
+      total = 0;
+      slowest = window;
+      for (int j = 0; j < PORTS; j++) begin
+        longint count = bench_flits_out[j] - start_count[j];
+        total += count;
+        if (count < slowest) slowest = count;
+      end
+      $display("FIGURE throughput_flits_per_cycle %0.4f", real'(total) / real'(window));
+      $display("FIGURE slowest_egress_flits_per_cycle %0.4f", real'(slowest) / real'(window));
+      $display("FIGURE permutation_latency_cycles %0d", latency_max);
+      $display("FIGURE workload_window_start_ns %0.1f", start_ns);
+      $display("FIGURE workload_window_end_ns %0.1f", $realtime);
+      if (real'(total) / real'(window) < 7.99) fail("permutation throughput below 7.99 flits per cycle");
+      if (real'(slowest) / real'(window) < 0.998) fail("an egress carried less than 0.998 flits per cycle");
+      if (latency_max > ZERO_LOAD_LIMIT) fail("a flit without contention took more than 8 cycles");
+      stop_streams();
+      settle();
+
+      // rotating permutation: every ingress changes egress on every flit
+      for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_ROTATE, 0, 0, URGENCY_RANDOM, 0);
+      wait_cycles(warm);
+      for (int j = 0; j < PORTS; j++) start_count[j] = bench_flits_out[j];
+      wait_cycles(window);
+      total = 0;
+      for (int j = 0; j < PORTS; j++) total += bench_flits_out[j] - start_count[j];
+      $display("FIGURE rotating_throughput_flits_per_cycle %0.4f", real'(total) / real'(window));
+      if (real'(total) / real'(window) < 7.9) fail("rotating permutation below 7.9 flits per cycle");
+      stop_streams();
+      settle();
+    endtask
+
+    static task automatic run_contention();
+      longint start_count;
+      int window = 1000;
+      int count;
+
+      start_up();
+      zero_load_probe(3);
+
+      // age order among equal urgencies
+      begin
+        int order [$] = '{5, 2, 0, 6, 3, 1, 4};
+        establish_age(4, order);
+        foreach (order[k]) for (int q = 0; q < 16; q++) contest_urgency[order[k]].push_back(3);
+        contest_age = order;
+        blocked_contest(4, 7, 1'b0, "age order");
+      end
+
+      // urgency classes, then age within a class
+      begin
+        int order [$] = '{6, 3};
+        establish_age(2, order);
+        for (int q = 0; q < 8; q++) begin
+          contest_urgency[0].push_back(6);
+          contest_urgency[3].push_back(4);
+          contest_urgency[6].push_back(4);
+          contest_urgency[1].push_back(1);
+          contest_urgency[4].push_back(2);
+        end
+        contest_age = '{6, 3};
+        blocked_contest(2, 5, 1'b0, "urgency order");
+      end
+
+      // DR-2: sparse urgent ingress beside a backlogged one
+      settle();
+      start_stream(2, STREAM_FIXED, 6, 0, URGENCY_FIXED, 2);
+      start_stream(5, STREAM_FIXED, 6, 0, URGENCY_FIXED, 5, 4);
+      wait_cycles(400);
+      start_count = bench_flits_out[6];
+      latency_by_ingress[5] = 0;
+      wait_cycles(window);
+      $display("FIGURE sparse_urgent_egress_utilization %0.4f", real'(bench_flits_out[6] - start_count) / real'(window));
+      if (real'(bench_flits_out[6] - start_count) / real'(window) < 0.99)
+        fail("egress utilization below 0.99 with a sparse urgent ingress beside a backlog");
+      if (latency_by_ingress[5] > ZERO_LOAD_LIMIT)
+        fail($sformatf("sparse urgent flits took up to %0d cycles behind a less urgent backlog", latency_by_ingress[5]));
+      stop_streams();
+      settle();
+
+      // DR-4: an urgent head must not carry its less urgent followers past a more urgent head
+      begin
+        longint start;
+        int a_position [$];
+        int b_last = -1;
+        settle();
+        delivery_log[3].delete();
+        log_on[3] = 1'b1;
+        start = cycle + 2;
+        for (int q = 0; q < 24; q++) offer(4, 3, 4, start);
+        offer(0, 3, 6, start + 8);
+        offer(0, 3, 1, start + 8);
+        offer(0, 3, 1, start + 8);
+        drain_flits();
+        log_on[3] = 1'b0;
+        for (int k = 0; k < delivery_log[3].size(); k++) begin
+          if (delivery_log[3][k].ingress == 3'd0) a_position.push_back(k);
+          if (delivery_log[3][k].ingress == 3'd4) b_last = k;
+        end
+        if (a_position.size() != 3) fail("DR-4 flits missing");
+        else begin
+          if (delivery_log[3][a_position[0]].latency > 16'(ZERO_LOAD_LIMIT))
+            fail($sformatf("DR-4: urgent head took %0d cycles", delivery_log[3][a_position[0]].latency));
+          if (a_position[1] < b_last || a_position[2] < b_last)
+            fail("DR-4: urgency-1 flits rode ahead of urgency-4 flits behind an urgency-6 head");
+        end
+      end
+
+      // R2-2: one stream with urgency 7 on every 100th flit keeps its egress busy
+      settle();
+      start_stream(3, STREAM_FIXED, 7, 0, URGENCY_BURST, 0);
+      wait_cycles(300);
+      start_count = bench_flits_out[7];
+      wait_cycles(window);
+      count = int'(bench_flits_out[7] - start_count);
+      $display("FIGURE urgency_burst_egress_flits_per_cycle %0.4f", real'(count) / real'(window));
+      if (real'(count) / real'(window) < 0.998) fail("urgency bursts slowed a single stream below 0.998 flits per cycle");
+      stop_streams();
+      settle();
+
+      // per-pair order under random destinations, with one egress stopping
+      for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_RANDOM, 0, 0, URGENCY_RANDOM, 0, 0, 60);
+      wait_cycles(300);
+      drain_enable[2] = 1'b0;
+      wait_cycles(150);
+      drain_enable[2] = 1'b1;
+      wait_cycles(200);
+      stop_streams();
+      settle();
+      check_counters_plain();
+    endtask
+
+    static task automatic run_congestion();
+      start_up();
+
+      // DR-4 with the egress stalled: urgency 6, 1, 1 against a backlog at 4
+      contest_urgency[1] = '{6, 1, 1};
+      for (int q = 0; q < 10; q++) contest_urgency[2].push_back(4);
+      blocked_contest(4, 7, 1'b1, "stalled DR-4");
+
+      // a mixed queue against a uniform one
+      contest_urgency[1] = '{5, 5, 5, 5, 5, 1, 1, 1, 1, 1};
+      for (int q = 0; q < 10; q++) contest_urgency[2].push_back(3);
+      blocked_contest(3, 7, 1'b1, "stalled mixed queue");
+
+      // a single urgent flit against a backlog at an egress that drains one flit in four
+      for (int phase = 0; phase < 4; phase++) begin
+        longint earlier;
+        longint arrival;
+        int passed;
+        settle();
+        drain_period[5] = 4;
+        start_stream(3, STREAM_FIXED, 5, 0, URGENCY_FIXED, 1);
+        wait_cycles(300);
+        while (cycle % 4 != 0) wait_cycles(1);
+        wait_cycles(phase + 1);
+        earlier = bench_flits_out[5];
+        arrival = cycle;
+        offer(6, 5, 7);
+        for (int k = 0; k < 400 && expect_queue[6][5].size() + offer_queue[6].size() > 0; k++) wait_cycles(1);
+        passed = int'(bench_flits_out[5] - earlier) - 1;
+        if (expect_queue[6][5].size() + offer_queue[6].size() > 0)
+          fail($sformatf("urgent flit (phase %0d, sent at cycle %0d) still queued after 400 cycles behind an urgency-1 backlog",
+                         phase, arrival + 1));
+        else if (passed > STAGE_DEPTH + 2)
+          fail($sformatf("urgent flit (phase %0d) waited for %0d urgency-1 flits, took %0d cycles", phase, passed,
+                         cycle - arrival));
+        else note($sformatf("urgent flit (phase %0d) passed after %0d urgency-1 flits", phase, passed));
+        stop_streams();
+        drain_period[5] = 1;
+        settle();
+      end
+    endtask
+
+    static task automatic run_alternating();
+      longint start_count [PORTS];
+      longint total;
+      int window = 1000;
+
+      start_up();
+      zero_load_probe(4);
+
+      // a zero-load pair for two egresses, back to back
+      settle();
+      latency_max = 0;
+      offer(0, 0, 3, cycle + 2, 1'b1);
+      offer(0, 1, 3, cycle + 3);
+      drain_flits();
+      $display("FIGURE alternating_pair_latency_cycles %0d", latency_max);
+      if (latency_max > ZERO_LOAD_LIMIT) fail("the second of two flits for different egresses took more than 8 cycles");
+
+      // one ingress alternating two egresses at full rate
+      settle();
+      start_stream(0, STREAM_ALTERNATE, 0, 1, URGENCY_RANDOM, 0);
+      wait_cycles(200);
+      start_count[0] = bench_flits_out[0];
+      start_count[1] = bench_flits_out[1];
+      latency_max = 0;
+      wait_cycles(window);
+      total = bench_flits_out[0] - start_count[0] + bench_flits_out[1] - start_count[1];
+      $display("FIGURE alternating_throughput_flits_per_cycle %0.4f", real'(total) / real'(window));
+      $display("FIGURE alternating_latency_cycles %0d", latency_max);
+      if (real'(total) / real'(window) < 0.99) fail("an ingress alternating two egresses fell below 0.99 flits per cycle");
+      if (latency_max > ZERO_LOAD_LIMIT) fail("an alternating flit without contention took more than 8 cycles");
+      stop_streams();
+      settle();
+
+      // every ingress alternating within a pair of egresses, in step
+      for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_ALTERNATE, i, i ^ 1, URGENCY_RANDOM, 0);
+      wait_cycles(200);
+      for (int j = 0; j < PORTS; j++) start_count[j] = bench_flits_out[j];
+      wait_cycles(window);
+      total = 0;
+      for (int j = 0; j < PORTS; j++) total += bench_flits_out[j] - start_count[j];
+      $display("FIGURE alternating_all_throughput_flits_per_cycle %0.4f", real'(total) / real'(window));
+      if (real'(total) / real'(window) < 7.9) fail("eight alternating ingresses fell below 7.9 flits per cycle");
+      stop_streams();
+      settle();
+    endtask
+
+    static task automatic measure_pressure(int ingress, int egress, int value, output int latency);
+      longint start = cycle;
+      egr_pressure[egress] = 2'(value);
+      latency = -1;
+      for (int k = 1; k <= 20; k++) begin
+        @(negedge core_clk);
+        if (pressure_now[ingress] === 2'(value)) begin
+          latency = int'(pressure_change_cycle[ingress] - start);
+          break;
+        end
+      end
+    endtask
+
+    static task automatic expect_pressure(int ingress, int value, string label);
+      if (pressure_now[ingress] !== 2'(value))
+        fail($sformatf("%s: ingress %0d pressure %0d, expected %0d", label, ingress, pressure_now[ingress], value));
+    endtask
+
+    static task automatic run_destinations();
+      start_up();
+
+      // two ingresses, each flit drawn for one of two egresses
+      for (int i = 0; i < 2; i++) start_stream(i, STREAM_RANDOM, 0, 2, URGENCY_FIXED, 0);
+      wait_cycles(400);
+      stop_streams();
+      drain_flits(2000);
+      settle();
+
+      // every ingress, each flit drawn for any egress, at full rate
+      for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_RANDOM, 0, PORTS, URGENCY_RANDOM, 0);
+      wait_cycles(1000);
+      stop_streams();
+      drain_flits(2000);
+      settle();
+      check_counters_plain();
+    endtask
+
+    static task automatic run_pressure();
+      int worst = 0;
+      int latency;
+      int values [$] = '{2, 3, 1, 0, 3, 0, 1, 2, 0};
+      int promoted [PORTS];
+      int stalls [PORTS];
+
+      start_up();
+      zero_load_probe(2);
+
+      // idle queues show no pressure
+      wait_cycles(10);
+      for (int i = 0; i < PORTS; i++) expect_pressure(i, 0, "idle");
+
+      // ingress 3 waits on egress 2 behind an urgency-7 stream from ingress 7
+      start_stream(7, STREAM_FIXED, 2, 0, URGENCY_FIXED, 7);
+      wait_cycles(50);
+      for (int q = 0; q < 12; q++) offer(3, 2, 0);
+      wait_cycles(60);
+      if (expect_queue[3][2].size() < 2) fail("ingress 3 was not held behind the urgency-7 stream");
+      expect_pressure(3, 0, "held at urgency 0");
+      foreach (values[k]) begin
+        measure_pressure(3, 2, values[k], latency);
+        if (latency < 0) fail($sformatf("egress pressure %0d never reached ingress 3", values[k]));
+        else if (latency > worst) worst = latency;
+        wait_cycles(12);
+        for (int i = 0; i < PORTS; i++) if (i != 3 && i != 7) expect_pressure(i, 0, "empty queue");
+      end
+      $display("FIGURE pressure_latency_cycles %0d", worst);
+      if (worst > PRESSURE_LIMIT) fail($sformatf("pressure took %0d cycles to reach the ingress", worst));
+
+      // blocked urgency against the thresholds
+      egr_pressure[2] = 2'd0;
+      offer(3, 2, 5);
+      wait_cycles(40);
+      expect_pressure(3, 2, "blocked urgency 5, thresholds 2 4 6");
+      ring_write(REG_THRESH, {23'h0, 3'd7, 3'd6, 3'd6});
+      wait_config();
+      wait_cycles(10);
+      expect_pressure(3, 0, "blocked urgency 5, thresholds 6 6 7");
+      ring_write(REG_THRESH, {23'h0, 3'd5, 3'd2, 3'd1});
+      wait_config();
+      wait_cycles(10);
+      expect_pressure(3, 3, "blocked urgency 5, thresholds 1 2 5");
+      ring_write(REG_MAP + 8'd3, map_entry(IDENTITY_MAP, 5, 0));
+      ring_write(REG_THRESH, {23'h0, DEFAULT_THRESH});
+      wait_config();
+      wait_cycles(10);
+      expect_pressure(3, 2, "queued flit keeps the urgency mapped on arrival");
+      ring_write(REG_MAP + 8'd3, {8'h0, IDENTITY_MAP});
+      wait_config();
+      stop_streams();
+      settle();
+
+      // promotion: urgency 6 behind six urgency-1 flits wins against urgency 4
+      read_counters();
+      for (int i = 0; i < PORTS; i++) begin
+        promoted[i] = int'(counter_value[8+i]);
+        stalls[i] = int'(counter_value[24+i]);
+      end
+      start_stream(7, STREAM_FIXED, 2, 0, URGENCY_FIXED, 7);
+      wait_cycles(50);
+      for (int q = 0; q < 6; q++) offer(3, 2, 1);
+      offer(3, 2, 6);
+      for (int q = 0; q < 8; q++) offer(4, 2, 4);
+      wait_cycles(60);
+      delivery_log[2].delete();
+      log_on[2] = 1'b1;
+      stop_streams();
+      drain_flits();
+      log_on[2] = 1'b0;
+      begin
+        int observed [$];
+        int expected [$];
+        for (int k = 0; k < delivery_log[2].size(); k++) if (delivery_log[2][k].ingress != 3'd7) observed.push_back(int'(delivery_log[2][k].ingress));
+        for (int q = 0; q < 7; q++) expected.push_back(3);
+        for (int q = 0; q < 8; q++) expected.push_back(4);
+        if (!same_sequence(observed, expected))
+          fail($sformatf("promotion: order %s, expected %s", sequence_text(observed), sequence_text(expected)));
+      end
+      settle();
+      promoted[3] += 6;
+      check_counters(promoted, stalls);
+
+      // credit starvation raises the pressure to 3
+      drain_enable[5] = 1'b0;
+      for (int q = 0; q < 90; q++) offer(1, 5, 0);
+      wait_output_stops(5, 40);
+      wait_cycles(10);
+      expect_pressure(1, 3, "credit starvation");
+      expect_pressure(0, 0, "empty queue");
+      drain_enable[5] = 1'b1;
+      settle();
+      expect_pressure(1, 0, "drained");
+    endtask
+
+    static task automatic run_core_reset();
+      int promoted_zero [PORTS] = '{default: 0};
+
+      start_up();
+      zero_load_probe(2);
+
+      // a programmed map
+      ring_write(REG_MAP + 8'd3, map_entry(IDENTITY_MAP, 1, 7));
+      wait_config();
+      expect_winner(3, 1, 4, 5, 6, "programmed map");
+
+      // core reset in mid-traffic
+      for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_RANDOM, 0, 0, URGENCY_RANDOM, 0, 0, 80);
+      for (int j = 0; j < PORTS; j++) credit_delay[j] = 1 + random_below(12);
+      wait_cycles(400);
+      assert_core_reset();
+      stop_streams();
+      offer(0, 3, 2);                   // offered in the first cycle ingress 0 holds a credit
+      offer(5, 0, 2);
+      begin
+        logic [31:0] value;
+        ring_read(REG_ID, value);
+        ring_read(REG_MAP + 8'd3, value);
+      end
+      wait_cycles(random_below(6));
+      release_core();
+      note($sformatf("core reset dropped %0d queued flits", dropped_flits));
+      wait_ready();
+      settle();
+      for (int i = 1; i < PORTS; i++)
+        if (i != 5 && up_last_initial_pulse[i] - up_first_pulse[i] != QUEUE_CREDITS - 1)
+          fail($sformatf("ingress %0d returned its 64 credits over %0d cycles", i,
+                         up_last_initial_pulse[i] - up_first_pulse[i] + 1));
+      note($sformatf("credit return began %0d cycles after the reset pin rose", up_first_pulse[1] - core_release_cycle));
+      check_counters(promoted_zero, promoted_zero);
+      begin
+        logic [31:0] value;
+        ring_read(REG_MAP + 8'd3, value);
+      end
+      expect_winner(3, 1, 4, 5, 6, "map reloaded after a core reset");
+      expect_winner(3, 2, 4, 5, 6, "map reloaded after a core reset");
+
+      // traffic resumes
+      for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_RANDOM, 0, 0, URGENCY_RANDOM, 0, 0, 80);
+      wait_cycles(300);
+      stop_streams();
+      settle();
+
+      // with the ring held in reset the core never becomes ready, so no credit may return
+      ring_sync();
+      assert_ring_reset(1.7);
+      core_reset(8);
+      wait_cycles(300);
+      for (int i = 0; i < PORTS; i++)
+        if (up_pulses[i] != 0) fail($sformatf("ingress %0d returned credits before its configuration was loaded", i));
+      ring_sync();
+      release_ring();
+      work_map = '{default: IDENTITY_MAP};
+      use_map = work_map;
+      wait_ready();
+      expect_winner(3, 1, 4, 5, 6, "defaults loaded after both resets");
+    endtask
+
+    static task automatic run_ring_reset();
+      logic [31:0] value;
+      int ticket;
+      int ignored;
+
+      start_up();
+      zero_load_probe(5);
+
+      ring_write(REG_MAP + 8'd2, map_entry(IDENTITY_MAP, 0, 7));
+      ring_write(REG_THRESH, {23'h0, 3'd7, 3'd5, 3'd3});
+      wait_config();
+      expect_winner(2, 0, 6, 3, 4, "programmed map");
+
+      // ring reset in mid-traffic
+      for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_RANDOM, 0, 0, URGENCY_RANDOM, 0, 0, 70);
+      ring_background_percent = 60;
+      wait_cycles(300);
+      ring_background_percent = 0;
+      repeat (3) ring_sync();
+      ring_reset(4 + random_below(4));
+
+      // one message while the node is still in reset, one in its first cycle out of it
+      ring_issue_raw({RING_ID, OP_WRITE, REG_MAP + 8'd7, 32'h0012_3456}, '0, ignored, ring_release_cycle + 1, 1'b0);
+      ring_issue(OP_READ, REG_ID, 0, ticket, ring_release_cycle + RELEASE_EDGES);
+      ring_wait(ticket);
+      for (int k = 0; k < PORTS; k++) ring_read(REG_MAP + 8'(k), value);
+      ring_read(REG_THRESH, value);
+      ring_background_percent = 30;
+      wait_cycles(300);
+      ring_background_percent = 0;
+      stop_streams();
+      settle();
+      check_counters_plain();
+      expect_winner(2, 0, 6, 3, 4, "map in use after a ring reset");
+
+      // the next write transfers the whole working set, now defaults but for the write
+      ring_write(REG_MAP + 8'd5, map_entry(IDENTITY_MAP, 7, 0));
+      wait_config();
+      expect_winner(2, 0, 6, 3, 4, "defaults after the next write");
+    endtask
+
+    static task automatic run_reset_skew();
+      int skews [$] = '{-32, -31, -17, -1, 0, 1, 15, 31};
+      start_up();
+      for (int trial = 0; trial < 4; trial++) begin
+        settle();
+        for (int j = 0; j < PORTS; j++)
+          credit_skew[j] = (trial < 2) ? skews[(j + 3 * trial) % PORTS] : random_below(64) - 32;
+        core_reset(3 + random_below(10));
+        wait_ready();
+        for (int j = 0; j < PORTS; j++) drain_enable[j] = 1'b0;
+        for (int i = 0; i < PORTS; i++) for (int q = 0; q < 80; q++) offer(i, (i + trial) % PORTS, 0);
+        for (int j = 0; j < PORTS; j++) wait_output_stops(j, 40);
+        for (int j = 0; j < PORTS; j++)
+          if (down_buffer[j] != DOWNSTREAM_CREDITS)
+            fail($sformatf("skew %0d: egress %0d sent %0d flits on 64 credits", credit_skew[j], j, down_buffer[j]));
+        for (int j = 0; j < PORTS; j++) drain_enable[j] = 1'b1;
+        settle();
+      end
+      for (int j = 0; j < PORTS; j++) credit_skew[j] = 0;
+    endtask
+
+    // each map entry is read by racing it against a reference flit at mapped urgency 3
+    static task automatic probe_map(int ingress, int reference, int egress, output logic [7:0] wins);
+      int winner;
+      for (int raw = 0; raw < 8; raw++) begin
+        probe_pair(ingress, raw, reference, 3, egress, winner);
+        wins[raw] = (winner == ingress);
+      end
+    endtask
+
+    static task automatic run_ring_reset_write();
+      logic [23:0] patterns [2];
+      logic [7:0] expected_wins [2];
+      logic [7:0] wins;
+      int current;
+      int outcome_old = 0;
+      int outcome_new = 0;
+      patterns[0] = map_pattern(7, 0);
+      patterns[1] = map_pattern(0, 7);
+      expected_wins[0] = 8'b0101_0101;
+      expected_wins[1] = 8'b1010_1010;
+
+      start_up();
+      ring_write(REG_MAP + 8'd2, {8'h0, patterns[0]});
+      wait_config();
+      probe_map(2, 6, 4, wins);
+      if (wins != expected_wins[0]) fail($sformatf("programmed map reads back by arbitration as %b", wins));
+      current = 0;
+
+      for (int trial = 0; trial < 10; trial++) begin
+        int ticket;
+        int next = 1 - current;
+        real delay = real'(random_below(90000)) / 1000.0;
+        ring_sync();
+        ring_issue(OP_WRITE, REG_MAP + 8'd2, {8'h0, patterns[next]}, ticket);
+        fork
+          ring_wait(ticket);
+          begin
+            assert_ring_reset(delay);
+            repeat (2 + random_below(3)) @(negedge ring_clk);
+            release_ring();
+          end
+        join
+        repeat (12) ring_sync();
+        begin
+          logic [31:0] value;
+          ring_read(REG_MAP + 8'd2, value);
+        end
+        probe_map(2, 6, 4, wins);
+        if (wins == expected_wins[current]) outcome_old++;
+        else if (wins == expected_wins[next]) begin
+          outcome_new++;
+          current = next;
+        end else
+          fail($sformatf("trial %0d, reset %0.3f ns after the write: map in use is a mixture (%b)", trial, delay, wins));
+        use_map[2] = patterns[current];
+      end
+      note($sformatf("ring reset during a map write: %0d kept the old map, %0d took the new one", outcome_old, outcome_new));
+    endtask
+
+    static task automatic run_config();
+      logic [31:0] value;
+      int ticket [8];
+      int stalls [PORTS];
+      int promoted [PORTS];
+      longint lower [32];
+      longint upper [32];
+      longint stall_start;
+
+      start_up();
+      zero_load_probe(7);
+
+      // register map
+      ring_read(REG_ID, value);
+      for (int k = 0; k < PORTS; k++) ring_read(REG_MAP + 8'(k), value);
+      ring_read(REG_THRESH, value);
+      ring_read(REG_CTRL, value);
+      ring_read(REG_STATUS, value);
+      ring_read(8'h0C, value);
+      ring_read(8'h30, value);
+      ring_read(8'hFF, value);
+      ring_write(REG_ID, 32'h1234_5678);
+      ring_write(REG_STATUS, 32'hFFFF_FFFF);
+      ring_write(8'h0F, 32'hFFFF_FFFF);
+      ring_write(REG_FLITS_IN + 8'd1, 32'hFFFF_FFFF);
+      ring_write(REG_MAP + 8'd6, 32'hFFFF_FFFF);
+      ring_write(REG_THRESH, 32'hFFFF_FFFF);
+      ring_write(REG_MAP + 8'd6, {8'h0, IDENTITY_MAP});
+      ring_write(REG_THRESH, {23'h0, DEFAULT_THRESH});
+      wait_config();
+
+      // forwarding, and own messages back to back
+      ring_sync();
+      ring_issue_raw({6'd9, OP_WRITE, REG_MAP, 32'h0000_0000}, {6'd9, OP_WRITE, REG_MAP, 32'h0000_0000}, ticket[0]);
+      ring_issue_raw({RING_ID, OP_RESPONSE, REG_MAP, 32'h0000_0001}, {RING_ID, OP_RESPONSE, REG_MAP, 32'h0000_0001}, ticket[1]);
+      ring_issue_raw({RING_ID, OP_OTHER, REG_MAP, 32'h0000_0002}, {RING_ID, OP_OTHER, REG_MAP, 32'h0000_0002}, ticket[2]);
+      ring_issue(OP_READ, REG_ID, 0, ticket[3]);
+      ring_issue_raw({6'd4, OP_READ, REG_ID, 32'hDEAD_BEEF}, {6'd4, OP_READ, REG_ID, 32'hDEAD_BEEF}, ticket[4]);
+      ring_issue(OP_WRITE, REG_MAP + 8'd1, {8'h0, IDENTITY_MAP}, ticket[5]);
+      ring_issue(OP_READ, REG_MAP + 8'd1, 0, ticket[6]);
+      ring_issue_raw({6'd63, OP_RESPONSE, 8'h55, 32'hAAAA_5555}, {6'd63, OP_RESPONSE, 8'h55, 32'hAAAA_5555}, ticket[7]);
+      for (int k = 0; k < 8; k++) ring_wait(ticket[k]);
+      ring_background_percent = 70;
+      repeat (40) ring_sync();
+      ring_background_percent = 0;
+      wait_config();
+
+      // configuration written during traffic, with downstreams stopping and restarting
+      for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_RANDOM, 0, 0, URGENCY_RANDOM, 0, 0, 75);
+      for (int j = 0; j < PORTS; j++) begin
+        credit_delay[j] = 1 + random_below(16);
+        drain_percent[j] = (j < 4) ? 80 + random_below(21) : 100;
+      end
+      ring_background_percent = 20;
+      for (int round = 0; round < 4; round++) begin
+        for (int k = 0; k < PORTS; k++) begin
+          logic [23:0] map;
+          for (int raw = 0; raw < 8; raw++) map[3*raw +: 3] = 3'(random_below(8));
+          ring_write(REG_MAP + 8'(k), {8'h0, map});
+        end
+        ring_write(REG_THRESH, {23'h0, 9'(random32())});
+        drain_enable[round] = 1'b0;
+        wait_cycles(120);
+        drain_enable[round] = 1'b1;
+        wait_cycles(60);
+      end
+      ring_background_percent = 0;
+      for (int k = 0; k < PORTS; k++) ring_write(REG_MAP + 8'(k), {8'h0, IDENTITY_MAP});
+      ring_write(REG_THRESH, {23'h0, DEFAULT_THRESH});
+      wait_config();
+      stop_streams();
+      settle();
+      for (int j = 0; j < PORTS; j++) begin
+        credit_delay[j] = 2;
+        drain_percent[j] = 100;
+      end
+      check_counters_plain();
+      for (int j = 4; j < PORTS; j++)
+        if (counter_value[24+j] !== 32'h0) fail($sformatf("STALLS_%0d counted %0d cycles, its credits never ran out", j, counter_value[24+j]));
+      expect_winner(1, 2, 5, 6, 0, "map restored after writes in traffic");
+
+      // snapshot during traffic, and a counter read while the snapshot is busy
+      for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_RANDOM, 0, 0, URGENCY_RANDOM, 0, 0, 90);
+      wait_cycles(200);
+      ring_sync();
+      ring_issue(OP_WRITE, REG_CTRL, 32'h1, ticket[0]);
+      ring_issue(OP_READ, REG_FLITS_IN, 0, ticket[1]);
+      ring_wait(ticket[0]);
+      ring_wait(ticket[1]);
+      if (ring_result[ticket[1]] !== 32'h0)
+        fail($sformatf("FLITS_IN_0 read %0d while the snapshot was busy", ring_result[ticket[1]]));
+      repeat (10) ring_sync();
+      @(negedge core_clk);
+      for (int n = 0; n < PORTS; n++) begin
+        lower[n] = bench_flits_in[n];
+        lower[16+n] = bench_flits_out[n];
+      end
+      read_counters();
+      for (int n = 0; n < PORTS; n++) begin
+        upper[n] = bench_flits_in[n];
+        upper[16+n] = bench_flits_out[n];
+      end
+      for (int n = 0; n < PORTS; n++) begin
+        if (longint'(counter_value[n]) < lower[n] || longint'(counter_value[n]) > upper[n])
+          fail($sformatf("FLITS_IN_%0d snapshot %0d outside %0d..%0d", n, counter_value[n], lower[n], upper[n]));
+        if (longint'(counter_value[16+n]) < lower[16+n] || longint'(counter_value[16+n]) > upper[16+n])
+          fail($sformatf("FLITS_OUT_%0d snapshot %0d outside %0d..%0d", n, counter_value[16+n], lower[16+n], upper[16+n]));
+      end
+      stop_streams();
+      settle();
+
+      // full queue: 64 credits in the downstream buffer, staging full, 64 flits queued at the ingress
+      read_counters();
+      for (int n = 0; n < PORTS; n++) begin
+        stalls[n] = int'(counter_value[24+n]);
+        promoted[n] = int'(counter_value[8+n]);
+      end
+      credit_delay[5] = 1;
+      drain_enable[5] = 1'b0;
+      for (int q = 0; q < 150; q++) offer(2, 5, 0);
+      wait_output_stops(5, 60);
+      wait_cycles(40);
+      watch_restart[5] = 1'b1;
+      stall_start = zero_credit_cycle[5];
+      if (down_buffer[5] != DOWNSTREAM_CREDITS) fail($sformatf("egress 5 passed %0d flits on 64 credits", down_buffer[5]));
+      if (up_credits[2] != 0) fail($sformatf("ingress 2 with a full queue left %0d credits upstream", up_credits[2]));
+      if (expect_queue[2][5].size() != QUEUE_CREDITS + STAGE_DEPTH)
+        fail($sformatf("ingress 2 and egress 5 hold %0d flits, expected 64 queued and 6 staged", expect_queue[2][5].size()));
+      if (offer_queue[2].size() != 150 - 2 * QUEUE_CREDITS - STAGE_DEPTH)
+        fail($sformatf("%0d flits accepted into a full switch", 150 - offer_queue[2].size()));
+      expect_pressure(2, 3, "full queue behind a starved egress");
+      drain_enable[5] = 1'b1;
+      settle();
+      credit_delay[5] = 2;
+      begin
+        longint estimate = restart_pulse_cycle[5] - stall_start + 1;
+        read_counters();
+        if (longint'(counter_value[24+5] - 32'(stalls[5])) < estimate - 3 || longint'(counter_value[24+5] - 32'(stalls[5])) > estimate + 3)
+          fail($sformatf("STALLS_5 grew by %0d, the egress held a flit without a credit for about %0d cycles",
+                         counter_value[24+5] - 32'(stalls[5]), estimate));
+        for (int n = 0; n < PORTS; n++)
+          if (n != 5 && counter_value[24+n] !== 32'(stalls[n])) fail($sformatf("STALLS_%0d grew without a stall", n));
+        if (counter_value[8+2] !== 32'(promoted[2])) fail("PROMOTED_2 grew on a uniform queue");
+      end
+    endtask
+
+    static task automatic run_random();
+      start_up();
+      zero_load_probe(random_below(8));
+      for (int phase = 0; phase < 5; phase++) begin
+        for (int i = 0; i < PORTS; i++)
+          start_stream(i, 1 + random_below(4), random_below(PORTS), random_below(PORTS),
+                       random_below(2), random_below(8), random_below(3), 30 + random_below(71));
+        for (int i = 0; i < PORTS; i++)
+          note($sformatf("ingress %0d stream kind %0d to %0d and %0d, urgency kind %0d level %0d, gap %0d, load %0d%%", i,
+                         stream_mode[i], stream_dest[i], stream_second[i], stream_urgency_mode[i], stream_urgency[i],
+                         stream_gap[i], stream_percent[i]));
+        for (int j = 0; j < PORTS; j++) begin
+          credit_delay[j] = random_below(20);
+          drain_percent[j] = 50 + random_below(51);
+          egr_pressure[j] = 2'(random_below(4));
+        end
+        ring_background_percent = random_below(50);
+        for (int step = 0; step < 8; step++) begin
+          int pick = random_below(PORTS);
+          case (random_below(4))
+            0: begin
+              drain_enable[pick] = ~drain_enable[pick];
+              note($sformatf("downstream %0d drain %s", pick, drain_enable[pick] ? "on" : "off"));
+            end
+            1: begin
+              return_enable[pick] = ~return_enable[pick];
+              note($sformatf("downstream %0d credit return %s", pick, return_enable[pick] ? "on" : "off"));
+            end
+            2: begin
+              logic [23:0] map;
+              for (int raw = 0; raw < 8; raw++) map[3*raw +: 3] = 3'(random_below(8));
+              note($sformatf("urgency map %0d set to %h", pick, map));
+              ring_write(REG_MAP + 8'(pick), {8'h0, map});
+            end
+            default: egr_pressure[pick] = 2'(random_below(4));
+          endcase
+          wait_cycles(40 + random_below(80));
+        end
+        for (int j = 0; j < PORTS; j++) begin
+          drain_enable[j] = 1'b1;
+          return_enable[j] = 1'b1;
+        end
+      end
+      ring_background_percent = 0;
+      stop_streams();
+      settle();
+      for (int j = 0; j < PORTS; j++) begin
+        egr_pressure[j] = 2'd0;
+        credit_delay[j] = 2;
+        drain_percent[j] = 100;
+      end
+      wait_config();
+      check_counters_plain();
+    endtask
+
+  endclass
+
+  // LINK AND RING MODELS
+  // outputs are judged only once the reset held from time zero has acted
+  task automatic monitor_egress();
+    if (cycle < 6) return;
+    for (int j = 0; j < PORTS; j++) begin
+      if (egr_valid[j] === 1'b1) begin
+        if (bench::core_quiet(cycle)) bench::fail($sformatf("egress %0d valid while the core is in reset", j));
+        if (switch_credits[j] <= 0) bench::fail($sformatf("egress %0d sent without a credit", j));
+        else switch_credits[j]--;
+        if (switch_credits[j] == 0) zero_credit_cycle[j] = cycle;
+        if (core_rst_n && cycle > core_live_cycle) begin
+          down_buffer[j]++;
+          if (down_buffer[j] > DOWNSTREAM_CREDITS) bench::fail($sformatf("downstream buffer %0d overflowed", j));
+        end
+        bench::scoreboard_check(j, egr_flit[j]);
+        bench_flits_out[j]++;
+        last_output_cycle[j] = cycle;
+      end else if (egr_valid[j] !== 1'b0 && cycle >= core_assert_cycle + 5)
+        bench::fail($sformatf("egress %0d valid is unknown", j));
+    end
+  endtask
+
+  // an ingress's oldest flit waits on an egress that has held credits for a while and has gone quiet
+  task automatic monitor_progress();
+    for (int j = 0; j < PORTS; j++) if (switch_credits[j] <= 0) last_starved_cycle[j] = cycle;
+    for (int i = 0; i < PORTS; i++) begin
+      int dest = -1;
+      longint oldest = cycle;
+      for (int j = 0; j < PORTS; j++)
+        if (expect_queue[i][j].size() > 0 && longint'(expect_queue[i][j][0].stamp) < oldest) begin
+          oldest = longint'(expect_queue[i][j][0].stamp);
+          dest = j;
+        end
+      if (dest < 0 || stall_reported[i]) continue;
+      if (cycle - oldest > 200 && cycle - last_output_cycle[dest] > 200 && cycle - last_starved_cycle[dest] > 50) begin
+        bench::fail($sformatf("no progress: ingress %0d's oldest flit (tag %h, for egress %0d, taken at cycle %0d) waits while egress %0d holds %0d credits and has sent nothing since cycle %0d",
+                              i, expect_queue[i][dest][0].flit[283:262], dest, oldest, dest, switch_credits[dest],
+                              last_output_cycle[dest]));
+        stall_reported[i] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic monitor_ingress();
+    if (cycle < 6) return;
+    for (int i = 0; i < PORTS; i++) begin
+      if (ing_credit[i] === 1'b1) begin
+        if (cycle >= core_assert_cycle + 5 && (!core_rst_n || cycle < core_credit_cycle))
+          bench::fail($sformatf("ingress %0d returned a credit during reset or ahead of the start delay", i));
+        else if (core_rst_n && cycle > core_live_cycle) begin
+          up_credits[i]++;
+          up_pulses[i]++;
+          if (up_pulses[i] == 1) up_first_pulse[i] = cycle;
+          if (up_pulses[i] == QUEUE_CREDITS) up_last_initial_pulse[i] = cycle;
+          if (up_credits[i] > QUEUE_CREDITS) bench::fail($sformatf("ingress %0d returned more than 64 credits", i));
+        end
+      end else if (ing_credit[i] !== 1'b0 && cycle >= core_assert_cycle + 5)
+        bench::fail($sformatf("ingress %0d credit is unknown", i));
+      if ($isunknown(ing_pressure[i]) && cycle >= core_assert_cycle + 5)
+        bench::fail($sformatf("ingress %0d pressure is unknown", i));
+      if (ing_pressure[i] !== pressure_now[i]) begin
+        pressure_now[i] = ing_pressure[i];
+        pressure_change_cycle[i] = cycle - 1;
+      end
+    end
+  endtask
+
+  task automatic model_downstream();
+    for (int j = 0; j < PORTS; j++) begin
+      bit pulse = 1'b0;
+      if (!core_rst_n) begin
+        egr_credit[j] <= 1'b0;
+        down_pulse_last[j] = 1'b0;
+        down_buffer[j] = 0;
+        credit_due[j].delete();
+        initial_remaining[j] = 0;
+        continue;
+      end
+      if (down_pulse_last[j]) switch_credits[j]++;
+
+      // drain
+      if (drain_enable[j] && down_buffer[j] > 0 && cycle % drain_period[j] == 0 &&
+          (drain_percent[j] >= 100 || bench::random_below(100) < drain_percent[j])) begin
+        down_buffer[j]--;
+        credit_due[j].push_back(cycle + credit_delay[j]);
+      end
+
+      // credit return
+      if (return_enable[j]) begin
+        if (initial_remaining[j] > 0 && cycle >= initial_start[j]) begin
+          pulse = 1'b1;
+          initial_remaining[j]--;
+        end else if (credit_due[j].size() > 0 && credit_due[j][0] <= cycle) begin
+          pulse = 1'b1;
+          void'(credit_due[j].pop_front());
+        end
+      end
+      if (pulse && watch_restart[j]) begin
+        restart_pulse_cycle[j] = cycle;
+        watch_restart[j] = 1'b0;
+      end
+      egr_credit[j] <= pulse;
+      down_pulse_last[j] = pulse;
+    end
+  endtask
+
+  task automatic model_upstream();
+    for (int i = 0; i < PORTS; i++) begin
+      entry_t item;
+      bit send = 1'b0;
+      item = '0;
+      if (!core_rst_n) begin
+        ing_valid[i] <= 1'b0;
+        up_credits[i] = 0;
+        continue;
+      end
+      if (offer_queue[i].size() > 0) begin
+        if (up_credits[i] > 0 && offer_queue[i][0].stamp <= cycle) begin
+          item = offer_queue[i].pop_front();
+          send = 1'b1;
+        end
+      end else if (stream_mode[i] != STREAM_OFF && stream_remaining[i] != 0) begin
+        if (stream_wait[i] > 0) stream_wait[i]--;
+        else if (up_credits[i] > 0 && (stream_percent[i] >= 100 || bench::random_below(100) < stream_percent[i])) begin
+          item.flit = bench::stream_flit(i);
+          send = 1'b1;
+          stream_wait[i] = stream_gap[i];
+          if (stream_remaining[i] > 0) stream_remaining[i]--;
+        end
+      end
+      if (send) begin
+        ing_valid[i] <= 1'b1;
+        ing_flit[i] <= item.flit;
+        up_credits[i]--;
+        item.stamp = 64'(cycle);
+        expect_queue[i][int'(item.flit[258:256])].push_back(item);
+        outstanding++;
+        bench_flits_in[i]++;
+      end else
+        ing_valid[i] <= 1'b0;
+    end
+  endtask
+
+  task automatic ring_monitor();
+    ring_item_t item;
+    if (ring_cycle < 6) return;
+    if (ring_out_valid === 1'b1) begin
+      if (ring_cycle >= ring_assert_cycle + 5 && ring_cycle <= ring_live_cycle)
+        bench::fail($sformatf("ring output valid during ring reset (%h)", ring_out_data));
+      if (ring_expect.size() == 0)
+        bench::fail($sformatf("ring output %h answers or forwards no message", ring_out_data));
+      else begin
+        item = ring_expect.pop_front();
+        void'(ring_deadline.pop_front());
+        if ((ring_out_data & item.mask) !== (item.expected & item.mask))
+          bench::fail($sformatf("ring output %h, expected %h (mask %h) for message %h", ring_out_data, item.expected,
+                         item.mask, item.message));
+        ring_result[item.ticket % 4096] = ring_out_data[31:0];
+        ring_done[item.ticket % 4096] = 1'b1;
+      end
+    end else if (ring_out_valid !== 1'b0 && ring_cycle >= ring_assert_cycle + 5)
+      bench::fail("ring output valid is unknown");
+
+    if (ring_expect.size() > 0 && ring_deadline[0] < ring_cycle && ring_rst_n && ring_cycle > ring_live_cycle) begin
+      item = ring_expect.pop_front();
+      void'(ring_deadline.pop_front());
+      bench::fail($sformatf("ring message %h got no output within four ring cycles", item.message));
+      ring_result[item.ticket % 4096] = 'x;
+      ring_done[item.ticket % 4096] = 1'b1;
+    end
+
+    // messages caught by a ring reset may be lost
+    if (ring_cycle == ring_assert_cycle + 4)
+      while (ring_expect.size() > 0) begin
+        item = ring_expect.pop_front();
+        void'(ring_deadline.pop_front());
+        ring_result[item.ticket % 4096] = 'x;
+        ring_done[item.ticket % 4096] = 1'b1;
+      end
+  endtask
+
+  task automatic ring_driver();
+    ring_item_t item;
+    bit live = ring_rst_n && ring_cycle + 1 >= ring_live_cycle;
+    if (ring_send.size() > 0 && ring_send[0].not_before <= 64'(ring_cycle)) begin
+      item = ring_send.pop_front();
+      ring_in_valid <= 1'b1;
+      ring_in_data <= item.message;
+      if (item.expect_output && live) begin
+        ring_expect.push_back(item);
+        ring_deadline.push_back(ring_cycle + 4);
+      end else
+        ring_done[item.ticket % 4096] = 1'b1;
+    end else if (ring_background_percent > 0 && live && bench::random_below(100) < ring_background_percent) begin
+      item = '0;
+      item.message = bench::foreign_message();
+      item.expected = item.message;
+      item.mask = '1;
+      item.ticket = 32'(4095);
+      ring_in_valid <= 1'b1;
+      ring_in_data <= item.message;
+      ring_expect.push_back(item);
+      ring_deadline.push_back(ring_cycle + 4);
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= {RING_ID, OP_WRITE, REG_MAP, 32'hFFFF_FFFF};   // must be ignored while invalid
+    end
+  endtask
+
+  // PROCESSES
+  initial begin
+    #600000;
+    bench::fail("watchdog: the run did not finish in 600 us");
+    bench::finish_run();
+  end
+
+  always @(negedge core_clk) if (error_count > ERROR_LIMIT) bench::finish_run();
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    if (!core_rst_n && !core_reset_seen) begin
+      core_reset_seen = 1'b1;
+      core_assert_cycle = cycle;
+      core_live_cycle = 64'h3FFF_FFFF_FFFF_FFFF;
+      core_credit_cycle = 64'h3FFF_FFFF_FFFF_FFFF;
+    end
+    monitor_egress();
+    monitor_ingress();
+    monitor_progress();
+    if (cycle == core_assert_cycle + 4) bench::flush_after_reset();
+    model_downstream();
+    model_upstream();
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    if (!ring_rst_n && !ring_reset_seen) begin
+      ring_reset_seen = 1'b1;
+      ring_assert_cycle = ring_cycle;
+      ring_live_cycle = 64'h3FFF_FFFF_FFFF_FFFF;
+    end
+    ring_monitor();
+    ring_driver();
+  end
+
+    initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    bench::note($sformatf("test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period));
+    case (test_name)
+      "workload": bench::run_workload();
+      "contention": bench::run_contention();
+      "congestion": bench::run_congestion();
+      "alternating": bench::run_alternating();
+      "destinations": bench::run_destinations();
+      "pressure": bench::run_pressure();
+      "core_reset": bench::run_core_reset();
+      "ring_reset": bench::run_ring_reset();
+      "reset_skew": bench::run_reset_skew();
+      "ring_reset_write": bench::run_ring_reset_write();
+      "config": bench::run_config();
+      "random": bench::run_random();
+      default: bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench::settle();
+    if (zero_load_count > 0) $display("FIGURE uncontended_latency_cycles %0d", zero_load_max);
+    bench::note($sformatf("%0d flits dropped by core resets, %0d errors", dropped_flits, error_count));
+    bench::finish_run();
+  end
+
+endmodule
