@@ -6,8 +6,9 @@ export TMPDIR := /tmp
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT := build/kit
 
-.PHONY: all place-output_port synth-output_port floorplan-output_port views-output_port \
-        picture-output_port check-output_port early-output_port clean-output_port FORCE
+.PHONY: all place-output_port synth-output_port floorplan-output_port cts-output_port route-output_port \
+        eco-output_port views-output_port gds-output_port picture-output_port check-output_port \
+        signoff-output_port early-output_port clean-output_port FORCE
 .DELETE_ON_ERROR:
 
 all: place-output_port
@@ -45,16 +46,24 @@ OP := build/output_port
 OP_RTL := $(addprefix rtl/,output_port.sv age_arbiter.sv xbar_column.sv output_staging.sv egress_credit.sv clock_gate.sv)
 OP_FUNC_SDC := constraints/output_port/func.sdc
 OP_SHIFT_SDC := constraints/output_port/shift.sdc
-OP_FLOW := flow/lib/flow.tcl flow/output_port/setup.tcl
+OP_FLOW := flow/lib/flow.tcl flow/lib/eco.tcl flow/output_port/setup.tcl
 OP_DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+
+PYTHON_EXE ?= python3
+OP_GDS := $(OP)/output_port.gds
+CELL_GDS := $(patsubst %,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds,L R SL)
 
 OP_ENV := DESIGN_BUILD=$(OP) FUNC_SDC=$(OP_FUNC_SDC) SHIFT_SDC=$(OP_SHIFT_SDC) DONT_USE="$(OP_DONT_USE)"
 
 synth-output_port: $(OP)/synth/output_port.v
 floorplan-output_port: $(OP)/1_floorplan.odb
 place-output_port: $(OP)/2_place.odb $(OP)/reports/place_timing.rpt
+cts-output_port: $(OP)/3_cts.odb
+route-output_port: $(OP)/4_route.odb
+eco-output_port: $(OP)/5_eco.odb
 views-output_port: $(OP)/views/output_port.lef
 picture-output_port: $(OP)/output_port.png
+gds-output_port: $(OP_GDS) $(OP)/output_port.png
 
 # SYNTHESIS
 $(OP)/synth.stamp: FORCE $(LIB_SS)
@@ -89,6 +98,35 @@ $(OP)/2_place.odb $(OP)/reports/place_timing.rpt &: $(OP)/place.stamp
 	@$(OP_ENV) $(call run_pnr,flow/output_port/place.tcl,$(OP)/logs/2_place.log) || { tail -20 $(OP)/logs/2_place.log; exit 1; }
 	@grep -A3 "^worst setup slack" $(OP)/reports/place_timing.rpt
 
+# CLOCK TREE
+$(OP)/cts.stamp: FORCE $(OP)/2_place.odb $(LIB_FF)
+	$(call stamp,$(OP)/2_place.def $(OP_FUNC_SDC) $(OP_FLOW) $(LIB_FF) flow/output_port/clock.tcl,$(PNR_VERSION))
+
+$(OP)/3_cts.odb: $(OP)/cts.stamp
+	@echo "  clock tree of output_port"
+	@$(OP_ENV) $(call run_pnr,flow/output_port/clock.tcl,$(OP)/logs/3_cts.log) || { tail -20 $(OP)/logs/3_cts.log; exit 1; }
+	@cat $(OP)/reports/cts_slack.rpt
+
+# ROUTING
+$(OP)/route.stamp: FORCE $(OP)/3_cts.odb
+	$(call stamp,$(OP)/3_cts.def $(OP_FUNC_SDC) $(OP_FLOW) $(LIB_FF) flow/output_port/route.tcl,$(PNR_VERSION))
+
+$(OP)/4_route.odb: $(OP)/route.stamp
+	@echo "  routing of output_port"
+	@$(OP_ENV) $(call run_pnr,flow/output_port/route.tcl,$(OP)/logs/4_route.log) || { tail -20 $(OP)/logs/4_route.log; exit 1; }
+	@cat $(OP)/reports/route_slack.rpt
+
+# ECO
+# A scripted round on the routed database against extracted wires. It runs
+# and reports even when it has nothing to mend.
+$(OP)/eco.stamp: FORCE $(OP)/4_route.odb
+	$(call stamp,$(OP)/4_route.def $(OP_FUNC_SDC) $(OP_FLOW) $(LIB_FF) flow/output_port/eco.tcl,$(PNR_VERSION))
+
+$(OP)/5_eco.odb: $(OP)/eco.stamp
+	@echo "  ECO of output_port"
+	@$(OP_ENV) $(call run_pnr,flow/output_port/eco.tcl,$(OP)/logs/5_eco.log) || { tail -20 $(OP)/logs/5_eco.log; exit 1; }
+	@cat $(OP)/reports/eco.rpt $(OP)/reports/eco_slack.rpt
+
 # VIEWS
 # Each corner's timing view is written in a session of its own, from the
 # functional constraints without the driving cells.
@@ -96,8 +134,8 @@ $(OP)/views/views.sdc: $(OP_FUNC_SDC)
 	@mkdir -p $(@D)
 	@grep -v '^set_driving_cell' $< > $@
 
-$(OP)/views.stamp: FORCE $(OP)/2_place.odb $(OP)/views/views.sdc $(LIB_TT) $(LIB_FF)
-	$(call stamp,$(OP)/2_place.def $(OP)/views/views.sdc $(OP_FLOW) flow/output_port/views.tcl,$(PNR_VERSION))
+$(OP)/views.stamp: FORCE $(OP)/5_eco.odb $(OP)/views/views.sdc $(LIB_TT) $(LIB_FF)
+	$(call stamp,$(OP)/5_eco.def $(OP)/views/views.sdc $(OP_FLOW) flow/output_port/views.tcl,$(PNR_VERSION))
 
 $(OP)/views/output_port.lef: $(OP)/views.stamp
 	@echo "  views of output_port"
@@ -106,9 +144,19 @@ $(OP)/views/output_port.lef: $(OP)/views.stamp
 	    || { tail -20 $(OP)/logs/views_$$corner.log; exit 1; }; \
 	done
 
+# GDS
+# The cells' own layouts replace their LEF views, and the port pins are
+# drawn on the metal's drawn datatype as well.
+$(OP_GDS): $(OP)/5_eco.odb scripts/stream_gds.py
+	@echo "  GDS of output_port"
+	@$(PYTHON_EXE) scripts/stream_gds.py --def $(OP)/5_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) --cells $(CELL_GDS) --top output_port --out $@ > $(OP)/logs/gds.log 2>&1 \
+	  || { tail -20 $(OP)/logs/gds.log; exit 1; }
+	@tail -1 $(OP)/logs/gds.log
+
 # PICTURE
-$(OP)/output_port.png: $(OP)/2_place.odb flow/lib/picture.tcl
-	@QT_QPA_PLATFORM=offscreen DEF=$(OP)/2_place.def IMAGE=$@ \
+$(OP)/output_port.png: $(OP)/5_eco.odb flow/lib/picture.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$(OP)/5_eco.def IMAGE=$@ \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl > $(OP)/logs/picture.log 2>&1 \
 	  || { tail -20 $(OP)/logs/picture.log; exit 1; }
 
@@ -117,8 +165,15 @@ check-output_port: $(OP)/2_place.odb
 	python3 scripts/check_floorplan.py --def $(OP)/2_place.def --settings flow/output_port/setup.tcl \
 	  --lef $(TECH_LEF) $(CELL_LEFS)
 
+# SIGN-OFF
+# The whole run takes minutes and writes build/signoff/output_port.
+signoff-output_port: $(OP_GDS) $(OP)/5_eco.odb $(OP)/synth/output_port.v
+	signoff run signoff/output_port.toml -j $(THREADS)
+
 early-output_port: $(OP)/2_place.odb
 	signoff run signoff/output_port.toml --early $(OP)/2_place.def
 
 clean-output_port:
 	rm -rf $(OP)
+
+-include flow/enargite_switch/stages.mk

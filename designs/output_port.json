@@ -9,8 +9,18 @@
     "rtl/output_port.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 0.9375, "target_ns": 0.9375}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "enargite_tb",
     "files": [
@@ -29,13 +39,30 @@
     ],
     "inc": [],
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=contention",
+      "+test=congestion",
+      "+test=pressure",
+      "+test=config"
+    ]
   },
-  "spec": null,
+  "spec": "doc/plan.rst",
   "model": null,
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/output_port/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/output_port/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

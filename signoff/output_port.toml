@@ -3,7 +3,7 @@ design = "designs/output_port.json"
 
 [files]
 synth = "build/output_port/synth/output_port.v"
-def = "build/output_port/2_place.def"
+def = "build/output_port/5_eco.def"
 gds = "build/output_port/output_port.gds"
 
 [[mode]]
@@ -93,3 +93,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer to bypass; the port is kept so that every partition and the top share one scan interface"

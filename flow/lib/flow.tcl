@@ -11,6 +11,16 @@ proc read_corner {corner} {
     }
 }
 
+# Several corners in one session, for repairs that must hold at each
+proc read_corners {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $::env(LIB_$corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
 # Wire parasitics and routing layers of the kit, shared by every stage
 proc set_wires {signal_layers clock_layers} {
     source $::env(PLATFORM_DIR)/setRC.tcl
@@ -36,17 +46,49 @@ proc report_stage_timing {file path_count} {
     report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
 }
 
+# Worst setup and hold slack and their totals at each corner
+proc report_corner_slack {file corners} {
+    set out [open $file w]
+    puts $out [format "%-8s %10s %12s %10s %12s" corner setup_ps setup_tns_ps hold_ps hold_tns_ps]
+    foreach corner $corners {
+        puts $out [format "%-8s %10.1f %12.1f %10.1f %12.1f" $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+    puts $out [format "failing ends: %d setup, %d hold" \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+    close $out
+}
+
+# Clock latency and skew at each corner
+proc report_clock_corners {file corners} {
+    close [open $file w]
+    foreach corner $corners {
+        set out [open $file a]
+        puts $out "corner $corner"
+        close $out
+        report_clock_latency -corner $corner >> $file
+        report_clock_skew -corner $corner >> $file
+    }
+}
+
 # Cell count, area and utilization, and the share of each threshold voltage
-# (cell names end in _L, _R or _SL). Taps and endcaps count as physical cells.
+# (cell names end in _L, _R or _SL). Taps and endcaps count as physical
+# cells, and fillers are left out.
 proc report_cell_mix {file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set count 0
     set physical 0
+    set fillers 0
     set area 0.0
     set vts {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            incr fillers
+            continue
+        }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[$master getType] ne "CORE"} {
             incr physical
@@ -63,6 +105,7 @@ proc report_cell_mix {file} {
     set out [open $file w]
     puts $out [format "cells %d" $count]
     puts $out [format "physical_cells %d" $physical]
+    puts $out [format "fillers %d" $fillers]
     puts $out [format "cell_area_um2 %.1f" $area]
     puts $out [format "core_area_um2 %.1f" $core_area]
     puts $out [format "utilization_pct %.1f" [expr {100.0 * $area / $core_area}]]

@@ -1,6 +1,7 @@
 source flow/lib/flow.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
+source flow/lib/eco.tcl
 
 set design output_port
 set build $::env(DESIGN_BUILD)
@@ -48,3 +49,34 @@ set supply_pin_layer M7
 # PLACEMENT
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree is routed, in place of the
+# platform's 51 ohm/um average. The tree is built of LVT buffers for a short
+# insertion delay, from x4 up to x12f, because the branch behind each head
+# and staging clock gate fans out to 284 flops.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+
+# TIMING REPAIR
+# Hold is repaired to 10 ps at both corners: flat timing at the top reads
+# hold inside the block 4 to 6 ps worse than the block alone.
+set repair_corners {SS FF}
+set setup_margin 10
+set hold_margin 10
+
+# ROUTING
+# M1 is left to the cells' own pins, so signals are routed on M2 to M6.
+set route_adjustment 0.25
+set fill_cells {}                         ;# both widths in each threshold voltage, to match the neighbours' implants
+foreach vt {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO
+# The routed database gets the last repairs against extracted wires, with
+# no setup margin left to spend and the same hold margin as before.
+set eco_setup_margin 0

@@ -1,14 +1,27 @@
 source flow/output_port/setup.tcl
 
 set corner $::env(CORNER)
-read_corner $corner
-read_db $build/2_place.odb
-read_sdc $build/views/views.sdc
+set name [string tolower $corner]
+read_corners [list $corner]
+read_db $build/5_eco.odb
 set_wires $signal_layers $clock_layers
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $build/views/views.sdc
 
-write_timing_model -library_name ${design}_[string tolower $corner] \
-    $build/views/${design}_[string tolower $corner].lib
+# PARASITICS
+# ASAP7 has one set of extraction rules, so the slow session writes the one
+# SPEF that serves every corner.
+if {$corner eq "SS"} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build/views/$design.spef
+}
+read_spef $build/views/$design.spef
+
+# VIEWS
+write_timing_model -corner $corner -library_name ${design}_$name $build/views/${design}_$name.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+    write_verilog $build/views/$design.v
 }
+report_clock_latency > $build/reports/views_clock_$name.rpt
+report_corner_slack $build/reports/views_slack_$name.rpt [list $corner]
