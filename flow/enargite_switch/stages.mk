@@ -1,0 +1,98 @@
+# ENARGITE_SWITCH
+SW := build/enargite_switch
+SW_RTL := $(addprefix rtl/,enargite_switch.sv ingress_ctrl.sv head_spine.sv promotion_unit.sv ring_node.sv \
+    ring_core_regs.sv sync_bit.sv reset_sync.sv sram_2p_64x64.sv clock_gate.sv)
+SW_FUNC_SDC := constraints/enargite_switch/func.sdc
+SW_SHIFT_SDC := constraints/enargite_switch/shift.sdc
+SW_FLOW := flow/lib/flow.tcl flow/enargite_switch/setup.tcl
+SW_DONT_USE := DFFHQx4* DFFLQ* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+
+# MACROS
+# The register file has a typical view only, which serves every corner.
+# The partition comes in by the views of its own flow.
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+OP_VIEWS ?= $(OP)/views
+OP_LEF := $(OP_VIEWS)/output_port.lef
+OP_LIB = $(OP_VIEWS)/output_port_$(1).lib
+SW_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(OP_LEF)
+
+SW_ENV := DESIGN_BUILD=$(SW) FUNC_SDC=$(SW_FUNC_SDC) SHIFT_SDC=$(SW_SHIFT_SDC) DONT_USE="$(SW_DONT_USE)" \
+    CELL_LEFS="$(SW_LEFS)" LIB_SS="$(LIB_SS) $(SRAM_LIB) $(call OP_LIB,ss)" \
+    LIB_TT="$(LIB_TT) $(SRAM_LIB) $(call OP_LIB,tt)" LIB_FF="$(LIB_FF) $(SRAM_LIB) $(call OP_LIB,ff)"
+
+.PHONY: synth-enargite_switch floorplan-enargite_switch grid-enargite_switch place-enargite_switch \
+        picture-enargite_switch bumps-enargite_switch early-enargite_switch clean-enargite_switch
+
+synth-enargite_switch: $(SW)/synth/enargite_switch.v
+floorplan-enargite_switch: $(SW)/1_floorplan.odb
+grid-enargite_switch: $(SW)/reports/grid_ir.rpt
+place-enargite_switch: $(SW)/2_place.odb $(SW)/reports/place_timing.rpt
+picture-enargite_switch: $(SW)/enargite_switch.png
+bumps-enargite_switch: signoff/enargite_switch.bumps.toml
+
+# SYNTHESIS
+# The partition is a black box with its slow timing view.
+$(SW)/synth.stamp: FORCE $(LIB_SS) $(OP_LEF)
+	$(call stamp,$(SW_RTL) $(SW_FUNC_SDC) $(SYNTH_SCRIPT) $(LIB_SS) $(SRAM_LIB) $(call OP_LIB,ss),\
+	  $(SYNTH_VERSION) $(SW_DONT_USE))
+
+$(SW)/synth/enargite_switch.v: $(SW)/synth.stamp
+	@mkdir -p $(@D)
+	@echo "  synthesis of enargite_switch"
+	@DESIGN=enargite_switch RTL_FILES="$(SW_RTL)" SDC_FILE=$(SW_FUNC_SDC) SDC_DIR=/opt/signoff \
+	  LIB_FILES="$(LIB_SS) $(SRAM_LIB) $(call OP_LIB,ss)" CELL_LEFS="$(SW_LEFS)" DONT_USE="$(SW_DONT_USE)" \
+	  OUT_DIR=$(@D) $(call run_synthesis,$(@D)) || { tail -20 $(@D)/synth.log; exit 1; }
+	@python3 scripts/count_cells.py $@ $(LIB_SS) > $(@D)/cells.txt
+	@cat $(@D)/cells.txt
+
+# FLOORPLAN AND POWER GRID
+$(SW)/floorplan.stamp: FORCE $(SW)/synth/enargite_switch.v
+	$(call stamp,$(SW)/synth/enargite_switch.v $(SW_FUNC_SDC) $(SW_FLOW) $(SRAM_LEF) $(OP_LEF) \
+	  flow/lib/pins.tcl flow/lib/scan.tcl flow/enargite_switch/floorplan.tcl flow/enargite_switch/pdn.tcl,$(PNR_VERSION))
+
+$(SW)/1_floorplan.odb: $(SW)/floorplan.stamp
+	@mkdir -p $(SW)/logs
+	@echo "  floorplan of enargite_switch"
+	@$(SW_ENV) $(call run_pnr,flow/enargite_switch/floorplan.tcl,$(SW)/logs/1_floorplan.log) \
+	  || { tail -20 $(SW)/logs/1_floorplan.log; exit 1; }
+	@cat $(SW)/reports/floorplan.rpt
+
+# DROP BEFORE PLACEMENT
+$(SW)/reports/grid_ir.rpt: $(SW)/1_floorplan.odb $(SW_FLOW) flow/enargite_switch/grid_ir.tcl
+	@echo "  grid drop of enargite_switch"
+	@$(SW_ENV) $(call run_pnr,flow/enargite_switch/grid_ir.tcl,$(SW)/logs/grid_ir.log) \
+	  || { tail -20 $(SW)/logs/grid_ir.log; exit 1; }
+	@cat $@
+
+# PLACEMENT
+$(SW)/place.stamp: FORCE $(SW)/1_floorplan.odb
+	$(call stamp,$(SW)/1_floorplan.def $(SW_FUNC_SDC) $(SW_FLOW) flow/lib/scan.tcl \
+	  flow/enargite_switch/place.tcl $(SRAM_LIB) $(call OP_LIB,ss),$(PNR_VERSION))
+
+$(SW)/2_place.odb $(SW)/reports/place_timing.rpt &: $(SW)/place.stamp
+	@mkdir -p $(SW)/logs $(SW)/reports
+	@echo "  placement of enargite_switch"
+	@$(SW_ENV) $(call run_pnr,flow/enargite_switch/place.tcl,$(SW)/logs/2_place.log) \
+	  || { tail -20 $(SW)/logs/2_place.log; exit 1; }
+	@grep -A3 "^worst setup slack" $(SW)/reports/place_timing.rpt
+
+# PICTURE
+$(SW)/enargite_switch.png: $(SW)/2_place.odb flow/lib/picture.tcl
+	@$(SW_ENV) QT_QPA_PLATFORM=offscreen DEF=$(SW)/2_place.def IMAGE=$@ \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl > $(SW)/logs/picture.log 2>&1 \
+	  || { tail -20 $(SW)/logs/picture.log; exit 1; }
+
+# BUMPS FOR SIGN-OFF
+# The power grid stage writes the feed points under the bump pads. The
+# sign-off configuration includes a committed copy, renewed here when the
+# grid moves them.
+signoff/enargite_switch.bumps.toml: $(SW)/1_floorplan.odb
+	@cmp -s $(SW)/grid/power_sources.toml $@ || { cp $(SW)/grid/power_sources.toml $@; echo "  $@ renewed"; }
+
+# CHECKS
+early-enargite_switch: $(SW)/2_place.odb signoff/enargite_switch.bumps.toml
+	signoff run signoff/enargite_switch.toml --early $(SW)/2_place.def
+
+clean-enargite_switch:
+	rm -rf $(SW)
