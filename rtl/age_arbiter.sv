@@ -65,7 +65,7 @@ module age_arbiter (
   end
 
   // CHECKS
-  one_grant: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
-  grant_requested: assert property (@(posedge clk) disable iff (!rst_n) (grant & ~$past(request)) == 8'd0);
+  one_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant));
+  grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~$past(request)) == 8'd0);
 
 endmodule

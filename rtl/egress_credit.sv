@@ -26,7 +26,7 @@ module egress_credit (
   assign credit_ok = credits != 7'd0;
 
   // CHECKS
-  send_with_credit: assert property (@(posedge clk) disable iff (!rst_n) send |-> credits != 7'd0);
-  no_wrap: assert property (@(posedge clk) disable iff (!rst_n) !(returned && !send && credits == 7'h7f));
+  send_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> credits != 7'd0);
+  no_wrap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(returned && !send && credits == 7'h7f));
 
 endmodule

@@ -127,7 +127,9 @@ module enargite_switch (
   logic [8:0]    thresholds;
 
   // INGRESS CONTROLLERS
-  ingress_ctrl u_ingress0 (
+  ingress_ctrl #(
+    .INGRESS (0)
+  ) u_ingress0 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .scan_en            (scan_en),
@@ -154,7 +156,9 @@ module enargite_switch (
     .arrival            (arrival[0])
   );
 
-  ingress_ctrl u_ingress1 (
+  ingress_ctrl #(
+    .INGRESS (1)
+  ) u_ingress1 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .scan_en            (scan_en),
@@ -181,7 +185,9 @@ module enargite_switch (
     .arrival            (arrival[1])
   );
 
-  ingress_ctrl u_ingress2 (
+  ingress_ctrl #(
+    .INGRESS (2)
+  ) u_ingress2 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .scan_en            (scan_en),
@@ -208,7 +214,9 @@ module enargite_switch (
     .arrival            (arrival[2])
   );
 
-  ingress_ctrl u_ingress3 (
+  ingress_ctrl #(
+    .INGRESS (3)
+  ) u_ingress3 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .scan_en            (scan_en),
@@ -235,7 +243,9 @@ module enargite_switch (
     .arrival            (arrival[3])
   );
 
-  ingress_ctrl u_ingress4 (
+  ingress_ctrl #(
+    .INGRESS (4)
+  ) u_ingress4 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .scan_en            (scan_en),
@@ -262,7 +272,9 @@ module enargite_switch (
     .arrival            (arrival[4])
   );
 
-  ingress_ctrl u_ingress5 (
+  ingress_ctrl #(
+    .INGRESS (5)
+  ) u_ingress5 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .scan_en            (scan_en),
@@ -289,7 +301,9 @@ module enargite_switch (
     .arrival            (arrival[5])
   );
 
-  ingress_ctrl u_ingress6 (
+  ingress_ctrl #(
+    .INGRESS (6)
+  ) u_ingress6 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .scan_en            (scan_en),
@@ -316,7 +330,9 @@ module enargite_switch (
     .arrival            (arrival[6])
   );
 
-  ingress_ctrl u_ingress7 (
+  ingress_ctrl #(
+    .INGRESS (7)
+  ) u_ingress7 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .scan_en            (scan_en),

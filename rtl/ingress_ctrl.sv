@@ -1,5 +1,7 @@
 // Ingress controller that queues the flits of one link and requests their egress.
-module ingress_ctrl (
+module ingress_ctrl #(
+  parameter int INGRESS = 0                 // ingress number, seeds the backoff
+) (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         scan_en,
@@ -116,13 +118,15 @@ module ingress_ctrl (
 
   // RESOLUTION
   // Entry 3 was requested four edges ago and meets its grant now. After a
-  // refusal an entry stays only while it and every valid entry ahead of it go
-  // to the refused egress, because each now stands one position earlier.
+  // refusal an entry stays only while it and every valid entry ahead of it
+  // match the refused entry in egress and urgency, because each now stands
+  // one position earlier, for a flit that may be more urgent than its request.
   logic [3:0]      history_valid;         // entry 0 is the request register
   logic [3:0][2:0] history_dest;
+  logic [3:0][2:0] history_level;
   logic            hit;
   logic            refused;
-  logic [2:0]      same_dest;
+  logic [2:0]      same_request;
   logic [2:0]      refuse_keep;
   logic [2:0]      keep;
   logic [2:0]      valid_count;
@@ -134,13 +138,13 @@ module ingress_ctrl (
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      same_dest[k] = history_dest[k] == history_dest[3];
+      same_request[k] = (history_dest[k] == history_dest[3]) & (history_level[k] == history_level[3]);
     end
   end
 
-  assign refuse_keep[2] = history_valid[2] & same_dest[2];
-  assign refuse_keep[1] = history_valid[1] & same_dest[1] & (~history_valid[2] | same_dest[2]);
-  assign refuse_keep[0] = history_valid[0] & same_dest[0] & (~history_valid[1] | same_dest[1]) & (~history_valid[2] | same_dest[2]);
+  assign refuse_keep[2] = history_valid[2] & same_request[2];
+  assign refuse_keep[1] = history_valid[1] & same_request[1] & (~history_valid[2] | same_request[2]);
+  assign refuse_keep[0] = history_valid[0] & same_request[0] & (~history_valid[1] | same_request[1]) & (~history_valid[2] | same_request[2]);
   assign keep = refused ? refuse_keep : history_valid[2:0];
   assign valid_count = 3'(history_valid[0]) + 3'(history_valid[1]) + 3'(history_valid[2]);
   assign refuse_count = 3'(refuse_keep[0]) + 3'(refuse_keep[1]) + 3'(refuse_keep[2]);
@@ -269,39 +273,98 @@ module ingress_ctrl (
     end
   end
 
+  // RECOVERY AND BACKOFF
+  // A refused ingress asks only for the head's run to one egress until the
+  // head leaves, so every grant it wins meanwhile sends a flit. A refusal that
+  // keeps no newer entry also delays the next request by 0 to 3 slots, drawn
+  // from the LFSR, so that ingresses refused together fall out of step. With
+  // entries kept the run goes on asking every cycle, and a pause would only
+  // leave the egress idle.
+  logic       recovering;
+  logic [4:0] lfsr;                       // x^5 + x^3 + 1
+  logic [1:0] backoff;                    // empty slots still to leave
+  logic       hold;
+
+  assign hold = refused ? (refuse_count == 3'd0) & (lfsr[1:0] != 2'd0) : (backoff != 2'd0);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      recovering <= 1'b0;
+      lfsr <= 5'(INGRESS + 1);
+      backoff <= '0;
+    end else begin
+      recovering <= refused | (recovering & ~send);
+      lfsr <= {lfsr[3:0], lfsr[4] ^ lfsr[2]};
+      if (refused) begin
+        backoff <= (refuse_count != 3'd0 || lfsr[1:0] == 2'd0) ? 2'd0 : lfsr[1:0] - 2'd1;
+      end else if (backoff != 2'd0) begin
+        backoff <= backoff - 2'd1;
+      end
+    end
+  end
+
   // REQUEST
   // The three outcomes of the resolution are prepared apart and chosen last,
-  // to keep the grant lookup short.
-  logic [4:0]      offer_valid;
-  logic [4:0][2:0] offer_dest;
-  logic [4:0][2:0] offer_level;
-  logic [2:0]      choice_valid;          // [0] nothing resolved, [1] sent, [2] refused
-  logic [2:0][2:0] choice_dest;
-  logic [2:0][2:0] choice_level;
+  // to keep the grant lookup short. The port input joins after the choice,
+  // because it arrives late in the cycle.
+  logic [2:0][2:0] pick;                  // position named: [0] nothing resolved, [1] sent, [2] refused
+  logic [2:0]      pick_gated;            // only the head's run may be requested
+  logic [2:0]      pick_held;
+  logic [2:0]      pick_run;              // a held flit that may be requested
+  logic [2:0]      pick_arrival;          // the arriving flit may be requested
+  logic [2:0][2:0] pick_dest;
+  logic [2:0][2:0] pick_level;
+  logic [4:0]      window_run;            // held positions up to p all go to the head's egress
+  logic [4:0]      run_before;            // the same for the positions ahead of p
+  logic            chosen_gated;
+  logic            chosen_held;
+  logic            chosen_run;
+  logic            chosen_arrival;
+  logic [2:0]      chosen_dest;
+  logic [2:0]      chosen_level;
+  logic            port_match;
   logic            next_valid;
   logic [2:0]      next_dest;
   logic [2:0]      next_level;
 
+  assign pick[0] = valid_count;
+  assign pick[1] = valid_count + 3'd1;
+  assign pick[2] = refuse_count;
+  assign pick_gated = {1'b1, 1'b0, recovering};
+
   always_comb begin
     for (int p = 0; p < 5; p++) begin
-      offer_valid[p] = held[p] | (accept & at_end[p]);
-      offer_dest[p] = held[p] ? window_dest[p] : port_dest;
-      offer_level[p] = held[p] ? effective[p] : port_level;
+      window_run[p] = 1'b1;
+      for (int q = 1; q <= p; q++) begin
+        window_run[p] = window_run[p] & (window_dest[q] == window_dest[0]);
+      end
     end
-    choice_valid[0] = offer_valid[valid_count];
-    choice_dest[0] = offer_dest[valid_count];
-    choice_level[0] = offer_level[valid_count];
-    choice_valid[1] = offer_valid[valid_count + 3'd1];
-    choice_dest[1] = offer_dest[valid_count + 3'd1];
-    choice_level[1] = offer_level[valid_count + 3'd1];
-    choice_valid[2] = offer_valid[refuse_count];
-    choice_dest[2] = offer_dest[refuse_count];
-    choice_level[2] = offer_level[refuse_count];
   end
 
-  assign next_valid = send ? choice_valid[1] : refused ? choice_valid[2] : choice_valid[0];
-  assign next_dest = send ? choice_dest[1] : refused ? choice_dest[2] : choice_dest[0];
-  assign next_level = send ? choice_level[1] : refused ? choice_level[2] : choice_level[0];
+  assign run_before = {window_run[3:0], 1'b1};
+
+  always_comb begin
+    for (int o = 0; o < 3; o++) begin
+      pick_held[o] = held[pick[o]];
+      pick_run[o] = held[pick[o]] & (~pick_gated[o] | window_run[pick[o]]);
+      pick_arrival[o] = at_end[pick[o]] & (~pick_gated[o] | run_before[pick[o]]);
+      pick_dest[o] = window_dest[pick[o]];
+      pick_level[o] = effective[pick[o]];
+    end
+  end
+
+  assign chosen_gated = send ? pick_gated[1] : refused ? pick_gated[2] : pick_gated[0];
+  assign chosen_held = send ? pick_held[1] : refused ? pick_held[2] : pick_held[0];
+  assign chosen_run = send ? pick_run[1] : refused ? pick_run[2] : pick_run[0];
+  assign chosen_arrival = send ? pick_arrival[1] : refused ? pick_arrival[2] : pick_arrival[0];
+  assign chosen_dest = send ? pick_dest[1] : refused ? pick_dest[2] : pick_dest[0];
+  assign chosen_level = send ? pick_level[1] : refused ? pick_level[2] : pick_level[0];
+
+  // A request for the arriving flit in recovery also needs the head's egress.
+  assign port_match = port_dest == window_dest[0];
+  assign next_valid = ~hold & (chosen_run | (accept & chosen_arrival & (~chosen_gated | port_match)));
+  assign next_dest = chosen_held ? chosen_dest : port_dest;
+  assign next_level = chosen_held ? chosen_level : port_level;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -317,6 +380,7 @@ module ingress_ctrl (
 
   always_ff @(posedge core_clk) begin
     history_dest <= {history_dest[2:0], next_dest};
+    history_level <= {history_level[2:0], next_level};
   end
 
   // SLOTS
@@ -523,6 +587,8 @@ module ingress_ctrl (
   no_read_of_written_word: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !(bank_read && bank_write && read_pointer == write_pointer));
   fetch_has_slot: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) fetch_valid |-> head_vacant || !next_full);
   credits_conserved: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) 8'(queue_count) + 8'(pending) + 8'(outstanding) == 8'd64);
+  recovery_on_head_egress: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) recovering |-> (req_valid & ~(8'd1 << window_dest[0])) == 8'd0);
+  recovery_grant_usable: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) recovering && history_valid[3] |-> history_dest[3] == window_dest[0]);
   flit_with_credit: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) ing_valid |-> outstanding != 7'd0);
 
 endmodule

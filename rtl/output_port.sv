@@ -156,8 +156,8 @@ module output_port #(
 
   // CHECKS
   legal_depth: assert property (@(posedge core_clk) STAGE_DEPTH >= 5 && STAGE_DEPTH <= 6);
-  landing_granted: assert property (@(posedge core_clk) disable iff (!core_rst_n) (head_valid & ~$past(grant, 2)) == 8'd0);
-  reserved_matches: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  landing_granted: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) (head_valid & ~$past(grant, 2)) == 8'd0);
+  reserved_matches: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     reserved == staged + {2'd0, |grant_e4} + {2'd0, |grant_e5} + {2'd0, arrive});
 
 endmodule

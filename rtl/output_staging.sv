@@ -101,9 +101,9 @@ module output_staging #(
   end
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && staged == 3'(STAGE_DEPTH)));
-  bounded: assert property (@(posedge clk) disable iff (!rst_n) staged <= 3'(STAGE_DEPTH));
-  waiting_matches: assert property (@(posedge clk) disable iff (!rst_n) waiting == (staged != 3'd0));
-  pointers_one_hot: assert property (@(posedge clk) disable iff (!rst_n) $onehot(write_slot) && $onehot(read_slot));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && staged == 3'(STAGE_DEPTH)));
+  bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) staged <= 3'(STAGE_DEPTH));
+  waiting_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) waiting == (staged != 3'd0));
+  pointers_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(write_slot) && $onehot(read_slot));
 
 endmodule

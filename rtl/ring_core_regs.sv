@@ -3,6 +3,7 @@ module ring_core_regs (
   input  logic          core_clk,
   input  logic          core_rst_n,
   input  logic          scan_en,
+  input  logic          ring_rst_n,           // ring domain, after its synchronizer
   input  logic          cfg_req,              // ring domain
   output logic          cfg_ack,
   output logic          cfg_reload,
@@ -23,11 +24,18 @@ module ring_core_regs (
   // acknowledge rises at that same edge. A core reset asks for a full reload.
   logic cfg_req_seen;
   logic cfg_req_last;
+  logic ring_running;
 
   sync_bit u_cfg_req_sync (
     .clk (core_clk),
     .d   (cfg_req),
     .q   (cfg_req_seen)
+  );
+
+  sync_bit u_ring_reset_sync (
+    .clk (core_clk),
+    .d   (ring_rst_n),
+    .q   (ring_running)
   );
 
   always_ff @(posedge core_clk) begin
@@ -44,7 +52,17 @@ module ring_core_regs (
     end
   end
 
-  assign config_ready = ~cfg_reload;
+  // CONFIGURATION READY
+  // A ring held in reset would never answer the reload, so it counts as ready
+  // with the default shadows, which equal the ring's own defaults. The reload
+  // stays asked and the ring copies once it runs again.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      config_ready <= 1'b0;
+    end else begin
+      config_ready <= config_ready | config_load | ~ring_running;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -89,7 +107,7 @@ module ring_core_regs (
     .q   (snap_req_seen)
   );
 
-  assign snapshot_take = snap_req_seen & ~snap_ack;
+  assign snapshot_take = core_rst_n & snap_req_seen & ~snap_ack;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

@@ -37,6 +37,7 @@ module ring_node (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
     .scan_en             (scan_en),
+    .ring_rst_n          (ring_rst_n),
     .cfg_req             (cfg_req),
     .cfg_ack             (cfg_ack),
     .cfg_reload          (cfg_reload),
@@ -177,20 +178,29 @@ module ring_node (
   // SNAPSHOT
   // Counter reads return 0 while a snapshot runs and before the first one
   // after a ring reset, so the core-side data is read only while it is still.
-  logic snapshot_busy;
+  // A CTRL write during a handshake waits as pending and starts the next one,
+  // so every snapshot is taken after the write that asked for it.
+  logic snapshot_ask;
+  logic snapshot_handshake;
+  logic snapshot_pending;
   logic snapshot_start;
+  logic snapshot_busy;
   logic snapshot_taken;
   logic snapshot_readable;
 
-  assign snapshot_busy = snap_req | snap_ack_seen;
-  assign snapshot_start = write & control_select & write_data[0] & ~snapshot_busy;
+  assign snapshot_ask = (write & control_select & write_data[0]) | snapshot_pending;
+  assign snapshot_handshake = snap_req | snap_ack_seen;
+  assign snapshot_start = snapshot_ask & ~snapshot_handshake;
+  assign snapshot_busy = snapshot_pending | snapshot_handshake;
   assign snapshot_readable = snapshot_taken & ~snapshot_busy;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
+      snapshot_pending <= 1'b0;
       snap_req <= 1'b0;
       snapshot_taken <= 1'b0;
     end else begin
+      snapshot_pending <= snapshot_ask & snapshot_handshake;
       snap_req <= snapshot_start | (snap_req & ~snap_ack_seen);
       snapshot_taken <= snapshot_taken | (snap_req & snap_ack_seen);
     end
