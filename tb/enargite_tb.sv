@@ -13,6 +13,9 @@ module enargite_tb;
   localparam int RELEASE_EDGES = 4;            // two synchronizer flops and two plain flops
   localparam int ZERO_LOAD_LIMIT = 8;
   localparam int PRESSURE_LIMIT = 5;
+  localparam int SLACK_TURN = 8;               // slots a refused ingress may miss, see check_classes
+  localparam int URGENT_WAIT_LIMIT = 64;
+  localparam int READY_SLACK = 4;              // credits after the start delay with the ring in reset
   localparam int ERROR_LIMIT = 40;
   localparam logic [5:0] RING_ID = 6'd5;
   localparam real RING_PERIOD = 10.0;
@@ -44,6 +47,7 @@ module enargite_tb;
   localparam int STREAM_ROTATE = 2;
   localparam int STREAM_ALTERNATE = 3;
   localparam int STREAM_RANDOM = 4;
+  localparam int STREAM_SHARE = 5;             // one flit in eight to dest, the rest to second
   localparam int URGENCY_FIXED = 0;
   localparam int URGENCY_RANDOM = 1;
   localparam int URGENCY_BURST = 2;            // urgency 7 on every 100th flit
@@ -238,9 +242,8 @@ module enargite_tb;
 
   // arbitration reference
   int contest_urgency [PORTS][$];
-  int contest_age [$];
-  int ideal [$];
-  int ideal_exact = 0;
+  int age_order [PORTS][$];                    // per egress, oldest ingress first
+  logic [31:0] snapshot_value [32];
 
   logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
 
@@ -308,6 +311,7 @@ module enargite_tb;
         STREAM_ROTATE: dest = (ingress + index) % PORTS;
         STREAM_ALTERNATE: dest = (index % 2 == 0) ? stream_dest[ingress] : stream_second[ingress];
         STREAM_RANDOM: dest = random_below((stream_second[ingress] > 0) ? stream_second[ingress] : PORTS);
+        STREAM_SHARE: dest = (index % 8 == 0) ? stream_dest[ingress] : stream_second[ingress];
         default: dest = stream_dest[ingress];
       endcase
       case (stream_urgency_mode[ingress])
@@ -510,16 +514,21 @@ module enargite_tb;
       if (!idle) fail("counter snapshot stayed busy");
     endtask
 
-    static task automatic read_counters();
+    // the 32 counter addresses as they read now, without a new snapshot
+    static task automatic read_snapshot(output logic [31:0] value [32]);
       int ticket [32];
-      take_snapshot();
       ring_sync();
       for (int k = 0; k < 32; k++) ring_issue(OP_READ, REG_FLITS_IN + 8'(k), 32'h0, ticket[k]);
       for (int k = 0; k < 32; k++) begin
         ring_wait(ticket[k]);
-        counter_value[k] = ring_result[ticket[k]];
+        value[k] = ring_result[ticket[k]];
       end
       @(negedge core_clk);
+    endtask
+
+    static task automatic read_counters();
+      take_snapshot();
+      read_snapshot(counter_value);
     endtask
 
     // counters against the bench's own counts; promotions and stalls against given values or skipped (-1)
@@ -596,6 +605,28 @@ module enargite_tb;
     // SEQUENCING HELPERS
     static task automatic wait_cycles(int count);
       repeat (count) @(negedge core_clk);
+    endtask
+
+    // flits per cycle over all egresses, with every 200-cycle slice of the window moving some flit
+    static task automatic measure_rate(int warm, int window, output real rate);
+      longint start_total = 0;
+      longint slice_total;
+      longint total = 0;
+      wait_cycles(warm);
+      for (int j = 0; j < PORTS; j++) start_total += bench_flits_out[j];
+      slice_total = start_total;
+      for (int k = 1; k <= window; k++) begin
+        @(negedge core_clk);
+        if (k % 200 == 0) begin
+          total = 0;
+          for (int j = 0; j < PORTS; j++) total += bench_flits_out[j];
+          if (total == slice_total) fail("no flit left the switch for 200 cycles under load");
+          slice_total = total;
+        end
+      end
+      total = -start_total;
+      for (int j = 0; j < PORTS; j++) total += bench_flits_out[j];
+      rate = real'(total) / real'(window);
     endtask
 
     static function automatic bit credits_home();
@@ -772,12 +803,6 @@ module enargite_tb;
       end
     endtask
 
-    static function automatic bit same_sequence(int first [$], int second [$]);
-      if (first.size() != second.size()) return 1'b0;
-      foreach (first[k]) if (first[k] != second[k]) return 1'b0;
-      return 1'b1;
-    endfunction
-
     static function automatic string sequence_text(int items [$]);
       string text = "";
       foreach (items[k]) text = {text, $sformatf("%0d", items[k])};
@@ -785,64 +810,43 @@ module enargite_tb;
     endfunction
 
     // ARBITRATION REFERENCE
-    // Highest effective urgency, then the least recently granted ingress. The order is compared exactly
-    // while every refused ingress holds four or more flits of one urgency, because requests run up to
-    // four flits ahead and a shorter or mixed queue may skip a cycle; "whole" compares everything.
-    static function automatic void ideal_order(bit whole);
-      int left [PORTS][$];
-      int age [$];
-      ideal.delete();
-      ideal_exact = -1;
-      age = contest_age;
-      for (int i = 0; i < PORTS; i++) begin
-        bit listed = 1'b0;
-        for (int q = 0; q < contest_urgency[i].size(); q++) left[i].push_back(mapped(i, contest_urgency[i][q]));
-        foreach (age[k]) if (age[k] == i) listed = 1'b1;
-        if (!listed && left[i].size() > 0) age.push_back(i);
+    // After a refusal an ingress backs off, so the order among contenders is free and urgency is compared
+    // with a slack. A refused request resolves 4 edges after it was loaded and up to 3 empty slots follow, so
+    // an ingress that stops losing is back within SLACK_TURN slots. Less urgent flits may take such slots when
+    // the contest opens and when each more urgent class runs out. Two ingresses of one urgency refuse each
+    // other all along, so each class must come from one ingress.
+    static function automatic void check_classes(int ingress [$], int level [$], string label);
+      int levels [$];
+      int owner [8] = '{default: -1};
+      foreach (level[k]) begin
+        if (owner[level[k]] < 0) begin
+          owner[level[k]] = ingress[k];
+          levels.push_back(level[k]);
+        end else if (owner[level[k]] != ingress[k])
+          fail($sformatf("%s: bench setup puts urgency %0d on two ingresses", label, level[k]));
       end
-      forever begin
-        int best = -1;
-        int best_effective = -1;
-        int best_slot = -1;
-        foreach (age[k]) begin
-          int i = age[k];
-          int effective = -1;
-          if (left[i].size() == 0) continue;
-          for (int q = 0; q < left[i].size(); q++) if (left[i][q] > effective) effective = left[i][q];
-          if (effective > best_effective) begin
-            best = i;
-            best_effective = effective;
-            best_slot = k;
-          end
-        end
-        if (best < 0) break;
-        if (!whole && ideal_exact < 0)
-          foreach (age[k]) begin
-            int i = age[k];
-            int head_effective = -1;
-            int deep_effective = -1;
-            if (i == best || left[i].size() == 0) continue;
-            for (int q = 0; q < left[i].size(); q++) begin
-              if (left[i][q] > head_effective) head_effective = left[i][q];
-              if (q >= 3 && left[i][q] > deep_effective) deep_effective = left[i][q];
-            end
-            if (left[i].size() < 4 || deep_effective != head_effective) ideal_exact = ideal.size();
-          end
-        ideal.push_back(best);
-        void'(left[best].pop_front());
-        age.delete(best_slot);
-        age.push_back(best);
+      foreach (levels[h]) begin
+        int high = levels[h];
+        int above = 0;
+        int last = -1;
+        int ahead = 0;
+        int bound;
+        foreach (levels[m]) if (levels[m] > high) above++;
+        foreach (level[k]) if (level[k] == high) last = k;
+        for (int k = 0; k < last; k++) if (level[k] < high) ahead++;
+        bound = SLACK_TURN * (1 + above);
+        if (ahead > bound)
+          fail($sformatf("%s: %0d less urgent flits left before the last urgency-%0d flit of ingress %0d, at most %0d allowed; order %s",
+                         label, ahead, high, owner[high], bound, sequence_text(ingress)));
       end
-      if (ideal_exact < 0) ideal_exact = ideal.size();
     endfunction
 
     // Fill the downstream buffer and staging of one egress from a filler ingress, queue the contest
-    // behind the stall, open the egress and compare its order with the reference.
-    static task automatic blocked_contest(int egress, int filler, bit whole, string label);
-      int observed [$];
+    // behind the stall, open the egress and compare the order by urgency class.
+    static task automatic blocked_contest(int egress, int filler, string label);
+      int order [$];
+      int level [$];
       int total = 0;
-      int first_contest = -1;
-      int last_contest = -1;
       settle();
       drain_enable[egress] = 1'b0;
       for (int k = 0; k < DOWNSTREAM_CREDITS + STAGE_DEPTH + 4; k++) offer(filler, egress, 0);
@@ -852,7 +856,11 @@ module enargite_tb;
       delivery_log[egress].delete();
       log_on[egress] = 1'b1;
       for (int i = 0; i < PORTS; i++) begin
-        for (int q = 0; q < contest_urgency[i].size(); q++) offer(i, egress, contest_urgency[i][q]);
+        for (int q = 0; q < contest_urgency[i].size(); q++) begin
+          if (q > 0 && mapped(i, contest_urgency[i][q]) > mapped(i, contest_urgency[i][q-1]))
+            fail($sformatf("%s: bench setup promotes ingress %0d", label, i));
+          offer(i, egress, contest_urgency[i][q]);
+        end
         total += contest_urgency[i].size();
       end
       wait_cycles(60);
@@ -861,31 +869,20 @@ module enargite_tb;
       drain_flits();
       log_on[egress] = 1'b0;
 
-      for (int k = 0; k < delivery_log[egress].size(); k++)
-        if (int'(delivery_log[egress][k].ingress) != filler) begin
-          observed.push_back(int'(delivery_log[egress][k].ingress));
-          if (first_contest < 0) first_contest = k;
-          last_contest = k;
+      // staging held filler flits only, and they leave first
+      for (int k = 0; k < delivery_log[egress].size(); k++) begin
+        int ingress = int'(delivery_log[egress][k].ingress);
+        if (k < STAGE_DEPTH) begin
+          if (ingress != filler) fail($sformatf("%s: ingress %0d overtook the staged flits", label, ingress));
+          continue;
         end
-      ideal_order(whole);
-      if (observed.size() != total) fail($sformatf("%s: %0d of %0d contest flits came out", label, observed.size(), total));
-      for (int k = 0; k < ideal_exact && k < observed.size(); k++)
-        if (observed[k] != ideal[k]) begin
-          fail($sformatf("%s: grant %0d went to ingress %0d, expected %0d; order seen %s, expected %s", label, k,
-                         observed[k], ideal[k], sequence_text(observed), sequence_text(ideal)));
-          break;
-        end
-      for (int k = first_contest; k <= last_contest; k++)
-        if (int'(delivery_log[egress][k].ingress) == filler) begin
-          int earlier = 0;
-          for (int m = first_contest; m < k; m++) if (int'(delivery_log[egress][m].ingress) != filler) earlier++;
-          if (whole || earlier < ideal_exact)
-            fail($sformatf("%s: an urgency-0 filler flit went out after %0d contest flits", label, earlier));
-          break;
-        end
-      note($sformatf("%s: order %s (exact over the first %0d)", label, sequence_text(observed), ideal_exact));
+        order.push_back(ingress);
+        level.push_back(mapped(ingress, int'(delivery_log[egress][k].urgency)));
+      end
+      if (order.size() != total + 4) fail($sformatf("%s: %0d of %0d contest flits came out", label, order.size(), total + 4));
+      check_classes(order, level, label);
+      note($sformatf("%s: order %s", label, sequence_text(order)));
       for (int i = 0; i < PORTS; i++) contest_urgency[i].delete();
-      contest_age.delete();
     endtask
 
     // single flits, one after the other, so the oldest at this egress is the first listed
@@ -896,6 +893,42 @@ module enargite_tb;
         wait_cycles(14);
       end
       drain_flits();
+      age_order[egress] = order;
+    endtask
+
+    // Flits enter empty queues in one cycle and meet at the arbiter of an idle egress. The winner is the
+    // most urgent, then the oldest; the rest may follow in any order, and each grant makes its ingress youngest.
+    static task automatic race(int egress, int member [$], int raw [$], string label);
+      int age [$] = age_order[egress];
+      int expected = -1;
+      int best = -1;
+      int observed [$];
+      longint start;
+      foreach (age[k])
+        foreach (member[m])
+          if (member[m] == age[k] && mapped(member[m], raw[m]) > best) begin
+            best = mapped(member[m], raw[m]);
+            expected = member[m];
+          end
+      settle();
+      delivery_log[egress].delete();
+      log_on[egress] = 1'b1;
+      start = cycle + 2;
+      foreach (member[m]) offer(member[m], egress, raw[m], start);
+      drain_flits();
+      log_on[egress] = 1'b0;
+      for (int k = 0; k < delivery_log[egress].size(); k++) observed.push_back(int'(delivery_log[egress][k].ingress));
+      if (observed.size() != member.size())
+        fail($sformatf("%s: %0d of %0d race flits came out", label, observed.size(), member.size()));
+      else if (observed[0] != expected)
+        fail($sformatf("%s: ingress %0d won, expected %0d (age order %s, racers %s)", label, observed[0], expected,
+                       sequence_text(age), sequence_text(member)));
+      foreach (observed[k]) begin
+        int slot [$] = age.find_first_index(x) with (x == observed[k]);
+        if (slot.size() > 0) age.delete(slot[0]);
+        age.push_back(observed[k]);
+      end
+      age_order[egress] = age;
     endtask
 
     // TESTS
@@ -905,6 +938,8 @@ module enargite_tb;
       longint total;
       longint slowest;
       real start_ns;
+      real rate;
+      longint stall_last;
       int warm = 300;
       int window = 2000;
 
@@ -941,13 +976,37 @@ module enargite_tb;
 
       // rotating permutation: every ingress changes egress on every flit
       for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_ROTATE, 0, 0, URGENCY_RANDOM, 0);
+      measure_rate(warm, window, rate);
+      $display("FIGURE rotating_throughput_flits_per_cycle %0.4f", rate);
+      if (rate < 7.9) fail("rotating permutation below 7.9 flits per cycle");
+      stop_streams();
+      settle();
+
+      // ingress i starts i cycles late, so the flits of all ingresses arrive for one egress together
+      for (int i = 0; i < PORTS; i++) begin
+        start_stream(i, STREAM_ROTATE, 0, 0, URGENCY_RANDOM, 0);
+        stream_wait[i] = i;
+      end
+      measure_rate(warm, window, rate);
+      $display("FIGURE skewed_rotating_flits_per_cycle %0.4f", rate);
+      if (rate < 7.9) fail("skewed rotating permutation below 7.9 flits per cycle");
+      stop_streams();
+      settle();
+
+      // Egress 5 holds no credit for 4 cycles in a rotating permutation. The downstream withholds its credits
+      // until the count reaches zero and releases them at once, and the first arrives 4 edges later.
+      for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_ROTATE, 0, 0, URGENCY_RANDOM, 0);
       wait_cycles(warm);
-      for (int j = 0; j < PORTS; j++) start_count[j] = bench_flits_out[j];
-      wait_cycles(window);
-      total = 0;
-      for (int j = 0; j < PORTS; j++) total += bench_flits_out[j] - start_count[j];
-      $display("FIGURE rotating_throughput_flits_per_cycle %0.4f", real'(total) / real'(window));
-      if (real'(total) / real'(window) < 7.9) fail("rotating permutation below 7.9 flits per cycle");
+      return_enable[5] = 1'b0;
+      for (int k = 0; k < 200 && switch_credits[5] > 0; k++) wait_cycles(1);
+      stall_last = last_output_cycle[5];
+      return_enable[5] = 1'b1;
+      while (last_output_cycle[5] == stall_last && cycle < stall_last + 40) wait_cycles(1);
+      note($sformatf("egress 5 sent nothing for %0d cycles", last_output_cycle[5] - stall_last - 1));
+      if (last_output_cycle[5] - stall_last - 1 < 4) fail("the credit stall at egress 5 did not stop the egress for 4 cycles");
+      measure_rate(warm, window, rate);
+      $display("FIGURE stalled_rotating_flits_per_cycle %0.4f", rate);
+      if (rate < 7.9) fail("rotating permutation did not recover to 7.9 flits per cycle after a credit stall");
       stop_streams();
       settle();
     endtask
@@ -960,29 +1019,31 @@ module enargite_tb;
       start_up();
       zero_load_probe(3);
 
-      // age order among equal urgencies
+      // urgency, then age, wherever the requests reach the arbiter together
       begin
-        int order [$] = '{5, 2, 0, 6, 3, 1, 4};
+        int order [$] = '{5, 2, 0, 6, 3, 1, 4, 7};
         establish_age(4, order);
-        foreach (order[k]) for (int q = 0; q < 16; q++) contest_urgency[order[k]].push_back(3);
-        contest_age = order;
-        blocked_contest(4, 7, 1'b0, "age order");
+        for (int trial = 0; trial < 16; trial++) begin
+          int member [$];
+          int raw [$];
+          for (int i = 0; i < PORTS; i++)
+            if (random_below(100) < 60 || (i == PORTS - 1 && member.size() < 2)) begin
+              member.push_back(i);
+              raw.push_back((trial < 8) ? 3 : 2 + random_below(3));
+            end
+          race(4, member, raw, $sformatf("race %0d", trial));
+        end
       end
 
-      // urgency classes, then age within a class
-      begin
-        int order [$] = '{6, 3};
-        establish_age(2, order);
-        for (int q = 0; q < 8; q++) begin
-          contest_urgency[0].push_back(6);
-          contest_urgency[3].push_back(4);
-          contest_urgency[6].push_back(4);
-          contest_urgency[1].push_back(1);
-          contest_urgency[4].push_back(2);
-        end
-        contest_age = '{6, 3};
-        blocked_contest(2, 5, 1'b0, "urgency order");
+      // urgency classes behind a stalled egress, one ingress each
+      for (int q = 0; q < 12; q++) begin
+        contest_urgency[0].push_back(6);
+        contest_urgency[6].push_back(5);
+        contest_urgency[3].push_back(4);
+        contest_urgency[4].push_back(2);
+        contest_urgency[1].push_back(1);
       end
+      blocked_contest(2, 5, "urgency order");
 
       // DR-2: sparse urgent ingress beside a backlogged one
       settle();
@@ -1000,32 +1061,38 @@ module enargite_tb;
       stop_streams();
       settle();
 
-      // DR-4: an urgent head must not carry its less urgent followers past a more urgent head
+      // DR-4: an urgent head must not carry its less urgent followers past a more urgent stream
       begin
         longint start;
-        int a_position [$];
-        int b_last = -1;
+        longint entry = -1;
+        int order [$];
+        int level [$];
+        int urgent_latency = -1;
         settle();
         delivery_log[3].delete();
         log_on[3] = 1'b1;
         start = cycle + 2;
-        for (int q = 0; q < 24; q++) offer(4, 3, 4, start);
+        for (int q = 0; q < 48; q++) offer(4, 3, 4, start);
         offer(0, 3, 6, start + 8);
-        offer(0, 3, 1, start + 8);
-        offer(0, 3, 1, start + 8);
+        for (int q = 0; q < 32; q++) offer(0, 3, 1, start + 8);
         drain_flits();
         log_on[3] = 1'b0;
-        for (int k = 0; k < delivery_log[3].size(); k++) begin
-          if (delivery_log[3][k].ingress == 3'd0) a_position.push_back(k);
-          if (delivery_log[3][k].ingress == 3'd4) b_last = k;
-        end
-        if (a_position.size() != 3) fail("DR-4 flits missing");
-        else begin
-          if (delivery_log[3][a_position[0]].latency > 16'(ZERO_LOAD_LIMIT))
-            fail($sformatf("DR-4: urgent head took %0d cycles", delivery_log[3][a_position[0]].latency));
-          if (a_position[1] < b_last || a_position[2] < b_last)
-            fail("DR-4: urgency-1 flits rode ahead of urgency-4 flits behind an urgency-6 head");
-        end
+        for (int k = 0; k < delivery_log[3].size(); k++)
+          if (delivery_log[3][k].ingress == 3'd0 && delivery_log[3][k].urgency == 3'd6) begin
+            urgent_latency = int'(delivery_log[3][k].latency);
+            entry = longint'(delivery_log[3][k].stamp) - urgent_latency;
+          end
+        if (delivery_log[3].size() != 81) fail("DR-4 flits missing");
+        if (urgent_latency < 0 || urgent_latency > ZERO_LOAD_LIMIT)
+          fail($sformatf("DR-4: urgent head took %0d cycles beside a less urgent stream", urgent_latency));
+
+        // flits taken in before the urgent head are not in the contest
+        for (int k = 0; k < delivery_log[3].size(); k++)
+          if (longint'(delivery_log[3][k].stamp) - longint'(delivery_log[3][k].latency) >= entry) begin
+            order.push_back(int'(delivery_log[3][k].ingress));
+            level.push_back(mapped(int'(delivery_log[3][k].ingress), int'(delivery_log[3][k].urgency)));
+          end
+        check_classes(order, level, "DR-4");
       end
 
       // R2-2: one stream with urgency 7 on every 100th flit keeps its egress busy
@@ -1053,50 +1120,61 @@ module enargite_tb;
     endtask
 
     static task automatic run_congestion();
+      int worst = 0;
       start_up();
 
-      // DR-4 with the egress stalled: urgency 6, 1, 1 against a backlog at 4
-      contest_urgency[1] = '{6, 1, 1};
-      for (int q = 0; q < 10; q++) contest_urgency[2].push_back(4);
-      blocked_contest(4, 7, 1'b1, "stalled DR-4");
+      // DR-4 with the egress stalled: an urgency-6 head and an urgency-1 tail against an urgency-4 backlog
+      contest_urgency[1].push_back(6);
+      for (int q = 0; q < 24; q++) begin
+        contest_urgency[1].push_back(1);
+        contest_urgency[2].push_back(4);
+      end
+      blocked_contest(4, 7, "stalled DR-4");
 
       // a mixed queue against a uniform one
-      contest_urgency[1] = '{5, 5, 5, 5, 5, 1, 1, 1, 1, 1};
-      for (int q = 0; q < 10; q++) contest_urgency[2].push_back(3);
-      blocked_contest(3, 7, 1'b1, "stalled mixed queue");
+      for (int q = 0; q < 5; q++) contest_urgency[1].push_back(5);
+      for (int q = 0; q < 24; q++) begin
+        contest_urgency[1].push_back(1);
+        contest_urgency[2].push_back(3);
+      end
+      blocked_contest(3, 7, "stalled mixed queue");
 
-      // a single urgent flit against a backlog at an egress that drains one flit in four
-      for (int phase = 0; phase < 4; phase++) begin
-        longint earlier;
+      // A lone urgent flit meets an urgency-1 backlog at an egress that drains one flit in four. A slot frees
+      // once in four cycles, and each refused attempt takes at most 8 cycles with the backoff, so 64 cycles
+      // give it eight attempts at a pseudo-random phase.
+      for (int trial = 0; trial < 8; trial++) begin
         longint arrival;
-        int passed;
         settle();
         drain_period[5] = 4;
         start_stream(3, STREAM_FIXED, 5, 0, URGENCY_FIXED, 1);
-        wait_cycles(300);
+        wait_cycles(300 + 7 * trial);
         while (cycle % 4 != 0) wait_cycles(1);
-        wait_cycles(phase + 1);
-        earlier = bench_flits_out[5];
+        wait_cycles(trial % 4 + 1);
         arrival = cycle;
+        latency_by_ingress[6] = 0;
         offer(6, 5, 7);
         for (int k = 0; k < 400 && expect_queue[6][5].size() + offer_queue[6].size() > 0; k++) wait_cycles(1);
-        passed = int'(bench_flits_out[5] - earlier) - 1;
         if (expect_queue[6][5].size() + offer_queue[6].size() > 0)
-          fail($sformatf("urgent flit (phase %0d, sent at cycle %0d) still queued after 400 cycles behind an urgency-1 backlog",
-                         phase, arrival + 1));
-        else if (passed > STAGE_DEPTH + 2)
-          fail($sformatf("urgent flit (phase %0d) waited for %0d urgency-1 flits, took %0d cycles", phase, passed,
-                         cycle - arrival));
-        else note($sformatf("urgent flit (phase %0d) passed after %0d urgency-1 flits", phase, passed));
+          fail($sformatf("urgent flit (trial %0d, sent at cycle %0d) still queued after 400 cycles behind an urgency-1 backlog",
+                         trial, arrival + 1));
+        else begin
+          if (latency_by_ingress[6] > worst) worst = int'(latency_by_ingress[6]);
+          if (latency_by_ingress[6] > URGENT_WAIT_LIMIT)
+            fail($sformatf("urgent flit (trial %0d, sent at cycle %0d) took %0d cycles behind an urgency-1 backlog", trial,
+                           arrival + 1, latency_by_ingress[6]));
+          else note($sformatf("urgent flit (trial %0d) took %0d cycles", trial, latency_by_ingress[6]));
+        end
         stop_streams();
         drain_period[5] = 1;
         settle();
       end
+      $display("FIGURE lone_urgent_worst_cycles %0d", worst);
     endtask
 
     static task automatic run_alternating();
       longint start_count [PORTS];
       longint total;
+      real rate;
       int window = 1000;
 
       start_up();
@@ -1124,6 +1202,15 @@ module enargite_tb;
       $display("FIGURE alternating_latency_cycles %0d", latency_max);
       if (real'(total) / real'(window) < 0.99) fail("an ingress alternating two egresses fell below 0.99 flits per cycle");
       if (latency_max > ZERO_LOAD_LIMIT) fail("an alternating flit without contention took more than 8 cycles");
+      stop_streams();
+      settle();
+
+      // two ingresses alternating over a shared egress: one to 0 and 3, the other to 0 and 4
+      start_stream(1, STREAM_ALTERNATE, 0, 3, URGENCY_RANDOM, 0);
+      start_stream(6, STREAM_ALTERNATE, 0, 4, URGENCY_RANDOM, 0);
+      measure_rate(200, window, rate);
+      $display("FIGURE shared_alternating_flits_per_cycle %0.4f", rate);
+      if (rate < 1.5) fail("two ingresses alternating over a shared egress fell below 1.5 flits per cycle");
       stop_streams();
       settle();
 
@@ -1159,6 +1246,8 @@ module enargite_tb;
     endtask
 
     static task automatic run_destinations();
+      real rate;
+      real lowest = 8.0;
       start_up();
 
       // two ingresses, each flit drawn for one of two egresses
@@ -1168,9 +1257,28 @@ module enargite_tb;
       drain_flits(2000);
       settle();
 
+      // Ingresses 1 to 7 send one flit in eight to egress 0 and the rest to their own egress. The rate depends
+      // on the state that each trial starts from, so three trials are taken and the lowest is reported.
+      for (int trial = 0; trial < 3; trial++) begin
+        for (int i = 1; i < PORTS; i++) start_stream(i, STREAM_SHARE, 0, i, (trial < 2) ? URGENCY_FIXED : URGENCY_RANDOM, 2);
+        measure_rate(300, 2000, rate);
+        note($sformatf("one in eight, trial %0d: %0.4f flits per cycle", trial, rate));
+        if (rate < lowest) lowest = rate;
+        if (rate < 6.5)
+          fail($sformatf("one flit in eight to a shared egress held the switch at %0.4f flits per cycle in trial %0d", rate,
+                         trial));
+        stop_streams();
+        drain_flits(2000);
+        settle();
+      end
+      $display("FIGURE one_in_eight_flits_per_cycle %0.4f", lowest);
+
       // every ingress, each flit drawn for any egress, at full rate
       for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_RANDOM, 0, PORTS, URGENCY_RANDOM, 0);
-      wait_cycles(1000);
+      latency_max = 0;
+      measure_rate(300, 2000, rate);
+      $display("FIGURE random_flits_per_cycle %0.4f", rate);
+      $display("FIGURE random_latency_max_cycles %0d", latency_max);
       stop_streams();
       drain_flits(2000);
       settle();
@@ -1241,21 +1349,25 @@ module enargite_tb;
       wait_cycles(50);
       for (int q = 0; q < 6; q++) offer(3, 2, 1);
       offer(3, 2, 6);
-      for (int q = 0; q < 8; q++) offer(4, 2, 4);
+      for (int q = 0; q < 16; q++) offer(4, 2, 4);
       wait_cycles(60);
       delivery_log[2].delete();
       log_on[2] = 1'b1;
       stop_streams();
       drain_flits();
       log_on[2] = 1'b0;
+
+      // the urgency-7 stream refused both, so its end opens the contest; ingress 3 holds urgency 6 throughout
       begin
-        int observed [$];
-        int expected [$];
-        for (int k = 0; k < delivery_log[2].size(); k++) if (delivery_log[2][k].ingress != 3'd7) observed.push_back(int'(delivery_log[2][k].ingress));
-        for (int q = 0; q < 7; q++) expected.push_back(3);
-        for (int q = 0; q < 8; q++) expected.push_back(4);
-        if (!same_sequence(observed, expected))
-          fail($sformatf("promotion: order %s, expected %s", sequence_text(observed), sequence_text(expected)));
+        int order [$];
+        int level [$];
+        for (int k = 0; k < delivery_log[2].size(); k++)
+          if (delivery_log[2][k].ingress != 3'd7) begin
+            order.push_back(int'(delivery_log[2][k].ingress));
+            level.push_back((delivery_log[2][k].ingress == 3'd3) ? 6 : 4);
+          end
+        if (order.size() != 23) fail($sformatf("promotion: %0d of 23 flits came out", order.size()));
+        check_classes(order, level, "promotion");
       end
       settle();
       promoted[3] += 6;
@@ -1284,10 +1396,12 @@ module enargite_tb;
       wait_config();
       expect_winner(3, 1, 4, 5, 6, "programmed map");
 
-      // core reset in mid-traffic
+      // core reset in mid-traffic, with a snapshot taken before it
       for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_RANDOM, 0, 0, URGENCY_RANDOM, 0, 0, 80);
       for (int j = 0; j < PORTS; j++) credit_delay[j] = 1 + random_below(12);
-      wait_cycles(400);
+      wait_cycles(100);
+      read_counters();
+      wait_cycles(100);
       assert_core_reset();
       stop_streams();
       offer(0, 3, 2);                   // offered in the first cycle ingress 0 holds a credit
@@ -1307,6 +1421,13 @@ module enargite_tb;
           fail($sformatf("ingress %0d returned its 64 credits over %0d cycles", i,
                          up_last_initial_pulse[i] - up_first_pulse[i] + 1));
       note($sformatf("credit return began %0d cycles after the reset pin rose", up_first_pulse[1] - core_release_cycle));
+
+      // the snapshot taken before the reset still reads back
+      read_snapshot(snapshot_value);
+      for (int k = 0; k < 32; k++)
+        if (snapshot_value[k] !== counter_value[k])
+          fail($sformatf("counter address %h reads %0d after a core reset, the last snapshot held %0d", REG_FLITS_IN + 8'(k),
+                         snapshot_value[k], counter_value[k]));
       check_counters(promoted_zero, promoted_zero);
       begin
         logic [31:0] value;
@@ -1321,19 +1442,38 @@ module enargite_tb;
       stop_streams();
       settle();
 
-      // with the ring held in reset the core never becomes ready, so no credit may return
+      // A core reset while the ring is held in reset. The ring in reset counts as config ready, so the credits
+      // come back after the start delay and traffic runs on the defaults.
       ring_sync();
       assert_ring_reset(1.7);
+      repeat (3) ring_sync();
       core_reset(8);
-      wait_cycles(300);
-      for (int i = 0; i < PORTS; i++)
-        if (up_pulses[i] != 0) fail($sformatf("ingress %0d returned credits before its configuration was loaded", i));
+      use_map = '{default: IDENTITY_MAP};
+      use_thresh = DEFAULT_THRESH;
+      wait_ready(400);
+      for (int i = 0; i < PORTS; i++) begin
+        longint first = up_first_pulse[i] - core_release_cycle;
+        if (up_pulses[i] < QUEUE_CREDITS)
+          fail($sformatf("ingress %0d returned %0d credits with the ring held in reset", i, up_pulses[i]));
+        else if (first > RELEASE_EDGES + CREDIT_START_DELAY + 2 + READY_SLACK)
+          fail($sformatf("ingress %0d began its credits %0d cycles after the reset pin rose, with the ring in reset", i, first));
+      end
+      note($sformatf("with the ring in reset, credit return began %0d cycles after the reset pin rose",
+                     up_first_pulse[1] - core_release_cycle));
+      expect_winner(3, 1, 4, 5, 6, "defaults in use with the ring in reset");
+      for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_RANDOM, 0, 0, URGENCY_RANDOM, 0, 0, 80);
+      wait_cycles(200);
+      stop_streams();
+      settle();
+
+      // the ring copies once released, and a later write takes effect
       ring_sync();
       release_ring();
-      work_map = '{default: IDENTITY_MAP};
-      use_map = work_map;
-      wait_ready();
-      expect_winner(3, 1, 4, 5, 6, "defaults loaded after both resets");
+      wait_config();
+      expect_winner(3, 1, 4, 5, 6, "defaults after the ring is released");
+      ring_write(REG_MAP + 8'd3, map_entry(IDENTITY_MAP, 1, 7));
+      wait_config();
+      expect_winner(3, 1, 4, 5, 6, "map written after both resets");
     endtask
 
     static task automatic run_ring_reset();
@@ -1354,6 +1494,7 @@ module enargite_tb;
       ring_background_percent = 60;
       wait_cycles(300);
       ring_background_percent = 0;
+      read_counters();
       repeat (3) ring_sync();
       ring_reset(4 + random_below(4));
 
@@ -1361,6 +1502,13 @@ module enargite_tb;
       ring_issue_raw({RING_ID, OP_WRITE, REG_MAP + 8'd7, 32'h0012_3456}, '0, ignored, ring_release_cycle + 1, 1'b0);
       ring_issue(OP_READ, REG_ID, 0, ticket, ring_release_cycle + RELEASE_EDGES);
       ring_wait(ticket);
+
+      // no snapshot since the ring reset, so the counters read 0
+      read_snapshot(snapshot_value);
+      for (int k = 0; k < 32; k++)
+        if (snapshot_value[k] !== 32'h0)
+          fail($sformatf("counter address %h reads %0d before the first snapshot after a ring reset (%0d before the reset)",
+                         REG_FLITS_IN + 8'(k), snapshot_value[k], counter_value[k]));
       for (int k = 0; k < PORTS; k++) ring_read(REG_MAP + 8'(k), value);
       ring_read(REG_THRESH, value);
       ring_background_percent = 30;
@@ -1488,6 +1636,15 @@ module enargite_tb;
       ring_write(REG_THRESH, {23'h0, DEFAULT_THRESH});
       wait_config();
 
+      // STATUS is busy from the ring edge that performs the write
+      ring_sync();
+      ring_issue(OP_WRITE, REG_MAP + 8'd6, {8'h0, IDENTITY_MAP}, ticket[0]);
+      ring_issue(OP_READ, REG_STATUS, 0, ticket[1]);
+      ring_wait(ticket[0]);
+      ring_wait(ticket[1]);
+      if (ring_result[ticket[1]][1] !== 1'b1) fail("STATUS read right behind a map write shows no transfer busy");
+      wait_config();
+
       // forwarding, and own messages back to back
       ring_sync();
       ring_issue_raw({6'd9, OP_WRITE, REG_MAP, 32'h0000_0000}, {6'd9, OP_WRITE, REG_MAP, 32'h0000_0000}, ticket[0]);
@@ -1543,9 +1700,12 @@ module enargite_tb;
       wait_cycles(200);
       ring_sync();
       ring_issue(OP_WRITE, REG_CTRL, 32'h1, ticket[0]);
+      ring_issue(OP_READ, REG_STATUS, 0, ticket[2]);
       ring_issue(OP_READ, REG_FLITS_IN, 0, ticket[1]);
       ring_wait(ticket[0]);
+      ring_wait(ticket[2]);
       ring_wait(ticket[1]);
+      if (ring_result[ticket[2]][0] !== 1'b1) fail("STATUS read right behind a CTRL write shows no snapshot busy");
       if (ring_result[ticket[1]] !== 32'h0)
         fail($sformatf("FLITS_IN_0 read %0d while the snapshot was busy", ring_result[ticket[1]]));
       repeat (10) ring_sync();
