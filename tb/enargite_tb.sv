@@ -209,6 +209,8 @@ module enargite_tb;
   longint last_output_cycle [PORTS] = '{default: 0};
   longint last_starved_cycle [PORTS] = '{default: 0};
   bit stall_reported [PORTS] = '{default: 1'b0};
+  longint oldest_stamp [PORTS] = '{default: -1};
+  longint oldest_since [PORTS] = '{default: 0};
   logic [1:0] pressure_now [PORTS] = '{default: 2'b00};
   longint pressure_change_cycle [PORTS] = '{default: 0};
 
@@ -1853,8 +1855,13 @@ module enargite_tb;
           oldest = longint'(expect_queue[i][j][0].stamp);
           dest = j;
         end
-      if (dest < 0 || stall_reported[i]) continue;
-      if (cycle - oldest > 200 && cycle - last_output_cycle[dest] > 200 && cycle - last_starved_cycle[dest] > 50) begin
+      if (dest < 0) continue;
+      if (oldest != oldest_stamp[i]) begin
+        oldest_stamp[i] = oldest;
+        oldest_since[i] = cycle;
+      end
+      if (stall_reported[i]) continue;
+      if (cycle - oldest_since[i] > 200 && cycle - last_output_cycle[dest] > 200 && cycle - last_starved_cycle[dest] > 50) begin
         bench::fail($sformatf("no progress: ingress %0d's oldest flit (tag %h, for egress %0d, taken at cycle %0d) waits while egress %0d holds %0d credits and has sent nothing since cycle %0d",
                               i, expect_queue[i][dest][0].flit[283:262], dest, oldest, dest, switch_credits[dest],
                               last_output_cycle[dest]));
