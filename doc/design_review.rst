@@ -6,16 +6,18 @@ The plan was reviewed before design work by readers who had no part in it
 and had only the requirements and the plan. The first review made three
 independent readings, one for ordinary operation, one for limits, errors and
 mode changes, and one for the budgets. The second review read the plan again
-after the first review's fixes. Each reading worked concrete cases through
-the plan step by step, recomputed its budgets, and kept only the faults it
-could show with a failing case. A finding that two readings reported is
-listed once. The plan was fixed after each review, and the specification
-holds the fixes.
+after the first review's fixes, and the third read the amended request
+protocol. Each reading worked concrete cases through the plan step by step,
+recomputed its budgets, and kept only the faults it could show with a
+failing case. A finding that two readings reported is listed once. The plan
+was fixed after each review, and the specification holds the fixes.
 
-A serious finding breaks a target or a rule of the requirements, and a minor
-one misses no target. Rows carry the review's prefix, DR for the first and R2
-for the second. A later change of the architecture is reviewed the same way
-and adds its own rows.
+Rows carry the review's prefix, DR for the first, R2 for the second and R3
+for the third. Rows M come from the model check of the protocol and from the
+reference model written beside it. A serious finding breaks a target or a
+rule of the requirements, and a minor one misses no target. A bench run is
+named by its plusarg (test=NAME), and a run of the flow by its ID in the
+runs table.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by"
@@ -24,20 +26,19 @@ and adds its own rows.
    "DR-1", "Ingress 0 takes f0 for egress 0, then f1 for egress 1. With requests only from the
    head, f1 lands 9 cycles after it entered, and an ingress that alternates destinations sends a
    flit every 3 cycles.", "serious", "Per-flit requests in queue order, one per cycle. A flit
-   entering an empty queue is requested from the port.", "bench run test=alternate, grant
-   pipeline model"
+   entering an empty queue is requested from the port.", "test=alternating, pipeline model"
    "DR-2", "Egress j has a backlog at urgency 2 from ingress B, and ingress A sends a flit every
    5 cycles at urgency 5. Requests held from A's head win grants that find no flit, and egress j
    carries 0.6 flits per cycle.", "serious", "Per-flit requests. A request stands for one flit
-   and lasts one cycle.", "bench run test=contention"
+   and lasts one cycle.", "test=contention"
    "DR-3", "With staging depth 4 and W = 4 a grant needs 5 slots, so 4 grants fit in 5 cycles and
    permutation traffic carries 6.4 flits per cycle.", "serious", "The grant register at the
-   ingress is planned (W = 4), and ``STAGE_DEPTH`` is 5 or 6 (default 6).", "bench run
-   test=workload, staging-overflow assertion"
+   ingress is planned (W = 4), and ``STAGE_DEPTH`` is 5 or 6 (default 6).", "test=workload,
+   staging-overflow assertion"
    "DR-4", "Ingress A holds f0 at urgency 6, then f1 and f2 at urgency 1, all for egress j.
    Ingress B's head for j has urgency 4. A request held at urgency 6 carries f1 and f2 ahead of
    B.", "minor", "Per-flit requests. A grant sends the head, whose effective urgency is at least
-   that of the request that won it.", "bench run test=contention against the reference model"
+   that of the request that won it.", "test=contention, test=congestion"
    "DR-5", "The send register (E5) was said to send three cycles before landing, while it is two
    edges before the egress register (E7).", "minor", "W = 4 is stated (grant at E3, egress
    register at E7). A flit landing without its grant three edges earlier fires an
@@ -46,46 +47,85 @@ and adds its own rows.
    switch alone drops them and restarts egress 5's counter at 64, so link 2 never gets its
    credits back and the downstream queue overflows.", "serious", "Credits are initialized by
    return. Egress counters start at 0, each ingress returns its 64 credits, and link partners
-   share the core reset.", "bench run test=resets, protocol messages model"
+   share the core reset.", "test=core_reset, test=reset_skew, message model"
    "DR-7", "Three map writes leave a toggle at 1 on both sides. A ring reset alone makes the core
    load defaults, and a core reset alone leaves defaults in use while the ring reads back
    programmed maps.", "serious", "Four-phase handshake. The core copies only on a rising request
-   and asks for a full reload after its own reset.", "bench runs test=resets and test=config,
-   protocol messages model"
+   and asks for a full reload after its own reset.", "test=core_reset, test=ring_reset,
+   test=config"
    "DR-8", "Core-domain counters either clear on a core reset, against the rule that a core reset
    leaves ring registers alone, or read X.", "minor", "The counters are core state, cleared by a
-   core reset, and the specification says so.", "bench run test=resets, four-state check after
-   reset"
+   core reset, and the specification says so.", "test=core_reset, four-state check after reset"
    "DR-9", "Two rows of partitions face each other across a 90 um spine, against the 10 um
    channel rule. A 10 um spine holds about 640 tracks for 2,800 wires.", "serious", "One row of
    partitions in R0, the spine below it and the ingress columns below the spine.", "floorplan
-   check script, sign-off timing of the longest hop"
+   check script, T1"
    "DR-10", "Flops, hold buffers, repeaters, port buffers and slot muxes give 31,700 to 38,900
-   placed top cells against a ceiling of 34,000.", "serious", "None in the design. The ceiling
-   bounds the synthesized netlist, which holds no repeater or buffer, and the placed count is
-   estimated apart.", "sign-off size check, placed count in the runs table"
+   placed top cells against a ceiling of 34,000.", "serious", "None in the design. The limit
+   bounds the synthesized netlist, and the placed count (120,049 in T1) is recorded
+   apart.", "sign-off size check, T1"
    "DR-11", "In the two-row plan each SRAM end drew about 1.7 W/mm2. With each rail on half of
    the 50 um array the drop reached about 2.7% against the top's 1.9%.", "serious", "The single
    row spreads the 40 SRAMs along the south side. The checkerboard stays, and the grid is checked
-   before placement.", "grid-only IR run, sign-off IR check at the top"
+   before placement.", "G1 (1.07%), sign-off IR check at the top (not run yet)"
    "DR-12", "A core sized from the scan netlist over 0.54 lands at 58 to 67% after 8 to 24%
-   growth.", "minor", "The core is the scan netlist area x 1.2 / 0.54, corrected from the first
-   placed run.", "floorplan check script on the routed partition"
+   growth.", "minor", "The core is the scan netlist area x 1.2 / 0.54.", "floorplan check script,
+   P2 (53.96%)"
    "R2-1", "When every flit of an ingress goes to another egress than the one before (a rotating
    permutation), requests from the head with one look-ahead cannot keep up, and the ingress runs
    at half rate.", "serious", "Per-flit speculative requests replace run counts and
-   look-ahead.", "bench run test=workload with a rotating permutation, grant pipeline model"
+   look-ahead.", "test=workload (rotating permutation), pipeline model"
    "R2-2", "In one stream with urgency 7 on every 100th flit, the run count ends at each drop of
    urgency and the egress idles 3 cycles each time.", "serious", "Each flit requests at its own
-   effective urgency, so there is no run to end.", "bench run test=contention"
+   effective urgency, so there is no run to end.", "test=contention"
    "R2-3", "A downstream partner that leaves reset first returns credits that the egress, still
    in reset, drops.", "serious", "``CREDIT_START_DELAY`` = 32, and link partners release reset
-   within 31 cycles of each other.", "bench run test=resets with partner release 1 to 31 cycles
-   before and after, protocol messages model"
+   within 31 cycles of each other.", "test=reset_skew, message model"
    "R2-4", "The reset pins assert asynchronously into synchronous reset inputs, so at some phases
    part of a configuration copy resets a cycle before the rest.", "serious", "``reset_sync``
-   asserts and releases the reset synchronously, and the transfer copy has no reset.", "bench run
-   test=resets with a ring reset during a configuration write, sign-off crossings check"
+   asserts and releases the reset synchronously, and the transfer copy has no
+   reset.", "test=ring_reset_write, sign-off crossings check"
    "R2-5", "A run count of at most 3 against four grants in flight caps a single stream at 3
-   flits in 4 cycles.", "serious", "Run counts are gone.", "bench run test=workload (slowest
-   egress), grant pipeline model"
+   flits in 4 cycles.", "serious", "Run counts are gone.", "test=workload (slowest egress),
+   pipeline model"
+   "R3-1", "Ingress A sends to E0, E3, E0, E3 and ingress B to E0, E4, E0, E4. Under the first
+   per-flit rule E0's grants keep going to requests that a refusal has already voided, and both
+   ingresses stop (livelock).", "serious", "After a refusal the ingress requests only the head's
+   run until the head is sent (recovery). Two such ingresses now carry 2.0 flits per
+   cycle.", "test=alternating (at least 1.5)"
+   "R3-2", "After refusals the contending ingresses request again in the same phase and stay
+   locked, so a rotating permutation with ingress i starting i cycles late fell to 0.89 flits per
+   cycle.", "serious", "Partly fixed by recovery, the urgency condition of the prefix rule and a
+   backoff of 0 to 3 empty slots from a per-ingress LFSR. The skewed rotating permutation stays
+   open at 3.81 and the stalled one at 3.77, against 8.0.", "test=workload (fails),
+   test=destinations, test=random"
+   "R3-3", "A core reset while the ring is held in reset waits for a configuration copy that
+   never comes, so no ingress returns credits.", "serious", "A ring in reset counts as config
+   ready, seen through a synchronizer, with default shadows. The reload stays asked. ``ring_clk``
+   must run.", "test=core_reset"
+   "R3-4", "During a core reset the acknowledge is held low, so the core copied the counters,
+   which the reset clears, into the snapshot registers in every cycle while the ring could be
+   reading one. A read could return a mix of old and cleared bits.", "serious", "The snapshot
+   registers have no reset and are written only in the copy cycle outside a reset. Counter reads
+   return 0 before the first snapshot after a ring reset and while one is
+   busy.", "test=core_reset, test=ring_reset, sign-off crossings check"
+   "R3-5", "A STATUS read right behind a map write or a CTRL write read idle, because busy rose
+   only with the request.", "minor", "Both STATUS bits include every stage from the write on and
+   are set at the ring edge that performs it. A CTRL write during a snapshot is held as
+   pending.", "test=config"
+   "R3-6", "The top's estimate of 17,000 cells is below what its own flops need, about 15,900
+   flops, most with an inverter behind the scan flop's inverting output.", "minor", "The estimate
+   is replaced by the measured 48,066 synthesized cells (16,593 registers), above the 34,000
+   limit and inside the 51,000 that the size check allows.", "T1, sign-off size check"
+   "M-1", "The switch core resets and releases before an upstream sender enters reset, and the
+   sender, still holding credits from before, sends a flit that the ingress gave no credit
+   for.", "serious", "Every end enters reset before any end leaves it, a rule for link
+   partners.", "message model (two variants), test=core_reset, test=reset_skew"
+   "M-2", "After a core reset of the switch alone the egress counter restarts at 0 while the
+   downstream partner owes nothing, and the egress never sends again.", "serious", "None in the
+   design. The specification states that link partners share the core reset and that a reset of
+   the switch alone cannot be recovered.", "message model"
+   "M-3", "An urgency-6 head refused at egress 0 is carried by the kept urgency-1 requests behind
+   it, and an urgency-4 stream wins every cycle for as long as it lasts.", "serious", "The prefix
+   rule keeps a newer request only at the refused request's egress and urgency.", "reference
+   model case urgent_head_after_refusal, test=congestion"

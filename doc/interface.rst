@@ -12,9 +12,9 @@ cycle is named, and every edge is a rising edge.
 An input budget is the time after the launching edge at which the outside
 delivers the signal. An output budget is the time that the outside needs
 before the capturing edge. Max is for setup at SS and min for hold at FF.
-The top's budgets are the requirements'. The partition's are planned figures,
-derived in the Enargite-SW plan, section Timing budgets, and checked by flat
-timing.
+Budgets count from the mean clock arrival at the registers of their level.
+The top's budgets are the requirements'. The partition's are derived in the
+Enargite-SW plan, section Timing budgets, and flat timing checks them.
 
 Top-level ports
 ===============
@@ -44,44 +44,45 @@ Port                  Dir  Width  Clock  Budget, max / min    Edge
 ``ring_id``           in   6      ring   4 / 0 ns in          west, strapped
 ``scan_en``           in   1             constant per mode    west
 ``test_mode``         in   1             constant per mode    west
-``scan_in``           in   48     shift  2 / 0 ns in          west
-``scan_out``          out  48     shift  2 / 0 ns out         east
+``scan_in``           in   48     shift  4 / 0 ns in          west
+``scan_out``          out  48     shift  4 / 0 ns out         east
 ====================  ===  =====  =====  ===================  ==================
 
 The resets assert asynchronously in ``func`` mode, and their paths into the
-synchronizers are bounded by one period of their clock. In ``shift`` mode
-(``test_mode`` = 1) they act directly as synchronous resets with a 2 ns
-budget. The scan budgets are planned. Scan bits 4p+c connect to chain c of
-``u_portP``, bits 32 to 46 are the top's core chains and bit 47 is the ring
-chain.
+synchronizers are bounded to 937.5 ps. In ``shift`` mode (``test_mode`` = 1)
+they act directly as synchronous resets, and every port has a 4 ns budget.
+In ``func`` mode the scan ports are held constant and carry 250 ps. Scan bits
+4p+c connect to chain c of ``u_portP``, bits 32 to 46 are the top's core
+chains and bit 47 is the ring chain.
 
 Partition ports
 ===============
 
-All budgets are planned. ``STAGE_DEPTH`` defaults to 6 (legal 5 and 6), and
-the top sets no override.
+``STAGE_DEPTH`` defaults to 6 (legal 5 and 6), and the top sets no
+override. The budgets are for ``func`` mode. In ``shift`` mode every port
+carries 4 ns in both directions, with 40 ps minimum on the inputs.
 
 ==================  ===  =====  =====  ===================  ===================
 Port                Dir  Width  Clock  Budget, max / min    Edge
 ==================  ===  =====  =====  ===================  ===================
 ``core_clk``        in   1             937.5 ps period      south, centre
-``core_rst_n``      in   1      core   600 / 40 ps in       west
-``head_flit``       in   2272   core   760 / 40 ps in       south, by bit
-``head_valid``      in   8      core   760 / 40 ps in       south, centre
-``req_valid``       in   8      core   760 / 40 ps in       south, centre
-``req_urgency``     in   24     core   760 / 40 ps in       south, centre
-``grant``           out  8      core   730 / 0 ps out       south, centre
-``egr_valid``       out  1      core   480 / 0 ps out       north
-``egr_flit``        out  284    core   480 / 0 ps out       north, bit k at
+``core_rst_n``      in   1      core   450 / 40 ps in       west
+``head_flit``       in   2272   core   600 / 40 ps in       south, by bit
+``head_valid``      in   8      core   600 / 40 ps in       south, centre
+``req_valid``       in   8      core   600 / 40 ps in       south, centre
+``req_urgency``     in   24     core   600 / 40 ps in       south, centre
+``grant``           out  8      core   600 / 0 ps out       south, centre
+``egr_valid``       out  1      core   460 / 0 ps out       north
+``egr_flit``        out  284    core   460 / 0 ps out       north, bit k at
                                                             slice k
-``egr_credit``      in   1      core   575 / 0 ps in        north
-``egr_pressure``    in   2      core   575 / 0 ps in        west
-``port_pressure``   out  2      core   730 / 0 ps out       east
-``ring_event``      out  2      core   730 / 0 ps out       east
+``egr_credit``      in   1      core   555 / 40 ps in       north
+``egr_pressure``    in   2      core   555 / 40 ps in       west
+``port_pressure``   out  2      core   600 / 0 ps out       east
+``ring_event``      out  2      core   600 / 0 ps out       east
 ``scan_en``         in   1             constant per mode    west
 ``test_mode``       in   1             constant per mode    west
-``scan_in``         in   4      shift  2 / 0 ns in          west
-``scan_out``        out  4      shift  2 / 0 ns out         east
+``scan_in``         in   4      core   600 / 40 ps in       west
+``scan_out``        out  4      core   600 / 0 ps out       east
 ==================  ===  =====  =====  ===================  ===================
 
 Ingress i occupies ``head_flit[284i+283:284i]``, ``req_urgency[3i+2:3i]`` and
@@ -111,7 +112,9 @@ pressure back.
   assertion reports the sender's protocol error.
 - ``ingN_credit`` comes from a register and is high for one cycle per credit,
   at most once per cycle. After a core reset the ingress returns the 64
-  credits of its queue (see Reset timing), and then one for each flit that
+  credits of its queue, one per cycle, once the start delay has passed and
+  config ready is set, which a ring held in reset also gives (see Reset
+  timing at the pins). Afterwards it returns one credit for each flit that
   leaves the queue. The credit for a flit that leaves at send edge c can
   appear from edge c+1 on, behind any credits still pending.
 - Credits returned never exceed the flits accepted by more than 64. Once
@@ -139,11 +142,6 @@ Egress link
   reaches ``ingM_pressure`` after edge e+4 for every ingress M whose head
   waits on egress N.
 
-The partner returns credits by the same rule as an Enargite-SW ingress. It
-may release its core reset up to 31 cycles before or after the switch, and
-returns no credit earlier than 32 cycles after its own reset ends, so the
-first credit always reaches a working counter.
-
 Reset timing at the pins
 ========================
 
@@ -157,10 +155,33 @@ same with ``ring_clk``. With ``test_mode`` = 1 the pins act directly as
 synchronous resets.
 
 After a core reset the egress counters count credits sampled from edge R+4.
-``ingN_credit`` stays low through edge R+35 at least, and further until the
-first configuration copy after the reset has completed (config ready). That
-copy needs ``ring_clk`` running and the ring out of reset. The ingress then
-returns its 64 credits, one per cycle.
+``ingN_credit`` stays low through edge R+35 at least, and further until
+config ready. Config ready is set by the first configuration copy after the
+reset, or at any earlier edge at which the core sees the ring in reset
+through the ring's reset synchronizer and a ``core_clk`` synchronizer. The
+copy needs the ring out of reset, and both ways need ``ring_clk`` running.
+The ingress then returns its 64 credits, one per cycle.
+
+Link partners
+=============
+
+Credits are initialized by return, so the switch shares the fabric's core
+reset with its link partners, the upstream senders and the downstream
+receivers. Every partner must follow these rules:
+
+- It returns credits by the same rule as an Enargite-SW ingress, and no
+  credit earlier than 32 cycles after its own reset ends.
+- It releases its core reset up to 31 cycles before or after the switch, so
+  the first credit always reaches a working counter.
+- It enters reset before the switch or any other partner leaves reset, so
+  all reset windows overlap. Otherwise an upstream sender can send on
+  credits from before the switch's reset, or a credit returned between two
+  resets can leave a sender with more credits than the queue has slots.
+
+A core reset of the switch without its partners cannot be recovered. The
+egress counters restart at 0 while the downstream partners owe nothing, and
+an upstream sender that keeps its count would hold 64 credits more than the
+queue has slots.
 
 Reset behaviour at the ports
 ============================
@@ -194,7 +215,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - held at 0
    * - State
      - flits dropped, counters cleared, shadows to defaults and reload
-       asked, working registers and last snapshot kept
+       asked, working registers and last snapshot kept, config ready at
+       once while the ring is in reset
      - working registers to defaults, configuration in use, counters and
        traffic kept
 
@@ -255,8 +277,17 @@ Address     Name          Access  Reset         Contents
 MAP_N and THRESH take their reset values from a ring reset. The counters take
 0 from a core reset and keep counting through a ring reset. A counter address
 returns the last snapshot, and 0 before the first snapshot after a ring
-reset. STATUS reads 0 after a ring reset, except that bit 1 reads 1 while the
-core asks for a reload.
+reset.
+
+STATUS bit 0 is the OR of a pending CTRL write, ``snap_req`` and the
+synchronized ``snap_ack``. Bit 1 is the OR of dirty, the synchronized
+``cfg_reload`` (reload asked), the cycle that loads the transfer copy,
+``cfg_req`` and the synchronized ``cfg_ack``. Each bit is set at the ring
+edge that performs the write that asks for its work (CTRL for bit 0, MAP_N
+or THRESH for bit 1), so a STATUS read right behind the write reads 1. Each
+clears only after the ring has seen the acknowledge fall. STATUS
+reads 0 after a ring reset, except that bit 1 reads 1 while the core asks
+for a reload.
 
 The counters are 32-bit core state and wrap. ``FLITS_IN_N`` counts the
 cycles with ``ingN_valid`` high that the ingress accepts, and ``FLITS_OUT_N``
@@ -274,8 +305,8 @@ Configuration
   and the handshake is idle again.
 - Each flit sees one whole configuration, taken as it enters the input
   register. Every flit that arrives after the response of a later STATUS
-  read with bit 1 clear uses the written values. Queued flits keep their mapped
-  urgency.
+  read with bit 1 clear uses the written values. Queued flits keep their
+  mapped urgency.
 - After a ring reset the readback shows the defaults while the core keeps the
   configuration in use. The next transfer carries every register, so
   software must rewrite the whole configuration.
@@ -284,16 +315,21 @@ Snapshots
 ---------
 
 - Writing 1 to CTRL bit 0 starts a snapshot. STATUS bit 0 reads 1 from that
-  write until the handshake is idle again, and a CTRL write meanwhile is
-  ignored.
+  write until the handshake is idle again.
+- A CTRL write while bit 0 reads 1 is held as pending, and another snapshot
+  follows the one under way. The snapshot that software reads once bit 0 is
+  clear was therefore taken after every snapshot request before that read. Several
+  such writes ask for one more snapshot.
 - While STATUS bit 0 reads 1, every counter read returns 0. Afterwards the
   counter addresses return the snapshot, which stays stable until the next
   one.
-- For every counter the snapshot lies between the count of port events before
-  the ring edge that sampled the CTRL write and the count before the ring
-  edge that performed the first STATUS read with bit 0 clear.
-- A core reset clears the counters but not the snapshot, so the first
-  snapshot after a core reset holds the counts since that reset.
+- Without a core reset in between, every counter in the snapshot lies
+  between the count of port events before the ring edge that sampled the
+  CTRL write and the count before the ring edge that performed the first
+  STATUS read with bit 0 clear.
+- A core reset clears the counters but not the snapshot registers, so the
+  last snapshot stays readable, and the first snapshot after a core reset
+  holds the counts since that reset.
 
 Concurrent requests
 ===================
@@ -313,6 +349,16 @@ Concurrent requests
        low three edges after the grant and frees the reserved slot.
    * - Grants from two partitions to two ingresses in one cycle
      - Independent. Each ingress sends on its own head bus.
+   * - Requests of several ingresses at one egress in one cycle
+     - The highest requested urgency wins, then the oldest by the age
+       matrix, when staging has room. The others are refused.
+   * - Ingresses refused at one egress
+     - The order in which they are served afterwards is free, because
+       recovery and backoff decide when each requests again. Flits of one
+       ingress still leave each egress in queue order.
+   * - A grant to an ingress in recovery
+     - Sends the head whenever it answers a valid history entry, because
+       every valid entry then names the head's egress (asserted).
    * - Two flits landing at one partition in one cycle
      - Cannot happen, because a partition grants one ingress per cycle.
    * - ``ingN_credit`` high in the cycle a flit arrives
@@ -345,10 +391,12 @@ Concurrent requests
    * - A counter read while a snapshot is busy
      - Returns 0.
    * - A CTRL write while STATUS bit 0 reads 1
-     - Ignored. The snapshot under way serves it.
+     - Held as pending. Another snapshot follows the one under way, and
+       several such writes ask for one.
    * - A core reset during a snapshot
-     - The snapshot completes after the reset with the counts since then,
-       and counter reads return 0 meanwhile.
+     - The snapshot holds either the counts copied before the reset or, when
+       the copy had not been made, the counts since the reset, never a mix.
+       Counter reads return 0 until the handshake completes.
    * - A ring reset during a snapshot
      - STATUS bit 0 clears, and counter reads return 0 until the next
        snapshot.
@@ -357,3 +405,9 @@ Concurrent requests
    * - A core reset during a configuration transfer
      - The core copies again after its reset, and config ready follows that
        copy.
+   * - A core reset while the ring is held in reset
+     - Config ready at once, so credits return after the start delay and
+       traffic runs on the defaults. The reload stays asked, and the ring
+       copies its working registers once it is released.
+   * - A core reset of the switch without its link partners
+     - Not recoverable (see Link partners).

@@ -22,9 +22,10 @@ reset or a sender's protocol error. The ports, the link and ring protocols,
 the register map and the outcome of concurrent requests are given in the
 Enargite-SW interface specification.
 
-Sizes, budgets and grid settings in this plan are planned figures, derived
-from the requirements and the kit's data. No run has measured them yet, and
-the first run that does corrects them here.
+Sizes, budgets and grid settings were first derived from the requirements
+and the kit's data. The runs P1 and P2 (partition), T1 (top) and G1 (grid
+drop) have since measured them, and every figure below that a run made names
+that run.
 
 Flit format
 ===========
@@ -71,14 +72,16 @@ Top level (``enargite_switch``):
   with the urgency map lookup, queue pointers, five ``sram_2p_64x64``
   wrappers (``u_bank0`` to ``u_bank4``), a head slot and a next slot that
   hide the one-cycle SRAM read, a register copy of each queued flit's
-  destination and mapped urgency, the request register and its four-entry
-  history, the grant register, the send register and credit return.
+  destination and mapped urgency, per-urgency counts of the flits behind
+  position 4, the request register and its four-entry history, the recovery
+  flag and backoff LFSR, the grant register, the send register and credit
+  return.
 - ``head_spine`` (``u_spine``). Decodes each request's destination into the
   per-partition request vectors and drives the eight head buses to all
   partitions through repeaters.
-- ``promotion_unit`` (``u_promotion``), one lane per ingress. Counts the
-  queued flits by mapped urgency and forms effective urgency and the lane's
-  pressure.
+- ``promotion_unit`` (``u_promotion``), one lane per ingress. Forms the
+  lane's pressure from the blocked urgency and the head's egress, and marks
+  the flits sent promoted.
 - ``ring_node`` (``u_ring``) on ``ring_clk``. The switch's node on the chip's
   register ring, with the working configuration registers and the ring side
   of both handshakes.
@@ -127,9 +130,9 @@ A flit that enters an empty queue and finds its egress free with a credit
 appears on ``egrN_valid`` after E7, 7 cycles after E0 against the limit of 8.
 This zero-load latency is what the bench reports. The grant-to-landing window
 is W = 4 (grant at E3, egress register at E7). The grant register at the
-ingress (E4) is there from the start, because a grant crosses up to 860 um of
-top wire and then selects the head's destination and enables the send
-register's clock gate.
+ingress (E4) is there from the start, because a grant crosses up to about
+780 um of top wire and then selects the head's destination and enables the
+send register's clock gate.
 
 Requests, grants and sends
 ==========================
@@ -141,11 +144,12 @@ Each ingress loads its request register at every edge, and the request names
 exactly one flit. Positions count the flits that the ingress holds after the
 edge (input register, slots and SRAM), oldest first, so position 0 is the
 head, the next flit to be sent. The request is for the flit at position s,
-where s is the number of valid history entries left once the edge's send has
-been resolved (see below). It carries that flit's destination and its
-effective urgency, taken over the flits held before the edge. A request for
-the flit arriving at that edge carries the flit's own mapped urgency. When no
-flit stands at position s the request is not valid.
+where s is the number of valid history entries left once the edge's send or
+refusal has been resolved (see below). It carries that flit's destination and
+its effective urgency, taken over the flits held before the edge. A request
+for the flit arriving at that edge carries the flit's own mapped urgency.
+The request is not valid when no flit stands at position s, or when recovery
+or backoff holds it back.
 
 Requests therefore go out in queue order, one per cycle, whatever the
 destinations. An ingress can ask egress A for flit 0, egress B for flit 1
@@ -164,7 +168,8 @@ Request history and resolution
 A request loaded at edge c is registered in the partition at c+1, granted at
 c+2, registered at the ingress at c+3 and resolved at the send edge c+4. At
 most four requests are outstanding, and the ingress keeps a four-entry
-history of them, each entry a valid bit and a destination.
+history of them. Each entry holds a valid bit and the destination and
+urgency that its request carried.
 
 At every send edge the ingress resolves the oldest entry, the one loaded four
 edges earlier:
@@ -175,7 +180,8 @@ edges earlier:
   partitions are ignored, and at most one is set (asserted one-hot) because
   a request goes to one partition only.
 - **Refused.** The entry is valid and its grant bit is clear. The head stays,
-  and the newer entries are cut back by the prefix-keep rule below.
+  the newer entries are cut back by the prefix-keep rule below, and the
+  ingress enters recovery.
 - **Empty.** The entry is not valid. Nothing is sent, the newer entries are
   unchanged, and any grant bit is ignored.
 
@@ -184,24 +190,57 @@ Prefix-keep rule
 
 A grant always sends whatever is the head at its send edge. After a refusal
 the newer entries, requested for positions 1 to 3, therefore stand for
-positions 0 to 2. Entry k (k = 1 to 3, oldest first) is kept only when entry
-k-1 was kept and the flit at position k has the same destination as the
-flit at position k-1, where the refused entry counts as kept. The first entry
-that fails and every newer entry are invalidated, and grants that answer them
-are ignored. The request loaded at the same edge is for position s, the
-number of entries still valid.
+positions 0 to 2. A newer entry is kept only when it and every valid entry
+between it and the refused one carry the refused entry's destination and
+its urgency. The first valid entry that differs and every newer entry are
+invalidated, and grants that answer them are ignored. Invalid entries stand
+for no position, so they neither break the prefix nor count in s.
 
-For example, take positions 0 to 3 bound for A, A, B and A, with position 0
-refused. Entry 1 (A) is kept and now stands for position 0. Entry 2 (B)
-fails, so entries 2 and 3 are invalidated. One entry remains, so the new
-request is for position 1 (A), and the B flit is requested again in the next
-cycle. A run of flits to one egress loses one cycle per refusal and wastes no
-grant.
+For example, take positions 0 to 3 bound for A, A, B and A, all requested at
+urgency 2, with position 0 refused. Entry 1 (A at 2) is kept and now stands
+for position 0. Entry 2 (B) differs, so entries 2 and 3 are invalidated. One
+entry remains, so the new request is for position 1 (A). The B flit is
+requested again after the head has been sent. A run of flits to one egress
+at one urgency loses one cycle per refusal and wastes no grant.
 
-Effective urgency never rises with position (eff(p) >= eff(p+1)). The flit
-that a grant sends is therefore at least as urgent as the request that won
-the grant, and a less urgent flit never rides on a grant made for a more
-urgent one.
+Effective urgency never rises with position (eff(p) >= eff(p+1)), and a
+queued flit's effective urgency never falls. The flit that a kept entry now
+stands for therefore had exactly the entry's urgency when the entry was
+made. Without the urgency condition a refused urgent head can be carried by
+the requests of less urgent flits behind it and lose to a less urgent stream
+for as long as the stream lasts (see Model checking). The flit that a grant
+sends is at least as urgent as the request that won the grant, so a less
+urgent flit never rides on a grant made for a more urgent one.
+
+Recovery and backoff
+--------------------
+
+A refusal puts the ingress into recovery, which lasts until the edge that
+sends the head. The request loaded at the refusal edge and every request
+loaded in recovery may only name a flit of the head's run, the flits from
+the head onwards that go to the head's egress without a break. When the flit
+at position s is not in the run, the request register is loaded invalid.
+The request loaded at the edge that sends the head is not restricted. In
+recovery every valid history entry therefore names the head's egress
+(asserted), and every grant that answers one sends a flit. Two ingresses
+that alternate over a shared egress can then no longer void each other's
+grants.
+
+A refusal that keeps no newer entry also starts a backoff. Each ingress has
+a 5-bit LFSR (x^5 + x^3 + 1), seeded with the ingress number + 1 at core
+reset and advanced at every edge. Let k be its low two bits at the refusal
+edge. The request slot of the refusal edge and the next k-1 slots stay empty,
+so the ingress leaves 0 to 3 slots empty before it asks for its head again.
+A refusal that keeps entries starts no backoff, because the kept run still
+asks every cycle and a pause would only leave the egress idle. The backoff
+draws ingresses that were refused together out of step.
+
+The order in which contending ingresses are served after refusals is free.
+Two rules stay fixed. The flits of one ingress leave each egress in queue
+order, and each arbitration grants the highest requested urgency, then the
+oldest by the age matrix, among the requests that reach it in that cycle.
+Which ingresses request in a given cycle depends on their refusals and
+backoff.
 
 Landing
 -------
@@ -256,6 +295,69 @@ rule forbids a grant, nobody is granted and the matrix keeps its state.
 Requests are not held in the partition. An ingress learns of a refusal at the
 send edge of its request.
 
+Throughput under contention
+===========================
+
+Requests are speculative, and a refused request costs its ingress the four
+cycles until the refusal is known, plus any backoff. Where ingresses contend
+for egresses the switch therefore runs below an ideal head-of-line switch,
+one that serves every egress whenever some queue head waits on it. In a
+fixed permutation, and in a rotating one in which the ingresses ask
+different egresses in every cycle, nobody is refused and the switch moves
+eight flits per cycle, which bench run test=workload checks.
+
+We measured the cases below in RTL simulation of the design at commit
+d8c25e6, with a directed bench written for the measurement. That bench is
+not the project's testbench and is not kept. Every ingress is backlogged
+unless the case says otherwise. For uniform random traffic the ideal figure
+is the saturation throughput of an eight-port head-of-line switch, about
+0.62 flits per egress and cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Case
+     - Measured (flits per cycle)
+     - Ideal head-of-line switch
+   * - Uniform random destinations
+     - 2.46
+     - about 4.9
+   * - Rotating permutation, ingress i starting i cycles late, so that all
+       ask one egress at once
+     - 3.81
+     - 8.0
+   * - Rotating permutation after a 4-cycle credit stall at one egress
+     - 3.77 (8.0 before the stall)
+     - 8.0
+   * - Two ingresses alternating over one shared egress (E0, E3, .. and
+       E0, E4, ..)
+     - 2.0
+     - 2.0
+   * - Ingresses 1 to 7 sending one flit in eight to a shared egress and the
+       rest to their own
+     - 6.75, settling at 7.0
+     - 7.0
+   * - Hot spot, eight ingresses to one egress
+     - 1.0
+     - 1.0
+   * - Single flits meeting at one egress
+     - 0.25
+     - 1.0
+
+A single flit that is refused is requested again only when its refusal
+resolves, four edges later, so flits that meet at one egress with nothing
+behind them leave one every 4 cycles. A lone urgency-7 flit that meets an
+urgency-1 backlog at an egress draining one flit in four waits while 11.1
+urgency-1 flits pass on average and 27 at worst, because a staging slot frees
+once in four cycles and the urgent request reaches the arbiter in the cycle
+that finds one only by chance.
+
+The skewed and the stalled rotating permutations stay open. In both,
+several ingresses are refused at one egress in the same cycle, and the
+backoff breaks the phase lock that follows only in part. Bench run
+test=workload checks both against 7.9 flits per cycle and fails.
+
 Urgency map, promotion and effective urgency
 ============================================
 
@@ -271,9 +373,10 @@ the most urgent flit queued behind it. A flit sent at edge c counts as
 promoted (counter ``PROMOTED_N``) when the highest mapped urgency among the
 flits held before edge c exceeds its own mapped urgency.
 
-The promotion unit keeps, per ingress, a count of the queued flits at each
-mapped urgency. Effective urgency for positions 0 to 3 follows from these
-counts and from the register copy of the first four flits.
+Each ingress controller keeps a count of its queued flits at each mapped
+urgency behind position 4. Effective urgency for positions 0 to 4 follows
+from these counts, the input register and the register copy of the first
+five flits.
 
 Pressure
 ========
@@ -313,17 +416,28 @@ Ingress credit return:
   leaves the queue adds one, and each pulse on ``ingN_credit`` takes one. A
   departure in the cycle of a pulse is counted, never lost.
 - After a core reset the ingress returns nothing until both 32 core cycles
-  have passed since its reset ended (``CREDIT_START_DELAY``) and the first
-  configuration copy after that reset has completed (config ready). It then
-  returns one credit per cycle while the counter is above zero.
+  have passed since its reset ended (``CREDIT_START_DELAY``) and config
+  ready is set (see Configuration and counters). It then returns one credit
+  per cycle while the counter is above zero.
 - A flit that arrives while the sender holds no credit of this ingress is a
   protocol error of the sender. The ingress drops it, and an assertion fires.
 
-Credits are initialized by return, which needs the switch and its link
-partners to share the fabric's core reset. The rule for link partners is that
-each end may release its reset up to 31 cycles after the other. The start
-delay covers that skew, because the first credit leaves one end 32 cycles
-after its reset ends, when the other end's counter is already counting.
+Credits are initialized by return, so the switch and its link partners must
+share the fabric's core reset. Two rules for link partners follow, and the
+model check found the second:
+
+- Every end releases its reset within 31 cycles of the others. The start
+  delay covers that skew, because the first credit leaves one end 32 cycles
+  after its reset ends, when the other end's counter is already counting.
+- Every end enters reset before any end leaves it, so the reset windows
+  overlap. Otherwise an upstream sender that has not yet reset can send on
+  credits from before the switch's reset, or a credit returned between two
+  resets can leave a sender with more credits than the queue has slots.
+
+A core reset of the switch alone, without its partners, cannot be recovered.
+The egress counters restart at 0 while the downstream partners owe nothing,
+and an upstream sender that keeps its count would receive 64 credits on top
+of those it holds.
 
 Configuration and counters
 ==========================
@@ -342,17 +456,30 @@ The transfer copy has no reset and does not change while a transfer is under
 way. A write during a transfer sets dirty again and causes another transfer
 after it, so the core never sees part of a set. After a core reset the core
 holds ``cfg_reload`` (a level, synchronized into the ring domain) until its
-first copy completes, and config ready is set by that copy.
+first copy completes.
+
+Config ready is set by that first copy, or at once while the ring is held in
+reset, because a ring in reset never answers the reload. The core sees the
+ring's synchronized reset through a ``sync_bit`` into ``core_clk``. Its
+shadows then hold the defaults, which equal the ring's own. ``cfg_reload``
+stays raised, so the ring still copies once it is released. ``ring_clk``
+must run in either case, because the ring's reset reaches the core only
+through the ring's own reset synchronizer.
 
 The 32 counters (flits accepted and flits sent promoted per ingress, flits
 sent and credit-stall cycles per egress) are 32-bit core state and wrap. A
 core reset clears them. Software reads them as a snapshot through a second
 four-phase pair. On a rising synchronized ``snap_req`` the core copies every
-counter into the snapshot registers in one cycle and raises ``snap_ack``. The
-snapshot registers have no reset and stay stable until the next request. The
-ring reads them directly, but counter reads return 0 while a snapshot is busy
-and before the first snapshot after a ring reset, so data crosses the domains
-only while it is stable and never as unknown bits.
+counter into the snapshot registers in one cycle and raises ``snap_ack``.
+The snapshot registers have no reset, are written only in that cycle, and
+stay stable until the next request, so a core reset leaves the last snapshot
+readable. A CTRL write while a snapshot is busy is held as pending and starts
+another snapshot once the handshake is idle. The ring reads the snapshot
+registers directly, but counter reads return 0 while a snapshot is busy and
+before the first snapshot after a ring reset, so data crosses the domains
+only while it is stable and never as unknown bits. The STATUS bits cover
+every stage of both handshakes from the ring edge that performs the write
+(Enargite-SW interface specification, section Register map).
 
 Resets
 ======
@@ -379,7 +506,8 @@ Core reset alone:
   serving messages.
 
 Traffic resumes when the ingresses return credits after the start delay and
-config ready.
+config ready. With the ring held in reset, config ready is immediate and
+traffic runs on the defaults.
 
 Ring reset alone:
 
@@ -404,30 +532,27 @@ Partition
 The partition is a 2:1 rectangle, long edges south and north, at 54%
 utilization once placed, routed and repaired. Repair, the clock tree and hold
 buffers grow cell area by 8 to 24% after synthesis on ASAP7, so the core area
-is the scan netlist's cell area x 1.2 / 0.54, corrected from the first placed
-run.
+is the scan netlist's cell area x 1.2 / 0.54. The width is rounded up to
+whole sites (0.054 um) and the height to an even number of rows (0.27 um).
 
-About 4,400 scan flops of 0.36 um2 (SDFHx1) and up to 20,000 small cells give
-an estimated 2,300 to 3,400 um2, which the first synthesis replaces. The rule
-then gives 5,100 to 7,560 um2, a core of 101 x 51 um to 123 x 61 um. The
-sides are rounded up to whole rows (0.27 um) and sites (0.054 um).
+The scan netlist of run P1 has 1,962.7 um2, which gives 4,362 um2 and a core
+of 93.42 x 46.98 um (1,730 sites, 174 rows). The die adds 2.16 um below the
+core for the head pins and 1.08 um on the other sides, so the block is
+95.58 x 50.22 um. After routing the core is at 53.96% (run P2).
 
 Data flows south to north in bit slices:
 
-- Head pins on the south edge are ordered bit by bit (bit k of ingress 0 to
-  7 side by side) and alternate between M3 and M5. Each slice of the
-  crossbar sits above its eight inputs and below its egress pin, which has
-  the same x on the north edge.
 - The south edge takes 2,321 pins (2,272 head bits, 48 request, valid and
-  grant bits, and the clock). A 100 um edge offers 2,777 tracks on M3 (36 nm)
-  and 2,083 on M5 (48 nm), 4,860 in all. A slice is 352 nm wide and holds 9
-  M3 and 7 M5 tracks for its 8 head pins. The 49 other pins sit at the
-  centre of the edge.
-- The partition's M3 and M5 straps stop short of the pin band.
-- The head registers form a band along the south edge (830 um2, about 12 um
-  at 70% local density). Staging and the egress register form a band along
-  the north edge (1,989 flops, 720 um2, about 10 um). The arbiter sits at
-  the centre of the crossbar.
+  grant bits, and the clock) in one row, alternating M3 and M5, each pin on
+  its own track. The 93.42 um edge offers 2,595 M3 tracks (36 nm) and 1,946
+  M5 tracks (48 nm), so the pins take 45% of the M3 tracks and 60% of the
+  M5 tracks.
+- Head pins are ordered bit by bit (bit k of ingress 0 to 7 side by side).
+  Each slice of the crossbar sits above its eight inputs and below its
+  egress pin, which has the mean x of those inputs on the north edge. The 49
+  other pins sit at the middle of the edge, between bits 141 and 142.
+- No row or strap enters the 2.16 um pin band, so the partition's M3 and M5
+  straps stop short of it.
 - ``egr_pressure``, ``core_rst_n``, ``scan_en``, ``test_mode`` and
   ``scan_in`` are on the west edge, and ``port_pressure``, ``ring_event``
   and ``scan_out`` on the east edge, on M4.
@@ -436,12 +561,11 @@ Top
 ---
 
 The eight partitions stand in one row in R0 along the north edge, ``u_port0``
-at the west end, with 10 um channels between neighbours. Below the row runs
-the head spine, and below the spine stand the eight ingress columns, each
-under the partition of the same number. Data flows south to north through the
-die, from the ingress pins on the south edge through the queues, the spine
-and the partitions to the egress pins on the north edge. No partition faces
-another across the spine.
+at the west end. Below the row runs the head spine, and below the spine stand
+the eight ingress columns, each under the partition of the same number. Data
+flows south to north through the die, from the ingress pins on the south edge
+through the queues, the spine and the partitions to the egress pins on the
+north edge. No partition faces another across the spine.
 
 ::
 
@@ -457,36 +581,38 @@ another across the spine.
    +------+------+------+------+------+------+------+------+
    south: ing0 .. ing7
 
-The spine carries about 2,800 horizontal wires: the eight head buses (2,272),
-decoded requests and head valids (128), urgencies (24), grants (64),
-pressure and event strobes (about 50) and the configuration shadows' load
-(about 200). Per micron of height M2 offers 24.1 tracks after its rails, M4
-20.8 and M6 13.6 after the top's straps, 58.5 in all. At 60% use the wires
-need 80 um, and we plan 90 um to hold the promotion unit, the ring node and
-the counters. The long buses are timed on M4 and M6, which give 3,100
-tracks in 90 um, so the 2,500 head, request and grant wires fill them to 80%.
-The first global route of the top shows whether that holds. Each 10 um more
-adds 344 tracks on M4 and M6 and 10 um to the longest hop.
+Macros and the core keep to steps of 0.432 um in x and 2.16 um in y, which
+put every macro pin on its track and every macro edge on a row. The
+partitions stand at a pitch of 99.79 um, their 95.58 um width plus at least
+4 um rounded up to the x step, which leaves 4.21 um channels.
 
-Each ingress column is one eighth of the die wide (108.75 um) and about
-60 um tall. The input register forms a band along the south edge under its
-pins. The five banks stand in a row above it, all in R0, each with a 4 um
-channel on its west (pin) side for its pins and hold buffers, 62 um in all.
-The slots, the send register and the request logic sit north of the banks,
-next to the spine, on the side of the column facing the die centre.
+In run T1 the spine carries 2,947 wires along its length. They are the
+2,587 nets on partition pins, most of them the eight head buses, and 360
+more for the promotion lanes (8 x 17), the configuration maps (192) and the
+events (32).
+M2, M4 and M6 give 64.24 tracks per um of height. At 60% use the wires need
+76.5 um, which rounds up to 77.76 um (36 y steps).
 
-The first outline is 8 x 100 + 7 x 10 = 870 um wide and 50 + 90 + 60 =
-200 um tall for 100 um partitions. At the upper partition estimate it grows
-to 1,054 x 212 um.
+Each ingress column stands under its partition at the same pitch. The five
+banks stand in a row in R0 midway up the column, each flush with the east
+side of a 19.1 um slot, so its pins on the west edge face the logic of its
+own 64 bits. The column is 36.72 um tall, the bank height of 28 um plus four
+y steps, which holds its logic and its banks at 50%.
 
-The longest hop joins ingress 0 and ``u_port7``. It runs 720 um along the
-spine from the east side of column 0 to the centre of ``u_port7`` and 90 um
-across the spine, about 810 um, and the farthest bit of the bit-interleaved
-bus adds 50 um. We budget the hop at 860 um. Every 10 um of partition width
-beyond 100 um adds 70 um to it, so the partition width is held near 100 um.
+The outline of run T1 is 7 x 99.79 + 95.58 = 794.1 um wide and 36.72 +
+77.76 + 50.22 + 4.32 = 169.0 um tall for the core, where 4.32 um above the
+partitions hold the egress port buffers. A 2.16 um margin on every side
+gives a die of 798.4 x 173.3 um.
 
-Partition signals use M1 to M6, top signals M1 to M7, and M8 and M9 carry
-power.
+The longest hop joins ingress 0 and ``u_port7``. It runs about 650 um along
+the spine from the east side of column 0 to the centre of ``u_port7`` and
+78 um across the spine, and the farthest bit of the bit-interleaved bus adds
+up to 47 um, about 780 um in all. Every 10 um of partition width adds 70 um
+to it.
+
+Signals are routed on M2 to M6 in the partition and on M2 to M7 at the top,
+with M1 left to the cells' own pins, inside the M1 to M6 and M1 to M7 of the
+requirements. M8 and M9 carry power.
 
 Timing budgets
 ==============
@@ -496,39 +622,44 @@ derate applies to cells and wires on both sides of the boundary. The early
 derate on the clock branches that launch and capture do not share comes from
 the same budget, and flat timing measures it. The kit's slow Liberty gives
 90 ps clock-to-output and 40 ps setup for SDFHx1 (LVT, 20 ps slew, 5.76 fF),
-and 46 ps clock-to-output at FF.
+and 46 ps clock-to-output at FF. Port budgets count from the mean clock
+arrival at the registers of their level, so neither level's clock insertion
+delay is part of them.
 
-For a hop from a top register into a partition register, the partition keeps
-the short wire from its pin band to its register band and the setup. That is
-149.5 ps, an input delay of 760 ps. The top then has 760 / 1.05 - 90 = 634
-ps of repeated wire for 860 um, about 74 ps per 100 um. For a hop out of a
-partition register, the partition keeps the clock-to-output and up to 25 um
-to its pin, 179.5 ps, an output delay of 730 ps. The top then has
-730 / 1.05 - 40 = 655 ps for 860 um, about 76 ps per 100 um. The first
-placed top run measures the repeated-wire rate, and SLVT repeaters are
-allowed on these nets within the 35% limit.
+For a hop between a top register and a partition register, the partition
+keeps 309.5 ps and the top 600 ps. The partition's share holds its port
+buffer, the wire between the pin band and a register anywhere in its 47 um
+height, and the setup or the clock-to-output, all derated. Into a partition
+the top then has 600 / 1.05 - 90 = 481 ps of repeated wire for the longest
+hop of about 780 um, 62 ps per 100 um. Out of a partition it has
+600 / 1.05 - 40 = 531 ps, 68 ps per 100 um. In run T1, placed, one head bit
+(the send register of ``u_ingress3`` to ``u_port7``, 11 repeaters) missed by
+5.9 ps and every other endpoint met. SLVT repeaters are allowed on these nets
+within the 35% limit.
 
-Planned partition budgets in ``func`` mode, in ps:
+Partition budgets in ``func`` mode, in ps:
 
 =======  =====  ================================  ==============================
 Max      Min    Ports                             Derived from
 =======  =====  ================================  ==============================
-760 in   40 in  ``head_flit``, ``head_valid``,    top hop, FF clock-to-output of
+600 in   40 in  ``head_flit``, ``head_valid``,    top hop, FF clock-to-output of
                 ``req_valid``, ``req_urgency``    the launching top register
-730 out  0 out  ``grant``, ``port_pressure``,     top hop
+600 out  0 out  ``grant``, ``port_pressure``,     top hop
                 ``ring_event``
-480 out  0 out  ``egr_valid``, ``egr_flit``       420 at the top pin and 60 for
+460 out  0 out  ``egr_valid``, ``egr_flit``       420 at the top pin and 40 for
                                                   the top's port buffer
-575 in   0 in   ``egr_credit``, ``egr_pressure``  515 at the top pin and 60 for
-                                                  the top's buffer and wire
-600 in   40 in  ``core_rst_n``                    reset register at the spine
-                                                  centre, at most 450 um away
+555 in   40 in  ``egr_credit``, ``egr_pressure``  515 at the top pin and 40 for
+                                                  the top's port buffer
+450 in   40 in  ``core_rst_n``                    the top's reset register in
+                                                  the spine, and 459.5 ps for
+                                                  the partition's reset tree
 =======  =====  ================================  ==============================
 
-In ``shift`` mode the scan ports carry 2 ns in both directions at both
-levels. The top's own port budgets are the requirements' (470 ps ingress
-input, 420 ps egress output, 515 ps each way on the sideband, 4 ns on the
-ring, 0 ps minimum).
+In ``func`` mode the partition's scan ports carry 600 ps, held by the case
+analysis on ``scan_en`` and ``test_mode``. In ``shift`` mode every port
+carries 4 ns in both directions at both levels. The top's own port budgets
+are the requirements' (470 ps ingress input, 420 ps egress output, 515 ps
+each way on the sideband, 4 ns on the ring, 0 ps minimum).
 
 The arbiter loop (E2 to E3) stays inside the partition and has the whole
 cycle. SLVT is at most 35% of the cells at each level, and is spent first on
@@ -549,36 +680,36 @@ Clock gates are instantiated through ``clock_gate`` for every wide register
 group: head groups, staging entries, the egress register, the ingress input
 register, the slots and the send register.
 
-The crossings are the two handshakes and ``cfg_reload``. Every control bit
-crosses through ``sync_bit``. The data (transfer copy into shadows, snapshot
-registers into the ring's read path) is stable while it is sampled, and its
-paths are bounded by a maximum delay of one period of the capturing clock,
-with no hold check.
+The crossings are the two handshakes, ``cfg_reload`` and the ring's reset
+into the core. Every control bit crosses through ``sync_bit``. The data
+(transfer copy into shadows, snapshot registers into the ring's read path) is
+stable while it is sampled. Every path between the two clocks is bounded by
+a maximum delay of one core period (937.5 ps) in both directions, well inside
+the two cycles of a synchronizer, with no hold check.
 
 Power grid and IR drop
 ======================
 
-A 50 um bump array covers the whole block, VDD and VSS in a checkerboard.
-For the 870 x 200 um outline that is 17 x 4 sites, 34 per net, so each net
-has a bump every 100 um along a row or a column. Each bump is a 16 um square
-pad.
+A 50 um bump array covers the whole block, VDD and VSS in a checkerboard,
+centred on the die. For the 798.4 x 173.3 um die of run T1 that is 16 x 4
+sites, 32 per net, so each net has a bump every 100 um along a row or a
+column. Each bump is a 16 um square pad.
 
 =======  ==========  ==========================================================
 Layer    Direction   Use
 =======  ==========  ==========================================================
-M9       vertical    straps 2 um wide at 8 um pitch per net (planned), so each
-                     pad covers two straps of its own net. Where they cross
+M9       vertical    top straps 1.6 um wide at 5.2 um pitch per net, so each
+                     pad spans three straps of its own net. Where they cross
                      the pad are the top's power sources.
-M8       horizontal  straps 2 um wide at 8 um pitch per net (planned)
-M7       vertical    top straps down to the partitions' M7 supply pins and to
-                     the top's M6 and M5 straps. In the partition, the straps
-                     that carry its supply pins.
-M6, M5   both        top straps over the spine and the ingress columns at
-                     5.4 um pitch, M5 over the banks to their M4 supply pins.
-                     In the partition, M6 straps and M5 straps over the
-                     crossbar.
-M3       vertical    partition straps over the crossbar, stopping short of the
-                     pin band
+M8       horizontal  top straps 1.6 um wide at 5.2 um pitch per net
+M7       vertical    top straps 0.544 um wide at 5.4 um pitch, down from M8 to
+                     the top's M6. In the partition, straps at 10.8 um pitch
+                     that are its supply pins, joined from the top's M8.
+M6, M5   both        straps at 5.4 um pitch at both levels (M6 0.288 um,
+                     M5 0.12 um wide). At the top, M5 at 2 um pitch over each
+                     bank to its M4 supply pins.
+M3       vertical    partition straps 0.09 um wide at 5.4 um pitch between
+                     the M5 straps, stopping short of the pin band
 M2, M1   horizontal  row rails at both levels
 =======  ==========  ==========================================================
 
@@ -589,9 +720,17 @@ and top cells) and 0.5% for the partition (pin to cell). These are the levels'
 ``ir_drop_pct`` limits.
 
 The ingress columns are the densest part of the top. Their 40 SRAMs draw
-40 mW in about 870 x 60 um, 0.77 W/mm2 before any logic, so a grid-only IR
-run checks them before placement and the grid is strengthened there if
-needed. The project's IR map scales the sign-off voltages by 1.25 and
+40 mW in about 794 x 37 um, 1.4 W/mm2 before any logic. Before placement the
+grid-only drop run G1 loaded the grid with the 40 SRAMs at 1.0 mW each, the
+ingress and spine logic at 0.2 toggles per cycle from the timer, and 18.5 mW
+per partition as an estimate, 250.6 mW at TT in all. The worst drop was
+1.07% on VDD and 1.02% on VSS, both in the ingress rows, against the top's
+1.9%. G1 is at 1.0 times the workload's power, the power at which the shares
+above are stated, and before the repeaters were placed.
+
+The sign-off IR analysis at 1.25 times the peak workload's power has not run
+yet at either level, because it needs the activity of a passing workload run
+(run P2). The project's IR map scales the sign-off voltages by 1.25 and
 reports the sum over both levels for every instance.
 
 Scan and test
@@ -616,9 +755,8 @@ Memories
 Each queue is five ``fakeregfile_64x64`` macros from the ASAP7 platform. The
 macro holds 64 words of 64 bits with separate read and write clocks. It is
 8.36 x 28 um with all pins on the west edge on M4 and obstruction on M1 to
-M4. Five give 320 bits per word for
-the 284-bit flit, and 64 words hold the 64 flits that match the 64 credits.
-Both SRAM clocks are ``core_clk``.
+M4. Five give 320 bits per word for the 284-bit flit, and 64 words hold the
+64 flits that match the 64 credits. Both SRAM clocks are ``core_clk``.
 
 - The macro has a typical Liberty view only. Its paths carry the 10% derate,
   and every figure that rests on the view (timing into and out of the banks,
@@ -637,27 +775,54 @@ Both SRAM clocks are ``core_clk``.
 Size
 ====
 
-==========================  ====================  ==========================
-Level                       Estimate (cells)      Ceiling, synthesized
-==========================  ====================  ==========================
-``output_port``             24,000                48,000
-``enargite_switch`` own     17,000 and 40 SRAMs   34,000
-whole switch, placed        about 209,000
-==========================  ====================  ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 40 10
 
-The ceilings are the levels' ``cells`` limits. We hold the synthesized
-netlist under them, which is stricter than the sign-off size check (1.5 times
-the limit).
+   * - Level
+     - Estimate (cells)
+     - Measured (cells)
+     - Run
+   * - ``output_port``, synthesized
+     - 24,000
+     - 7,700 (4,386 registers) at ``STAGE_DEPTH`` 6, 7,107 at 5
+     - P1
+   * - ``output_port``, placed
+     -
+     - 12,256, core 93.42 x 46.98 um at 53.96% after routing
+     - P2
+   * - ``enargite_switch`` own, synthesized
+     - 17,000 and 40 SRAMs
+     - 48,066 (16,593 registers), 33,976 without buffers, inverters and
+       ties
+     - T1
+   * - ``enargite_switch`` own, placed
+     -
+     - 102,676 and 17,373 taps, 120,049 in all
+     - T1
+   * - whole switch, placed
+     - about 209,000
+     - about 218,000 with taps (120,049 + 8 x 12,256)
+     - T1, P2
 
-Output staging moves the partition's size the most. ``STAGE_DEPTH`` is set
-by the first synthesis to the value in 5 and 6 that comes nearest 24,000. If
-the count is still off, the planned size here is corrected, and nothing is
-added or removed to reach it.
+The cell limits of the levels are 48,000 for the partition and 34,000 for
+the top, and the sign-off size check allows 1.5 times each. The partition is
+far below its limit. Its crossbar column and staging map into about 3,300
+logic cells where the estimate allowed up to 20,000. Depth 6 comes nearer
+the estimate than depth 5, so it is kept.
 
-The top's placed count exceeds its synthesized count by the spine repeaters,
-port buffers and SRAM hold buffers, about 15,000 cells (31,700 to 38,900
-placed top cells). The whole will therefore place above 209,000. The first
-placed run records the figure.
+The top's synthesized count is above its limit of 34,000 and inside the
+51,000 that the sign-off check allows. Its excess is structural. It holds
+four 284-bit registers per ingress (9,088 flops), the descriptor copies (3,072
+flops), the counters and snapshots (2,048 flops), and 13,120 inverters that
+restore polarity behind the scan flops' inverting outputs. Without buffers,
+inverters and ties it has 33,976 cells. Its flops and their inverters alone
+exceed the first estimate of 17,000, which the measured figures replace.
+Nothing is added or removed to reach a size.
+
+The top's placed count exceeds its synthesized count mainly by the
+repeaters on the head buses, about 49,400 cells in run T1, far above the
+15,000 first allowed for repeaters, port buffers and SRAM hold buffers.
 
 Bench figures
 =============
@@ -679,19 +844,129 @@ idle.
 Model checking
 ==============
 
-Two Murphi models of the protocol are kept with the design and run by
-``make model``. One covers the protocol's messages and the other covers the
-grant pipeline cycle by cycle. Their findings, the choices their writer had
-to make and what each model leaves out are recorded in this section.
+Two Murphi models check the request protocol and its credits at two
+ingresses and two egresses, the smallest switch in which requests collide at
+one egress and an ingress can alternate between egresses. ``make model``
+runs them outside CI with 8 threads and stops any run after 300 s, which
+counts as a failure. It checks the protocol as specified and then 13 faulty
+variants, each of which must fail with its named message.
+
+- The message model treats the protocol as messages: requests, grants and
+  refusals, sends with their landing, flits and credit pulses on the links,
+  and the fabric reset of the switch core, its upstream senders and its
+  downstream partners. Nothing in it is timed, and a message that a state
+  does not expect is an error.
+- The pipeline model is cycle by cycle. Every register of the grant pipeline
+  (request register, partition request register, arbiter with its age
+  matrix, grant register, ingress grant register, history, send register,
+  grant delay line, registered head, staging, credit counter) updates on one
+  edge from the values before it. Arrivals and credit returns are chosen
+  freely at every edge.
+
+==============  ===============================================  =========  =======
+Run             Size                                             States     Seconds
+==============  ===============================================  =========  =======
+messages        queue 2, history 4, staging 2, partner buffer 1  9,479,158  100
+pipeline        ingress 0 queue 3, staging 5                     4,375,886  101
+pipeline_order  ingress 0 queue 2, staging 5, order tag          3,692,862  78
+==============  ===============================================  =========  =======
+
+Both models check ownership (one copy of each flit, and flits held equal
+arrivals less departures), data (a flit lands and leaves only at its own
+egress, and every send uses the head and a grant from the head's egress),
+order per ingress and egress pair, requests (live requests stand for
+positions 0, 1 and so on and match their egress), landing (a send answers a
+grant, and no grant is used twice), staging (never overflows) and credits
+(conserved on both links outside a reset). For deadlock, the message model
+checks that a tagged flit can always still be delivered, and the pipeline
+model that a draining switch, with no arrivals and every credit returned,
+sends a flit at least every 16 cycles.
+
+The models leave out:
+
+- Six of the eight ports, and most depth. Queues hold 2 or 3 flits against
+  64, and the downstream partner buffers one flit. With 3 flits at most three
+  of the four history entries are live, so the prefix rule is checked over
+  two newer entries, not three. The pipeline model at queue depth 4 passed
+  once by hand (12,617,780 states, 366 s), too long for ``make model``.
+- Urgency, age and timing in the message model. A partition may refuse any
+  request, which covers losing an arbitration.
+- In the pipeline model, urgency beyond one level at ingress 0 and two at
+  ingress 1, and the reset, credit start delay, pressure and ring.
+- The configuration handshake, in both. The credit start after a reset
+  stands for the later of the 32-cycle delay and config ready.
+- Recovery, backoff and the urgency condition of the prefix rule, which the
+  RTL added after the third review. They only leave request slots empty or
+  invalidate entries earlier, and an invalid entry never sends a flit, but
+  they are not model-checked. Their effect on progress rests on bench runs
+  test=alternating, test=destinations and test=random.
+
+The models fix these choices, which the specification keeps:
+
+- The request position counts the live entries left after the edge's send
+  or refusal, skipping invalidated ones.
+- A grant for an invalidated request is answered by an empty send, which
+  frees the staging slot at the landing edge.
+- Grants in flight count the grant register and the three stages behind it,
+  including the grant that lands at this edge, so a full-rate egress uses
+  W + 1 = 5 staging slots.
+- The egress register loads only while the credit counter is above zero
+  before the edge.
+- After reset the lower ingress number is the older.
+
+The models found:
+
+- **Reset windows must overlap.** The switch core entered and left reset,
+  and then the upstream sender, still holding its credits from before, sent
+  a flit that the ingress had no credit out for. With that flit dropped
+  silently instead, a credit returned between two resets left the sender
+  one credit more than the queue has slots. This gave the overlap rule in
+  section Credits.
+- **A core reset of the switch alone cannot be recovered.** With a
+  downstream partner that does not take the reset, the egress counter
+  restarts at 0 while the partner owes nothing, and the egress never sends
+  again. The specification states it as a rule for link partners.
+- **The start delay is needed.** Without it the core returned a credit while
+  the upstream sender was still in reset, and the sender ended one credit
+  short.
+
+Two more findings came from the reference model, which follows the pipeline
+edge by edge at full size and with every urgency, but without recovery and
+backoff:
+
+- **An urgent head can wait behind a whole stream.** Ingress 0 takes an
+  urgency-6 flit for egress 0 and then two urgency-1 flits for the same
+  egress. Ingress 2's urgency-7 flit wins the arbitration, and ingress 0's
+  head is refused. Under a prefix rule on destinations alone the urgency-1
+  requests are kept and stand for the head, so an urgency-4 stream from
+  ingress 1 wins every cycle. The head left after 39 cycles instead of 11,
+  and it waits for as long as the stream lasts. This led to the urgency
+  condition of the prefix rule.
+- **Single flits that meet at one egress leave one every 4 cycles**, because
+  a refused flit is requested again only when its refusal resolves. Eight
+  ingresses with one flit each for egress 0 send at 0.25 flits per cycle.
+  This does not touch the throughput targets, and we accept it (section
+  Throughput under contention).
+
+Each of these cases is a test. The reset cases are variants of the message
+model, and the link models of the bench share the core reset with the
+switch. The other two are cases of the reference model.
 
 Risks
 =====
 
 - Each partition's south edge takes 2,321 pins through the straps of a
   dense crossbar at 54%.
-- Every top hop crosses up to 860 um in one cycle at SS with 5% OCV, and a
-  partition wider than 100 um lengthens it.
-- The long spine wires fill M4 and M6 to about 80%.
+- Every top hop crosses up to about 780 um in one cycle at SS with 5% OCV.
+  One head bit missed by 5.9 ps in run T1, and a partition wider than
+  95.6 um lengthens the hop.
+- The head buses take about 49,400 repeaters in run T1, and the top's placed
+  count grows with them.
 - The one-cycle arbiter loop at SS leaves little room, with SLVT at most 35%
   of cells.
-- The SRAM view is typical-only and its power is an estimate.
+- Contention after refusals holds the skewed and the stalled rotating
+  permutations below half their rate, and both stay open.
+- The top's synthesized netlist is above its cell limit, inside the
+  sign-off check's margin.
+- The SRAM view is typical-only and its power is an estimate. The sign-off
+  IR analysis has not run yet.
