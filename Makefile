@@ -89,13 +89,17 @@ $(OP)/1_floorplan.odb: $(OP)/floorplan.stamp
 
 # PLACEMENT
 $(OP)/place.stamp: FORCE $(OP)/1_floorplan.odb
-	$(call stamp,$(OP)/1_floorplan.def $(OP_FUNC_SDC) $(OP_FLOW) flow/lib/scan.tcl \
+	$(call stamp,$(OP)/1_floorplan.def $(OP_FUNC_SDC) $(OP_FLOW) flow/lib/scan.tcl flow/lib/checks.tcl \
 	  flow/output_port/place.tcl,$(PNR_VERSION))
 
+# The stage stops on its own gates. Constraints that match nothing are only
+# warnings to the timer, so they are caught from the log.
 $(OP)/2_place.odb $(OP)/reports/place_timing.rpt &: $(OP)/place.stamp
 	@mkdir -p $(OP)/logs $(OP)/reports
 	@echo "  placement of output_port"
-	@$(OP_ENV) $(call run_pnr,flow/output_port/place.tcl,$(OP)/logs/2_place.log) || { tail -20 $(OP)/logs/2_place.log; exit 1; }
+	@$(OP_ENV) $(call run_pnr,flow/output_port/place.tcl,$(OP)/logs/2_place.log) \
+	  || { tail -20 $(OP)/logs/2_place.log; $(call sdc_gate,$(OP)/logs/2_place.log); exit 1; }
+	@$(call sdc_gate,$(OP)/logs/2_place.log)
 	@grep -A3 "^worst setup slack" $(OP)/reports/place_timing.rpt
 
 # CLOCK TREE
@@ -177,3 +181,63 @@ clean-output_port:
 	rm -rf $(OP)
 
 -include flow/enargite_switch/stages.mk
+
+# CI
+# Every step runs, so that one failure hides no other, and the run fails at
+# the end if any step failed. The top is not placed here, so its early check
+# reads the synthesized netlist. That synthesis needs the partition's views,
+# which take the partition through routing.
+CI_STEP := scripts/ci_step.sh
+
+.PHONY: ci equiv-output_port gate-faults-output_port
+
+ci:
+	@mkdir -p build/ci && rm -f build/ci/steps.txt
+	-@$(CI_STEP) rtl_output_port --verdict signoff run signoff/output_port.toml --only lock,design,bench \
+	  -j $(THREADS) --out build/signoff/ci_output_port
+	-@$(CI_STEP) rtl_enargite_switch --verdict signoff run signoff/enargite_switch.toml --only lock,design,bench \
+	  -j $(THREADS) --out build/signoff/ci_enargite_switch
+	-@$(CI_STEP) flow_output_port $(MAKE) --no-print-directory place-output_port check-output_port equiv-output_port
+	-@$(CI_STEP) early_output_port --verdict signoff run signoff/output_port.toml --early $(OP)/2_place.def \
+	  -j $(THREADS) --out build/signoff/ci_output_port.early
+	-@$(CI_STEP) synth_enargite_switch $(MAKE) --no-print-directory synth-enargite_switch
+	-@$(CI_STEP) early_enargite_switch --verdict signoff run signoff/enargite_switch.toml \
+	  --early build/enargite_switch/synth/enargite_switch.v -j $(THREADS) --out build/signoff/ci_enargite_switch.early
+	@echo "CI STEPS" && cat build/ci/steps.txt
+	@awk '$$2 == "PASS" { passed++ } $$2 != "PASS" { failed++ } \
+	  END { printf "ci: %d passed, %d failed\n", passed, failed; exit (failed > 0 || passed != 6) }' build/ci/steps.txt
+
+# EQUIVALENCE
+# The placed netlist, with its scan chains stitched, against the RTL. Shift
+# is held off, and the scan outputs, which the RTL ties low, are left out.
+equiv-output_port: $(OP)/2_place.odb $(LIB_SS)
+	$(call equiv_check,output_port,$(OP_RTL),$(OP)/2_place.v,$(OP)/synth/stages,$(OP)/equiv,core_clk,scan_out,scan_en)
+
+# GATE FAULTS
+# Broken copies of the constraints and of the floorplan, each of which the
+# placement gates must stop: an output delay left out, a port that does not
+# exist, and a supply pin taken off its net.
+FAULTS := build/ci_faults
+fault_make = $(MAKE) --no-print-directory OP=$(FAULTS)/$(1) OP_FUNC_SDC=$(FAULTS)/$(1).sdc
+
+gate-faults-output_port:
+	@rm -rf $(FAULTS) && mkdir -p $(FAULTS)
+	@grep -v 'get_ports {port_pressure\[\*\] ring_event\[\*\]}' $(OP_FUNC_SDC) > $(FAULTS)/missing_delay.sdc
+	@sed 's/{egr_credit egr_pressure/{egr_credits egr_pressure/' $(OP_FUNC_SDC) > $(FAULTS)/unknown_port.sdc
+	@cp $(OP_FUNC_SDC) $(FAULTS)/supply.sdc
+	@for fault in missing_delay unknown_port; do \
+	  ! cmp -s $(OP_FUNC_SDC) $(FAULTS)/$$fault.sdc || { echo "fault $$fault: the copy is unchanged"; exit 1; }; \
+	done
+	@$(call fault_make,supply) floorplan-output_port > $(FAULTS)/supply.log 2>&1
+	@DESIGN_BUILD=$(FAULTS)/supply $(call run_pnr,scripts/disconnect_supply.tcl,$(FAULTS)/supply/logs/fault.log)
+	@for fault in missing_delay unknown_port supply; do \
+	  echo "fault $$fault"; \
+	  if $(call fault_make,$$fault) place-output_port >> $(FAULTS)/$$fault.log 2>&1; then echo "  placement passed"; exit 1; fi; \
+	  grep -h '^FLOW-GATE' $(FAULTS)/$$fault.log | sed 's/^/  /' | grep . || { echo "  no FLOW-GATE line"; exit 1; }; \
+	done
+
+# PROTOCOL MODELS
+# Outside CI. Each model stops after five minutes, which counts as a failure.
+.PHONY: model
+model:
+	proto/run.sh build/proto

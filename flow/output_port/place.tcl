@@ -1,4 +1,5 @@
 source flow/output_port/setup.tcl
+source flow/lib/checks.tcl
 
 read_corner SS
 read_db $build/1_floorplan.odb
@@ -35,4 +36,8 @@ estimate_parasitics -placement
 report_stage_timing $build/reports/place_timing.rpt 20
 report_cell_mix $build/reports/place_cells.rpt
 
+# GATES
+gate_stage
+
 save_stage 2_place
+write_verilog $build/2_place.v
