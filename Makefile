@@ -223,14 +223,15 @@ fault_make = $(MAKE) --no-print-directory OP=$(FAULTS)/$(1) OP_FUNC_SDC=$(FAULTS
 gate-faults-output_port:
 	@rm -rf $(FAULTS) && mkdir -p $(FAULTS)
 	@grep -v 'get_ports {port_pressure\[\*\] ring_event\[\*\]}' $(OP_FUNC_SDC) > $(FAULTS)/missing_delay.sdc
+	@grep -v 'get_ports core_rst_n' $(OP_FUNC_SDC) > $(FAULTS)/missing_input.sdc
 	@sed 's/{egr_credit egr_pressure/{egr_credits egr_pressure/' $(OP_FUNC_SDC) > $(FAULTS)/unknown_port.sdc
 	@cp $(OP_FUNC_SDC) $(FAULTS)/supply.sdc
-	@for fault in missing_delay unknown_port; do \
+	@for fault in missing_delay missing_input unknown_port; do \
 	  ! cmp -s $(OP_FUNC_SDC) $(FAULTS)/$$fault.sdc || { echo "fault $$fault: the copy is unchanged"; exit 1; }; \
 	done
 	@$(call fault_make,supply) floorplan-output_port > $(FAULTS)/supply.log 2>&1
 	@DESIGN_BUILD=$(FAULTS)/supply $(call run_pnr,scripts/disconnect_supply.tcl,$(FAULTS)/supply/logs/fault.log)
-	@for fault in missing_delay unknown_port supply; do \
+	@for fault in missing_delay missing_input unknown_port supply; do \
 	  echo "fault $$fault"; \
 	  if $(call fault_make,$$fault) place-output_port >> $(FAULTS)/$$fault.log 2>&1; then echo "  placement passed"; exit 1; fi; \
 	  grep -h '^FLOW-GATE' $(FAULTS)/$$fault.log | sed 's/^/  /' | grep . || { echo "  no FLOW-GATE line"; exit 1; }; \

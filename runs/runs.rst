@@ -17,3 +17,4 @@ cells, with the partitions as blocks.
    "T1", "72852fd", "enargite_switch", "placement", "-5.9", "-5.9", "n/a", "n/a", "n/a", "48,066 synth cells, 46.9%", ":doc:`t1_top_place`"
    "G1", "72852fd", "enargite_switch", "grid-only IR", "", "", "", "", "", "1.07% VDD, 1.02% VSS", ":doc:`t1_top_place`"
    "P2", "dc54ee2", "output_port", "sign-off", "+29.8", "0", "+10.1", "0", "0", "12,256 cells, 53.96%", ":doc:`p2_partition_signoff`"
+   "C1", "25b9a60", "output_port", "CI gates", "", "", "", "", "", "", ":doc:`c1_flow_gates`"

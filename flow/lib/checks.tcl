@@ -10,14 +10,17 @@ proc gate_fail {faults} {
     }
 }
 
-# UNCONSTRAINED ENDPOINTS
+# UNCONSTRAINED ENDPOINTS AND INPUTS
 proc gate_constraints {} {
     set faults {}
     sta::with_output_to_variable text {
-        check_setup -unconstrained_endpoints
+        check_setup -no_input_delay -unconstrained_endpoints
     }
     if {[regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $text -> count]} {
         lappend faults "unconstrained endpoints: $count"
+    }
+    if {[regexp {There (?:are|is) ([0-9]+) input ports? missing set_input_delay} $text -> count]} {
+        lappend faults "inputs without an input delay: $count"
     }
     return $faults
 }
