@@ -17,6 +17,11 @@ run_pnr = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > 
 SIM := poppy
 EQUIV := eqcheck
 
+# run_sim FILE_LIST,TOP,LOG,INCLUDE_DIR,GATES: compiles and runs a testbench in
+# four states, and fails on $fatal, $error or a failed assertion. With GATES
+# set, the cells' timing paths and checks are left out.
+run_sim = $(SIM) sim --threads $(THREADS) $(if $(5),-nospecify) $(if $(4),-I $(4)) -f $(1) --top $(2) > $(3) 2>&1
+
 # The timer's warnings for a constraint whose object is not found, or whose
 # command is left with nothing to act on
 PNR_SDC_MISS := \[WARNING STA-[0-9]+\] .*(not found|does nothing|empty)
