@@ -242,3 +242,114 @@ gate-faults-output_port:
 .PHONY: model
 model:
 	proto/run.sh build/proto
+
+# OWN CHECKS
+# Scan shift through every chain of a final netlist, unknown control outputs
+# of the RTL after reset, and the SLVT share of each level. They read what the
+# flow has made and start no stage of it, so a missing or stale final netlist
+# fails the check.
+DFT := build/dft
+SLVT_LIMIT := 35                # percent of the cells of each level
+CELL_MODELS := $(DFT)/cells.v
+SRAM_MODEL := tb/models/fakeregfile_64x64.sv
+OP_NETLIST := $(OP)/views/output_port.v
+SW_NETLIST := $(DFT)/enargite_switch/enargite_switch.v
+OWN_CHECKS := scan-sim-output_port scan-sim-enargite_switch xcheck vt-share vt-share-output_port \
+    vt-share-enargite_switch own-check-faults
+
+.PHONY: $(OWN_CHECKS)
+$(OWN_CHECKS): THREADS := 4
+
+# The kit models regular-Vt cells only. A run-time copy repeats each cell
+# under every Vt suffix.
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	@python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --skip dff.v --out $@
+
+# The views stage writes the partition's netlist from its final database.
+op_netlist_current = test -f $(OP)/5_eco.odb -a $(OP_NETLIST) -nt $(OP)/5_eco.odb \
+  || { echo "$(OP_NETLIST) is missing or older than $(OP)/5_eco.odb: make views-output_port"; exit 1; }
+
+# The top's flow writes no netlist, so one is written from its final database
+# whenever that is newer.
+$(SW_NETLIST): FORCE
+	@test -f $(SW)/5_eco.odb || { echo "enargite_switch has no final database $(SW)/5_eco.odb"; exit 1; }
+	@mkdir -p $(@D)
+	@if [ ! $@ -nt $(SW)/5_eco.odb ]; then \
+	  DATABASE=$(SW)/5_eco.odb NETLIST=$@ $(call run_pnr,scripts/write_netlist.tcl,$(@D)/netlist.log) \
+	    || { tail -20 $(@D)/netlist.log; exit 1; }; \
+	fi
+
+# SCAN SHIFT
+# scan_sim DIR,NETLISTS,BENCH_OPTIONS,MODELS: a shell command that passes
+# only with the bench's pass line in its log
+scan_sim = ( mkdir -p $(1) && python3 scripts/scan_bench.py $(3) --netlist $(2) --out $(1)/scan_setup.svh \
+  && printf '%s\n' $(CELL_MODELS) $(4) $(2) tb/scan/scan_shift_tb.sv > $(1)/files.f || exit 1; \
+  $(call run_sim,$(1)/files.f,scan_shift_tb,$(1)/scan.log,$(1),gates) && grep -q '^SCAN PASS' $(1)/scan.log; \
+  status=$$?; grep -E '^(SCAN |chain [0-9]+:)' $(1)/scan.log || tail -20 $(1)/scan.log; exit $$status )
+
+OP_SCAN := --top output_port --chains $(OP)/reports/scan_chains.txt --clocks core_clk \
+  --high scan_en test_mode core_rst_n
+SW_SCAN := --top enargite_switch --chains $(SW)/reports/scan_chains.txt \
+  --partition-chains $(OP)/reports/scan_chains.txt --partition-module output_port \
+  --clocks core_clk ring_clk --high scan_en test_mode core_rst_n ring_rst_n
+
+scan-sim-output_port: $(CELL_MODELS)
+	@$(op_netlist_current)
+	@$(call scan_sim,$(DFT)/scan_output_port,$(OP_NETLIST),$(OP_SCAN))
+
+scan-sim-enargite_switch: $(CELL_MODELS) $(SW_NETLIST)
+	@$(op_netlist_current)
+	@$(call scan_sim,$(DFT)/scan_enargite_switch,$(SW_NETLIST) $(OP_NETLIST),$(SW_SCAN),$(SRAM_MODEL))
+
+# UNKNOWN OUTPUTS
+# The top's RTL from reset, through a few hundred idle cycles and two flits
+# from every ingress
+XCHECK_FILES := tb/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) $(sort $(SW_RTL) $(OP_RTL)) tb/xcheck/xcheck_tb.sv
+
+# xcheck_sim DIR,FILES: a shell command that passes only with the bench's pass line
+xcheck_sim = ( mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f || exit 1; \
+  $(call run_sim,$(1)/files.f,xcheck_tb,$(1)/xcheck.log) && grep -q '^XCHECK PASS' $(1)/xcheck.log; \
+  status=$$?; grep -E '^(XCHECK|xcheck:)' $(1)/xcheck.log || tail -20 $(1)/xcheck.log; exit $$status )
+
+xcheck:
+	@$(call xcheck_sim,$(DFT)/xcheck,$(XCHECK_FILES))
+
+# VT SHARE
+# Each level counts its own cells. The partitions and register files in the
+# top are levels or macros of their own.
+vt-share: vt-share-output_port vt-share-enargite_switch
+
+vt-share-output_port: $(LIB_SS)
+	@$(op_netlist_current)
+	@python3 scripts/vt_share.py $(OP_NETLIST) --liberty $(LIB_SS) --slvt-limit $(SLVT_LIMIT)
+
+vt-share-enargite_switch: $(LIB_SS) $(SW_NETLIST)
+	@python3 scripts/vt_share.py $(SW_NETLIST) --top enargite_switch --liberty $(LIB_SS) --slvt-limit $(SLVT_LIMIT)
+
+# BAD INPUTS
+# Each check above must fail on a broken copy of its input: a partition
+# netlist with the scan input of one flop left open, the RTL with the reset
+# of egr_valid taken out, and a partition netlist with every regular-Vt cell
+# renamed to SLVT.
+OWN_FAULTS := $(DFT)/faults
+
+own-check-faults: $(CELL_MODELS) $(LIB_SS)
+	@$(op_netlist_current)
+	@rm -rf $(OWN_FAULTS) && mkdir -p $(OWN_FAULTS)/rtl
+	@echo "fault scan_link"
+	@python3 scripts/netlist_fault.py $(OP_NETLIST) --open-scan-input 2000 --out $(OWN_FAULTS)/scan_link.v
+	@if $(call scan_sim,$(OWN_FAULTS)/scan_link,$(OWN_FAULTS)/scan_link.v,$(OP_SCAN)) > $(OWN_FAULTS)/scan_link.txt; then \
+	  echo "  scan shift passed"; exit 1; fi
+	@grep -E '^(SCAN FAIL|chain)' $(OWN_FAULTS)/scan_link.txt | sed 's/^/  /'
+	@echo "fault reset_removed"
+	@sed '/^      egr_valid <= 1.b0;$$/d' rtl/output_staging.sv > $(OWN_FAULTS)/rtl/output_staging.sv
+	@! cmp -s rtl/output_staging.sv $(OWN_FAULTS)/rtl/output_staging.sv || { echo "  the copy is unchanged"; exit 1; }
+	@if $(call xcheck_sim,$(OWN_FAULTS)/xcheck,$(subst rtl/output_staging.sv,$(OWN_FAULTS)/rtl/output_staging.sv,$(XCHECK_FILES))) \
+	  > $(OWN_FAULTS)/xcheck.txt; then echo "  xcheck passed"; exit 1; fi
+	@grep -E '^XCHECK' $(OWN_FAULTS)/xcheck.txt | sed -n '1p;$$p' | sed 's/^/  /'
+	@echo "fault slvt"
+	@python3 scripts/netlist_fault.py $(OP_NETLIST) --rename-vt _R _SL --out $(OWN_FAULTS)/slvt.v
+	@if python3 scripts/vt_share.py $(OWN_FAULTS)/slvt.v --liberty $(LIB_SS) --slvt-limit $(SLVT_LIMIT) \
+	  > $(OWN_FAULTS)/slvt.txt; then echo "  vt share passed"; exit 1; fi
+	@grep '^VT FAIL' $(OWN_FAULTS)/slvt.txt | sed 's/^/  /'
