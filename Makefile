@@ -198,6 +198,7 @@ ci:
 	-@$(CI_STEP) rtl_enargite_switch --verdict signoff run signoff/enargite_switch.toml --only lock,design,bench \
 	  -j $(THREADS) --out build/signoff/ci_enargite_switch
 	-@$(CI_STEP) flow_output_port $(MAKE) --no-print-directory place-output_port check-output_port equiv-output_port
+	-@$(CI_STEP) own_checks $(MAKE) --no-print-directory xcheck model-test
 	-@$(CI_STEP) early_output_port --verdict signoff run signoff/output_port.toml --early $(OP)/2_place.def \
 	  -j $(THREADS) --out build/signoff/ci_output_port.early
 	-@$(CI_STEP) synth_enargite_switch $(MAKE) --no-print-directory synth-enargite_switch
@@ -205,7 +206,7 @@ ci:
 	  --early build/enargite_switch/synth/enargite_switch.v -j $(THREADS) --out build/signoff/ci_enargite_switch.early
 	@echo "CI STEPS" && cat build/ci/steps.txt
 	@awk '$$2 == "PASS" { passed++ } $$2 != "PASS" { failed++ } \
-	  END { printf "ci: %d passed, %d failed\n", passed, failed; exit (failed > 0 || passed != 6) }' build/ci/steps.txt
+	  END { printf "ci: %d passed, %d failed\n", passed, failed; exit (failed > 0 || passed != 7) }' build/ci/steps.txt
 
 # EQUIVALENCE
 # The placed netlist, with its scan chains stitched, against the RTL. Shift
@@ -236,6 +237,11 @@ gate-faults-output_port:
 	  if $(call fault_make,$$fault) place-output_port >> $(FAULTS)/$$fault.log 2>&1; then echo "  placement passed"; exit 1; fi; \
 	  grep -h '^FLOW-GATE' $(FAULTS)/$$fault.log | sed 's/^/  /' | grep . || { echo "  no FLOW-GATE line"; exit 1; }; \
 	done
+
+# REFERENCE MODEL
+.PHONY: model-test
+model-test:
+	python3 -m pytest -q model/
 
 # PROTOCOL MODELS
 # Outside CI. Each model stops after five minutes, which counts as a failure.
