@@ -18,3 +18,4 @@ cells, with the partitions as blocks.
    "G1", "72852fd", "enargite_switch", "grid-only IR", "", "", "", "", "", "1.07% VDD, 1.02% VSS", ":doc:`t1_top_place`"
    "P2", "dc54ee2", "output_port", "sign-off", "+29.8", "0", "+10.1", "0", "0", "12,256 cells, 53.96%", ":doc:`p2_partition_signoff`"
    "C1", "25b9a60", "output_port", "CI gates", "", "", "", "", "", "", ":doc:`c1_flow_gates`"
+   "W1", "d8c25e6", "enargite_switch", "RTL bench", "", "", "", "", "", "", ":doc:`w1_refusal_attempts`"
