@@ -241,10 +241,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # SCAN FLOPS
 # The reset synchronizers' plain flops are sized up first, so that the swap,
-# which takes the smallest size only, passes them over.
+# which takes the two smallest sizes only, passes them over.
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[regexp $unscanned [$inst getName]] && [regsub {^DFFHQNx1_} $cell {DFFHQNx2_} larger]} {
+    if {[regexp $unscanned [$inst getName]] && [regsub {^DFFHQNx[12]_} $cell {DFFHQNx3_} larger]} {
         $inst swapMaster [$db findMaster $larger]
     }
 }
@@ -267,11 +267,46 @@ puts $report "scan flops $swapped"
 # to the middle of the die, where their requests and head buses average out,
 # and their input paths from the south edge grow long. Other cells may enter.
 # The groups are made after the scan swap, which makes the flops anew.
-set ingress_members [dict create]
+set ingress_of [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE" && [regexp {^u_ingress(\d+)\.} [$inst getName] -> ingress]} {
-        dict lappend ingress_members $ingress $inst
+        dict set ingress_of [$inst getName] $ingress
     }
+}
+
+# Synthesis names most gates anew, so a gate joins an ingress when every
+# named or joined cell that it shares a net with belongs to that ingress.
+# Nets with more than group_fanout_limit pins (clock, reset, scan enable)
+# are passed over. Gates that serve several ingresses stay free for the spine.
+for {set round 0} {$round < $group_rounds} {incr round} {
+    set joined [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] getType] ne "CORE" || [dict exists $ingress_of $name]} {
+            continue
+        }
+        set seen {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $group_fanout_limit} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_name [[$other getInst] getName]
+                if {[dict exists $ingress_of $other_name]} {
+                    dict set seen [dict get $ingress_of $other_name] 1
+                }
+            }
+        }
+        if {[dict size $seen] == 1} {
+            dict set joined $name [lindex [dict keys $seen] 0]
+        }
+    }
+    set ingress_of [dict merge $ingress_of $joined]
+}
+set ingress_members [dict create]
+dict for {name ingress} $ingress_of {
+    dict lappend ingress_members $ingress [$block findInst $name]
 }
 set half_channel [expr {$channel / 2.0}]
 dict for {ingress members} $ingress_members {

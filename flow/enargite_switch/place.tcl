@@ -18,6 +18,69 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# The ingress regions have done their work once the cells stand. Left in
+# place, they would draw every buffer that repair puts on an ingress net
+# back into its region, however far it belongs.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spine_low 0
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        set spine_low [expr {max($spine_low, double([$box yMax]) / $dbu)}]
+    }
+}
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# CORE RESET SYNCHRONIZER
+# The synchronized core reset reaches every register and partition on the
+# die within one cycle. Its synchronizer, and the cells that lead from it to
+# the first wide net, move to the middle of the spine, so that no load lies
+# more than half the die away.
+set row_bottom inf
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        set row_bottom [expr {min($row_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
+    }
+}
+set reset_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp $core_reset_cells [$inst getName]]} {
+        lappend reset_cells $inst
+        if {[regexp $core_reset_output [$inst getName]]} {
+            set net [[$inst findITerm $scan_output] getNet]
+        }
+    }
+}
+while {[llength [$net getITerms]] <= $reset_cone_fanout} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
+            set inst [$iterm getInst]
+            lappend reset_cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    set next [$output getNet]
+                }
+            }
+        }
+    }
+    if {$next eq "NULL"} {
+        break
+    }
+    set net $next
+}
+set die [$block getDieArea]
+set reset_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set reset_y [expr {round(($spine_low + $row_bottom) / 2.0 * $dbu)}]
+foreach inst [lsort -unique $reset_cells] {
+    $inst setLocation $reset_x $reset_y
+}
+
 # SCAN CHAINS
 # Core flops make bits 32 to 46, ring flops bit 47. The partitions' own
 # chains pass straight through on bits 0 to 31.
@@ -45,18 +108,18 @@ foreach {clock setting} [list core_clk $core_chains ring_clk $ring_chains] {
     stitch_chains $chains $first_bit $scan_output $build/reports/scan_chains.txt
 }
 
-# REPAIR
-estimate_parasitics -placement
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-repair_design
-repair_timing -setup
-
-# HEAD BUS LANES
-# Repair strings the buffer trees of the head bus along the partitions' south
-# edge, where their 2,272 trunks cannot all run side by side. Each tree moves
-# to a lane of its own height in the spine, bit by bit with the ingresses
-# interleaved, so that the trunks spread over all the spine's tracks and only
-# the drops climb to the pins.
+# SPINE BUSES
+# The head bits run from each ingress to all eight partitions, and the
+# request and valid bits from each ingress to one or more of them, some
+# 2,700 nets along the spine. Left to repair, their buffer trees gather along
+# the partitions' south edge, where the trunks cannot all run side by side,
+# and string long rows of small buffers. The placer's buffers on them are
+# taken out, and each net gets a chain of repeaters on a lane of its own
+# height in the spine: one repeater in each column that it passes, at the x
+# of its pins, driven from the repeater of the sender's own column outwards,
+# and a drop from the repeater to each pin. The lanes are ordered as the pins
+# stand along the partitions' edge, so that the trunks fill all the spine's
+# tracks and only the drops climb to the pins.
 proc driver_iterm {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -70,59 +133,153 @@ proc is_buffer {inst} {
     return [regexp {^BUF} [[$inst getMaster] getName]]
 }
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set spine_low 0
+proc centre_x {iterm} {
+    set box [$iterm getBBox]
+    return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set db [ord::get_db]
 set spine_high inf
-foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-        set spine_low [expr {max($spine_low, [$box yMax])}]
+set column_west [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master && [regexp {^u_port(\d+)$} [$inst getName] -> port]} {
+        dict set column_west $port [expr {double([[$inst getBBox] xMin]) / $dbu}]
+        set spine_high [expr {min($spine_high, double([[$inst getBBox] yMin]) / $dbu)}]
     }
 }
+set column_pitch [expr {[dict get $column_west 1] - [dict get $column_west 0]}]
+
+set half_channel [expr {($column_pitch - double([[$db findMaster $partition_master] getWidth]) / $dbu) / 2.0}]
+
+proc column_of {x} {
+    global column_west column_pitch half_channel partition_count
+    set column [expr {int(floor(($x - [dict get $column_west 0] + $half_channel) / $column_pitch))}]
+    return [expr {max(0, min($partition_count - 1, $column))}]
+}
+
+# Root net of each bus bit, the net of its sender, with the partition pins
+# that it reaches through the placer's buffers
 set roots [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition_master} {
         continue
     }
-    set spine_high [expr {min($spine_high, double([[$inst getBBox] yMin]) / $dbu)}]
     foreach iterm [$inst getITerms] {
-        if {![regexp {^head_flit\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+        if {![regexp $spine_bus_pins [[$iterm getMTerm] getName]]} {
             continue
         }
         set net [$iterm getNet]
         while {[set driver [driver_iterm $net]] ne "NULL" && [is_buffer [$driver getInst]]} {
             set net [[[$driver getInst] findITerm A] getNet]
         }
-        dict set roots [$net getName] $bit
+        if {[driver_iterm $net] ne "NULL"} {
+            dict lappend roots [$net getName] $iterm
+        }
     }
 }
-set spine_low [expr {double($spine_low) / $dbu + $head_lane_margin}]
-set spine_high [expr {$spine_high - $head_lane_margin}]
-set lane_count [dict size $roots]
-set moved 0
-dict for {root bit} $roots {
-    set lane [expr {($bit % $flit_bits) * $partition_count + $bit / $flit_bits}]
-    set y [expr {round(($spine_low + ($lane + 0.5) / $lane_count * ($spine_high - $spine_low)) * $dbu)}]
-    set nets [list [$block findNet $root]]
+
+# Placer's buffers out: every load of a bus tree goes back on its root net.
+set removed 0
+dict for {root pins} $roots {
+    set root_net [$block findNet $root]
+    set nets [list $root_net]
+    set buffers {}
     while {[llength $nets] > 0} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 if {[$iterm isInputSignal] && [is_buffer $inst]} {
-                    $inst setLocation [lindex [$inst getLocation] 0] $y
-                    incr moved
+                    lappend buffers $inst
                     lappend next [[$inst findITerm Y] getNet]
+                } elseif {[$iterm isInputSignal] && $net ne $root_net} {
+                    $iterm disconnect
+                    $iterm connect $root_net
                 }
             }
         }
         set nets $next
     }
+    foreach inst $buffers {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
 }
-puts [format "head bus lanes: %d trees, %d buffers moved, lanes from %.2f to %.2f um" \
-    $lane_count $moved $spine_low $spine_high]
+
+# Lanes by the place of the first pin along its partition's edge
+set order {}
+dict for {root pins} $roots {
+    set iterm [lindex $pins 0]
+    set port [string range [[$iterm getInst] getName] 6 end]
+    lappend order [list $root [expr {[centre_x $iterm] - [dict get $column_west $port]}]]
+}
+set order [lsort -real -index 1 $order]
+
+set spine_low [expr {$spine_low + $spine_lane_margin}]
+set spine_high [expr {$spine_high - $spine_lane_margin}]
+set lane_count [llength $order]
+set repeater_master [$db findMaster $spine_repeater]
+set added 0
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    lassign [lindex $order $lane] root offset
+    set y [expr {round(($spine_low + ($lane + 0.5) / $lane_count * ($spine_high - $spine_low)) * $dbu)}]
+    set root_net [$block findNet $root]
+    set source [column_of [centre_x [driver_iterm $root_net]]]
+    set drops [dict create]
+    foreach iterm [dict get $roots $root] {
+        dict set drops [string range [[$iterm getInst] getName] 6 end] $iterm
+    }
+    set west [tcl::mathfunc::min $source {*}[dict keys $drops]]
+    set east [tcl::mathfunc::max $source {*}[dict keys $drops]]
+    set outputs [dict create]
+    for {set column $west} {$column <= $east} {incr column} {
+        set name "spine_${lane}_$column"
+        set inst [odb::dbInst_create $block $repeater_master "${name}_repeater"]
+        $inst setLocation [expr {round(([dict get $column_west $column] + $offset) * $dbu)}] $y
+        $inst setPlacementStatus PLACED
+        set net [odb::dbNet_create $block $name]
+        [$inst findITerm Y] connect $net
+        dict set outputs $column [list $inst $net]
+        if {[dict exists $drops $column]} {
+            set iterm [dict get $drops $column]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr added
+    }
+    dict for {column entry} $outputs {
+        if {$column == $source} {
+            set feed $root_net
+        } elseif {$column < $source} {
+            set feed [lindex [dict get $outputs [expr {$column + 1}]] 1]
+        } else {
+            set feed [lindex [dict get $outputs [expr {$column - 1}]] 1]
+        }
+        [[lindex $entry 0] findITerm A] connect $feed
+    }
+}
+global_connect
+puts [format "spine buses: %d nets, %d placed buffers taken out, %d repeaters on lanes from %.2f to %.2f um" \
+    $lane_count $removed $added $spine_low $spine_high]
+
+# The repeaters are legalized and then held: repair would otherwise pull
+# them back to the pins, resize them out of step or buffer their nets again.
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match spine_*_repeater [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        set_dont_touch [get_cells [$inst getName]]
+        set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    }
+}
+
+# REPAIR
 estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
+repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -28,7 +28,7 @@ set egress_band 4.32                      ;# rows above the row for the egress p
 # HEAD SPINE
 # Its height is derived from the wires that run along it.
 set spine_layers {M2 M4 M6}
-set spine_track_use 0.6
+set spine_track_use 0.5
 set spine_lateral_wires 360               ;# lanes 8 x 17, maps 192, events 32
 
 # INGRESS ROWS
@@ -39,6 +39,8 @@ set sram_banks 5
 set bank_slots {0 1 4 2 3}
 set ingress_utilization 0.5
 set area_growth 1.3                       ;# register file hold buffers, repair and the tree
+set group_rounds 3                        ;# rounds in which gates join the ingress of their neighbours
+set group_fanout_limit 32
 
 # PINS
 set ingress_layers {M3 M5}
@@ -54,7 +56,7 @@ set row_min_width 4.32                    ;# rows left in the channels between p
 
 # SCAN
 # The flops of the reset synchronizers are the only ones left without scan.
-set plain_flop {^DFFHQN(x1_ASAP7_75t_[A-Z]+)$}
+set plain_flop {^DFFHQN(x[12]_ASAP7_75t_[A-Z]+)$}
 set scan_flop {SDFH\1}
 set scan_cell {^SDFHx[0-9]+_ASAP7_75t_}
 set scan_output QN
@@ -85,8 +87,12 @@ set top_drop_limit_pct 1.9
 set place_density 0.55
 set estimate_layers {M4 M5 M6}
 set port_buffer BUFx2_ASAP7_75t_L
-set flit_bits 284
-set head_lane_margin 2.0                  ;# um kept clear of the lanes at the spine's edges
+set core_reset_cells {^u_core_reset\.}
+set core_reset_output {^u_core_reset\.retime\\?\[1\\?\]}   ;# last stage, whose output fans out
+set reset_cone_fanout 4                   ;# the cone from the synchronizer ends at the first wider net
+set spine_bus_pins {^(head_flit|head_valid|req_[a-z]+)\[\d+\]$}   ;# partition pins fed along the spine lanes
+set spine_lane_margin 2.0                 ;# um kept clear of the lanes at the spine's edges
+set spine_repeater BUFx12f_ASAP7_75t_L
 
 # CLOCK TREE
 # The trunk runs from the west pin to the middle of the spine and splits
@@ -108,18 +114,28 @@ set sram_source_weight 1.0                ;# ps of arrival error worth one um of
 
 # TIMING REPAIR
 # Both corners are repaired together. Hold is kept 10 ps clear everywhere,
-# since flat timing reads the partitions' hold a few ps worse than their
-# views do.
+# because the register files' typical-only view and flat timing across the
+# partitions can each read a few ps worse than the flow does.
 set repair_corners {SS FF}
 set setup_margin 10
 set hold_margin 10
 
 # ROUTING
-# M1 is left to the cells' own pins, so signals are routed on M2 to M7.
-set route_adjustment 0.2
-set fill_cells {}                         ;# both widths in each threshold voltage, to match the neighbours' implants
+# M1 is left to the cells' own pins, so signals are routed on M2 to M7. The
+# horizontal layers carry the spine lanes' straight trunks, which the
+# detailed router packs to full tracks, so global routing may fill them. The
+# vertical layers keep a share for the ways into pins.
+set route_adjustments {M2 0.0 M4 0.0 M6 0.0 M3 0.15 M5 0.15 M7 0.15}
+set route_iterations 50
+
+# Half the core is empty, so the rows are filled with decap cells ahead of
+# detailed routing. That keeps the fill to about a tenth of the cells that
+# the narrow fillers alone would take, and the router sees their M1.
+set fill_cells {}                         ;# every width in each threshold voltage, to match the neighbours' implants
 foreach vt {R L SL} {
-    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
 }
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -5,6 +5,7 @@ SW_RTL := $(addprefix rtl/,enargite_switch.sv ingress_ctrl.sv head_spine.sv prom
 SW_FUNC_SDC := constraints/enargite_switch/func.sdc
 SW_SHIFT_SDC := constraints/enargite_switch/shift.sdc
 SW_FLOW := flow/lib/flow.tcl flow/enargite_switch/setup.tcl
+SW_GDS := $(SW)/enargite_switch.gds
 SW_DONT_USE := DFFHQx4* DFFLQ* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 
 # MACROS
@@ -22,12 +23,18 @@ SW_ENV := DESIGN_BUILD=$(SW) FUNC_SDC=$(SW_FUNC_SDC) SHIFT_SDC=$(SW_SHIFT_SDC) D
     LIB_TT="$(LIB_TT) $(SRAM_LIB) $(call OP_LIB,tt)" LIB_FF="$(LIB_FF) $(SRAM_LIB) $(call OP_LIB,ff)"
 
 .PHONY: synth-enargite_switch floorplan-enargite_switch grid-enargite_switch place-enargite_switch \
-        picture-enargite_switch bumps-enargite_switch early-enargite_switch clean-enargite_switch
+        cts-enargite_switch route-enargite_switch eco-enargite_switch gds-enargite_switch \
+        picture-enargite_switch bumps-enargite_switch early-enargite_switch signoff-enargite_switch \
+        clean-enargite_switch
 
 synth-enargite_switch: $(SW)/synth/enargite_switch.v
 floorplan-enargite_switch: $(SW)/1_floorplan.odb
 grid-enargite_switch: $(SW)/reports/grid_ir.rpt
 place-enargite_switch: $(SW)/2_place.odb $(SW)/reports/place_timing.rpt
+cts-enargite_switch: $(SW)/3_cts.odb
+route-enargite_switch: $(SW)/4_route.odb
+eco-enargite_switch: $(SW)/5_eco.odb
+gds-enargite_switch: $(SW_GDS) $(SW)/enargite_switch.png
 picture-enargite_switch: $(SW)/enargite_switch.png
 bumps-enargite_switch: signoff/enargite_switch.bumps.toml
 
@@ -77,9 +84,56 @@ $(SW)/2_place.odb $(SW)/reports/place_timing.rpt &: $(SW)/place.stamp
 	  || { tail -20 $(SW)/logs/2_place.log; exit 1; }
 	@grep -A3 "^worst setup slack" $(SW)/reports/place_timing.rpt
 
+# CLOCK TREE
+$(SW)/cts.stamp: FORCE $(SW)/2_place.odb $(LIB_FF)
+	$(call stamp,$(SW)/2_place.def $(SW_FUNC_SDC) $(SW_FLOW) $(LIB_FF) $(SRAM_LIB) $(call OP_LIB,ss) $(call OP_LIB,ff) \
+	  flow/enargite_switch/clock.tcl,$(PNR_VERSION))
+
+$(SW)/3_cts.odb: $(SW)/cts.stamp
+	@echo "  clock tree of enargite_switch"
+	@$(SW_ENV) $(call run_pnr,flow/enargite_switch/clock.tcl,$(SW)/logs/3_cts.log) \
+	  || { tail -20 $(SW)/logs/3_cts.log; exit 1; }
+	@cat $(SW)/reports/cts_slack.rpt
+
+# ROUTING
+# Global routing stops the stage on any overflow, ahead of detailed routing.
+$(SW)/route.stamp: FORCE $(SW)/3_cts.odb
+	$(call stamp,$(SW)/3_cts.def $(SW_FUNC_SDC) $(SW_FLOW) $(LIB_FF) flow/enargite_switch/route.tcl,$(PNR_VERSION))
+
+$(SW)/4_route.odb: $(SW)/route.stamp
+	@echo "  routing of enargite_switch"
+	@$(SW_ENV) $(call run_pnr,flow/enargite_switch/route.tcl,$(SW)/logs/4_route.log) \
+	  || { tail -20 $(SW)/logs/4_route.log; exit 1; }
+	@cat $(SW)/reports/route_slack.rpt
+
+# ECO
+# A scripted round on the routed database against extracted wires. It runs
+# and reports even when it has nothing to mend.
+$(SW)/eco.stamp: FORCE $(SW)/4_route.odb
+	$(call stamp,$(SW)/4_route.def $(SW_FUNC_SDC) $(SW_FLOW) $(LIB_FF) flow/lib/eco.tcl flow/enargite_switch/eco.tcl,$(PNR_VERSION))
+
+$(SW)/5_eco.odb: $(SW)/eco.stamp
+	@echo "  ECO of enargite_switch"
+	@$(SW_ENV) $(call run_pnr,flow/enargite_switch/eco.tcl,$(SW)/logs/5_eco.log) \
+	  || { tail -20 $(SW)/logs/5_eco.log; exit 1; }
+	@cat $(SW)/reports/eco.rpt $(SW)/reports/eco_slack.rpt
+
+# GDS
+# The partitions come in by their own GDS. The register file has no layout
+# in the platform and stays an empty cell, as its LEF is all that sign-off
+# takes of it.
+$(SW_GDS): $(SW)/5_eco.odb $(OP_GDS) flow/enargite_switch/merge_gds.py
+	@echo "  GDS of enargite_switch"
+	@$(PYTHON_EXE) flow/enargite_switch/merge_gds.py --def $(SW)/5_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SW_LEFS) --gds $(OP_GDS) $(CELL_GDS) --allow-empty 'fakeregfile_.*' \
+	  --top enargite_switch --out $@ > $(SW)/logs/gds.log 2>&1 || { tail -20 $(SW)/logs/gds.log; exit 1; }
+	@tail -1 $(SW)/logs/gds.log
+
 # PICTURE
-$(SW)/enargite_switch.png: $(SW)/2_place.odb flow/lib/picture.tcl
-	@$(SW_ENV) QT_QPA_PLATFORM=offscreen DEF=$(SW)/2_place.def IMAGE=$@ \
+# The die is 4.6 times as wide as it is high, so the picture is wide enough
+# to show the cells.
+$(SW)/enargite_switch.png: $(SW)/5_eco.odb flow/lib/picture.tcl
+	@$(SW_ENV) QT_QPA_PLATFORM=offscreen DEF=$(SW)/5_eco.def IMAGE=$@ IMAGE_WIDTH=2400 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl > $(SW)/logs/picture.log 2>&1 \
 	  || { tail -20 $(SW)/logs/picture.log; exit 1; }
 
@@ -93,6 +147,14 @@ signoff/enargite_switch.bumps.toml: $(SW)/1_floorplan.odb
 # CHECKS
 early-enargite_switch: $(SW)/2_place.odb signoff/enargite_switch.bumps.toml
 	signoff run signoff/enargite_switch.toml --early $(SW)/2_place.def
+
+# SIGN-OFF
+# The whole run takes about an hour and most of the machine's memory, and
+# writes build/signoff/enargite_switch. It needs the partition's own run.
+SIGNOFF_JOBS ?= 2
+
+signoff-enargite_switch: $(SW_GDS) $(SW)/5_eco.odb $(SW)/synth/enargite_switch.v signoff/enargite_switch.bumps.toml
+	signoff run signoff/enargite_switch.toml -j $(SIGNOFF_JOBS)
 
 clean-enargite_switch:
 	rm -rf $(SW)

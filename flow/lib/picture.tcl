@@ -5,4 +5,5 @@ foreach lef $::env(CELL_LEFS) {
 read_def $::env(DEF)
 
 # Cells and pins only, since the supply straps would hide the placement
-save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 480}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -1,0 +1,64 @@
+source flow/enargite_switch/setup.tcl
+source flow/lib/eco.tcl
+
+read_corners $repair_corners
+read_db $build/4_route.odb
+set_wires $signal_layers $clock_layers
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_dont_use $::env(DONT_USE)
+
+# TIMING BEFORE
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+report_corner_slack $build/reports/eco_before_slack.rpt $repair_corners
+
+# REPAIR
+# The last slew, setup and hold misses are mended on extracted wires. Scan
+# paths are timed as functional ones here too, for their hold.
+remove_fillers
+set insts_before [instance_snapshot]
+set nets_before [net_snapshot]
+unset_case_analysis [get_ports {scan_en test_mode}]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# LEGALIZATION
+set locked [lock_unchanged_cells $insts_before]
+detailed_placement
+unlock_cells $locked
+check_placement -verbose
+
+# ECO RECORD
+set touched [changed_nets $nets_before $insts_before]
+lassign [cell_changes $insts_before] added removed resized
+set out [open $build/reports/eco.rpt w]
+puts $out "cells_added $added"
+puts $out "cells_removed $removed"
+puts $out "cells_resized $resized"
+puts $out "nets_rerouted [llength $touched]"
+close $out
+
+# ROUTING OF TOUCHED NETS
+# The rows are filled again before the router runs, as in the routing stage.
+unroute_nets $touched
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/eco_antenna.rpt
+
+save_stage 5_eco
+
+# TIMING AFTER
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+report_corner_slack $build/reports/eco_slack.rpt $repair_corners
+report_stage_timing $build/reports/eco_timing.rpt 20
+report_clock_corners $build/reports/eco_clock.rpt $repair_corners
+foreach corner $repair_corners {
+    report_clock_latency -include_internal_latency -corner $corner >> $build/reports/eco_clock.rpt
+}
+report_cell_mix $build/reports/eco_cells.rpt
