@@ -25,12 +25,12 @@ load_ff = 3
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 # In shift the tester holds every port and strobes the chain ends
 [[timing.port]]

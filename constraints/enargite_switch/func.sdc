@@ -59,8 +59,8 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # SCAN CHAIN ENDS
 # Bits 0 to 46 are core chains, bit 47 the ring chain. They carry nothing in
-# functional mode, so the outside takes none of the cycle, and the whole of
-# it is left to the wire across the die to the partitions' own chain ends.
+# functional mode, so the outside takes only 100 ps of the cycle, and the rest
+# is left to the wire across the die to the partitions' own chain ends.
 set core_scan_in {}
 set core_scan_out {}
 for {set bit 0} {$bit < 47} {incr bit} {
@@ -69,13 +69,13 @@ for {set bit 0} {$bit < 47} {incr bit} {
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set_input_delay {*}$core_outside -max 0 $core_scan_in
+set_input_delay {*}$core_outside -max 100 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 0 $core_scan_out
+set_output_delay {*}$core_outside -max 100 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$ring_outside -max 0 [get_ports {scan_in[47]}]
+set_input_delay {*}$ring_outside -max 100 [get_ports {scan_in[47]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[47]}]
-set_output_delay {*}$ring_outside -max 0 [get_ports {scan_out[47]}]
+set_output_delay {*}$ring_outside -max 100 [get_ports {scan_out[47]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[47]}]
 
 # RESETS
