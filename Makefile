@@ -359,3 +359,11 @@ own-check-faults: $(CELL_MODELS) $(LIB_SS)
 	@if python3 scripts/vt_share.py $(OWN_FAULTS)/slvt.v --liberty $(LIB_SS) --slvt-limit $(SLVT_LIMIT) \
 	  > $(OWN_FAULTS)/slvt.txt; then echo "  vt share passed"; exit 1; fi
 	@grep '^VT FAIL' $(OWN_FAULTS)/slvt.txt | sed 's/^/  /'
+
+# DOCUMENT PICTURES
+# Copies of the layout pictures for the README, scaled to 960 pixels wide.
+.PHONY: doc-images
+doc-images: $(OP)/output_port.png build/enargite_switch/enargite_switch.png
+	@mkdir -p doc/img
+	convert $(OP)/output_port.png -resize '960x>' -colors 64 PNG8:doc/img/output_port.png
+	convert build/enargite_switch/enargite_switch.png -resize '960x>' -colors 64 PNG8:doc/img/enargite_switch.png

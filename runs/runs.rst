@@ -19,3 +19,4 @@ cells, with the partitions as blocks.
    "P2", "dc54ee2", "output_port", "sign-off", "+29.8", "0", "+10.1", "0", "0", "12,256 cells, 53.96%", ":doc:`p2_partition_signoff`"
    "C1", "25b9a60", "output_port", "CI gates", "", "", "", "", "", "", ":doc:`c1_flow_gates`"
    "W1", "d8c25e6", "enargite_switch", "RTL bench", "", "", "", "", "", "", ":doc:`w1_refusal_attempts`"
+   "T2", "51c8416", "enargite_switch", "ECO, GDS", "-20.2", "-63.6", "-5.5", "1 track", "0", "114,941 cells, 45.5%", ":doc:`t2_top_route`"
