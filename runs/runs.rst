@@ -13,10 +13,10 @@ cells, with the partitions as blocks.
    :header: "Run", "Commit", "Level", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area", "Record"
    :widths: 6, 8, 12, 14, 7, 7, 7, 7, 6, 16, 10
 
-   "P1", "fd17677", "output_port", "placement", "+39.2", "0", "+40.3 (ideal)", "n/a", "n/a", "7,700 synth cells, 50.7%", ":doc:`p1_partition_place`"
-   "T1", "72852fd", "enargite_switch", "placement", "-5.9", "-5.9", "n/a", "n/a", "n/a", "48,066 synth cells, 46.9%", ":doc:`t1_top_place`"
-   "G1", "72852fd", "enargite_switch", "grid-only IR", "", "", "", "", "", "1.07% VDD, 1.02% VSS", ":doc:`t1_top_place`"
-   "P2", "dc54ee2", "output_port", "sign-off", "+29.8", "0", "+10.1", "0", "0", "12,256 cells, 53.96%", ":doc:`p2_partition_signoff`"
-   "C1", "25b9a60", "output_port", "CI gates", "", "", "", "", "", "", ":doc:`c1_flow_gates`"
-   "W1", "d8c25e6", "enargite_switch", "RTL bench", "", "", "", "", "", "", ":doc:`w1_refusal_attempts`"
-   "T2", "51c8416", "enargite_switch", "ECO, GDS", "-20.2", "-63.6", "-5.5", "1 track", "0", "114,941 cells, 45.5%", ":doc:`t2_top_route`"
+   "P1", "fd17677", "output_port", "placement", "+39.2", "0", "+40.3 (ideal)", "n/a", "n/a", "7,700 synth cells, 50.7%", "``p1_partition_place.rst``"
+   "T1", "72852fd", "enargite_switch", "placement", "-5.9", "-5.9", "n/a", "n/a", "n/a", "48,066 synth cells, 46.9%", "``t1_top_place.rst``"
+   "G1", "72852fd", "enargite_switch", "grid-only IR", "", "", "", "", "", "1.07% VDD, 1.02% VSS", "``t1_top_place.rst``"
+   "P2", "dc54ee2", "output_port", "sign-off", "+29.8", "0", "+10.1", "0", "0", "12,256 cells, 53.96%", "``p2_partition_signoff.rst``"
+   "C1", "25b9a60", "output_port", "CI gates", "", "", "", "", "", "", "``c1_flow_gates.rst``"
+   "W1", "d8c25e6", "enargite_switch", "RTL bench", "", "", "", "", "", "", "``w1_refusal_attempts.rst``"
+   "T2", "51c8416", "enargite_switch", "ECO, GDS", "-20.2", "-63.6", "-5.5", "1 track", "0", "114,941 cells, 45.5%", "``t2_top_route.rst``"
