@@ -3,20 +3,20 @@ Runs
 ====
 
 Each row is one run of the flow or of sign-off that decided something. A
-record of its own stands beside this table where the run changed the design
-or the flow, failed ones too. Slack is at the slow corner (SS) in mode
+record of its own, titled with the run's name, stands beside this table
+where the run changed the design or the flow, failed ones too. Slack is at the slow corner (SS) in mode
 ``func`` for setup and at the fast corner (FF) for hold, unless the stage
 times ideal clocks, where hold is at SS. Cell counts of the top are its own
 cells, with the partitions as blocks.
 
 .. csv-table::
-   :header: "Run", "Commit", "Level", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area", "Record"
-   :widths: 6, 8, 12, 14, 7, 7, 7, 7, 6, 16, 10
+   :header: "Run", "Commit", "Level", "Stage reached", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Area"
+   :widths: 6, 8, 12, 14, 7, 7, 7, 7, 6, 16
 
-   "P1", "fd17677", "output_port", "placement", "+39.2", "0", "+40.3 (ideal)", "n/a", "n/a", "7,700 synth cells, 50.7%", "``p1_partition_place.rst``"
-   "T1", "72852fd", "enargite_switch", "placement", "-5.9", "-5.9", "n/a", "n/a", "n/a", "48,066 synth cells, 46.9%", "``t1_top_place.rst``"
-   "G1", "72852fd", "enargite_switch", "grid-only IR", "", "", "", "", "", "1.07% VDD, 1.02% VSS", "``t1_top_place.rst``"
-   "P2", "dc54ee2", "output_port", "sign-off", "+29.8", "0", "+10.1", "0", "0", "12,256 cells, 53.96%", "``p2_partition_signoff.rst``"
-   "C1", "25b9a60", "output_port", "CI gates", "", "", "", "", "", "", "``c1_flow_gates.rst``"
-   "W1", "d8c25e6", "enargite_switch", "RTL bench", "", "", "", "", "", "", "``w1_refusal_attempts.rst``"
-   "T2", "51c8416", "enargite_switch", "ECO, GDS", "-20.2", "-63.6", "-5.5", "1 track", "0", "114,941 cells, 45.5%", "``t2_top_route.rst``"
+   "P1", "fd17677", "output_port", "placement", "+39.2", "0", "+40.3 (ideal)", "n/a", "n/a", "7,700 synth cells, 50.7%"
+   "T1", "72852fd", "enargite_switch", "placement", "-5.9", "-5.9", "n/a", "n/a", "n/a", "48,066 synth cells, 46.9%"
+   "G1", "72852fd", "enargite_switch", "grid-only IR", "", "", "", "", "", "1.07% VDD, 1.02% VSS"
+   "P2", "dc54ee2", "output_port", "sign-off", "+29.8", "0", "+10.1", "0", "0", "12,256 cells, 53.96%"
+   "C1", "25b9a60", "output_port", "CI gates", "", "", "", "", "", ""
+   "W1", "d8c25e6", "enargite_switch", "RTL bench", "", "", "", "", "", ""
+   "T2", "51c8416", "enargite_switch", "ECO, GDS", "-20.2", "-63.6", "-5.5", "1 track", "0", "114,941 cells, 45.5%"
