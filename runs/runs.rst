@@ -20,3 +20,4 @@ cells, with the partitions as blocks.
    "C1", "25b9a60", "output_port", "CI gates", "", "", "", "", "", ""
    "W1", "d8c25e6", "enargite_switch", "RTL bench", "", "", "", "", "", ""
    "T2", "51c8416", "enargite_switch", "ECO, GDS", "-20.2", "-63.6", "-5.5", "1 track", "0", "114,941 cells, 45.5%"
+   "S1", "453a698", "both", "own checks", "", "", "", "", "", "scan, reset and Vt checks pass"

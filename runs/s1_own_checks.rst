@@ -1,0 +1,27 @@
+=====================================
+S1: scan shift, reset and Vt checks
+=====================================
+
+The project's own checks were run on the final netlists of both levels
+(partition run P2's flow, top run T2) and on the top's RTL.
+
+.. csv-table::
+   :header: "Check", "Level", "Result"
+
+   "scan shift, every chain", "output_port", "4 chains of 1,096 and 1,097 flops, 160 of 160 bits each"
+   "scan shift, every chain", "enargite_switch", "48 chains (32 through the partitions, 15 core, 1 ring), 51,837 scan flops, 160 of 160 bits each"
+   "four-state reset", "enargite_switch RTL", "no control output unknown after the resets, 600 core edges, 16 flits"
+   "SLVT share", "output_port", "0.4% of 12,256 cells"
+   "SLVT share", "enargite_switch", "7.1% of 123,073 cells"
+
+The scan benches hold scan_en and test_mode at 1 and leave every other
+input unknown, so a chain that depends on a functional input shows it.
+Chains of an odd length invert, because the scan flop has an inverting
+output only. The simulations have no delays, so they check connection,
+order, length and inversion, not shift timing, and no capture cycle is
+simulated.
+
+Each check failed once on a bad input: a netlist copy with one scan link
+cut (161 errors in 4 chains), a copy of the staging RTL without the
+reset of egr_valid (464 errors), and a netlist copy with every RVT cell
+renamed to SLVT (96.5%).
