@@ -27,7 +27,7 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 | Uncontended latency | <= 8 cycles | 7 | bench workload, 6da79d7 |
 | Pressure latency | <= 5 cycles | 4 | bench pressure, 6da79d7 |
 | Rotating permutation, skewed starts / after a credit stall | >= 7.9 flits/cycle | 3.86 / 3.70 | bench workload, W1 |
-| SLVT share of cells | <= 35% | 0.4% partition, 7.7% top | P2, T2 |
+| SLVT share of cells | <= 35% | 0.4% partition, 7.1% top | S1 |
 | Partition cells, synthesized | about 24,000 planned | 7,700 | P1 |
 | Top's own cells, synthesized | about 17,000 planned | 48,108 | T2 |
 
