@@ -67,6 +67,14 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
+# RESETS
+# The tester holds both reset pins still while it shifts, and test_mode hands
+# them straight through the synchronizers' bypass, also to the core side's
+# copy of the ring reset. They are bounded by the shift period, ahead of the
+# crossing bound below, and carry no hold or removal check.
+set_max_delay 10000 -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
 # CLOCK CROSSINGS
 # Shift data never crosses between the clocks, since every chain holds the
 # flops of one clock. The functional crossings keep the bound of functional
