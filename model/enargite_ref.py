@@ -49,21 +49,30 @@ def threshold_list(word):
 
 
 class Ingress:
-    def __init__(self):
+    def __init__(self, number):
         self.queue = deque()
         self.history = [None] * HISTORY     # 0 is the request register, HISTORY-1 the oldest
+        self.recovering = False
+        self.lfsr = number + 1              # x^5 + x^3 + 1
+        self.backoff = 0                    # empty request slots still to leave
         self.grant = 0                      # grant register (E4), one bit per egress
         self.send = None                    # send register (E5)
         self.pending = QUEUE_DEPTH          # credits not yet returned
         self.credit = False                 # ingN_credit
-        self.lane = 0                       # promotion lane register (E3)
-        self.pressure = 0                   # ingN_pressure (E4)
+        self.status = None                  # head egress and blocked urgency, registered for the lane
+        self.blocked_level = 0              # promotion lane registers
+        self.lane = 0
+        self.pressure = 0                   # ingN_pressure
 
     def outstanding(self):
         return QUEUE_DEPTH - len(self.queue) - self.pending
 
     def effective(self, position):
         return max((entry.mapped for entry in list(self.queue)[position:]), default=0)
+
+    def in_run(self, position):
+        """Positions 1 to position all go to the head's egress."""
+        return all(entry.flit.dest == self.queue[0].flit.dest for entry in list(self.queue)[1:position + 1])
 
 
 class Partition:
@@ -74,6 +83,7 @@ class Partition:
         self.head = None                    # registered ingress head (E6)
         self.staging = deque()
         self.credit = 0
+        self.returned = False               # egr_credit registered at the pin
         self.out = None                     # egress register (E7)
         self.egress_pressure = 0
         self.pressure = 0                   # port_pressure
@@ -82,13 +92,12 @@ class Partition:
 class Switch:
     """Core clock domain of the switch, one call of step() per core cycle."""
 
-    def __init__(self, stage_depth=STAGE_DEPTH, refresh_urgency=False):
+    def __init__(self, stage_depth=STAGE_DEPTH):
         self.stage_depth = stage_depth
-        self.refresh_urgency = refresh_urgency
         self.reset()
 
     def reset(self):
-        self.ingress = [Ingress() for _ in range(PORTS)]
+        self.ingress = [Ingress(i) for i in range(PORTS)]
         self.partition = [Partition() for _ in range(PORTS)]
         self.maps = [IDENTITY_MAP] * PORTS
         self.thresholds = DEFAULT_THRESHOLDS
@@ -135,43 +144,68 @@ class Switch:
     def _ingress_edge(self, i, flit, grant, port_pressure):
         ingress = self.ingress[i]
         queue = ingress.queue
+        returnable = ingress.pending > 0
 
         # pressure lane and output register
+        # The blocked urgency takes one register more than the egress pressure,
+        # which alone has a latency limit.
         ingress.pressure = ingress.lane
+        ingress.lane = 0
         level = 0
-        if len(queue) >= 2:
-            blocked = max(entry.mapped for entry in list(queue)[1:])
-            level = sum(blocked >= threshold for threshold in threshold_list(self.thresholds))
-        ingress.lane = max(level, port_pressure[queue[0].flit.dest]) if queue else 0
+        if ingress.status is not None:
+            head_dest, blocked = ingress.status
+            ingress.lane = max(port_pressure[head_dest], ingress.blocked_level)
+            if blocked is not None:
+                level = sum(blocked >= threshold for threshold in threshold_list(self.thresholds))
+        ingress.blocked_level = level
+        ingress.status = None
+        if queue:
+            blocked = max(entry.mapped for entry in list(queue)[1:]) if len(queue) >= 2 else None
+            ingress.status = (queue[0].flit.dest, blocked)
 
         # send or refusal of the oldest request
         oldest = ingress.history[-1]
         if ingress.grant:
             assert oldest is not None and ingress.grant == 1 << oldest.dest, "grant without its request"
+        resolved = oldest is not None and oldest.live
+        sent = resolved and bool(ingress.grant)
+        refused = resolved and not ingress.grant
         ingress.send = None
-        if oldest is not None and oldest.live and ingress.grant:
+        kept = 0
+        if sent:
             head = queue.popleft()
             assert head.flit.dest == oldest.dest, "grant used by a flit of another egress"
             if max([head.mapped] + [entry.mapped for entry in queue]) > head.mapped:
                 self.promoted[i] += 1
             ingress.send = head
             ingress.pending += 1
-        elif oldest is not None and oldest.live:
+        elif refused:
+            # A newer request stays only while it and every live request older
+            # than it carry the refused request's egress and urgency.
             keep = True
-            position = 0
             for request in reversed(ingress.history[:-1]):
                 if request is None or not request.live:
                     continue
-                position += 1
-                if queue[position].flit.dest != queue[position - 1].flit.dest:
-                    keep = False
-                if self.refresh_urgency and request.urgency < ingress.effective(position - 1):
-                    keep = False
+                keep = keep and request.dest == oldest.dest and request.urgency == oldest.urgency
                 request.live = keep
+                kept += keep
 
-        # next request, for the flit at position live
+        # recovery and backoff
+        gated = self._recovering(ingress, refused, sent)
+        ingress.recovering = gated
+        if refused:
+            assert ingress.backoff == 0, "refusal during a backoff"
+            pause = self._backoff_draw(ingress) if kept == 0 else 0
+            hold = pause > 0
+            ingress.backoff = max(pause - 1, 0)
+        else:
+            hold = ingress.backoff > 0
+            ingress.backoff = max(ingress.backoff - 1, 0)
+        ingress.lfsr = (ingress.lfsr << 1 & 0x1F) | ((ingress.lfsr >> 4 ^ ingress.lfsr >> 2) & 1)
+
+        # next request, for the flit at position s
         ingress.history = [None] + ingress.history[:-1]
-        live = sum(1 for request in ingress.history if request is not None and request.live)
+        position = sum(1 for request in ingress.history if request is not None and request.live)
         accepted = None
         if flit is not None:
             if ingress.outstanding() > 0:
@@ -179,26 +213,35 @@ class Switch:
                 self.flits_in[i] += 1
             else:
                 self.errors.append((self.cycle, i, "flit with no credit outstanding"))
-        if live < len(queue):
-            ingress.history[0] = Request(queue[live].flit.dest, ingress.effective(live))
-        elif not queue and accepted is not None:
-            ingress.history[0] = Request(accepted.flit.dest, accepted.mapped)
+        if not hold and position < len(queue):
+            if not gated or ingress.in_run(position):
+                ingress.history[0] = Request(queue[position].flit.dest, ingress.effective(position))
+        elif not hold and position == len(queue) and accepted is not None:
+            if not gated or (ingress.in_run(position) and accepted.flit.dest == queue[0].flit.dest):
+                ingress.history[0] = Request(accepted.flit.dest, accepted.mapped)
         if accepted is not None:
             queue.append(accepted)
 
         # grant register and credit return
         ingress.grant = grant
-        started = self.cycle + 1 >= CREDIT_START_DELAY and self.config_ready
-        ingress.credit = started and ingress.pending > 0
+        started = self.cycle >= CREDIT_START_DELAY and self.config_ready
+        ingress.credit = started and returnable
         if ingress.credit:
             ingress.pending -= 1
+
+    def _recovering(self, ingress, refused, sent):
+        return refused or (ingress.recovering and not sent)
+
+    def _backoff_draw(self, ingress):
+        return ingress.lfsr & 3
 
     def _partition_edge(self, j, requests, sends, credit_pulse, egress_pressure):
         partition = self.partition[j]
 
         # arbitration on the registered requests
         winner = None
-        in_flight = sum(granted is not None for granted in partition.line)
+        # A grant that its ingress did not use is freed at its landing edge.
+        in_flight = sum(granted is not None for granted in partition.line[:3]) + (partition.head is not None)
         if len(partition.staging) + in_flight + 1 <= self.stage_depth:
             candidates = [i for i in range(PORTS) if partition.request[i] is not None]
             if candidates:
@@ -246,8 +289,9 @@ class Switch:
         if partition.out is not None:
             self.flits_out[j] += 1
             partition.credit -= 1
-        if credit_pulse:
+        if partition.returned:
             partition.credit += 1
+        partition.returned = credit_pulse
         assert partition.credit <= QUEUE_DEPTH, "egress credit above the partner buffer"
 
         # request registers (E2)

@@ -28,8 +28,8 @@ def stream_flits(stream):
     return flits
 
 
-def run_case(case, refresh_urgency=False):
-    switch = Switch(refresh_urgency=refresh_urgency)
+def run_case(case):
+    switch = Switch()
     maps = [IDENTITY_MAP] * PORTS
     for ingress, word in case.get("maps", {}).items():
         maps[int(ingress)] = int(word, 16)
@@ -105,7 +105,8 @@ def check_delivery(case, switch, sinks):
 
 @pytest.mark.parametrize("name", ["fixed_permutation", "rotating_permutation", "dr2_sparse_urgent",
                                   "dr4_urgency_inversion", "r2_2_urgent_every_100", "pressure_latency",
-                                  "arbitration_order", "promotion", "incast_single_flits"])
+                                  "arbitration_order", "promotion", "incast_single_flits",
+                                  "urgent_head_after_refusal", "refused_run_kept"])
 def test_case(name):
     case = load(name)
     switch, _, sinks, pressure = run_case(case)
@@ -115,14 +116,51 @@ def test_case(name):
         assert same(result[key], value), (key, result[key])
 
 
-def test_urgent_head_after_refusal():
-    case = load("urgent_head_after_refusal")
-    for rule, expect in case["expect"].items():
-        switch, _, sinks, pressure = run_case(case, refresh_urgency=rule == "refresh")
-        check_delivery(case, switch, sinks)
-        result = measure(case, expect, sinks, pressure)
-        for key, value in expect.items():
-            assert same(result[key], value), (rule, key, result[key])
+# REFUSAL RULES
+
+class WithoutBackoff(Switch):
+    def _backoff_draw(self, ingress):
+        return 0
+
+
+class WithoutRecovery(Switch):
+    def _recovering(self, ingress, refused, sent):
+        return False
+
+
+class WithoutEither(WithoutBackoff):
+    def _recovering(self, ingress, refused, sent):
+        return False
+
+
+def alternating_flits_delivered(switch, count):
+    switch.configure()
+    sources = [Source() for _ in range(PORTS)]
+    sinks = [Sink() for _ in range(PORTS)]
+    for i in range(2):
+        sources[i].flits.extend((100, Flit(n % 2, 3, tag=i << 16 | n)) for n in range(count))
+    simulate(switch, sources, sinks, 400)
+    return sum(len(sink.received) for sink in sinks)
+
+
+def test_recovery_keeps_progress_without_backoff():
+    assert alternating_flits_delivered(Switch(), 5) == 10
+    assert alternating_flits_delivered(WithoutBackoff(), 5) == 10
+    assert alternating_flits_delivered(WithoutRecovery(), 5) == 10
+    assert alternating_flits_delivered(WithoutEither(), 4) == 8
+    # With neither rule the two ingresses void each other's grants for good.
+    assert alternating_flits_delivered(WithoutEither(), 5) == 2
+
+
+def test_backoff_lfsr():
+    switch = Switch()
+    assert [ingress.lfsr for ingress in switch.ingress] == list(range(1, PORTS + 1))
+    states = []
+    for _ in range(32):
+        states.append(switch.ingress[0].lfsr)
+        switch.step()
+    assert states[:6] == [1, 2, 4, 9, 18, 5]
+    assert len(set(states[:31])) == 31 and states[31] == 1
 
 
 # PORT RULES
@@ -143,9 +181,9 @@ def test_credit_return_after_reset():
     switch = Switch()
     switch.configure()
     pulses = [switch.step()[1][0] for _ in range(200)]
-    assert pulses.index(True) + 1 == CREDIT_START_DELAY
+    assert pulses.index(True) == CREDIT_START_DELAY
     assert sum(pulses) == QUEUE_DEPTH
-    assert all(pulses[CREDIT_START_DELAY - 1:CREDIT_START_DELAY - 1 + QUEUE_DEPTH])
+    assert all(pulses[CREDIT_START_DELAY:CREDIT_START_DELAY + QUEUE_DEPTH])
 
 
 def test_credit_return_waits_for_configuration():
@@ -173,7 +211,7 @@ def test_egress_waits_for_credit():
     sources[0].flits.extend((100 + n, Flit(2, 0, tag=n)) for n in range(10))
     simulate(switch, sources, sinks, 260)
     cycles = [cycle for cycle, _ in sinks[2].received]
-    assert cycles[0] == 202 and len(cycles) == 10
+    assert cycles[0] == 203 and len(cycles) == 10
     assert switch.stalls[2] > 0 and switch.flits_out[2] == 10
 
 
@@ -206,7 +244,7 @@ def test_pressure_from_blocked_urgency():
     sources[1].flits.extend((100 + n, Flit(0, 7)) for n in range(60))
     sources[0].flits.extend((100 + n, Flit(0, urgency)) for n, urgency in enumerate([0] * 9 + [4]))
     pressure = simulate(switch, sources, sinks, 150)
-    assert [pressure[cycle][0] for cycle in (111, 112, 150)] == [0, 2, 2]
+    assert [pressure[cycle][0] for cycle in (113, 114, 150)] == [0, 2, 2]
     assert pressure[150][1] == 3
 
 
