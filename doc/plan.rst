@@ -848,8 +848,10 @@ Two Murphi models check the request protocol and its credits at two
 ingresses and two egresses, the smallest switch in which requests collide at
 one egress and an ingress can alternate between egresses. ``make model``
 runs them outside CI with 8 threads and stops any run after 300 s, which
-counts as a failure. It checks the protocol as specified and then 13 faulty
-variants, each of which must fail with its named message.
+counts as a failure. It checks the protocol as specified and then 17 faulty
+variants, each of which must fail with its named message. The whole script
+took 18 min 11 s, and the ``pipeline`` run uses about 70% of its 300 s, so it
+can time out on a loaded machine.
 
 - The message model treats the protocol as messages: requests, grants and
   refusals, sends with their landing, flits and credit pulses on the links,
@@ -863,13 +865,15 @@ variants, each of which must fail with its named message.
   edge from the values before it. Arrivals and credit returns are chosen
   freely at every edge.
 
-==============  ===============================================  =========  =======
-Run             Size                                             States     Seconds
-==============  ===============================================  =========  =======
-messages        queue 2, history 4, staging 2, partner buffer 1  9,479,158  100
-pipeline        ingress 0 queue 3, staging 5                     4,375,886  101
-pipeline_order  ingress 0 queue 2, staging 5, order tag          3,692,862  78
-==============  ===============================================  =========  =======
+====================  ==========================================================  ==========  =======
+Run                   Size                                                        States      Seconds
+====================  ==========================================================  ==========  =======
+messages              queue 2, history 4, staging 2                               11,910,580  124
+pipeline              queues 2 and 1, two urgency levels each, staging 4          8,047,804   213
+pipeline_queue3       ingress 0 queue 3, one urgency level, staging 5             5,108,590   134
+pipeline_alternating  both queues 2, one urgency level, staging 4                 6,209,240   187
+pipeline_order        ingress 0 queue 2, one urgency level, staging 5, order tag  5,787,088   159
+====================  ==========================================================  ==========  =======
 
 Both models check ownership (one copy of each flit, and flits held equal
 arrivals less departures), data (a flit lands and leaves only at its own
@@ -895,11 +899,13 @@ The models leave out:
   ingress 1, and the reset, credit start delay, pressure and ring.
 - The configuration handshake, in both. The credit start after a reset
   stands for the later of the 32-cycle delay and config ready.
-- Recovery, backoff and the urgency condition of the prefix rule, which the
-  RTL added after the third review. They only leave request slots empty or
-  invalidate entries earlier, and an invalid entry never sends a flit, but
-  they are not model-checked. Their effect on progress rests on bench runs
-  test=alternating, test=destinations and test=random.
+- The LFSR of the backoff. The pipeline model takes every draw of 0 to 3
+  empty slots after a refusal that keeps nothing, so progress holds at these
+  sizes for every backoff sequence, but how fast the LFSR separates ingresses
+  refused together is a rate, which only the bench measures.
+- The urgency condition of the prefix rule in the message model, which keeps
+  every newer request to the same egress and has no backoff. The pipeline
+  model checks that condition.
 
 The models fix these choices, which the specification keeps:
 

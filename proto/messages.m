@@ -41,11 +41,12 @@ type
     queue: array [0..QUEUE_DEPTH-1] of flit_t;
     used: history_count_t;
     history: array [0..HISTORY-1] of entry_t;
+    recovering: boolean;
     pending: queue_count_t;
   end;
 
   partition_state_t: record
-    granted: array [ingress_t] of stage_count_t;
+    granted: array [ingress_t] of history_count_t;
     staged: stage_count_t;
     staging: array [0..STAGE_DEPTH-1] of flit_t;
     credit: partner_count_t;
@@ -103,8 +104,8 @@ begin
   return ingress[i].history[0].answer != Asked;
 end;
 
-function in_flight(j: egress_t): 0..INGRESSES*STAGE_DEPTH;
-var n: 0..INGRESSES*STAGE_DEPTH;
+function in_flight(j: egress_t): 0..INGRESSES*HISTORY;
+var n: 0..INGRESSES*HISTORY;
 begin
   n := 0;
   for i: ingress_t do
@@ -142,6 +143,38 @@ begin
     end;
   end;
   return n;
+end;
+
+-- queue positions 1 to position all go to the head's egress
+function in_run(i: ingress_t; position: queue_count_t): boolean;
+begin
+  for k := 1 to QUEUE_DEPTH-1 do
+    if k <= position & k < ingress[i].count then
+      if ingress[i].queue[k].dest != ingress[i].queue[0].dest then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- in recovery every live request names the head's egress
+function recovery_on_head(i: ingress_t): boolean;
+begin
+  if !ingress[i].recovering then
+    return true;
+  end;
+  if ingress[i].count = 0 then
+    return false;
+  end;
+  for k := 0 to HISTORY-1 do
+    if k < ingress[i].used then
+      if ingress[i].history[k].live & ingress[i].history[k].dest != ingress[i].queue[0].dest then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 -- live requests stand for queue positions 0, 1, .. in order
@@ -190,6 +223,7 @@ begin
     undefine ingress[i].queue;
     ingress[i].used := 0;
     undefine ingress[i].history;
+    ingress[i].recovering := false;
     ingress[i].pending := 0;
   end;
   for j: egress_t do
@@ -318,10 +352,12 @@ end;
 -- INGRESS
 
 ruleset i: ingress_t do
+  -- in recovery only the head's run is requested
   rule "ingress requests the next flit"
     phase[Core] != InReset
     & ingress[i].used < HISTORY
     & live_count(i) < ingress[i].count
+    & (ingress[i].recovering -> in_run(i, live_count(i)))
   ==>
   var position: queue_count_t;
   begin
@@ -353,10 +389,12 @@ ruleset i: ingress_t do
       land(i, dest, false);
       pop_queue(i);
       ingress[i].pending := ingress[i].pending + 1;
+      ingress[i].recovering := false;
     elsif granted then
       land(i, dest, true);
     elsif live then
       -- refusal: newer live requests move up one position while their egress matches
+      ingress[i].recovering := true;
       keep := true;
       position := 0;
       for k := 0 to HISTORY-2 do
@@ -534,6 +572,9 @@ invariant "one tagged flit while tagged"
 
 invariant "live requests match the queue"
   forall i: ingress_t do requests_match(i) end;
+
+invariant "recovery requests only the head's egress"
+  forall i: ingress_t do recovery_on_head(i) end;
 
 invariant "upstream credits conserved"
   (!episode | (visited[Core] & visited[Upstream] & phase[Core] != InReset & phase[Upstream] != InReset))

@@ -1,10 +1,12 @@
 const
-  QUEUE_DEPTH: 3;
-  OTHER_DEPTH: 1;      -- queue of ingress 1, which only competes for grants
+  QUEUE_DEPTH: 2;      -- queue of ingress 0
+  OTHER_DEPTH: 1;      -- queue of ingress 1
   HISTORY: 4;          -- request register to send edge
-  STAGE_DEPTH: 5;
+  STAGE_DEPTH: 4;      -- 6 in the RTL, 4 still holds four grants in flight
   PARTNER_DEPTH: 1;    -- downstream buffer
-  LEVELS: 2;           -- mapped urgency levels of ingress 1, ingress 0 uses the lowest only
+  LEVELS: 2;           -- mapped urgency levels of ingress 0
+  OTHER_LEVELS: 2;     -- the top mapped urgency levels that ingress 1 uses
+  BACKOFF_LIMIT: 3;    -- empty request slots after a refusal that keeps nothing, at most
   TAG_DEST: 0;         -- egresses are symmetric, so one of them carries the tag
   TAGGING: 0;          -- 0 leaves out the order check
   STALL_LIMIT: 16;     -- cycles without a departure that a draining switch may take
@@ -32,11 +34,13 @@ type
     color: color_t;
   end;
 
-  -- one request register slot: issued, then live until invalidated or resolved
+  -- history entry: issued when the request register loaded a request, valid
+  -- until the request is invalidated or resolved
   slot_t: record
     issued: boolean;
-    live: boolean;
+    valid: boolean;
     dest: egress_t;
+    urgency: urgency_t;
   end;
 
   -- grant delay line entry
@@ -49,7 +53,9 @@ type
     count: queue_count_t;
     queue: array [0..QUEUE_DEPTH-1] of flit_t;
     history: array [history_index_t] of slot_t;   -- 0 is the request register
-    urgency: urgency_t;                           -- urgency sent with the request register
+    recovering: boolean;
+    backoff: 0..BACKOFF_LIMIT-1;                  -- empty slots that may still follow
+    pausable: boolean;                            -- may_pause, kept to make the guard cheap
     grant: array [egress_t] of boolean;           -- E4
     send_valid: boolean;                          -- E5
     send: cargo_t;
@@ -59,7 +65,7 @@ type
     request: array [ingress_t] of boolean;        -- E2
     request_urgency: array [ingress_t] of urgency_t;
     older: array [ingress_t] of array [ingress_t] of boolean;
-    line: array [0..3] of grant_t;                -- 0 is the grant register (E3)
+    line: array [0..2] of grant_t;                -- 0 is the grant register (E3)
     head_valid: boolean;                          -- E6
     head: cargo_t;
     staged: stage_count_t;
@@ -70,7 +76,6 @@ type
 
   partitions_t: array [egress_t] of partition_state_t;
   slots_t: array [ingress_t] of slot_t;
-  urgencies_t: array [ingress_t] of urgency_t;
   flags_t: array [ingress_t] of boolean;
   cargoes_t: array [ingress_t] of cargo_t;
 
@@ -98,14 +103,27 @@ begin
   return level;
 end;
 
--- live requests, oldest first, stand for queue positions 0, 1, ..
+-- queue positions 1 to position all go to the head's egress
+function in_run(i: ingress_t; position: queue_count_t): boolean;
+begin
+  for k := 1 to QUEUE_DEPTH-1 do
+    if k <= position & k < ingress[i].count then
+      if ingress[i].queue[k].dest != ingress[i].queue[0].dest then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- valid requests, oldest first, stand for queue positions 0, 1, ..
 function requests_match(i: ingress_t): boolean;
 var position: 0..HISTORY;
 begin
   position := 0;
   for k := HISTORY-1 to 0 by -1 do
     if ingress[i].history[k].issued then
-      if ingress[i].history[k].live then
+      if ingress[i].history[k].valid then
         if position >= ingress[i].count then
           return false;
         end;
@@ -119,14 +137,108 @@ begin
   return true;
 end;
 
+-- no valid request carries less than the mapped urgency of the flit it stands for
+function urgency_held(i: ingress_t): boolean;
+var position: 0..HISTORY;
+begin
+  position := 0;
+  for k := HISTORY-1 to 0 by -1 do
+    if ingress[i].history[k].issued then
+      if ingress[i].history[k].valid then
+        if position < ingress[i].count then
+          if ingress[i].history[k].urgency < ingress[i].queue[position].urgency then
+            return false;
+          end;
+        end;
+        position := position + 1;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- in recovery every valid request names the head's egress
+function recovery_on_head(i: ingress_t): boolean;
+begin
+  if !ingress[i].recovering then
+    return true;
+  end;
+  if ingress[i].count = 0 then
+    return false;
+  end;
+  for k: history_index_t do
+    if ingress[i].history[k].issued then
+      if ingress[i].history[k].valid then
+        if ingress[i].history[k].dest != ingress[i].queue[0].dest then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- entry k stays valid when the oldest request is refused
+function prefix_keeps(i: ingress_t; k: history_index_t): boolean;
+var oldest: slot_t;
+begin
+  oldest := ingress[i].history[HISTORY-1];
+  for m := HISTORY-2 to 0 by -1 do
+    if m >= k & ingress[i].history[m].issued then
+      if ingress[i].history[m].valid then
+        if ingress[i].history[m].dest != oldest.dest then
+          return false;
+        end;
+        if ingress[i].history[m].urgency != oldest.urgency then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- the coming edge refuses the oldest request and keeps no newer one
+function keeps_none(i: ingress_t): boolean;
+var oldest: slot_t;
+begin
+  oldest := ingress[i].history[HISTORY-1];
+  if !oldest.issued then
+    return false;
+  end;
+  if !oldest.valid | ingress[i].grant[oldest.dest] then
+    return false;
+  end;
+  for k := HISTORY-2 to 0 by -1 do
+    if ingress[i].history[k].issued then
+      if ingress[i].history[k].valid then
+        if prefix_keeps(i, k) then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- the request slot of the coming edge may be left empty by a backoff
+function may_pause(i: ingress_t): boolean;
+begin
+  return ingress[i].backoff > 0 | keeps_none(i);
+end;
+
+-- grants whose flits can still land, a grant not used is freed at its landing edge
 function in_flight(j: egress_t): 0..4;
 var n: 0..4;
 begin
   n := 0;
-  for k := 0 to 3 do
+  for k := 0 to 2 do
     if partition[j].line[k].valid then
       n := n + 1;
     end;
+  end;
+  if partition[j].head_valid then
+    n := n + 1;
   end;
   return n;
 end;
@@ -193,7 +305,7 @@ begin
   if !ingress[i].history[HISTORY-1].issued then
     return false;
   end;
-  return ingress[i].history[HISTORY-1].live
+  return ingress[i].history[HISTORY-1].valid
          & ingress[i].history[HISTORY-1].dest = j
          & ingress[i].grant[j];
 end;
@@ -217,13 +329,17 @@ end;
 
 -- INGRESS EDGE
 
-procedure ingress_edge(i: ingress_t; arrival: arrival_t; tag: boolean; before: partitions_t);
+-- Runs before the partition edges, so the partitions still hold their values
+-- from before the edge.
+procedure ingress_edge(i: ingress_t; arrival: arrival_t; pause: boolean; tag: boolean);
 var oldest: slot_t;
     send: boolean;
-    keep: boolean;
+    refused: boolean;
+    keep: array [0..HISTORY-2] of boolean;
+    kept: 0..HISTORY;
+    gated: boolean;
+    hold: boolean;
     position: queue_count_t;
-    live: 0..HISTORY;
-    bypass: boolean;
     flit: flit_t;
     grants: 0..2;
 begin
@@ -234,22 +350,30 @@ begin
   for j: egress_t do
     if ingress[i].grant[j] then
       grants := grants + 1;
-      assert oldest.issued & oldest.dest = j "grant without a request four edges earlier";
+      assert oldest.issued & (!oldest.valid | oldest.dest = j) "grant without a request four edges earlier";
     end;
   end;
   assert grants <= 1 "two partitions granted one request";
 
-  -- send
+  -- resolution
   send := false;
+  refused := false;
   if oldest.issued then
-    if oldest.live & ingress[i].grant[oldest.dest] then
-      send := true;
+    if oldest.valid then
+      if ingress[i].grant[oldest.dest] then
+        send := true;
+      else
+        refused := true;
+      end;
     end;
   end;
+
+  -- send
   if send then
     assert ingress[i].count > 0 "grant for an empty queue";
     assert ingress[i].queue[0].dest = oldest.dest "grant used by a flit of another egress";
-    assert before[oldest.dest].line[1].valid & before[oldest.dest].line[1].ingress = i
+    assert effective(i, 0) >= oldest.urgency "flit sent on a grant won at a higher urgency";
+    assert partition[oldest.dest].line[1].valid & partition[oldest.dest].line[1].ingress = i
       "send without the grant two edges earlier";
     ingress[i].send_valid := true;
     ingress[i].send.dest := ingress[i].queue[0].dest;
@@ -273,59 +397,85 @@ begin
     undefine ingress[i].send;
   end;
 
-  -- refusal: newer live requests move up one position while their egress matches
-  if oldest.issued then
-    if oldest.live & !send then
-      keep := true;
-      position := 0;
-      for k := HISTORY-2 to 0 by -1 do
-        if ingress[i].history[k].issued then
-          if ingress[i].history[k].live then
-            position := position + 1;
-            assert position < ingress[i].count "live request beyond the queue";
-            if ingress[i].queue[position].dest != ingress[i].queue[position-1].dest then
-              keep := false;
-            end;
-            if !keep then
-              ingress[i].history[k].live := false;
-            end;
+  -- prefix keep after a refusal
+  -- Every entry is judged on the history before the edge, as in the RTL.
+  kept := 0;
+  for k := 0 to HISTORY-2 do
+    keep[k] := false;
+    if refused & ingress[i].history[k].issued then
+      if ingress[i].history[k].valid then
+        keep[k] := prefix_keeps(i, k);
+      end;
+    end;
+  end;
+  if refused then
+    for k := 0 to HISTORY-2 do
+      if ingress[i].history[k].issued then
+        if ingress[i].history[k].valid then
+          if keep[k] then
+            kept := kept + 1;
+          else
+            ingress[i].history[k].valid := false;
+            undefine ingress[i].history[k].dest;
+            undefine ingress[i].history[k].urgency;
           end;
         end;
       end;
     end;
   end;
 
+  -- backoff
+  -- The LFSR is replaced by a free choice at every slot, so the empty slots
+  -- after a refusal that keeps nothing are any run of 0 to BACKOFF_LIMIT.
+  hold := pause;
+  if refused & kept = 0 then
+    ingress[i].backoff := (pause ? BACKOFF_LIMIT - 1 : 0);
+  elsif pause then
+    ingress[i].backoff := ingress[i].backoff - 1;
+  else
+    ingress[i].backoff := 0;
+  end;
+
+  -- recovery: only the head's run may be requested until the head leaves
+  gated := refused | (ingress[i].recovering & !send);
+  ingress[i].recovering := refused | (ingress[i].recovering & !send);
+
   -- shift the history
   for k := HISTORY-1 to 1 by -1 do
     ingress[i].history[k] := ingress[i].history[k-1];
   end;
 
-  -- next request, for the flit at position live
-  live := 0;
+  -- next request, for the flit at position s after this edge
+  position := 0;
   for k := 1 to HISTORY-1 do
     if ingress[i].history[k].issued then
-      if ingress[i].history[k].live then
-        live := live + 1;
+      if ingress[i].history[k].valid then
+        position := position + 1;
       end;
     end;
   end;
-  bypass := ingress[i].count = 0 & arrival > 0;
-  if live < ingress[i].count then
-    ingress[i].history[0].issued := true;
-    ingress[i].history[0].live := true;
-    ingress[i].history[0].dest := ingress[i].queue[live].dest;
-    ingress[i].urgency := effective(i, live);
-  elsif bypass then
-    assert live = 0 "live request for an empty queue";
-    ingress[i].history[0].issued := true;
-    ingress[i].history[0].live := true;
-    ingress[i].history[0].dest := (arrival - 1) / LEVELS;
-    ingress[i].urgency := (arrival - 1) % LEVELS;
-  else
-    ingress[i].history[0].issued := false;
-    undefine ingress[i].history[0].live;
-    undefine ingress[i].history[0].dest;
-    undefine ingress[i].urgency;
+  ingress[i].history[0].issued := false;
+  undefine ingress[i].history[0].valid;
+  undefine ingress[i].history[0].dest;
+  undefine ingress[i].history[0].urgency;
+  if !hold then
+    if position < ingress[i].count then
+      if !gated | in_run(i, position) then
+        ingress[i].history[0].issued := true;
+        ingress[i].history[0].valid := true;
+        ingress[i].history[0].dest := ingress[i].queue[position].dest;
+        ingress[i].history[0].urgency := effective(i, position);
+      end;
+    elsif position = ingress[i].count & arrival > 0 then
+      flit.dest := (arrival - 1) / LEVELS;
+      flit.urgency := (arrival - 1) % LEVELS;
+      if !gated | (in_run(i, position) & flit.dest = ingress[i].queue[0].dest) then
+        ingress[i].history[0].issued := true;
+        ingress[i].history[0].valid := true;
+        ingress[i].history[0].dest := flit.dest;
+        ingress[i].history[0].urgency := flit.urgency;
+      end;
+    end;
   end;
 
   -- arrival into the input register
@@ -339,14 +489,13 @@ begin
 
   -- grant register (E4)
   for j: egress_t do
-    ingress[i].grant[j] := before[j].line[0].valid & before[j].line[0].ingress = i;
+    ingress[i].grant[j] := partition[j].line[0].valid & partition[j].line[0].ingress = i;
   end;
 end;
 
 -- PARTITION EDGE
 
-procedure partition_edge(j: egress_t; pulse: boolean;
-                         request_register: slots_t; request_urgency: urgencies_t;
+procedure partition_edge(j: egress_t; pulse: boolean; request_register: slots_t;
                          send_valid: flags_t; send: cargoes_t);
 var winner: 0..2;
     best: boolean;
@@ -380,10 +529,9 @@ begin
     end;
   end;
 
-  -- landing (E7) of the grant four edges old
+  -- landing (E7), one edge after the registered head checked its grant
   landing_valid := partition[j].head_valid;
   if landing_valid then
-    assert partition[j].line[3].valid "landing without a grant four edges earlier";
     landing := partition[j].head;
   end;
 
@@ -402,7 +550,7 @@ begin
   end;
 
   -- grant delay line and age matrix
-  for k := 3 to 1 by -1 do
+  for k := 2 to 1 by -1 do
     partition[j].line[k] := partition[j].line[k-1];
   end;
   if winner < 2 then
@@ -463,7 +611,7 @@ begin
     if request_register[i].issued then
       if request_register[i].dest = j then
         partition[j].request[i] := true;
-        partition[j].request_urgency[i] := request_urgency[i];
+        partition[j].request_urgency[i] := request_register[i].urgency;
       end;
     end;
   end;
@@ -479,10 +627,13 @@ ruleset first: ingress_t do
       undefine ingress[i].queue;
       for k: history_index_t do
         ingress[i].history[k].issued := false;
-        undefine ingress[i].history[k].live;
+        undefine ingress[i].history[k].valid;
         undefine ingress[i].history[k].dest;
+        undefine ingress[i].history[k].urgency;
       end;
-      undefine ingress[i].urgency;
+      ingress[i].recovering := false;
+      ingress[i].backoff := 0;
+      ingress[i].pausable := false;
       for j: egress_t do
         ingress[i].grant[j] := false;
       end;
@@ -497,7 +648,7 @@ ruleset first: ingress_t do
           partition[j].older[i][k] := i != k & i = first;
         end;
       end;
-      for k := 0 to 3 do
+      for k := 0 to 2 do
         partition[j].line[k].valid := false;
         undefine partition[j].line[k].ingress;
       end;
@@ -517,43 +668,43 @@ end;
 
 -- CLOCK EDGE
 
-ruleset arrival0: 0..2; arrival1: arrival_t; pulse0: boolean; pulse1: boolean; tag: boolean do
+ruleset tag: 0..TAGGING; pulse0: boolean; pulse1: boolean; pause0: boolean; pause1: boolean;
+        arrival0: arrival_t; arrival1: arrival_t do
   rule "clock edge"
-    (arrival0 > 0 -> ingress[0].count < QUEUE_DEPTH)
-    & (arrival1 > 0 -> ingress[1].count < OTHER_DEPTH)
+    (pause0 -> ingress[0].pausable)
+    & (pause1 -> ingress[1].pausable)
+    & (arrival1 > 0 -> ingress[1].count < OTHER_DEPTH & (arrival1 - 1) % LEVELS >= LEVELS - OTHER_LEVELS)
+    & (arrival0 > 0 -> ingress[0].count < QUEUE_DEPTH)
     & (pulse0 -> partition[0].occupancy > 0)
     & (pulse1 -> partition[1].occupancy > 0)
-    & (tag -> (TAGGING = 1 & !tag_active & (sends(0, TAG_DEST) | sends(1, TAG_DEST))))
+    & (tag = 1 -> (!tag_active & (sends(0, TAG_DEST) | sends(1, TAG_DEST))))
   ==>
-  var before: partitions_t;
+  var drained: boolean;
       request_register: slots_t;
-      request_urgency: urgencies_t;
       send_valid: flags_t;
       send: cargoes_t;
       tag_second: boolean;
   begin
-    before := partition;
+    drained := arrival0 = 0 & arrival1 = 0
+               & pulse0 = (partition[0].occupancy > 0) & pulse1 = (partition[1].occupancy > 0);
     departed := false;
     for i: ingress_t do
       request_register[i] := ingress[i].history[0];
-      if isundefined(ingress[i].urgency) then
-        undefine request_urgency[i];
-      else
-        request_urgency[i] := ingress[i].urgency;
-      end;
       send_valid[i] := ingress[i].send_valid;
       send[i] := ingress[i].send;
     end;
 
-    tag_second := tag & sends(1, TAG_DEST);
-    ingress_edge(0, (arrival0 = 0 ? 0 : (arrival0 - 1) * LEVELS + 1), tag & !tag_second, before);
-    ingress_edge(1, arrival1, tag_second, before);
-    partition_edge(0, pulse0, request_register, request_urgency, send_valid, send);
-    partition_edge(1, pulse1, request_register, request_urgency, send_valid, send);
+    tag_second := tag = 1 & sends(1, TAG_DEST);
+    ingress_edge(0, arrival0, pause0, tag = 1 & !tag_second);
+    ingress_edge(1, arrival1, pause1, tag_second);
+    partition_edge(0, pulse0, request_register, send_valid, send);
+    partition_edge(1, pulse1, request_register, send_valid, send);
+    for i: ingress_t do
+      ingress[i].pausable := may_pause(i);
+    end;
 
     -- progress while draining
-    if arrival0 = 0 & arrival1 = 0 & pulse0 = (before[0].occupancy > 0) & pulse1 = (before[1].occupancy > 0)
-       & !departed & held > 0 then
+    if drained & !departed & held > 0 then
       assert stalled + 1 < STALL_LIMIT "a draining switch stopped sending";
       stalled := stalled + 1;
     else
@@ -568,6 +719,12 @@ end;
 invariant "live requests match the queue"
   forall i: ingress_t do requests_match(i) end;
 
+invariant "no request below the urgency of its flit"
+  forall i: ingress_t do urgency_held(i) end;
+
+invariant "recovery requests only the head's egress"
+  forall i: ingress_t do recovery_on_head(i) end;
+
 invariant "grants in flight fit in staging"
   forall j: egress_t do partition[j].staged + in_flight(j) <= STAGE_DEPTH end;
 
@@ -575,7 +732,7 @@ invariant "credits match the partner buffer"
   forall j: egress_t do partition[j].credit + partition[j].occupancy = PARTNER_DEPTH end;
 
 invariant "one tagged flit while tagged"
-  tagged_count() = (tag_active ? 1 : 0);
+  TAGGING = 0 | tagged_count() = (tag_active ? 1 : 0);
 
 invariant "flits conserved"
   held = count_flits();

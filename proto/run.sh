@@ -23,13 +23,15 @@ check() {
     shift 3
     cp "$here/$model.m" "$out/$name.m"
     for expression in "$@"; do
+        cp "$out/$name.m" "$out/$name.before"
         sed -i "$expression" "$out/$name.m"
+        if cmp -s "$out/$name.before" "$out/$name.m"; then
+            echo "FAIL $name: the edit $expression matched nothing"
+            status=1
+            return
+        fi
     done
-    if [ $# -gt 0 ] && cmp -s "$here/$model.m" "$out/$name.m"; then
-        echo "FAIL $name: the edit matched nothing"
-        status=1
-        return
-    fi
+    rm -f "$out/$name.before"
 
     rumur --threads "$threads" --pack-state off --output "$out/$name.c" "$out/$name.m" > "$out/$name.gen" 2>&1
     cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread 2>> "$out/$name.gen"
@@ -58,12 +60,24 @@ check() {
     fi
 }
 
+# PIPELINE SIZES
+# The defaults of pipeline.m give ingress 0 two flits and both ingresses two
+# urgency levels. The other runs trade urgency for a deeper queue, a second
+# queue of two flits or the order tag.
+queue3_depth='s/^  QUEUE_DEPTH: 2;/  QUEUE_DEPTH: 3;/'
+other2_depth='s/^  OTHER_DEPTH: 1;/  OTHER_DEPTH: 2;/'
+one_level='s/^  LEVELS: 2;/  LEVELS: 1;/'
+other_one_level='s/^  OTHER_LEVELS: 2;/  OTHER_LEVELS: 1;/'
+staging5='s/^  STAGE_DEPTH: 4;/  STAGE_DEPTH: 5;/'
+tagging='s/^  TAGGING: 0;/  TAGGING: 1;/'
+recovery_removed='s/^  gated := refused | (ingress\[i\].recovering \& !send);/  gated := false;/'
+
 # PROTOCOL AS SPECIFIED
 check messages messages pass
 check pipeline pipeline pass
-check pipeline_order pipeline pass \
-    's/^  QUEUE_DEPTH: 3;/  QUEUE_DEPTH: 2;/' \
-    's/^  TAGGING: 0;/  TAGGING: 1;/'
+check pipeline_queue3 pipeline pass "$queue3_depth" "$one_level" "$other_one_level" "$staging5"
+check pipeline_alternating pipeline pass "$other2_depth" "$one_level" "$other_one_level"
+check pipeline_order pipeline pass "$one_level" "$other_one_level" "$staging5" "$tagging"
 
 # RESET RULES LEFT OUT
 check messages_no_overlap messages 'flit arrived at the ingress with no credit outstanding' \
@@ -87,17 +101,24 @@ check messages_starve messages 'liveness property "tagged flit delivered" violat
 check messages_reorder messages 'flit overtook an older flit of its pair' \
     's/^    flit := partition\[j\].staging\[0\];/    flit := partition[j].staging[partition[j].staged - 1];/' \
     's/^        partition\[j\].staging\[k\] := partition\[j\].staging\[k+1\];/        partition[j].staging[k] := partition[j].staging[k];/'
-check pipeline_keep_all pipeline 'live requests match the queue' \
-    's/^              keep := false;/              keep := true;/'
+check messages_no_recovery messages "recovery requests only the head's egress" \
+    's/^    \& (ingress\[i\].recovering -> in_run(i, live_count(i)))$/    \& true/'
+check pipeline_keep_other_egress pipeline 'live requests match the queue' \
+    's/if ingress\[i\].history\[m\].dest != oldest.dest then/if false then/'
+check pipeline_prefix_any_urgency pipeline 'no request below the urgency of its flit' \
+    's/if ingress\[i\].history\[m\].urgency != oldest.urgency then/if false then/'
+check pipeline_head_urgency pipeline 'flit sent on a grant won at a higher urgency' \
+    's/ingress\[i\].history\[0\].urgency := effective(i, position);/ingress[i].history[0].urgency := effective(i, 0);/'
+check pipeline_no_recovery pipeline "recovery requests only the head's egress" \
+    "$recovery_removed"
 check pipeline_late_grant pipeline 'grant without a request four edges earlier' \
-    's/before\[j\].line\[0\].valid \& before\[j\].line\[0\].ingress = i;/before[j].line[1].valid \& before[j].line[1].ingress = i;/'
+    's/partition\[j\].line\[0\].valid \& partition\[j\].line\[0\].ingress = i;/partition[j].line[1].valid \& partition[j].line[1].ingress = i;/'
 check pipeline_overbook pipeline 'staging' \
     's/reserve := partition\[j\].staged + in_flight(j) + 1 <= STAGE_DEPTH;/reserve := partition[j].staged + in_flight(j) <= STAGE_DEPTH;/'
 check pipeline_starve pipeline 'a draining switch stopped sending' \
     's/^      if partition\[j\].request\[i\] then/      if partition[j].request[i] \& i + j > 0 then/'
 check pipeline_reorder pipeline 'flit overtook an older flit of its pair' \
-    's/^  QUEUE_DEPTH: 3;/  QUEUE_DEPTH: 2;/' \
-    's/^  TAGGING: 0;/  TAGGING: 1;/' \
+    "$one_level" "$other_one_level" "$staging5" "$tagging" \
     's/^    if partition\[j\].staged > 0 then/    if partition[j].staged > 0 \& !landing_valid then/'
 
 exit $status

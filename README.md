@@ -38,7 +38,7 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 - The top level misses setup by 20.2 ps on 7 endpoints and hold by 5.5 ps on one endpoint after its ECO round.
 - The top's first whole sign-off run did not complete, so it has no verdict yet.
 - Flat timing across the hierarchy, and the IR map of both levels at 1.25 times the workload's power, have not been run.
-- The Murphi models describe the request path before the refusal rules (no recovery or backoff); the reference model has them.
+- The Murphi models check recovery and the equal-urgency prefix rule, and backoff as every possible draw, at two ports and shallow depths only.
 - The top's synthesized count (48,108) is above the 34,000 in the specification's limit file; the size check allows 1.5 times that figure and passes it.
 
 ## Building and testing
