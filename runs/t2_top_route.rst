@@ -33,7 +33,26 @@ registers at the two ends of a hop; flat timing, which is not run yet,
 would show that.
 
 The ECO round added 5,280 cells and resized 716 but did not move the
-worst setup path, which stays on the head bus into the far partitions.
+worst setup path, which is on the ingress inputs (``ingN_valid`` to the
+``outstanding`` counter). With about 600 ps of clock latency at the top,
+the 5% derate alone costs these paths some 30 ps, which repair cannot win
+back; a faster trunk or a shorter path behind the port is needed.
+
+The whole sign-off run of this layout was stopped after 2 h 30 min with 66
+of the DRC deck's 304 windows done, so it has no verdict. Before the stop::
+
+  FAIL  slack       setup func/SS -13.5 ps (8 endpoints), hold func/FF -11.5 ps (4)
+  FAIL  crossings   core_rst_n reaches 2,506 register inputs: synthesis built the
+                    synchronizer's test bypass with a term that test_mode = 0
+                    does not close in the netlist
+  FAIL  gatesim     as the bench, and an assertion before reset has acted
+  ERROR power, ir   no passing workload run
+  PASS  lock, rebuilt, size, design, structure, equiv, rtl, grid, lvs,
+        placement, macros, parasitics, electrical, corners, routing
+
+The finished DRC windows held GCUT.AUX.1 markers at cell edges and a few
+M2, M3 and M4 area and width markers that a stock block does not show; the
+decap fill is suspected, not proven. Every miss stands in ``tb/pending``.
 The hold miss is on one endpoint at FF. Global routing ended with one
 track of overflow; detailed routing left one violation, which the ECO
 round cleared.

@@ -55,6 +55,11 @@ save_stage 5_eco
 # TIMING AFTER
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 extract_parasitics -ext_model_file $extraction_rules -for_timing
+
+# HAND-OFF
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+write_verilog $build/$design.v
+write_spef $build/$design.spef
 report_corner_slack $build/reports/eco_slack.rpt $repair_corners
 report_stage_timing $build/reports/eco_timing.rpt 20
 report_clock_corners $build/reports/eco_clock.rpt $repair_corners

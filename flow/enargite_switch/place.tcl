@@ -111,7 +111,7 @@ foreach {clock setting} [list core_clk $core_chains ring_clk $ring_chains] {
 # SPINE BUSES
 # The head bits run from each ingress to all eight partitions, and the
 # request and valid bits from each ingress to one or more of them, some
-# 2,700 nets along the spine. Left to repair, their buffer trees gather along
+# 2,400 nets along the spine. Left to repair, their buffer trees gather along
 # the partitions' south edge, where the trunks cannot all run side by side,
 # and string long rows of small buffers. The placer's buffers on them are
 # taken out, and each net gets a chain of repeaters on a lane of its own
