@@ -36,7 +36,7 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 - The request protocol carries a rotating permutation with skewed starts at 3.86 flits per cycle and does not recover from a four-cycle credit stall (3.70), against 7.9. Three different changes of the refusal path missed this (record W1); the best figure in the design is kept. A lone urgent flit can wait 95 cycles at a slowly draining egress (limit 64), and one flit in eight to a shared egress gives 5.71 flits per cycle against 6.5.
 - Sign-off's bench-driven checks (bench, gatesim, coverage, mutants, power, ir) fail at both levels while any bench run fails. Mutants in CI are not turned on, since the bench does not yet pass.
 - The top level misses setup by 20.2 ps on 7 endpoints and hold by 5.5 ps on one endpoint after its ECO round.
-- The top's first whole sign-off run did not complete, so it has no verdict yet.
+- The top's first whole sign-off run was stopped in DRC after 2 h 30 min and has no verdict (run T2). Before the stop it read setup -13.5 ps at SS and hold -11.5 ps at FF on the ingress input paths, and crossings failed on the reset synchronizers' test bypass as synthesized.
 - Flat timing across the hierarchy, and the IR map of both levels at 1.25 times the workload's power, have not been run.
 - The Murphi models check recovery and the equal-urgency prefix rule, and backoff as every possible draw, at two ports and shallow depths only.
 - The top's synthesized count (48,108) is above the 34,000 in the specification's limit file; the size check allows 1.5 times that figure and passes it.
