@@ -311,7 +311,7 @@ scan-sim-enargite_switch: $(CELL_MODELS) $(SW_NETLIST)
 # UNKNOWN OUTPUTS
 # The top's RTL from reset, through a few hundred idle cycles and two flits
 # from every ingress
-XCHECK_FILES := tb/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) $(sort $(SW_RTL) $(OP_RTL)) tb/xcheck/xcheck_tb.sv
+XCHECK_FILES := tb/models/AND2x2_ASAP7_75t_R.sv tb/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) $(sort $(SW_RTL) $(OP_RTL)) tb/xcheck/xcheck_tb.sv
 
 # xcheck_sim DIR,FILES: a shell command that passes only with the bench's pass line
 xcheck_sim = ( mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f || exit 1; \

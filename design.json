@@ -45,6 +45,7 @@
   "bench": {
     "top": "enargite_tb",
     "files": [
+      "tb/models/AND2x2_ASAP7_75t_R.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/enargite_tb.sv"
     ],

@@ -24,6 +24,7 @@
   "bench": {
     "top": "enargite_tb",
     "files": [
+      "tb/models/AND2x2_ASAP7_75t_R.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/models/fakeregfile_64x64.sv",
       "rtl/sync_bit.sv",

@@ -342,12 +342,15 @@ is the saturation throughput of an eight-port head-of-line switch, about
      - 1.0
      - 1.0
    * - Single flits meeting at one egress
-     - 0.25
+     - 0.57
      - 1.0
 
 A single flit that is refused is requested again only when its refusal
-resolves, four edges later, so flits that meet at one egress with nothing
-behind them leave one every 4 cycles. A lone urgency-7 flit that meets an
+resolves, four edges later, and after its backoff. Eight single flits that
+reach egress 0 together in cycle 100 leave in cycles 107, 111, 112, 114,
+116, 118, 119 and 120, about 0.57 flits per cycle after the first. This row
+comes from the reference model's case incast_single_flits, whose cycles
+follow the RTL, and not from the measuring bench. A lone urgency-7 flit that meets an
 urgency-1 backlog at an egress draining one flit in four waits while 11.1
 urgency-1 flits pass on average and 27 at worst, because a staging slot frees
 once in four cycles and the urgent request reaches the arbiter in the cycle
@@ -951,8 +954,9 @@ backoff:
 - **Single flits that meet at one egress leave one every 4 cycles**, because
   a refused flit is requested again only when its refusal resolves. Eight
   ingresses with one flit each for egress 0 send at 0.25 flits per cycle.
-  This does not touch the throughput targets, and we accept it (section
-  Throughput under contention).
+  With the backoff they leave in cycles 107 to 120 (case
+  incast_single_flits). This does not touch the throughput targets, and we
+  accept it (section Throughput under contention).
 
 Each of these cases is a test. The reset cases are variants of the message
 model, and the link models of the bench share the core reset with the

@@ -65,7 +65,17 @@ module age_arbiter (
   end
 
   // CHECKS
-  one_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant));
-  grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~$past(request)) == 8'd0);
+  // Registers hold arbitrary values until the first reset, so the checks
+  // start only after one has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(grant));
+  grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (grant & ~$past(request)) == 8'd0);
 
 endmodule

@@ -26,7 +26,17 @@ module egress_credit (
   assign credit_ok = credits != 7'd0;
 
   // CHECKS
-  send_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> credits != 7'd0);
-  no_wrap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(returned && !send && credits == 7'h7f));
+  // Registers hold arbitrary values until the first reset, so the checks
+  // start only after one has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  send_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) send |-> credits != 7'd0);
+  no_wrap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(returned && !send && credits == 7'h7f));
 
 endmodule

@@ -88,11 +88,19 @@ module ingress_ctrl #(
   logic [5:0] at_end;
   logic       send;
 
+  // Both counts are formed from registered state, so the port's valid only
+  // selects between them. It arrives late in the cycle.
+  logic [6:0] queue_kept;
+  logic [6:0] queue_taken;
+
+  assign queue_kept = queue_count - 7'(send);
+  assign queue_taken = queue_count + 7'd1 - 7'(send);
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       queue_count <= '0;
     end else begin
-      queue_count <= queue_count + 7'(accept) - 7'(send);
+      queue_count <= accept ? queue_taken : queue_kept;
     end
   end
 
@@ -541,6 +549,13 @@ module ingress_ctrl #(
 
   assign credit_return = start_count[5] & config_ready & (pending != 7'd0);
 
+  // As the queue count, the port's valid only selects the next count.
+  logic [6:0] outstanding_kept;
+  logic [6:0] outstanding_taken;
+
+  assign outstanding_kept = outstanding + 7'(credit_return);
+  assign outstanding_taken = outstanding + 7'(credit_return) - 7'd1;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       start_count <= '0;
@@ -549,7 +564,7 @@ module ingress_ctrl #(
       ing_credit <= 1'b0;
     end else begin
       pending <= pending + 7'(send) - 7'(credit_return);
-      outstanding <= outstanding + 7'(credit_return) - 7'(accept);
+      outstanding <= accept ? outstanding_taken : outstanding_kept;
       ing_credit <= credit_return;
       if (!start_count[5]) begin
         start_count <= start_count + 6'd1;
@@ -580,15 +595,24 @@ module ingress_ctrl #(
   end
 
   // CHECKS
-  // The synchronized reset is unknown until its plain stages have clocked, so
-  // the checks start only once it is known to be released.
-  grant_one_hot: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) history_valid[3] |-> $onehot0(granted));
-  send_matches_head: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) send |-> head_full && head_slot[258:256] == history_dest[3]);
-  no_read_of_written_word: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !(bank_read && bank_write && read_pointer == write_pointer));
-  fetch_has_slot: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) fetch_valid |-> head_vacant || !next_full);
-  credits_conserved: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) 8'(queue_count) + 8'(pending) + 8'(outstanding) == 8'd64);
-  recovery_on_head_egress: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) recovering |-> (req_valid & ~(8'd1 << window_dest[0])) == 8'd0);
-  recovery_grant_usable: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) recovering && history_valid[3] |-> history_dest[3] == window_dest[0]);
-  flit_with_credit: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) ing_valid |-> outstanding != 7'd0);
+  // The synchronized reset is unknown until its plain stages have clocked,
+  // and registers hold arbitrary values until the first reset, so the checks
+  // start only after one has been seen and while it is known to be released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  grant_one_hot: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) history_valid[3] |-> $onehot0(granted));
+  send_matches_head: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) send |-> head_full && head_slot[258:256] == history_dest[3]);
+  no_read_of_written_word: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) !(bank_read && bank_write && read_pointer == write_pointer));
+  fetch_has_slot: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) fetch_valid |-> head_vacant || !next_full);
+  credits_conserved: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) 8'(queue_count) + 8'(pending) + 8'(outstanding) == 8'd64);
+  recovery_on_head_egress: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) recovering |-> (req_valid & ~(8'd1 << window_dest[0])) == 8'd0);
+  recovery_grant_usable: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) recovering && history_valid[3] |-> history_dest[3] == window_dest[0]);
+  flit_with_credit: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) ing_valid |-> outstanding != 7'd0);
 
 endmodule

@@ -155,9 +155,19 @@ module output_port #(
   assign scan_out = '0;
 
   // CHECKS
+  // Registers hold arbitrary values until the first reset, so the checks
+  // start only after one has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   legal_depth: assert property (@(posedge core_clk) STAGE_DEPTH >= 5 && STAGE_DEPTH <= 6);
-  landing_granted: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) (head_valid & ~$past(grant, 2)) == 8'd0);
-  reserved_matches: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  landing_granted: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) (head_valid & ~$past(grant, 2)) == 8'd0);
+  reserved_matches: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     reserved == staged + {2'd0, |grant_e4} + {2'd0, |grant_e5} + {2'd0, arrive});
 
 endmodule

@@ -101,9 +101,19 @@ module output_staging #(
   end
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && staged == 3'(STAGE_DEPTH)));
-  bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) staged <= 3'(STAGE_DEPTH));
-  waiting_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) waiting == (staged != 3'd0));
-  pointers_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(write_slot) && $onehot(read_slot));
+  // Registers hold arbitrary values until the first reset, so the checks
+  // start only after one has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && !pop && staged == 3'(STAGE_DEPTH)));
+  bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) staged <= 3'(STAGE_DEPTH));
+  waiting_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) waiting == (staged != 3'd0));
+  pointers_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot(write_slot) && $onehot(read_slot));
 
 endmodule

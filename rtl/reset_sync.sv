@@ -26,6 +26,17 @@ module reset_sync (
   end
 
   // TEST BYPASS
-  assign rst_n_out = test_mode ? rst_n_in : retime[1];
+  // The pin's path is gated by a kit AND cell that synthesis keeps whole, so
+  // test_mode held at 0 closes it in the netlist's structure as well as in
+  // its function.
+  logic bypass;
+
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (test_mode),
+    .B (rst_n_in),
+    .Y (bypass)
+  );
+
+  assign rst_n_out = bypass | (~test_mode & retime[1]);
 
 endmodule
