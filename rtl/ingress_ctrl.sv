@@ -330,7 +330,6 @@ module ingress_ctrl #(
   logic            chosen_arrival;
   logic [2:0]      chosen_dest;
   logic [2:0]      chosen_level;
-  logic            port_match;
   logic            next_valid;
   logic [2:0]      next_dest;
   logic [2:0]      next_level;
@@ -369,8 +368,16 @@ module ingress_ctrl #(
   assign chosen_level = send ? pick_level[1] : refused ? pick_level[2] : pick_level[0];
 
   // A request for the arriving flit in recovery also needs the head's egress.
-  assign port_match = port_dest == window_dest[0];
-  assign next_valid = ~hold & (chosen_run | (accept & chosen_arrival & (~chosen_gated | port_match)));
+  // The egresses that the arriving flit may request are prepared apart, so
+  // the port's decoded egress meets them in one gate per egress.
+  logic [7:0] arrival_allowed;
+  logic [7:0] held_request;
+  logic [7:0] port_request;
+
+  assign arrival_allowed = (~hold & chosen_arrival) ? (chosen_gated ? 8'd1 << window_dest[0] : 8'hff) : 8'd0;
+  assign held_request = (~hold & chosen_run) ? 8'd1 << chosen_dest : 8'd0;
+  assign port_request = accept ? (8'd1 << port_dest) & arrival_allowed : 8'd0;
+  assign next_valid = chosen_held ? ~hold & chosen_run : port_request != 8'd0;
   assign next_dest = chosen_held ? chosen_dest : port_dest;
   assign next_level = chosen_held ? chosen_level : port_level;
 
@@ -380,7 +387,7 @@ module ingress_ctrl #(
       req_urgency <= '0;
       history_valid <= '0;
     end else begin
-      req_valid <= next_valid ? 8'd1 << next_dest : 8'd0;
+      req_valid <= chosen_held ? held_request : port_request;
       req_urgency <= next_level;
       history_valid <= {keep, next_valid};
     end
