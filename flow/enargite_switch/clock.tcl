@@ -213,7 +213,7 @@ detailed_placement
 # the mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
 
 # REPAIR
 estimate_parasitics -placement

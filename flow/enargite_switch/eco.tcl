@@ -18,7 +18,7 @@ report_corner_slack $build/reports/eco_before_slack.rpt $repair_corners
 remove_fillers
 set insts_before [instance_snapshot]
 set nets_before [net_snapshot]
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin

@@ -13,7 +13,10 @@ set_wire_rc -clock -layer M5
 
 # The flow times scan paths as functional ones, so shift gets hold repair and
 # scan_en a buffer tree. Sign-off holds both by case analysis in each mode.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# test_mode stays at 0, because it only opens the reset bypass, whose paths
+# shift mode bounds by its own 10 ns period and the functional bound of the
+# reset pins would otherwise claim.
+unset_case_analysis [get_ports scan_en]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

@@ -40,7 +40,7 @@ estimate_parasitics -global_routing
 report_corner_slack $build/reports/grt_before_slack.rpt $repair_corners
 
 # REPAIR ON GLOBAL ROUTES
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
