@@ -50,9 +50,11 @@ gds = "build/output_port/output_port.gds"
 lib = { slow = "build/output_port/views/output_port_ss.lib", typical = "build/output_port/views/output_port_tt.lib", fast = "build/output_port/views/output_port_ff.lib" }
 
 # The bench's steady-state window of the permutation workload, with every
-# ingress streaming at full rate
+# ingress streaming at full rate. The run stops after the fixed permutation,
+# so the rotating cases that follow it in the workload run do not decide
+# whether there is activity.
 [power]
-workload = "test=workload"
+workload = "test=workload +phase=permutation"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
 

@@ -98,3 +98,10 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer to bypass; the port is kept so that every partition and the top share one scan interface"
+
+# The top's bench drives the partition in place. Its fixed permutation, with
+# every ingress streaming at full rate, gives the activity.
+[power]
+workload = "test=workload +phase=permutation"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"

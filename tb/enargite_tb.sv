@@ -155,6 +155,7 @@ module enargite_tb;
   longint ring_cycle = 0;
   int error_count = 0;
   string test_name = "workload";
+  string phase = "";                           // empty for every phase of the test
   int seed = 1;
 
   // core reset tracking, in core edges as counted by cycle
@@ -934,14 +935,13 @@ module enargite_tb;
     endtask
 
     // TESTS
-    static task automatic run_workload();
+    // The fixed permutation is the peak workload for power, and +phase=permutation ends the workload run after it.
+    static task automatic run_permutation();
       int order [PORTS];
       longint start_count [PORTS];
       longint total;
       longint slowest;
       real start_ns;
-      real rate;
-      longint stall_last;
       int warm = 300;
       int window = 2000;
 
@@ -975,6 +975,16 @@ module enargite_tb;
       if (latency_max > ZERO_LOAD_LIMIT) fail("a flit without contention took more than 8 cycles");
       stop_streams();
       settle();
+    endtask
+
+    static task automatic run_workload();
+      real rate;
+      longint stall_last;
+      int warm = 300;
+      int window = 2000;
+
+      run_permutation();
+      if (phase == "permutation") return;
 
       // rotating permutation: every ingress changes egress on every flit
       for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_ROTATE, 0, 0, URGENCY_RANDOM, 0);
@@ -2075,8 +2085,13 @@ module enargite_tb;
     initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("phase=%s", phase));
     random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     bench::note($sformatf("test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period));
+    if (phase != "" && !(test_name == "workload" && phase == "permutation")) begin
+      bench::fail($sformatf("test %s has no phase %s", test_name, phase));
+      bench::finish_run();
+    end
     case (test_name)
       "workload": bench::run_workload();
       "contention": bench::run_contention();
