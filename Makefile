@@ -182,6 +182,9 @@ clean-output_port:
 
 -include flow/enargite_switch/stages.mk
 
+# FLAT TIMING ACROSS THE HIERARCHY
+include flow/enargite_switch/flat.mk
+
 # CI
 # Every step runs, so that one failure hides no other, and the run fails at
 # the end if any step failed. The top is not placed here, so its early check
