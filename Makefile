@@ -185,6 +185,9 @@ clean-output_port:
 # FLAT TIMING ACROSS THE HIERARCHY
 include flow/enargite_switch/flat.mk
 
+# STATIC DROP OF BOTH LEVELS
+include flow/enargite_switch/ir.mk
+
 # CI
 # Every step runs, so that one failure hides no other, and the run fails at
 # the end if any step failed. The top is not placed here, so its early check
@@ -204,7 +207,7 @@ ci:
 	-@$(CI_STEP) own_checks $(MAKE) --no-print-directory xcheck model-test
 	-@$(CI_STEP) early_output_port --verdict signoff run signoff/output_port.toml --early $(OP)/2_place.def \
 	  -j $(THREADS) --out build/signoff/ci_output_port.early
-	-@$(CI_STEP) synth_enargite_switch $(MAKE) --no-print-directory synth-enargite_switch
+	-@$(CI_STEP) synth_enargite_switch $(MAKE) --no-print-directory synth-enargite_switch $(SRAM_POWER_LIB)
 	-@$(CI_STEP) early_enargite_switch --verdict signoff run signoff/enargite_switch.toml \
 	  --early build/enargite_switch/synth/enargite_switch.v -j $(THREADS) --out build/signoff/ci_enargite_switch.early
 	@echo "CI STEPS" && cat build/ci/steps.txt

@@ -39,9 +39,12 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# The view's timing without its placeholder power, so that each register
+# file draws the specification's 1.0 mW and no more
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+lib = { slow = "build/kit/lib/fakeregfile_64x64_timing.lib", typical = "build/kit/lib/fakeregfile_64x64_timing.lib", fast = "build/kit/lib/fakeregfile_64x64_timing.lib" }
 
 [[macro]]
 name = "output_port"

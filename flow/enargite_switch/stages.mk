@@ -13,6 +13,15 @@ SW_DONT_USE := DFFHQx4* DFFLQ* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 # The partition comes in by the views of its own flow.
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# The kit's view carries placeholder internal and leakage power. Sign-off
+# takes each register file at the specification's 1.0 mW on top of its view,
+# so it reads a run-time copy without them. The flow keeps the kit's view.
+SRAM_POWER_LIB := $(KIT)/lib/fakeregfile_64x64_timing.lib
+
+$(SRAM_POWER_LIB): $(SRAM_LIB) scripts/sram_power_view.py
+	@mkdir -p $(@D)
+	@python3 scripts/sram_power_view.py $(SRAM_LIB) --out $@
 OP_VIEWS ?= $(OP)/views
 OP_LEF := $(OP_VIEWS)/output_port.lef
 OP_LIB = $(OP_VIEWS)/output_port_$(1).lib
@@ -145,15 +154,17 @@ signoff/enargite_switch.bumps.toml: $(SW)/1_floorplan.odb
 	@cmp -s $(SW)/grid/power_sources.toml $@ || { cp $(SW)/grid/power_sources.toml $@; echo "  $@ renewed"; }
 
 # CHECKS
-early-enargite_switch: $(SW)/2_place.odb signoff/enargite_switch.bumps.toml
+early-enargite_switch: $(SW)/2_place.odb signoff/enargite_switch.bumps.toml $(SRAM_POWER_LIB)
 	signoff run signoff/enargite_switch.toml --early $(SW)/2_place.def
 
 # SIGN-OFF
-# The whole run takes about an hour and most of the machine's memory, and
-# writes build/signoff/enargite_switch. It needs the partition's own run.
-SIGNOFF_JOBS ?= 2
+# The whole run takes about two hours, most of them in DRC over 304 windows
+# of about half a gigabyte each, and writes build/signoff/enargite_switch.
+# It needs the partition's own run, which gives the partitions' power.
+SIGNOFF_JOBS ?= 10
 
-signoff-enargite_switch: $(SW_GDS) $(SW)/5_eco.odb $(SW)/synth/enargite_switch.v signoff/enargite_switch.bumps.toml
+signoff-enargite_switch: $(SW_GDS) $(SW)/5_eco.odb $(SW)/synth/enargite_switch.v signoff/enargite_switch.bumps.toml \
+    $(SRAM_POWER_LIB)
 	signoff run signoff/enargite_switch.toml -j $(SIGNOFF_JOBS)
 
 clean-enargite_switch:
