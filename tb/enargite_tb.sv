@@ -1778,7 +1778,7 @@ module enargite_tb;
     static task automatic run_random();
       start_up();
       zero_load_probe(random_below(8));
-      for (int phase = 0; phase < 5; phase++) begin
+      for (int round = 0; round < 5; round++) begin
         for (int i = 0; i < PORTS; i++)
           start_stream(i, 1 + random_below(4), random_below(PORTS), random_below(PORTS),
                        random_below(2), random_below(8), random_below(3), 30 + random_below(71));
