@@ -731,10 +731,13 @@ per partition as an estimate, 250.6 mW at TT in all. The worst drop was
 1.9%. G1 is at 1.0 times the workload's power, the power at which the shares
 above are stated, and before the repeaters were placed.
 
-The sign-off IR analysis at 1.25 times the peak workload's power has not run
-yet at either level, because it needs the activity of a passing workload run
-(run P2). The project's IR map scales the sign-off voltages by 1.25 and
-reports the sum over both levels for every instance.
+The project's IR map (``make ir``) takes the activity of the bench's fixed
+permutation on both final netlists, draws each level at 1.25 times that
+power and adds the top's and the partition's drop for every instance. On the
+T3 layout the worst sums are 2.111% on VDD and 1.905% on VSS, against 3%
+(record I1). The head-bus repeaters dominate the top's own power (155 mW of
+236 mW), and each partition draws 5.1 mW, well below the 18.5 mW of the G1
+estimate.
 
 Scan and test
 =============
@@ -772,8 +775,9 @@ M4. Five give 320 bits per word for the 284-bit flit, and 64 words hold the
   in the cycle it is written goes from the input register straight into a
   slot (asserted in the wrapper).
 - For power and IR each SRAM draws the specification's 1.0 mW. The view's
-  internal-power tables are placeholders (about 5.7 mW at full rate), so the
-  run-time copy given to sign-off drops them and the power report says so.
+  internal-power tables and leakage are placeholders (about 5.9 mW at full
+  rate), so ``make`` writes a run-time copy without them
+  (``build/kit/lib/fakeregfile_64x64_timing.lib``), which sign-off reads.
 
 Size
 ====
@@ -978,5 +982,5 @@ Risks
   permutations below half their rate, and both stay open.
 - The top's synthesized netlist is above its cell limit, inside the
   sign-off check's margin.
-- The SRAM view is typical-only and its power is an estimate. The sign-off
-  IR analysis has not run yet.
+- The SRAM view is typical-only and its power is an estimate, so the IR
+  figures of the ingress rows are estimates too.

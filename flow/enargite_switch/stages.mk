@@ -154,6 +154,24 @@ signoff/enargite_switch.bumps.toml: $(SW)/1_floorplan.odb
 	@cmp -s $(SW)/grid/power_sources.toml $@ || { cp $(SW)/grid/power_sources.toml $@; echo "  $@ renewed"; }
 
 # CHECKS
+# The routed top against its floorplan targets, and a copy with u_port7
+# moved 10 um east, which the check must fail.
+.PHONY: check-enargite_switch check-enargite_switch-fault
+TOP_CHECK = python3 scripts/check_top_floorplan.py --lef $(OP_LEF) --count 8 --max-channel 10
+
+check-enargite_switch: $(SW)/5_eco.odb
+	@$(TOP_CHECK) --def $(SW)/5_eco.def
+
+check-enargite_switch-fault: $(SW)/5_eco.odb
+	@mkdir -p build/ci_faults
+	@awk '$$2 == "u_port7" && $$3 == "output_port" { $$7 += 10000 } { print }' $(SW)/5_eco.def \
+	  > build/ci_faults/moved_partition.def
+	@! cmp -s $(SW)/5_eco.def build/ci_faults/moved_partition.def || { echo "fault moved_partition: the copy is unchanged"; exit 1; }
+	@echo "fault moved_partition"
+	@if $(TOP_CHECK) --def build/ci_faults/moved_partition.def > build/ci_faults/moved_partition.txt; then \
+	  echo "  the check passed"; exit 1; fi
+	@grep '^FAIL' build/ci_faults/moved_partition.txt | sed 's/^/  /'
+
 early-enargite_switch: $(SW)/2_place.odb signoff/enargite_switch.bumps.toml $(SRAM_POWER_LIB)
 	signoff run signoff/enargite_switch.toml --early $(SW)/2_place.def
 
