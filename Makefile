@@ -171,8 +171,8 @@ check-output_port: $(OP)/2_place.odb
 
 # SIGN-OFF
 # The whole run takes minutes and writes build/signoff/output_port.
-signoff-output_port: $(OP_GDS) $(OP)/5_eco.odb $(OP)/synth/output_port.v
-	signoff run signoff/output_port.toml -j $(THREADS)
+signoff-output_port: $(OP_GDS) $(OP)/5_eco.odb $(OP)/synth/output_port.v $(OP)/views/output_port.lef
+	signoff run signoff/output_port.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 early-output_port: $(OP)/2_place.odb
 	signoff run signoff/output_port.toml --early $(OP)/2_place.def
@@ -187,6 +187,24 @@ include flow/enargite_switch/flat.mk
 
 # STATIC DROP OF BOTH LEVELS
 include flow/enargite_switch/ir.mk
+
+# SIGN-OFF OF EVERY LEVEL
+# Both levels from their sources to GDS, the whole sign-off run of each with
+# its figures recorded, the partition first because the top takes the
+# partitions' power from its run, then the project's own checks and their
+# bad inputs. Every step runs, and the target fails at the end if one failed.
+.PHONY: signoff own-checks
+SIGNOFF_RECORD := --record
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-output_port SIGNOFF_FLAGS=$(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_FLAGS=$(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: check-output_port check-enargite_switch scan-sim-output_port scan-sim-enargite_switch xcheck vt-share \
+    flat-timing clock-skew ir own-check-faults flat-timing-faults ir-fault check-enargite_switch-fault
 
 # CI
 # Every step runs, so that one failure hides no other, and the run fails at

@@ -183,7 +183,7 @@ SIGNOFF_JOBS ?= 10
 
 signoff-enargite_switch: $(SW_GDS) $(SW)/5_eco.odb $(SW)/synth/enargite_switch.v signoff/enargite_switch.bumps.toml \
     $(SRAM_POWER_LIB)
-	signoff run signoff/enargite_switch.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/enargite_switch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 clean-enargite_switch:
 	rm -rf $(SW)
