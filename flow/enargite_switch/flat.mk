@@ -63,7 +63,8 @@ $(FLAT)/%/timing.txt: $(FLAT)/inputs.stamp
 # register's output net scaled up ten thousand times, a partition SPEF with
 # twenty nets left out, a functional SDC with a shorter period, a functional
 # SDC that names a pin of a partition instance, a missing partition SPEF, and
-# a session's figures with one value removed. One session each is enough.
+# a session's figures with one value removed, and, for the skew report, a
+# session's clock arrivals without those of u_port3. One session each is enough.
 FLAT_FAULTS := $(FLAT)/faults
 FLAT_FAULT_PIN := u_arbiter.grant[1]$$_DFF_P_/QN
 
@@ -92,3 +93,10 @@ flat-timing-faults: $(FLAT_PARTITION_SPEF) $(FLAT_func_SDC)
 	@mkdir -p $(FLAT_FAULTS)/absent && cp -r $(FLAT_FAULTS)/period/func_SS $(FLAT_FAULTS)/absent/
 	@sed -i '/^hold_boundary_worst_ps /d' $(FLAT_FAULTS)/absent/func_SS/timing.txt
 	@$(call flat_fault,absent,-o $(FLAT_FAULTS)/absent/func_SS/timing.txt -o $(FLAT_FAULTS)/absent/inputs.stamp,no value for hold_boundary_worst_ps)
+	@echo "fault arrivals"
+	@mkdir -p $(FLAT_FAULTS)/arrivals && cp -r $(FLAT_FAULTS)/period/func_SS $(FLAT_FAULTS)/arrivals/
+	@sed -i '/u_port3/d' $(FLAT_FAULTS)/arrivals/func_SS/arrivals.tsv
+	@if python3 scripts/flat_report.py clock $(FLAT_FAULTS)/arrivals/func_SS --partitions $(FLAT_INSTANCES) \
+	  --unannotated-limit $(FLAT_UNANNOTATED_LIMIT) --run fault --out $(FLAT_FAULTS)/arrivals/clock_skew.rpt \
+	  > $(FLAT_FAULTS)/arrivals.log 2>&1; then echo "  the skew report passed"; exit 1; fi
+	@grep -h '^FLAT FAIL' $(FLAT_FAULTS)/arrivals.log | head -2 | sed 's/^/  /'

@@ -4,42 +4,46 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 
 ![The routed top level](doc/img/enargite_switch.png)
 
-*The routed top level (798.4 x 188.5 um): the eight partitions along the north edge, the head spine below them, and the ingress rows with their 40 register files along the south edge. Drawn by `make picture-enargite_switch` and scaled by `make doc-images`, run T2.*
+*The routed top level (798.4 x 188.5 um): the eight partitions along the north edge, the head spine below them, and the ingress rows with their 40 register files along the south edge. Drawn by `make picture-enargite_switch` and scaled by `make doc-images`, run T3.*
 
-**Status: not signed off.** Neither level has a SIGNOFF PASS. The partition passes every layout, timing and deck check of sign-off (run P2); what fails there is driven by the bench. The top level is routed with 20 ps of setup and 5.5 ps of hold still missing (run T2). Every open item stands in `tb/pending` with its figure. RTL freeze has not been declared.
+**Status: not signed off.** Neither level has a SIGNOFF PASS. Every layout, timing, power and deck check of sign-off passes at both levels, and flat timing of the whole switch passes in both modes at SS and FF (runs P3, T3, F1). What is open is the request protocol under three contention cases that the bench measures (below), and the checks that wait for every bench run to pass: gatesim on those runs, coverage and mutants. Every open item stands in `tb/pending` with its figure.
+
+**RTL freeze** is declared at 6e473cc, the last change of `rtl/`. A later RTL change needs a reason from a report, a review or a failing test. Coverage (90% of lines and branches) runs in CI from here on, and stays open while the bench has listed misses.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Partition setup, SS, routed and extracted | >= 0 ps | +29.8 ps | P2, dc54ee2 |
-| Partition hold, FF | >= 0 ps | +10.1 ps | P2, dc54ee2 |
-| Partition placed setup, SS | >= -47 ps | +39.2 ps | P1, fd17677 |
-| Top placed setup, SS, on the partition's views | >= -47 ps | +44.9 ps | T2, 51c8416 |
-| Top setup, SS, routed after ECO (flow's timer) | >= 0 ps | -20.2 ps, 7 endpoints | T2, 51c8416 |
-| Top hold, FF, routed after ECO (flow's timer) | >= 0 ps | -5.5 ps, 1 endpoint | T2, 51c8416 |
-| Partition utilization | 54% | 53.96% | P2 |
-| Channels between partitions | <= 10 um | 4.2 um | T2 |
-| Static IR drop, top's share, grid only, 1.0x workload | 1.9% | 1.07% VDD, 1.02% VSS | G1 |
-| Static IR drop at 1.25x peak, every instance, both levels | 3% | not run | |
-| Throughput, fixed permutation | >= 7.99 flits/cycle | 8.00 | bench workload, 6da79d7 |
-| Slowest egress | >= 0.998 | 1.00 | bench workload, 6da79d7 |
-| Uncontended latency | <= 8 cycles | 7 | bench workload, 6da79d7 |
-| Pressure latency | <= 5 cycles | 4 | bench pressure, 6da79d7 |
+| Partition setup, SS, routed and extracted | >= 0 ps | +29.8 ps | P3, 9c54101 |
+| Partition hold, FF | >= 0 ps | +10.1 ps | P3, 9c54101 |
+| Top setup, SS, sign-off on the partition's views | >= 0 ps | met, every mode and corner | T3, 72acf58 |
+| Top hold, FF, sign-off on the partition's views | >= 0 ps | met, every mode and corner | T3, 72acf58 |
+| Flat setup, SS, top and eight partition netlists | >= 0 ps | +24.7 ps (func), +451.6 ps (shift) | F1, 72acf58 |
+| Flat hold, FF, top and eight partition netlists | >= 0 ps | +11.3 ps (func and shift) | F1, 72acf58 |
+| Partition utilization | 54% | 53.96% | P3 |
+| Channels between partitions | <= 10 um | 4.212 um | T3 |
+| Static IR drop at 1.25x workload, top and partition added, every instance | <= 3% | 2.111% VDD, 1.905% VSS | I1, 72acf58 |
+| Static IR drop, partition alone, 1.0x workload (sign-off) | <= 0.5% | passes | P3 |
+| Power, workload at TT (sign-off) | | 5.061 mW partition | P3 |
+| Throughput, fixed permutation | >= 7.99 flits/cycle | 8.00 | bench workload, 6e473cc |
+| Slowest egress | >= 0.998 | 1.00 | bench workload, 6e473cc |
+| Uncontended latency | <= 8 cycles | 7 | bench workload, 6e473cc |
+| Pressure latency | <= 5 cycles | 4 | bench pressure, 6e473cc |
 | Rotating permutation, skewed starts / after a credit stall | >= 7.9 flits/cycle | 3.86 / 3.70 | bench workload, W1 |
-| SLVT share of cells | <= 35% | 0.4% partition, 7.1% top | S1 |
+| Lone urgent flit behind a slow backlog | <= 64 cycles | 95 | bench congestion |
+| One flit in eight to a shared egress | >= 6.5 flits/cycle | 5.71 | bench destinations |
+| SLVT share of cells | <= 35% | 0.4% partition, 8.3% top | S1, T3 |
 | Partition cells, synthesized | about 24,000 planned | 7,700 | P1 |
-| Top's own cells, synthesized | about 17,000 planned | 48,108 | T2 |
+| Top's own cells, synthesized | about 17,000 planned | 48,386 | T3 |
 
 ## Open items
 
 - The request protocol carries a rotating permutation with skewed starts at 3.86 flits per cycle and does not recover from a four-cycle credit stall (3.70), against 7.9. Three different changes of the refusal path missed this (record W1); the best figure in the design is kept. A lone urgent flit can wait 95 cycles at a slowly draining egress (limit 64), and one flit in eight to a shared egress gives 5.71 flits per cycle against 6.5.
-- Sign-off's bench-driven checks (bench, gatesim, coverage, mutants, power, ir) fail at both levels while any bench run fails. Mutants in CI are not turned on, since the bench does not yet pass.
-- The top level misses setup by 20.2 ps on 7 endpoints and hold by 5.5 ps on one endpoint after its ECO round.
-- The top's first whole sign-off run was stopped in DRC after 2 h 30 min and has no verdict (run T2). Before the stop it read setup -13.5 ps at SS and hold -11.5 ps at FF on the ingress input paths, and crossings failed on the reset synchronizers' test bypass as synthesized.
-- Flat timing across the hierarchy, and the IR map of both levels at 1.25 times the workload's power, have not been run.
+- With those runs failing, sign-off's gatesim fails on them at both levels, and coverage and mutants do not judge. Mutants are not in CI for that reason.
+- The partition's timing views give the top no power, so the top's sign-off takes each partition at the 5.061 mW of the partition's own run, and the register files at the specification's 1.0 mW. The register files have a typical-only view, so their timing, power and drop are estimates.
 - The Murphi models check recovery and the equal-urgency prefix rule, and backoff as every possible draw, at two ports and shallow depths only.
-- The top's synthesized count (48,108) is above the 34,000 in the specification's limit file; the size check allows 1.5 times that figure and passes it.
+- The top's synthesized count (48,386) is above the 34,000 in the specification's limit file; the size check allows 1.5 times that figure and passes it.
+- The clock-tree and ECO scripts of the two levels repeat about 20 lines each, and the two GDS merge scripts share their cell loading; they have not been moved into `flow/lib`.
 
 ## Building and testing
 
@@ -50,10 +54,13 @@ The flow is driven by make. Every stage saves a database and is redone only when
     make signoff-output_port    # clock tree, routing, ECO, GDS, views, then the whole sign-off run
     make place-enargite_switch  # the top on the partition's views
     make signoff-enargite_switch
-    make scan-sim-output_port xcheck vt-share
+    make signoff                # both levels from a clean checkout, both sign-off runs and the own checks
+    make flat-timing clock-skew # the top with the eight partition netlists, one mode and corner a session
+    make ir                     # the static drop of both levels at 1.25 times the workload
+    make own-checks             # scan shift, four-state reset, SLVT share, floorplans, flat timing, drop and their bad inputs
     make model                  # the protocol models (outside CI)
 
-`make ci` runs the bench through sign-off at both levels, the partition flow through placement with its gates (unconstrained endpoint, constraint matching nothing, illegal macro, unconnected supply), the equivalence proof of the placed netlist, the four-state reset check, the reference model's tests, and the early sign-off of both levels.
+`make ci` runs the bench and coverage through sign-off at both levels, the partition flow through placement with its gates (unconstrained endpoint, constraint matching nothing, illegal macro, unconnected supply), the equivalence proof of the placed netlist, the four-state reset check, the reference model's tests, and the early sign-off of both levels.
 
 The tools that synthesize, place and route, simulate and prove equivalence are named, with their versions and the step each runs, in `tools/README.rst`. Sign-off is the installed `signoff` command, configured in `signoff/`; the project needs it and writes no check that repeats it.
 
