@@ -16,15 +16,17 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 |---|---|---|---|
 | Partition setup, SS, routed and extracted | >= 0 ps | +29.8 ps | P3, 9c54101 |
 | Partition hold, FF | >= 0 ps | +10.1 ps | P3, 9c54101 |
-| Top setup, SS, sign-off on the partition's views | >= 0 ps | met, every mode and corner | T3, 72acf58 |
-| Top hold, FF, sign-off on the partition's views | >= 0 ps | met, every mode and corner | T3, 72acf58 |
+| Top setup, SS, sign-off on the partition's views | >= 0 ps | +16.8 ps (func), every mode and corner met | T3, 72acf58 |
+| Top hold, FF, sign-off on the partition's views | >= 0 ps | +12.0 ps, every mode and corner met | T3, 72acf58 |
 | Flat setup, SS, top and eight partition netlists | >= 0 ps | +24.7 ps (func), +451.6 ps (shift) | F1, 72acf58 |
 | Flat hold, FF, top and eight partition netlists | >= 0 ps | +11.3 ps (func and shift) | F1, 72acf58 |
 | Partition utilization | 54% | 53.96% | P3 |
 | Channels between partitions | <= 10 um | 4.212 um | T3 |
 | Static IR drop at 1.25x workload, top and partition added, every instance | <= 3% | 2.111% VDD, 1.905% VSS | I1, 72acf58 |
-| Static IR drop, partition alone, 1.0x workload (sign-off) | <= 0.5% | passes | P3 |
-| Power, workload at TT (sign-off) | | 5.061 mW partition | P3 |
+| Static IR drop, top alone, 1.0x workload (sign-off) | <= 1.9% | 1.466% | T3, power and ir alone |
+| Static IR drop, partition alone, 1.0x workload (sign-off) | <= 0.5% | 0.197% | P3 |
+| Power, workload at TT (sign-off) | | 231.9 mW top with partitions, 5.061 mW each partition | T3, P3 |
+| DRC beyond a stock block's rules, LVS | none, clean | none, clean at both levels | T3, P3 |
 | Throughput, fixed permutation | >= 7.99 flits/cycle | 8.00 | bench workload, 6e473cc |
 | Slowest egress | >= 0.998 | 1.00 | bench workload, 6e473cc |
 | Uncontended latency | <= 8 cycles | 7 | bench workload, 6e473cc |
