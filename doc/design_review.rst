@@ -67,7 +67,8 @@ runs table.
    "DR-11", "In the two-row plan each SRAM end drew about 1.7 W/mm2. With each rail on half of
    the 50 um array the drop reached about 2.7% against the top's 1.9%.", "serious", "The single
    row spreads the 40 SRAMs along the south side. The checkerboard stays, and the grid is checked
-   before placement.", "G1 (1.07%), sign-off IR check at the top (not run yet)"
+   before placement.", "G1 (1.07%), sign-off drop at the top 1.466% (T3), both levels at 1.25x
+   2.111% (I1)"
    "DR-12", "A core sized from the scan netlist over 0.54 lands at 58 to 67% after 8 to 24%
    growth.", "minor", "The core is the scan netlist area x 1.2 / 0.54.", "floorplan check script,
    P2 (53.96%)"
