@@ -25,3 +25,4 @@ cells, with the partitions as blocks.
    "F1", "72acf58", "both", "flat timing", "+24.7", "0", "+11.3", "", "", "T2 layout: -62.9 ps, T3: pass"
    "I1", "72acf58", "both", "IR at 1.25x", "", "", "", "", "", "2.111% VDD, 1.905% VSS"
    "P3", "9c54101", "output_port", "sign-off", "+29.8", "0", "+10.1", "0", "0", "12,256 cells, 53.96%, OPEN"
+   "W2", "5fbc947", "enargite_switch", "model experiment", "", "", "", "", "", "backoff draws cannot fix the rotating cases"
