@@ -40,7 +40,7 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 
 ## Open items
 
-- The request protocol carries a rotating permutation with skewed starts at 3.86 flits per cycle and does not recover from a four-cycle credit stall (3.70), against 7.9. Three different changes of the refusal path missed this (record W1); the best figure in the design is kept. A lone urgent flit can wait 95 cycles at a slowly draining egress (limit 64), and one flit in eight to a shared egress gives 5.71 flits per cycle against 6.5.
+- The request protocol carries a rotating permutation with skewed starts at 3.86 flits per cycle and does not recover from a four-cycle credit stall (3.70), against 7.9. Three different changes of the refusal path missed this (record W1), and no backoff draw can reach it: an ingress that wins its head in recovery asks next four slots later and moves three places back in the rotation (record W2). The best figure in the design is kept. A lone urgent flit can wait 95 cycles at a slowly draining egress (limit 64), and one flit in eight to a shared egress gives 5.71 flits per cycle against 6.5.
 - With those runs failing, sign-off's gatesim fails on them at both levels, and coverage and mutants do not judge. Mutants are not in CI for that reason.
 - The partition's timing views give the top no power, so the top's sign-off takes each partition at the 5.061 mW of the partition's own run, and the register files at the specification's 1.0 mW. The register files have a typical-only view, so their timing, power and drop are estimates.
 - The Murphi models check recovery and the equal-urgency prefix rule, and backoff as every possible draw, at two ports and shallow depths only.
