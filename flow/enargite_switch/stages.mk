@@ -32,11 +32,12 @@ SW_ENV := DESIGN_BUILD=$(SW) FUNC_SDC=$(SW_FUNC_SDC) SHIFT_SDC=$(SW_SHIFT_SDC) D
     LIB_TT="$(LIB_TT) $(SRAM_LIB) $(call OP_LIB,tt)" LIB_FF="$(LIB_FF) $(SRAM_LIB) $(call OP_LIB,ff)"
 
 .PHONY: synth-enargite_switch floorplan-enargite_switch grid-enargite_switch place-enargite_switch \
-        cts-enargite_switch route-enargite_switch eco-enargite_switch gds-enargite_switch \
+        cts-enargite_switch route-enargite_switch eco-enargite_switch views-enargite_switch gds-enargite_switch \
         picture-enargite_switch bumps-enargite_switch early-enargite_switch signoff-enargite_switch \
         clean-enargite_switch
 
 synth-enargite_switch: $(SW)/synth/enargite_switch.v
+views-enargite_switch: $(SW)/views/enargite_switch.lef
 floorplan-enargite_switch: $(SW)/1_floorplan.odb
 grid-enargite_switch: $(SW)/reports/grid_ir.rpt
 place-enargite_switch: $(SW)/2_place.odb $(SW)/reports/place_timing.rpt
@@ -126,6 +127,25 @@ $(SW)/5_eco.odb: $(SW)/eco.stamp
 	@$(SW_ENV) $(call run_pnr,flow/enargite_switch/eco.tcl,$(SW)/logs/5_eco.log) \
 	  || { tail -20 $(SW)/logs/5_eco.log; exit 1; }
 	@cat $(SW)/reports/eco.rpt $(SW)/reports/eco_slack.rpt
+
+# VIEWS
+# The chip holds two switches, so the top has views of its own for chip
+# integration. Each corner's timing view is written in a session of its own,
+# from the functional constraints without the driving cells.
+$(SW)/views/views.sdc: $(SW_FUNC_SDC)
+	@mkdir -p $(@D)
+	@grep -v '^set_driving_cell' $< > $@
+
+$(SW)/views.stamp: FORCE $(SW)/5_eco.odb $(SW)/views/views.sdc $(LIB_TT) $(LIB_FF)
+	$(call stamp,$(SW)/5_eco.def $(SW)/enargite_switch.spef $(SW)/views/views.sdc $(SW_FLOW) \
+	  flow/enargite_switch/views.tcl $(call OP_LIB,ss) $(call OP_LIB,tt) $(call OP_LIB,ff),$(PNR_VERSION))
+
+$(SW)/views/enargite_switch.lef: $(SW)/views.stamp
+	@echo "  views of enargite_switch"
+	@for corner in SS TT FF; do \
+	  $(SW_ENV) CORNER=$$corner $(call run_pnr,flow/enargite_switch/views.tcl,$(SW)/logs/views_$$corner.log) \
+	    || { tail -20 $(SW)/logs/views_$$corner.log; exit 1; }; \
+	done
 
 # GDS
 # The partitions come in by their own GDS. The register file has no layout

@@ -60,6 +60,7 @@ The flow is driven by make. Every stage saves a database and is redone only when
     make flat-timing clock-skew # the top with the eight partition netlists, one mode and corner a session
     make ir                     # the static drop of both levels at 1.25 times the workload
     make own-checks             # scan shift, four-state reset, SLVT share, floorplans, flat timing, drop and their bad inputs
+    make handoff                # GDS, LEF, SS/TT/FF timing views, netlist, SPEF and constraints of both levels in build/handoff
     make model                  # the protocol models (outside CI)
 
 `make ci` runs the bench and coverage through sign-off at both levels, the partition flow through placement with its gates (unconstrained endpoint, constraint matching nothing, illegal macro, unconnected supply), the equivalence proof of the placed netlist, the four-state reset check, the reference model's tests, and the early sign-off of both levels.
