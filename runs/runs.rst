@@ -21,8 +21,9 @@ cells, with the partitions as blocks.
    "W1", "d8c25e6", "enargite_switch", "RTL bench", "", "", "", "", "", ""
    "T2", "51c8416", "enargite_switch", "ECO, GDS", "-20.2", "-63.6", "-5.5", "1 track", "0", "114,941 cells, 45.5%"
    "S1", "453a698", "both", "own checks", "", "", "", "", "", "scan, reset and Vt checks pass"
-   "T3", "72acf58", "enargite_switch", "ECO, GDS, sign-off", "+21.6", "0", "+11.4", "1 track", "0", "120,205 cells, 45.8%"
+   "T3", "72acf58", "enargite_switch", "ECO, GDS, sign-off", "+16.8", "0", "+12.0", "1 track", "0", "120,205 cells, 45.8%"
    "F1", "72acf58", "both", "flat timing", "+24.7", "0", "+11.3", "", "", "T2 layout: -62.9 ps, T3: pass"
    "I1", "72acf58", "both", "IR at 1.25x", "", "", "", "", "", "2.111% VDD, 1.905% VSS"
    "P3", "9c54101", "output_port", "sign-off", "+29.8", "0", "+10.1", "0", "0", "12,256 cells, 53.96%, OPEN"
+   "T3b", "f639915", "enargite_switch", "sign-off", "+16.8", "0", "+12.0", "", "0", "123,057 cells, OPEN, 1.466% drop"
    "W2", "5fbc947", "enargite_switch", "model experiment", "", "", "", "", "", "backoff draws cannot fix the rotating cases"

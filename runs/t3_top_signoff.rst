@@ -76,3 +76,26 @@ area and width, and V1.M2.EN.2. Every one lay within 0.04 um of its
 window's edge, and none was left when the same layout was cut with a
 margin, so they came from the window cut and not from the layout. Run T3's
 DRC confirms this.
+
+Second whole run
+----------------
+
+A second whole run (f639915, with ``--record``, 12 jobs, 125 minutes)
+read the register files at the specification's 1.0 mW and each partition
+at the 5.061 mW of run P3, with ``tb/pending`` brought up to date::
+
+  PASS  slack        42 of 42   setup +16.8 ps func/SS, hold +12.0 ps func/FF
+  PASS  power        4 of 4     231.9 mW at TT
+  PASS  ir           2 of 2     1.466% (10.3 mV), at most 1.9%
+  PASS  drc          3 of 3     0 violations in 304 windows
+  PASS  lvs, crossings, equiv, rtl, grid, placement, macros, parasitics,
+        corners, electrical, routing, exceptions, clocks, constrained, sdc,
+        size, structure, design, lock, rebuilt
+  OPEN  bench, gatesim, coverage, mutants, levels, goals
+  SIGNOFF OPEN enargite_switch (not signed off): 24 passed
+
+Every open item is behind the bench's three listed misses: the failing
+runs themselves, gatesim on them, coverage and mutants, which judge only
+when every run passes, the two throughput goals, whose figures the failing
+workload run withholds, and levels, since the partition's own run (P3) is
+OPEN for the same reason. The run's figures are in ``runs/signoff.csv``.

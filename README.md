@@ -6,7 +6,7 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 
 *The routed top level (798.4 x 188.5 um): the eight partitions along the north edge, the head spine below them, and the ingress rows with their 40 register files along the south edge. Drawn by `make picture-enargite_switch` and scaled by `make doc-images`, run T3.*
 
-**Status: not signed off.** Neither level has a SIGNOFF PASS. Every layout, timing, power and deck check of sign-off passes at both levels, and flat timing of the whole switch passes in both modes at SS and FF (runs P3, T3, F1). What is open is the request protocol under three contention cases that the bench measures (below), and the checks that wait for every bench run to pass: gatesim on those runs, coverage and mutants. Every open item stands in `tb/pending` with its figure.
+**Status: not signed off.** Both levels read SIGNOFF OPEN, not PASS: the partition in run P3 (22 checks pass) and the top in run T3b (24 pass). Every layout, timing, power, drop and deck check of sign-off passes at both levels, and flat timing of the whole switch passes in both modes at SS and FF (run F1). What is open is the request protocol under three contention cases that the bench measures (below), and the checks that wait for every bench run to pass: gatesim on those runs, coverage and mutants. Every open item stands in `tb/pending` with its figure.
 
 **RTL freeze** is declared at 6e473cc, the last change of `rtl/`. A later RTL change needs a reason from a report, a review or a failing test. Coverage (90% of lines and branches) runs in CI from here on, and stays open while the bench has listed misses.
 
@@ -16,17 +16,17 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 |---|---|---|---|
 | Partition setup, SS, routed and extracted | >= 0 ps | +29.8 ps | P3, 9c54101 |
 | Partition hold, FF | >= 0 ps | +10.1 ps | P3, 9c54101 |
-| Top setup, SS, sign-off on the partition's views | >= 0 ps | +16.8 ps (func), every mode and corner met | T3, 72acf58 |
-| Top hold, FF, sign-off on the partition's views | >= 0 ps | +12.0 ps, every mode and corner met | T3, 72acf58 |
+| Top setup, SS, sign-off on the partition's views | >= 0 ps | +16.8 ps (func), every mode and corner met | T3b, layout 72acf58 |
+| Top hold, FF, sign-off on the partition's views | >= 0 ps | +12.0 ps, every mode and corner met | T3b, layout 72acf58 |
 | Flat setup, SS, top and eight partition netlists | >= 0 ps | +24.7 ps (func), +451.6 ps (shift) | F1, 72acf58 |
 | Flat hold, FF, top and eight partition netlists | >= 0 ps | +11.3 ps (func and shift) | F1, 72acf58 |
 | Partition utilization | 54% | 53.96% | P3 |
 | Channels between partitions | <= 10 um | 4.212 um | T3 |
 | Static IR drop at 1.25x workload, top and partition added, every instance | <= 3% | 2.111% VDD, 1.905% VSS | I1, 72acf58 |
-| Static IR drop, top alone, 1.0x workload (sign-off) | <= 1.9% | 1.466% | T3, power and ir alone |
+| Static IR drop, top alone, 1.0x workload (sign-off) | <= 1.9% | 1.466% | T3b |
 | Static IR drop, partition alone, 1.0x workload (sign-off) | <= 0.5% | 0.197% | P3 |
-| Power, workload at TT (sign-off) | | 231.9 mW top with partitions, 5.061 mW each partition | T3, P3 |
-| DRC beyond a stock block's rules, LVS | none, clean | none, clean at both levels | T3, P3 |
+| Power, workload at TT (sign-off) | | 231.9 mW top with partitions, 5.061 mW each partition | T3b, P3 |
+| DRC beyond a stock block's rules, LVS | none, clean | none, clean at both levels | T3b, P3 |
 | Throughput, fixed permutation | >= 7.99 flits/cycle | 8.00 | bench workload, 6e473cc |
 | Slowest egress | >= 0.998 | 1.00 | bench workload, 6e473cc |
 | Uncontended latency | <= 8 cycles | 7 | bench workload, 6e473cc |
