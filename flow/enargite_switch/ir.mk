@@ -23,9 +23,8 @@ IR_ENV := DESIGN_BUILD=$(IR) LIB_TT="$(LIB_TT) $(SRAM_LIB) $(IR_OP)/views/output
 ir: $(IR)/ir.rpt
 
 # WORKLOAD WINDOW
-# The bench reports the steady-state window of its fixed permutation. Its
-# later runs in the same test fail on their own, so the window's figures,
-# not the exit code, decide here.
+# The bench reports the steady-state window of its fixed permutation, the
+# workload run's first phase, which must pass on the RTL.
 IR_RTL := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
 # CONTENT STAMP
@@ -42,9 +41,10 @@ $(IR)/inputs.stamp: FORCE $(LIB_TT)
 
 $(IR)/window/window.txt: $(IR)/inputs.stamp
 	@mkdir -p $(@D)
-	@printf '%s\n' $(IR_RTL) $(IR_SRAM_MODEL) +test=workload > $(@D)/files.f
+	@printf '%s\n' $(IR_RTL) $(IR_SRAM_MODEL) +test=workload +phase=permutation > $(@D)/files.f
 	@echo "  workload window on the RTL"
-	@$(call run_sim,$(@D)/files.f,enargite_tb,$(@D)/rtl.log) || true
+	@$(call run_sim,$(@D)/files.f,enargite_tb,$(@D)/rtl.log) && grep -q '^BENCH PASS' $(@D)/rtl.log \
+	  || { echo "the fixed permutation failed on the RTL"; tail -20 $(@D)/rtl.log; exit 1; }
 	@start=$$(awk '$$1 == "FIGURE" && $$2 == "workload_window_start_ns" { print $$3 }' $(@D)/rtl.log); \
 	  end=$$(awk '$$1 == "FIGURE" && $$2 == "workload_window_end_ns" { print $$3 }' $(@D)/rtl.log); \
 	  [ -n "$$start" -a -n "$$end" ] || { echo "no workload window in $(@D)/rtl.log"; tail -20 $(@D)/rtl.log; exit 1; }; \
@@ -58,7 +58,7 @@ $(IR)/sim/workload.vcd: $(IR)/window/window.txt
 	@mkdir -p $(@D)
 	@python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --skip dff.v --out $(@D)/cells.v > /dev/null
 	@read start end < $<; printf '%s\n' $(@D)/cells.v $(IR_SRAM_MODEL) $(IR_SW)/enargite_switch.v \
-	  $(IR_OP)/views/output_port.v tb/enargite_tb.sv tb/power/power_dump.sv +test=workload \
+	  $(IR_OP)/views/output_port.v tb/enargite_tb.sv tb/power/power_dump.sv +test=workload +phase=permutation \
 	  +dump_file=$@ +dump_from_ns=$$start +dump_to_ns=$$end > $(@D)/files.f
 	@echo "  workload dump of the final netlists"
 	@rm -f $@; $(call run_sim,$(@D)/files.f,power_dump,$(@D)/sim.log,,gates) \
