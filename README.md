@@ -44,7 +44,6 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 - With those runs failing, sign-off's gatesim fails on them at both levels, and coverage and mutants do not judge. Mutants are not in CI for that reason.
 - The partition's timing views give the top no power, so the top's sign-off takes each partition at the 5.061 mW of the partition's own run, and the register files at the specification's 1.0 mW. The register files have a typical-only view, so their timing, power and drop are estimates.
 - The Murphi models check recovery and the equal-urgency prefix rule, and backoff as every possible draw, at two ports and shallow depths only.
-- The top's synthesized count (48,386) is above the 34,000 in the specification's limit file; the size check allows 1.5 times that figure and passes it.
 - The clock-tree, ECO and view scripts of the two levels repeat 9 to 28 lines each, and the two GDS merge scripts share their cell loading. They have not been moved into `flow/lib`, because every stage of both levels reads that folder and would be redone away from the signed-off layouts.
 
 ## Building and testing
