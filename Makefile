@@ -46,7 +46,7 @@ OP := build/output_port
 OP_RTL := $(addprefix rtl/,output_port.sv age_arbiter.sv xbar_column.sv output_staging.sv egress_credit.sv clock_gate.sv)
 OP_FUNC_SDC := constraints/output_port/func.sdc
 OP_SHIFT_SDC := constraints/output_port/shift.sdc
-OP_FLOW := flow/lib/flow.tcl flow/lib/eco.tcl flow/output_port/setup.tcl
+OP_FLOW := flow/lib/flow.tcl flow/output_port/setup.tcl
 OP_DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 
 PYTHON_EXE ?= python3
@@ -124,7 +124,7 @@ $(OP)/4_route.odb: $(OP)/route.stamp
 # A scripted round on the routed database against extracted wires. It runs
 # and reports even when it has nothing to mend.
 $(OP)/eco.stamp: FORCE $(OP)/4_route.odb
-	$(call stamp,$(OP)/4_route.def $(OP_FUNC_SDC) $(OP_FLOW) $(LIB_FF) flow/output_port/eco.tcl,$(PNR_VERSION))
+	$(call stamp,$(OP)/4_route.def $(OP_FUNC_SDC) $(OP_FLOW) $(LIB_FF) flow/lib/eco.tcl flow/output_port/eco.tcl,$(PNR_VERSION))
 
 $(OP)/5_eco.odb: $(OP)/eco.stamp
 	@echo "  ECO of output_port"
@@ -133,13 +133,15 @@ $(OP)/5_eco.odb: $(OP)/eco.stamp
 
 # VIEWS
 # Each corner's timing view is written in a session of its own, from the
-# functional constraints without the driving cells.
+# functional constraints without the driving cells. The sum of the netlist
+# goes with the views, so that flat timing can tell whether a netlist is the
+# one that the top's views of the partition came from.
 $(OP)/views/views.sdc: $(OP_FUNC_SDC)
 	@mkdir -p $(@D)
 	@grep -v '^set_driving_cell' $< > $@
 
 $(OP)/views.stamp: FORCE $(OP)/5_eco.odb $(OP)/views/views.sdc $(LIB_TT) $(LIB_FF)
-	$(call stamp,$(OP)/5_eco.def $(OP)/views/views.sdc $(OP_FLOW) flow/output_port/views.tcl,$(PNR_VERSION))
+	$(call stamp,$(OP)/5_eco.def $(OP)/views/views.sdc $(OP_FLOW) flow/lib/views.tcl flow/output_port/views.tcl,$(PNR_VERSION))
 
 $(OP)/views/output_port.lef: $(OP)/views.stamp
 	@echo "  views of output_port"
@@ -147,13 +149,14 @@ $(OP)/views/output_port.lef: $(OP)/views.stamp
 	  $(OP_ENV) CORNER=$$corner $(call run_pnr,flow/output_port/views.tcl,$(OP)/logs/views_$$corner.log) \
 	    || { tail -20 $(OP)/logs/views_$$corner.log; exit 1; }; \
 	done
+	@md5sum < $(OP)/views/output_port.v | cut -d' ' -f1 > $(OP)/views/output_port.v.md5
 
 # GDS
 # The cells' own layouts replace their LEF views, and the port pins are
 # drawn on the metal's drawn datatype as well.
-$(OP_GDS): $(OP)/5_eco.odb scripts/stream_gds.py
+$(OP_GDS): $(OP)/5_eco.odb flow/lib/stream_gds.py
 	@echo "  GDS of output_port"
-	@$(PYTHON_EXE) scripts/stream_gds.py --def $(OP)/5_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@$(PYTHON_EXE) flow/lib/stream_gds.py --def $(OP)/5_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) --cells $(CELL_GDS) --top output_port --out $@ > $(OP)/logs/gds.log 2>&1 \
 	  || { tail -20 $(OP)/logs/gds.log; exit 1; }
 	@tail -1 $(OP)/logs/gds.log

@@ -17,6 +17,8 @@ def main():
     parser.add_argument("--scan-cell", default=r"^SDF[HL]x")
     parser.add_argument("--rename-vt", nargs=2, metavar=("FROM", "TO"),
                         help="swap the Vt suffix of every cell that has FROM")
+    parser.add_argument("--swap-cell", nargs=2, metavar=("FROM", "TO"),
+                        help="give the first instance of cell FROM the cell TO")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -46,7 +48,12 @@ def main():
         text, renamed = re.subn(rf"^(\s*[A-Za-z0-9]+_ASAP7_75t){re.escape(old)}(\s)", rf"\1{new}\2", text, flags=re.M)
         changes.append(f"{renamed} cells renamed from {old} to {new}")
 
-    if not changes or any(change.startswith("0 cells") for change in changes):
+    if args.swap_cell:
+        old, new = args.swap_cell
+        text, swapped = re.subn(rf"^(\s*){re.escape(old)}(\s)", rf"\g<1>{new}\2", text, count=1, flags=re.M)
+        changes.append(f"{swapped} instance of {old} given the cell {new}")
+
+    if not changes or any(change.startswith("0 ") for change in changes):
         sys.exit("nothing changed")
     with open(args.out, "w") as out:
         out.write(text)

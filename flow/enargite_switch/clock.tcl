@@ -217,9 +217,7 @@ unset_case_analysis [get_ports scan_en]
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_slack $setup_margin $hold_margin
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -228,12 +226,6 @@ check_placement -verbose
 # REPORTS
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-report_stage_timing $build/reports/cts_timing.rpt 20
-report_corner_slack $build/reports/cts_slack.rpt $repair_corners
-report_clock_corners $build/reports/cts_clock.rpt $repair_corners
-foreach corner $repair_corners {
-    report_clock_latency -include_internal_latency -corner $corner >> $build/reports/cts_clock.rpt
-}
-report_cell_mix $build/reports/cts_cells.rpt
+report_stage cts $repair_corners -internal_latency
 
 save_stage 3_cts

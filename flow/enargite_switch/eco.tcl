@@ -20,25 +20,14 @@ set insts_before [instance_snapshot]
 set nets_before [net_snapshot]
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_slack $eco_setup_margin $hold_margin
 
 # LEGALIZATION
-set locked [lock_unchanged_cells $insts_before]
-detailed_placement
-unlock_cells $locked
-check_placement -verbose
+legalize_changed_cells $insts_before
 
 # ECO RECORD
 set touched [changed_nets $nets_before $insts_before]
-lassign [cell_changes $insts_before] added removed resized
-set out [open $build/reports/eco.rpt w]
-puts $out "cells_added $added"
-puts $out "cells_removed $removed"
-puts $out "cells_resized $resized"
-puts $out "nets_rerouted [llength $touched]"
-close $out
+write_eco_record $build/reports/eco.rpt $insts_before $touched
 
 # ROUTING OF TOUCHED NETS
 # The rows are filled again before the router runs, as in the routing stage.
@@ -60,10 +49,4 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 write_verilog $build/$design.v
 write_spef $build/$design.spef
-report_corner_slack $build/reports/eco_slack.rpt $repair_corners
-report_stage_timing $build/reports/eco_timing.rpt 20
-report_clock_corners $build/reports/eco_clock.rpt $repair_corners
-foreach corner $repair_corners {
-    report_clock_latency -include_internal_latency -corner $corner >> $build/reports/eco_clock.rpt
-}
-report_cell_mix $build/reports/eco_cells.rpt
+report_stage eco $repair_corners -internal_latency

@@ -1,4 +1,6 @@
 source flow/enargite_switch/setup.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
 
 read_technology
 read_corner SS

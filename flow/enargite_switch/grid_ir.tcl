@@ -1,4 +1,5 @@
 source flow/enargite_switch/setup.tcl
+source flow/lib/drop.tcl
 
 # Static drop of the bare grid before placement. The register files draw
 # their 1.0 mW each, the top's logic draws what the timer gives at a flat
@@ -8,10 +9,7 @@ read_corner TT
 read_db $build/1_floorplan.odb
 read_sdc $::env(FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-
-# The platform gives M8 and M9 no resistance, which stops the analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+set_supply_layer_rc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -97,9 +95,7 @@ partitions %d x %.2f mW, total %.1f mW (logic at %.2f toggles a cycle)" \
 puts $report [format "ingress rows below %.2f um, spine below %.2f um" \
     [expr {double($spine_bottom) / $dbu}] [expr {double($partition_bottom) / $dbu}]]
 foreach {net_name volts} [list VDD $supply_volts VSS 0.0] {
-    set_pdnsim_net_voltage -net $net_name -voltage $volts
-    analyze_power_grid -net $net_name -vsrc $build/grid/$net_name.vsrc \
-        -voltage_file $build/grid/$net_name.voltage.csv -error_file $build/grid/$net_name.errors.txt
+    analyze_rail $net_name $volts $build/grid -vsrc $build/grid/$net_name.vsrc
     set worst 0.0
     set worst_ingress 0.0
     set place {}

@@ -32,7 +32,7 @@ IR_RTL := $(shell python3 -c "import json; d = json.load(open('design.json')); p
 IR_INPUTS = $(IR_RTL) $(IR_SRAM_MODEL) $(IR_SW)/enargite_switch.v $(IR_OP)/views/output_port.v \
     tb/power/power_dump.sv scripts/cell_models.py $(IR_OP)/5_eco.odb $(IR_OP)/views/output_port.spef \
     $(IR_SW)/5_eco.odb $(IR_SW)/enargite_switch.spef $(IR_SOURCES)/VDD.vsrc $(IR_SOURCES)/VSS.vsrc \
-    $(IR_SOURCES)/bumps.txt flow/enargite_switch/ir_partition.tcl flow/enargite_switch/ir_top.tcl \
+    $(IR_SOURCES)/bumps.txt flow/lib/drop.tcl flow/enargite_switch/ir_partition.tcl flow/enargite_switch/ir_top.tcl \
     $(SW_FLOW) scripts/ir_sum.py scripts/ir_map.py $(LIB_TT) $(SRAM_LIB) $(IR_OP)/views/output_port_tt.lib
 
 $(IR)/inputs.stamp: FORCE $(LIB_TT)

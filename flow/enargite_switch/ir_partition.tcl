@@ -1,4 +1,5 @@
 source flow/enargite_switch/setup.tcl
+source flow/lib/drop.tcl
 
 # Static drop inside one partition instance, with its M7 supply pins held
 # at the ideal rail voltage. The activity is that of the instance in the
@@ -8,10 +9,7 @@ set scale $::env(IR_SCALE)
 set out $::env(IR_OUT)
 file mkdir $out
 
-read_corner TT
-read_db $::env(IR_DB)
-read_sdc $::env(FUNC_SDC)
-read_spef $::env(IR_SPEF)
+read_drop_design $::env(IR_DB) $::env(FUNC_SDC) $::env(IR_SPEF)
 
 # ACTIVITY
 read_vcd -nets -scope $::env(IR_SCOPE)/$instance $::env(IR_VCD)
@@ -44,12 +42,7 @@ report_power > $out/power.rpt
 set report [open $out/drop.rpt w]
 puts $report [format "instance %s power_w %.6e scale %.3f" $instance $total $scale]
 foreach {net_name volts} [list VDD $supply_volts VSS 0.0] {
-    set_pdnsim_net_voltage -net $net_name -voltage $volts
-    analyze_power_grid -net $net_name -source_type FULL \
-        -voltage_file $out/$net_name.voltage.csv -error_file $out/$net_name.errors.txt
-    if {[file exists $out/$net_name.errors.txt] && [file size $out/$net_name.errors.txt] > 0} {
-        error "$net_name of $instance has unconnected shapes, see $out/$net_name.errors.txt"
-    }
+    analyze_rail $net_name $volts $out -source_type FULL
     puts $report [format "net %s volts %.3f" $net_name $volts]
 }
 

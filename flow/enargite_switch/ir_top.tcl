@@ -1,4 +1,5 @@
 source flow/enargite_switch/setup.tcl
+source flow/lib/drop.tcl
 
 # Static drop of the routed top, fed at the bump pads. Cells draw the power
 # of the workload dump, each register file its fixed figure and each
@@ -7,14 +8,8 @@ set scale $::env(IR_SCALE)
 set out $::env(IR_OUT)
 file mkdir $out
 
-read_corner TT
-read_db $::env(IR_DB)
-read_sdc $::env(FUNC_SDC)
-read_spef $::env(IR_SPEF)
-
-# The platform gives M8 and M9 no resistance, which stops the analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+read_drop_design $::env(IR_DB) $::env(FUNC_SDC) $::env(IR_SPEF)
+set_supply_layer_rc
 
 # ACTIVITY
 # A power table written by an earlier run stands in for the dump, so that
@@ -94,12 +89,7 @@ dict for {kind watts} $totals {
     puts $report [format "power %s %.6e" $kind $watts]
 }
 foreach {net_name volts} [list VDD $supply_volts VSS 0.0] {
-    set_pdnsim_net_voltage -net $net_name -voltage $volts
-    analyze_power_grid -net $net_name -vsrc $::env(IR_SOURCES)/$net_name.vsrc \
-        -voltage_file $out/$net_name.voltage.csv -error_file $out/$net_name.errors.txt
-    if {[file exists $out/$net_name.errors.txt] && [file size $out/$net_name.errors.txt] > 0} {
-        error "$net_name has unconnected shapes, see $out/$net_name.errors.txt"
-    }
+    analyze_rail $net_name $volts $out -vsrc $::env(IR_SOURCES)/$net_name.vsrc
     puts $report [format "net %s volts %.3f" $net_name $volts]
 }
 close $report

@@ -1,4 +1,5 @@
 source flow/enargite_switch/setup.tcl
+source flow/lib/scan.tcl
 
 read_corner SS
 read_db $build/1_floorplan.odb

@@ -1,6 +1,4 @@
 source flow/lib/flow.tcl
-source flow/lib/pins.tcl
-source flow/lib/scan.tcl
 
 set design enargite_switch
 set build $::env(DESIGN_BUILD)

@@ -22,10 +22,22 @@ SRAM_POWER_LIB := $(KIT)/lib/fakeregfile_64x64_timing.lib
 $(SRAM_POWER_LIB): $(SRAM_LIB) scripts/sram_power_view.py
 	@mkdir -p $(@D)
 	@python3 scripts/sram_power_view.py $(SRAM_LIB) --out $@
-OP_VIEWS ?= $(OP)/views
+# The top reads copies of the partition's views, taken whenever the top is
+# built, with the sum of the netlist that they were written from. A rebuilt
+# partition therefore reaches flat timing only with a rebuilt top.
+OP_VIEWS := $(SW)/partition
 OP_LEF := $(OP_VIEWS)/output_port.lef
 OP_LIB = $(OP_VIEWS)/output_port_$(1).lib
+OP_NETLIST_SUM := $(OP_VIEWS)/output_port.v.md5
+OP_TAKEN := $(OP_LEF) $(foreach corner,ss tt ff,$(call OP_LIB,$(corner))) $(OP_NETLIST_SUM)
 SW_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(OP_LEF)
+
+$(OP_TAKEN) &: FORCE $(OP)/views/output_port.lef
+	@mkdir -p $(OP_VIEWS)
+	@for file in $(notdir $(OP_TAKEN)); do \
+	  cmp -s $(OP)/views/$$file $(OP_VIEWS)/$$file || { cp $(OP)/views/$$file $(OP_VIEWS)/ && echo "  $(OP_VIEWS)/$$file taken"; } \
+	    || exit 1; \
+	done
 
 SW_ENV := DESIGN_BUILD=$(SW) FUNC_SDC=$(SW_FUNC_SDC) SHIFT_SDC=$(SW_SHIFT_SDC) DONT_USE="$(SW_DONT_USE)" \
     CELL_LEFS="$(SW_LEFS)" LIB_SS="$(LIB_SS) $(SRAM_LIB) $(call OP_LIB,ss)" \
@@ -76,7 +88,7 @@ $(SW)/1_floorplan.odb: $(SW)/floorplan.stamp
 	@cat $(SW)/reports/floorplan.rpt
 
 # DROP BEFORE PLACEMENT
-$(SW)/reports/grid_ir.rpt: $(SW)/1_floorplan.odb $(SW_FLOW) flow/enargite_switch/grid_ir.tcl
+$(SW)/reports/grid_ir.rpt: $(SW)/1_floorplan.odb $(SW_FLOW) flow/lib/drop.tcl flow/enargite_switch/grid_ir.tcl
 	@echo "  grid drop of enargite_switch"
 	@$(SW_ENV) $(call run_pnr,flow/enargite_switch/grid_ir.tcl,$(SW)/logs/grid_ir.log) \
 	  || { tail -20 $(SW)/logs/grid_ir.log; exit 1; }
@@ -138,7 +150,7 @@ $(SW)/views/views.sdc: $(SW_FUNC_SDC)
 
 $(SW)/views.stamp: FORCE $(SW)/5_eco.odb $(SW)/views/views.sdc $(LIB_TT) $(LIB_FF)
 	$(call stamp,$(SW)/5_eco.def $(SW)/enargite_switch.spef $(SW)/views/views.sdc $(SW_FLOW) \
-	  flow/enargite_switch/views.tcl $(call OP_LIB,ss) $(call OP_LIB,tt) $(call OP_LIB,ff),$(PNR_VERSION))
+	  flow/lib/views.tcl flow/enargite_switch/views.tcl $(call OP_LIB,ss) $(call OP_LIB,tt) $(call OP_LIB,ff),$(PNR_VERSION))
 
 $(SW)/views/enargite_switch.lef: $(SW)/views.stamp
 	@echo "  views of enargite_switch"
@@ -151,10 +163,10 @@ $(SW)/views/enargite_switch.lef: $(SW)/views.stamp
 # The partitions come in by their own GDS. The register file has no layout
 # in the platform and stays an empty cell, as its LEF is all that sign-off
 # takes of it.
-$(SW_GDS): $(SW)/5_eco.odb $(OP_GDS) flow/enargite_switch/merge_gds.py
+$(SW_GDS): $(SW)/5_eco.odb $(OP_GDS) flow/lib/stream_gds.py
 	@echo "  GDS of enargite_switch"
-	@$(PYTHON_EXE) flow/enargite_switch/merge_gds.py --def $(SW)/5_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(SW_LEFS) --gds $(OP_GDS) $(CELL_GDS) --allow-empty 'fakeregfile_.*' \
+	@$(PYTHON_EXE) flow/lib/stream_gds.py --def $(SW)/5_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SW_LEFS) --merge $(OP_GDS) $(CELL_GDS) --allow-empty 'fakeregfile_.*' \
 	  --top enargite_switch --out $@ > $(SW)/logs/gds.log 2>&1 || { tail -20 $(SW)/logs/gds.log; exit 1; }
 	@tail -1 $(SW)/logs/gds.log
 

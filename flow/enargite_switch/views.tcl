@@ -1,7 +1,7 @@
 source flow/enargite_switch/setup.tcl
+source flow/lib/views.tcl
 
 set corner $::env(CORNER)
-set name [string tolower $corner]
 read_corners [list $corner]
 read_db $build/5_eco.odb
 set_wires $signal_layers $clock_layers
@@ -12,9 +12,4 @@ read_sdc $build/views/views.sdc
 read_spef $build/$design.spef
 
 # VIEWS
-write_timing_model -corner $corner -library_name ${design}_$name $build/views/${design}_$name.lib
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
-}
-report_clock_latency > $build/reports/views_clock_$name.rpt
-report_corner_slack $build/reports/views_slack_$name.rpt [list $corner]
+write_views $design $corner

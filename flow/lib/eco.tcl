@@ -63,6 +63,14 @@ proc unlock_cells {insts} {
     }
 }
 
+# Legalize new and resized cells around the others, which stay in place
+proc legalize_changed_cells {insts_before} {
+    set locked [lock_unchanged_cells $insts_before]
+    detailed_placement
+    unlock_cells $locked
+    check_placement -verbose
+}
+
 # Remove the wires of the named nets, so the router routes them anew
 proc unroute_nets {names} {
     set block [ord::get_db_block]
@@ -88,4 +96,14 @@ proc cell_changes {insts_before} {
     }
     set removed [llength [lmap name [dict keys $insts_before] { if {[dict exists $insts_now $name]} continue; set name }]]
     return [list $added $removed $resized]
+}
+
+proc write_eco_record {file insts_before touched} {
+    lassign [cell_changes $insts_before] added removed resized
+    set out [open $file w]
+    puts $out "cells_added $added"
+    puts $out "cells_removed $removed"
+    puts $out "cells_resized $resized"
+    puts $out "nets_rerouted [llength $touched]"
+    close $out
 }

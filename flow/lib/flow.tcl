@@ -72,6 +72,29 @@ proc report_clock_corners {file corners} {
     }
 }
 
+# Slew and capacitance first, then setup and hold at every corner read
+proc repair_slack {setup_margin hold_margin} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+}
+
+# Slack by corner, worst paths, clock tree and cell mix at the end of a
+# stage. With -internal_latency the clock report also gives the latency
+# inside the blocks, from their timing views.
+proc report_stage {stage corners args} {
+    set reports $::env(DESIGN_BUILD)/reports
+    report_corner_slack $reports/${stage}_slack.rpt $corners
+    report_stage_timing $reports/${stage}_timing.rpt 20
+    report_clock_corners $reports/${stage}_clock.rpt $corners
+    if {"-internal_latency" in $args} {
+        foreach corner $corners {
+            report_clock_latency -include_internal_latency -corner $corner >> $reports/${stage}_clock.rpt
+        }
+    }
+    report_cell_mix $reports/${stage}_cells.rpt
+}
+
 # Cell count, area and utilization, and the share of each threshold voltage
 # (cell names end in _L, _R or _SL). Taps and endcaps count as physical
 # cells, and fillers are left out.

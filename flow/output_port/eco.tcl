@@ -1,4 +1,5 @@
 source flow/output_port/setup.tcl
+source flow/lib/eco.tcl
 
 read_corners $repair_corners
 read_db $build/4_route.odb
@@ -19,15 +20,10 @@ set insts_before [instance_snapshot]
 set nets_before [net_snapshot]
 unset_case_analysis [get_ports {scan_en test_mode}]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_slack $eco_setup_margin $hold_margin
 
 # LEGALIZATION
-set locked [lock_unchanged_cells $insts_before]
-detailed_placement
-unlock_cells $locked
-check_placement -verbose
+legalize_changed_cells $insts_before
 
 # ROUTING OF TOUCHED NETS
 set touched [changed_nets $nets_before $insts_before]
@@ -37,13 +33,7 @@ detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
 # ECO RECORD
-lassign [cell_changes $insts_before] added removed resized
-set out [open $build/reports/eco.rpt w]
-puts $out "cells_added $added"
-puts $out "cells_removed $removed"
-puts $out "cells_resized $resized"
-puts $out "nets_rerouted [llength $touched]"
-close $out
+write_eco_record $build/reports/eco.rpt $insts_before $touched
 
 # FILL
 filler_placement $fill_cells
@@ -55,7 +45,4 @@ save_stage 5_eco
 # TIMING AFTER
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 extract_parasitics -ext_model_file $extraction_rules -for_timing
-report_corner_slack $build/reports/eco_slack.rpt $repair_corners
-report_stage_timing $build/reports/eco_timing.rpt 20
-report_clock_corners $build/reports/eco_clock.rpt $repair_corners
-report_cell_mix $build/reports/eco_cells.rpt
+report_stage eco $repair_corners

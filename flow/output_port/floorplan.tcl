@@ -1,4 +1,6 @@
 source flow/output_port/setup.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
 
 read_technology
 read_corner SS

@@ -1,4 +1,5 @@
 source flow/output_port/setup.tcl
+source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 
 read_corner SS

@@ -16,9 +16,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_slack $setup_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 
@@ -41,7 +39,4 @@ save_stage 4_route
 # REPORTS
 # The database is saved first, since extraction drops the router's patches.
 extract_parasitics -ext_model_file $extraction_rules -for_timing
-report_corner_slack $build/reports/route_slack.rpt $repair_corners
-report_stage_timing $build/reports/route_timing.rpt 20
-report_clock_corners $build/reports/route_clock.rpt $repair_corners
-report_cell_mix $build/reports/route_cells.rpt
+report_stage route $repair_corners

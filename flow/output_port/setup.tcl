@@ -1,7 +1,4 @@
 source flow/lib/flow.tcl
-source flow/lib/pins.tcl
-source flow/lib/scan.tcl
-source flow/lib/eco.tcl
 
 set design output_port
 set build $::env(DESIGN_BUILD)

@@ -1,7 +1,7 @@
 source flow/output_port/setup.tcl
+source flow/lib/views.tcl
 
 set corner $::env(CORNER)
-set name [string tolower $corner]
 read_corners [list $corner]
 read_db $build/5_eco.odb
 set_wires $signal_layers $clock_layers
@@ -18,10 +18,7 @@ if {$corner eq "SS"} {
 read_spef $build/views/$design.spef
 
 # VIEWS
-write_timing_model -corner $corner -library_name ${design}_$name $build/views/${design}_$name.lib
+write_views $design $corner
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
     write_verilog $build/views/$design.v
 }
-report_clock_latency > $build/reports/views_clock_$name.rpt
-report_corner_slack $build/reports/views_slack_$name.rpt [list $corner]

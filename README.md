@@ -44,11 +44,10 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 - With those runs failing, sign-off's gatesim fails on them at both levels, and coverage and mutants do not judge. Mutants are not in CI for that reason.
 - The partition's timing views give the top no power, so the top's sign-off takes each partition at the 5.061 mW of the partition's own run, and the register files at the specification's 1.0 mW. The register files have a typical-only view, so their timing, power and drop are estimates.
 - The Murphi models check recovery and the equal-urgency prefix rule, and backoff as every possible draw, at two ports and shallow depths only.
-- The clock-tree, ECO and view scripts of the two levels repeat 9 to 28 lines each, and the two GDS merge scripts share their cell loading. They have not been moved into `flow/lib`, because every stage of both levels reads that folder and would be redone away from the signed-off layouts.
 
 ## Building and testing
 
-The flow is driven by make. Every stage saves a database and is redone only when the content of its inputs changes; `build/` may be a link to a folder elsewhere.
+The flow is driven by make. Every stage saves a database and is redone only when the content of its inputs changes; `build/` may be a link to a folder elsewhere. Both levels share the procedures and the GDS merge in `flow/lib`, and each stage's inputs list the files there that it reads, so a change to one of them redoes only the stages that use it.
 
     make ci                     # the test command: what CI runs (.ci/run)
     make place-output_port      # synthesis, floorplan, grid, scan and placement of the partition
