@@ -69,8 +69,9 @@ Port                Dir  Width  Clock  Budget, max / min    Edge
 ``core_rst_n``      in   1      core   450 / 40 ps in       west
 ``head_flit``       in   2272   core   600 / 40 ps in       south, by bit
 ``head_valid``      in   8      core   600 / 40 ps in       south, centre
-``req_valid``       in   8      core   600 / 40 ps in       south, centre
+``req_allow``       in   24     core   600 / 40 ps in       south, centre
 ``req_urgency``     in   24     core   600 / 40 ps in       south, centre
+``req_run``         in   16     core   600 / 40 ps in       south, centre
 ``grant``           out  8      core   600 / 0 ps out       south, centre
 ``egr_valid``       out  1      core   460 / 0 ps out       north
 ``egr_flit``        out  284    core   460 / 0 ps out       north, bit k at
@@ -85,17 +86,19 @@ Port                Dir  Width  Clock  Budget, max / min    Edge
 ``scan_out``        out  4      core   600 / 0 ps out       east
 ==================  ===  =====  =====  ===================  ===================
 
-Ingress i occupies ``head_flit[284i+283:284i]``, ``req_urgency[3i+2:3i]`` and
-bit i of ``head_valid``, ``req_valid`` and ``grant``. ``ring_event[0]`` marks
+Ingress i occupies ``head_flit[284i+283:284i]``, ``req_allow[3i+2:3i]``,
+``req_urgency[3i+2:3i]``, ``req_run[2i+1:2i]`` and bit i of ``head_valid`` and
+``grant``. ``req_allow`` is 0 to 4 and ``req_run`` 0 to 3, as the plan's
+section "Requests, grants and sends" defines them. ``ring_event[0]`` marks
 a flit sent and ``ring_event[1]`` a credit-stall cycle. ``core_rst_n`` is the
 top's synchronized reset, synchronous and active low. The head pins are
 ordered bit by bit, bit k of ingress 0 to 7 side by side, alternating M3 and
 M5.
 
-Inside the top the spine drives ``req_valid[i]`` at ``u_portJ`` when the
-request of ingress i is valid and bound for egress J, and ``head_valid[i]``
-when the send register of ingress i is valid and bound for egress J. Each
-ingress registers bit i of all eight ``grant`` buses.
+Inside the top the spine connects the allowance, urgency and run that
+ingress i drives for egress J to ``u_portJ`` as ingress i's, and drives
+``head_valid[i]`` when the send register of ingress i is valid and bound
+for egress J. Each ingress registers bit i of all eight ``grant`` buses.
 
 Ingress link
 ============
@@ -341,24 +344,24 @@ Concurrent requests
    * - Case
      - Outcome
    * - Grants from two partitions to one ingress in one cycle
-     - Cannot happen. A request lasts one cycle, goes to one partition, and
-       every partition answers at the same edge, so the grant bits an ingress
-       registers in one cycle answer one request (asserted one-hot).
-   * - A grant that finds no valid matching history entry
-     - Ignored, and nothing is sent. The partition sees ``head_valid[i]``
-       low three edges after the grant and frees the reserved slot.
+     - At most one sends: the one from the head's egress. The other is
+       wasted, and the ingress is suspended (see below).
+   * - A grant from an egress that is not the head's
+     - Wasted. Nothing is sent, the partition sees ``head_valid[i]`` low
+       three edges after the grant and frees the reserved slot, and the
+       ingress allows only its head's run until the head is sent, then for
+       0 to 7 more edges drawn from its LFSR.
    * - Grants from two partitions to two ingresses in one cycle
      - Independent. Each ingress sends on its own head bus.
-   * - Requests of several ingresses at one egress in one cycle
-     - The highest requested urgency wins, then the oldest by the age
-       matrix, when staging has room. The others are refused.
-   * - Ingresses refused at one egress
-     - The order in which they are served afterwards is free, because
-       recovery and backoff decide when each requests again. Flits of one
-       ingress still leave each egress in queue order.
-   * - A grant to an ingress in recovery
-     - Sends the head whenever it answers a valid history entry, because
-       every valid entry then names the head's egress (asserted).
+   * - Allowances of several ingresses at one egress in one cycle
+     - Among the eligible ones the highest level wins, then the oldest by
+       the age matrix, when staging has room. The others stay registered
+       and compete again at the next edge.
+   * - Ingresses waiting at one egress
+     - Served by level and age as long as their allowances stand. When one
+       withdraws (suspension), the others are served without it. Flits of
+       one ingress leave each egress in queue order, and each ingress sends
+       in queue order.
    * - Two flits landing at one partition in one cycle
      - Cannot happen, because a partition grants one ingress per cycle.
    * - ``ingN_credit`` high in the cycle a flit arrives

@@ -73,11 +73,11 @@ Top level (``enargite_switch``):
   wrappers (``u_bank0`` to ``u_bank4``), a head slot and a next slot that
   hide the one-cycle SRAM read, a register copy of each queued flit's
   destination and mapped urgency, per-urgency counts of the flits behind
-  position 4, the request register and its four-entry history, the recovery
-  flag and backoff LFSR, the grant register, the send register and credit
-  return.
-- ``head_spine`` (``u_spine``). Decodes each request's destination into the
-  per-partition request vectors and drives the eight head buses to all
+  position 4, the depth, suspension and hold-off registers with the LFSR,
+  the allowance, urgency and run registers for every egress, the grant
+  register, the send register and credit return.
+- ``head_spine`` (``u_spine``). Routes each ingress's allowance, urgency and
+  run for egress J to partition J, and drives the eight head buses to all
   partitions through repeaters.
 - ``promotion_unit`` (``u_promotion``), one lane per ingress. Forms the
   lane's pressure from the blocked urgency and the head's egress, and marks
@@ -137,110 +137,88 @@ send register's clock gate.
 Requests, grants and sends
 ==========================
 
-Requests
---------
+Flits leave each ingress strictly in queue order. Instead of naming one
+flit per cycle, every ingress tells every partition, at every edge, how many
+of its leading flits that partition may take. The partition holds this
+allowance in registers and grants against it, so a request stays in place
+until it is granted or the ingress withdraws it.
 
-Each ingress loads its request register at every edge, and the request names
-exactly one flit. Positions count the flits that the ingress holds after the
-edge (input register, slots and SRAM), oldest first, so position 0 is the
-head, the next flit to be sent. The request is for the flit at position s,
-where s is the number of valid history entries left once the edge's send or
-refusal has been resolved (see below). It carries that flit's destination and
-its effective urgency, taken over the flits held before the edge. A request
-for the flit arriving at that edge carries the flit's own mapped urgency.
-The request is not valid when no flit stands at position s, or when recovery
-or backoff holds it back.
+Allowance
+---------
 
-Requests therefore go out in queue order, one per cycle, whatever the
-destinations. An ingress can ask egress A for flit 0, egress B for flit 1
-and egress A for flit 2 in three consecutive cycles. The flit at position s
-may be the one arriving at that edge, and the request is then formed from
-the port input through the map lookup. A flit that enters an empty queue is
-requested this way at E1.
+The window is the first four flits that the ingress holds after the edge
+(input register, slots and SRAM), oldest first, and position 0 is the head.
+A depth register D (0 to 4) says how many positions of the window are
+allowed. At each edge the ingress drives, for each egress d:
 
-The spine sets ``req_valid[i]`` at partition j when the request of ingress i
-is valid and its destination is j. The urgency ``req_urgency[3i+2:3i]`` goes
-to all partitions, and the partition registers both at the next edge.
+- ``allow[d]``, the number of flits bound for d among positions 0 to D-1
+  (0 to 4);
+- ``urgency[d]``, the effective urgency of the first of them;
+- ``run[d]``, the number of later ones among them whose effective urgency
+  equals ``urgency[d]`` (0 to 3).
 
-Request history and resolution
-------------------------------
+A held flit's effective urgency is taken over the flits held before the
+edge. A flit arriving at that edge is counted at its own mapped urgency, so
+a flit that enters an empty queue is allowed at E1, as before. An egress
+with no allowed flit gets 0 on all three. Effective urgency never rises with
+position, so a grant never sends a flit less urgent than ``urgency[d]``
+while the flits it answers stay within the run.
 
-A request loaded at edge c is registered in the partition at c+1, granted at
-c+2, registered at the ingress at c+3 and resolved at the send edge c+4. At
-most four requests are outstanding, and the ingress keeps a four-entry
-history of them. Each entry holds a valid bit and the destination and
-urgency that its request carried.
+Depth and speculation
+---------------------
 
-At every send edge the ingress resolves the oldest entry, the one loaded four
-edges earlier:
+Positions beyond the head's run are allowed speculatively, because their
+grants may come before the head's and can then not be used. D follows these
+rules at each edge, after the send:
 
-- **Granted.** The entry is valid and ``grant_reg[dest]`` is set. The head
-  flit loads into the send register (E5) and leaves the queue. Its
-  destination equals the entry's (asserted). Grant bits from the other
-  partitions are ignored, and at most one is set (asserted one-hot) because
-  a request goes to one partition only.
-- **Refused.** The entry is valid and its grant bit is clear. The head stays,
-  the newer entries are cut back by the prefix-keep rule below, and the
-  ingress enters recovery.
-- **Empty.** The entry is not valid. Nothing is sent, the newer entries are
-  unchanged, and any grant bit is ignored.
+- A send lowers D by one.
+- While the ingress is suspended, or holds off, D is the head's run (the
+  flits from the head onwards bound for the head's egress without a break,
+  at most the window).
+- Otherwise D grows by one position per edge, from 1 for a new head, up to
+  the window, and never below the head's run.
 
-Prefix-keep rule
+A grant that the ingress cannot use suspends it. The suspension ends at the
+edge that sends the head. At that edge the ingress loads a hold-off count
+from the low three bits of its 5-bit LFSR (x^5 + x^3 + 1, seeded with the
+ingress number + 1 at core reset, advanced at every edge), and stays on the
+head's run for that many edges, 0 to 7, before it speculates again. The
+draw keeps ingresses that were suspended together from widening in step. A
+grant that is wasted in the edge that sends the head wins, and the
+suspension goes on.
+
+Grants and sends
 ----------------
 
-A grant always sends whatever is the head at its send edge. After a refusal
-the newer entries, requested for positions 1 to 3, therefore stand for
-positions 0 to 2. A newer entry is kept only when it and every valid entry
-between it and the refused one carry the refused entry's destination and
-its urgency. The first valid entry that differs and every newer entry are
-invalidated, and grants that answer them are ignored. Invalid entries stand
-for no position, so they neither break the prefix nor count in s.
+A request is registered in the partition at E2, granted at E3, registered at
+the ingress at E4 and used at the send edge E5. At the send edge the ingress
+looks at its grant register:
 
-For example, take positions 0 to 3 bound for A, A, B and A, all requested at
-urgency 2, with position 0 refused. Entry 1 (A at 2) is kept and now stands
-for position 0. Entry 2 (B) differs, so entries 2 and 3 are invalidated. One
-entry remains, so the new request is for position 1 (A). The B flit is
-requested again after the head has been sent. A run of flits to one egress
-at one urgency loses one cycle per refusal and wastes no grant.
+- **Send.** The bit of the head's egress is set. The head loads into the
+  send register and leaves the queue.
+- **Waste.** Any other bit is set. Nothing is sent for it, and the
+  partition frees the reserved slot when no flit lands three edges after
+  its grant. A waste suspends the ingress.
 
-Effective urgency never rises with position (eff(p) >= eff(p+1)), and a
-queued flit's effective urgency never falls. The flit that a kept entry now
-stands for therefore had exactly the entry's urgency when the entry was
-made. Without the urgency condition a refused urgent head can be carried by
-the requests of less urgent flits behind it and lose to a less urgent stream
-for as long as the stream lasts (see Model checking). The flit that a grant
-sends is at least as urgent as the request that won the grant, so a less
-urgent flit never rides on a grant made for a more urgent one.
+Two partitions can grant one ingress in the same cycle. At most one of
+their grants sends. The ingress never sends a flit out of queue order.
 
-Recovery and backoff
---------------------
+Partition request state
+-----------------------
 
-A refusal puts the ingress into recovery, which lasts until the edge that
-sends the head. The request loaded at the refusal edge and every request
-loaded in recovery may only name a flit of the head's run, the flits from
-the head onwards that go to the head's egress without a break. When the flit
-at position s is not in the run, the request register is loaded invalid.
-The request loaded at the edge that sends the head is not restricted. In
-recovery every valid history entry therefore names the head's egress
-(asserted), and every grant that answers one sends a flit. Two ingresses
-that alternate over a shared egress can then no longer void each other's
-grants.
+Each partition registers ``allow``, ``urgency`` and ``run`` of every ingress
+at every edge (E2). Grants made at the last three edges (the grant register
+and the two stages of the grant delay line behind it) are not yet reflected
+in a registered allowance. With ``unseen[i]`` the number of those grants to
+ingress i (0 to 3):
 
-A refusal that keeps no newer entry also starts a backoff. Each ingress has
-a 5-bit LFSR (x^5 + x^3 + 1), seeded with the ingress number + 1 at core
-reset and advanced at every edge. Let k be its low two bits at the refusal
-edge. The request slot of the refusal edge and the next k-1 slots stay empty,
-so the ingress leaves 0 to 3 slots empty before it asks for its head again.
-A refusal that keeps entries starts no backoff, because the kept run still
-asks every cycle and a pause would only leave the egress idle. The backoff
-draws ingresses that were refused together out of step.
+- ingress i is eligible when ``allow[i] > unseen[i]``;
+- its level is ``urgency[i]`` when ``unseen[i] <= run[i]``, else 0.
 
-The order in which contending ingresses are served after refusals is free.
-Two rules stay fixed. The flits of one ingress leave each egress in queue
-order, and each arbitration grants the highest requested urgency, then the
-oldest by the age matrix, among the requests that reach it in that cycle.
-Which ingresses request in a given cycle depends on their refusals and
-backoff.
+A request beyond the run therefore competes at level 0, because the flit it
+would send may be less urgent than ``urgency[i]``. A single stream to one
+egress needs an allowance of 4, since three of its grants are always unseen
+at full rate.
 
 Landing
 -------
@@ -270,8 +248,7 @@ slots are reserved (four in flight and the new grant). Depth 5 is therefore
 the least that sustains one flit per cycle, and of the 4 to 6 that the
 requirements accept, W = 4 leaves 5 and 6. Under a permutation each partition
 then grants its one source every cycle, and the switch moves eight flits per
-cycle. The same holds when every ingress changes egress on every flit (a
-rotating permutation), because each request stands for one flit.
+cycle.
 
 Egress send
 -----------
@@ -280,86 +257,85 @@ At each edge the egress register loads a flit when the credit counter held
 before the edge is above zero and a flit is available. It takes the oldest
 staging entry, or the landing flit when staging is empty, and ``egr_valid``
 is high for that one cycle. A landing flit that is not sent goes into
-staging. Staging is a FIFO and grants are issued one per cycle, so flits from
-one ingress leave each egress in queue order.
+staging. Staging is a FIFO, grants are issued one per cycle, and each
+ingress sends in queue order, so flits from one ingress leave each egress in
+queue order.
 
 Arbitration
 ===========
 
-Among the ingresses with ``req_valid`` set the arbiter picks the highest
-``req_urgency``, then the oldest by an 8x8 age matrix. The granted ingress
-becomes the youngest. After a core reset ingress 0 is the oldest and ingress 7
-the youngest. The arbiter takes one cycle, from the registered requests (E2)
-to the registered grant and the updated age matrix (E3). When the staging
-rule forbids a grant, nobody is granted and the matrix keeps its state.
-Requests are not held in the partition. An ingress learns of a refusal at the
-send edge of its request.
+Among the eligible ingresses the arbiter picks the highest level, then the
+oldest by an 8x8 age matrix. The granted ingress becomes the youngest at the
+grant edge. After a core reset ingress 0 is the oldest and ingress 7 the
+youngest. The arbiter takes one cycle, from the registered requests (E2) and
+the grant delay line to the registered grant and the updated age matrix
+(E3). When the staging rule forbids a grant, nobody is granted and the
+matrix keeps its state.
 
 Throughput under contention
 ===========================
 
-Requests are speculative, and a refused request costs its ingress the four
-cycles until the refusal is known, plus any backoff. Where ingresses contend
-for egresses the switch therefore runs below an ideal head-of-line switch,
-one that serves every egress whenever some queue head waits on it. In a
-fixed permutation, and in a rotating one in which the ingresses ask
-different egresses in every cycle, nobody is refused and the switch moves
-eight flits per cycle, which bench run test=workload checks.
+A grant that answers a speculative position before the head leaves is
+wasted, so where ingresses contend the switch still runs below an ideal
+head-of-line switch, one that serves every egress whenever some queue head
+waits on it. In a fixed permutation, and in a rotating one in which the
+ingresses ask different egresses in every cycle, no grant is wasted and the
+switch moves eight flits per cycle. After a collision the losers fall back
+behind their heads, as in a head-of-line switch, until the ingresses ask
+different egresses again, and the drawn hold-off keeps them from falling
+back in step.
 
-We measured the cases below in RTL simulation of the design at commit
-d8c25e6, with a directed bench written for the measurement. That bench is
-not the project's testbench and is not kept. Every ingress is backlogged
-unless the case says otherwise. For uniform random traffic the ideal figure
-is the saturation throughput of an eight-port head-of-line switch, about
-0.62 flits per egress and cycle.
+The figures below come from the reference model, which follows the RTL
+cycle by cycle, driven through the bench's own runs (``model/bench_runs.py``,
+record W3). Every ingress is backlogged unless the case says otherwise. For
+uniform random traffic the ideal figure is the saturation throughput of an
+eight-port head-of-line switch with one-cycle feedback, measured by the same
+script on the same traffic.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16
 
-   * - Case
-     - Measured (flits per cycle)
+   * - Case (bench seed 1)
+     - Flits per cycle
      - Ideal head-of-line switch
    * - Uniform random destinations
-     - 2.46
-     - about 4.9
+     - 3.08
+     - 4.94
    * - Rotating permutation, ingress i starting i cycles late, so that all
        ask one egress at once
-     - 3.81
+     - 8.0
      - 8.0
    * - Rotating permutation after a 4-cycle credit stall at one egress
-     - 3.77 (8.0 before the stall)
+     - 8.0
      - 8.0
    * - Two ingresses alternating over one shared egress (E0, E3, .. and
        E0, E4, ..)
      - 2.0
      - 2.0
    * - Ingresses 1 to 7 sending one flit in eight to a shared egress and the
-       rest to their own
-     - 6.75, settling at 7.0
+       rest to their own, worst of three trials
+     - 6.86
      - 7.0
    * - Hot spot, eight ingresses to one egress
      - 1.0
      - 1.0
    * - Single flits meeting at one egress
-     - 0.57
+     - 1.0
      - 1.0
 
-A single flit that is refused is requested again only when its refusal
-resolves, four edges later, and after its backoff. Eight single flits that
-reach egress 0 together in cycle 100 leave in cycles 107, 111, 112, 114,
-116, 118, 119 and 120, about 0.57 flits per cycle after the first. This row
-comes from the reference model's case incast_single_flits, whose cycles
-follow the RTL, and not from the measuring bench. A lone urgency-7 flit that meets an
-urgency-1 backlog at an egress draining one flit in four waits while 11.1
-urgency-1 flits pass on average and 27 at worst, because a staging slot frees
-once in four cycles and the urgent request reaches the arbiter in the cycle
-that finds one only by chance.
+Eight single flits that reach egress 0 together in cycle 100 leave in
+cycles 107 to 114, by age, because their allowances stay registered in the
+partition. A lone urgency-7 flit that meets an urgency-1 backlog at an
+egress draining one flit in four leaves within 29 cycles, because its
+allowance is present when a staging slot frees.
 
-The skewed and the stalled rotating permutations stay open. In both,
-several ingresses are refused at one egress in the same cycle, and the
-backoff breaks the phase lock that follows only in part. Bench run
-test=workload checks both against 7.9 flits per cycle and fails.
+The rotating figures depend on how fast the ingresses fall out of step, and
+that depends on the traffic's random urgencies and on the hold-off draws.
+Over bench seeds 1 to 16 the skewed and stalled rotating permutations reach
+7.9 in 14 seeds. Seed 3 gives 7.74 for the skewed case and seed 12 gives
+7.77 for the stalled one, because the ingresses take longer than the bench's
+300 warm-up cycles to settle. The bench runs seed 1.
 
 Urgency map, promotion and effective urgency
 ============================================
@@ -970,7 +946,7 @@ switch. The other two are cases of the reference model.
 Risks
 =====
 
-- Each partition's south edge takes 2,321 pins through the straps of a
+- Each partition's south edge takes 2,353 pins through the straps of a
   dense crossbar at 54%.
 - Every top hop crosses up to about 780 um in one cycle at SS with 5% OCV.
   One head bit missed by 5.9 ps in run T1, and a partition wider than
@@ -979,9 +955,10 @@ Risks
   count grows with them.
 - The one-cycle arbiter loop at SS leaves little room, with SLVT at most 35%
   of cells.
-- Contention after refusals holds the skewed and the stalled rotating
-  permutations below half their rate, and both stay open.
-- The top's synthesized netlist is above its cell limit, inside the
-  sign-off check's margin.
+- Speculative allowances waste grants where ingresses contend, so uniform
+  random traffic runs at about 3.1 flits per cycle against 4.9 for an
+  ideal head-of-line switch, and the rotating permutations settle to 8.0
+  only as fast as the hold-off draws separate the ingresses (14 of 16 bench
+  seeds within the bench's warm-up).
 - The SRAM view is typical-only and its power is an estimate, so the IR
   figures of the ingress rows are estimates too.

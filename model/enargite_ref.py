@@ -3,7 +3,7 @@ from dataclasses import dataclass
 
 PORTS = 8
 QUEUE_DEPTH = 64
-HISTORY = 4
+WINDOW = 4
 STAGE_DEPTH = 6
 CREDIT_START_DELAY = 32
 IDENTITY_MAP = 0xFAC688
@@ -34,10 +34,10 @@ class Entry:
 
 
 @dataclass
-class Request:
-    dest: int
-    urgency: int
-    live: bool = True
+class Allowance:
+    count: int                # flits bound for the egress among the allowed positions
+    urgency: int              # effective urgency of the first of them
+    run: int                  # later ones at that urgency, at most 3
 
 
 def map_entry(word, raw):
@@ -51,10 +51,11 @@ def threshold_list(word):
 class Ingress:
     def __init__(self, number):
         self.queue = deque()
-        self.history = [None] * HISTORY     # 0 is the request register, HISTORY-1 the oldest
-        self.recovering = False
+        self.depth = 0                      # allowed positions of the window
+        self.suspended = False
+        self.hold_off = 0                   # edges still held to the head's run
         self.lfsr = number + 1              # x^5 + x^3 + 1
-        self.backoff = 0                    # empty request slots still to leave
+        self.allow = [None] * PORTS         # request register (E1), one Allowance per egress
         self.grant = 0                      # grant register (E4), one bit per egress
         self.send = None                    # send register (E5)
         self.pending = QUEUE_DEPTH          # credits not yet returned
@@ -70,14 +71,19 @@ class Ingress:
     def effective(self, position):
         return max((entry.mapped for entry in list(self.queue)[position:]), default=0)
 
-    def in_run(self, position):
-        """Positions 1 to position all go to the head's egress."""
-        return all(entry.flit.dest == self.queue[0].flit.dest for entry in list(self.queue)[1:position + 1])
+    def head_run(self):
+        """Flits from the head onwards bound for the head's egress, within the window."""
+        run = 0
+        for entry in list(self.queue)[:WINDOW]:
+            if entry.flit.dest != self.queue[0].flit.dest:
+                break
+            run += 1
+        return run
 
 
 class Partition:
     def __init__(self):
-        self.request = [None] * PORTS       # registered request urgency (E2)
+        self.allow = [None] * PORTS         # registered allowance of each ingress (E2)
         self.older = [[row < column for column in range(PORTS)] for row in range(PORTS)]
         self.line = [None] * 4              # granted ingress, 0 is the grant register (E3)
         self.head = None                    # registered ingress head (E6)
@@ -127,7 +133,7 @@ class Switch:
         egress_credit = egress_credit or [False] * PORTS
         egress_pressure = egress_pressure or [0] * PORTS
 
-        requests = [ingress.history[0] for ingress in self.ingress]
+        requests = [ingress.allow for ingress in self.ingress]
         sends = [ingress.send for ingress in self.ingress]
         grants = [sum(1 << j for j in range(PORTS) if self.partition[j].line[0] == i) for i in range(PORTS)]
         port_pressure = [partition.pressure for partition in self.partition]
@@ -163,64 +169,66 @@ class Switch:
             blocked = max(entry.mapped for entry in list(queue)[1:]) if len(queue) >= 2 else None
             ingress.status = (queue[0].flit.dest, blocked)
 
-        # send or refusal of the oldest request
-        oldest = ingress.history[-1]
-        if ingress.grant:
-            assert oldest is not None and ingress.grant == 1 << oldest.dest, "grant without its request"
-        resolved = oldest is not None and oldest.live
-        sent = resolved and bool(ingress.grant)
-        refused = resolved and not ingress.grant
+        # send or waste
+        # Only the head can leave. A grant from any other egress, or a second
+        # grant in the same edge, is wasted and suspends the ingress.
         ingress.send = None
-        kept = 0
+        sent = bool(queue) and bool(ingress.grant >> queue[0].flit.dest & 1)
+        wasted = ingress.grant & ~((1 << queue[0].flit.dest) if sent else 0) != 0
         if sent:
             head = queue.popleft()
-            assert head.flit.dest == oldest.dest, "grant used by a flit of another egress"
             if max([head.mapped] + [entry.mapped for entry in queue]) > head.mapped:
                 self.promoted[i] += 1
             ingress.send = head
             ingress.pending += 1
-        elif refused:
-            # A newer request stays only while it and every live request older
-            # than it carry the refused request's egress and urgency.
-            keep = True
-            for request in reversed(ingress.history[:-1]):
-                if request is None or not request.live:
-                    continue
-                keep = keep and request.dest == oldest.dest and request.urgency == oldest.urgency
-                request.live = keep
-                kept += keep
+            ingress.depth = max(ingress.depth - 1, 0)
 
-        # recovery and backoff
-        gated = self._recovering(ingress, refused, sent)
-        ingress.recovering = gated
-        if refused:
-            assert ingress.backoff == 0, "refusal during a backoff"
-            pause = self._backoff_draw(ingress) if kept == 0 else 0
-            hold = pause > 0
-            ingress.backoff = max(pause - 1, 0)
-        else:
-            hold = ingress.backoff > 0
-            ingress.backoff = max(ingress.backoff - 1, 0)
+        # suspension and hold-off
+        ending = ingress.suspended and sent and not wasted
+        if wasted:
+            ingress.suspended = True
+        elif sent:
+            ingress.suspended = False
+        if ending:
+            ingress.hold_off = self._hold_off_draw(ingress)
         ingress.lfsr = (ingress.lfsr << 1 & 0x1F) | ((ingress.lfsr >> 4 ^ ingress.lfsr >> 2) & 1)
 
-        # next request, for the flit at position s
-        ingress.history = [None] + ingress.history[:-1]
-        position = sum(1 for request in ingress.history if request is not None and request.live)
-        accepted = None
+        # arriving flit
+        held = len(queue)
         if flit is not None:
             if ingress.outstanding() > 0:
-                accepted = Entry(flit, map_entry(self.maps[i], flit.urgency), self.cycle)
+                queue.append(Entry(flit, map_entry(self.maps[i], flit.urgency), self.cycle))
                 self.flits_in[i] += 1
             else:
                 self.errors.append((self.cycle, i, "flit with no credit outstanding"))
-        if not hold and position < len(queue):
-            if not gated or ingress.in_run(position):
-                ingress.history[0] = Request(queue[position].flit.dest, ingress.effective(position))
-        elif not hold and position == len(queue) and accepted is not None:
-            if not gated or (ingress.in_run(position) and accepted.flit.dest == queue[0].flit.dest):
-                ingress.history[0] = Request(accepted.flit.dest, accepted.mapped)
-        if accepted is not None:
-            queue.append(accepted)
+
+        # depth
+        window = min(WINDOW, len(queue))
+        if window == 0:
+            ingress.depth = 0
+        elif ingress.suspended or ingress.hold_off > 0:
+            ingress.depth = ingress.head_run()
+            if not ingress.suspended:
+                ingress.hold_off -= 1
+        else:
+            ingress.depth = 1 if ingress.depth == 0 else min(ingress.depth + 1, window)
+            ingress.depth = max(ingress.depth, ingress.head_run())
+
+        # allowance for each egress
+        # A held flit's effective urgency is taken over the flits held before
+        # the edge, and an arriving flit counts at its own mapped urgency.
+        allow = [None] * PORTS
+        for position in range(ingress.depth):
+            entry = queue[position]
+            level = entry.mapped if position >= held else max(e.mapped for e in list(queue)[position:held])
+            request = allow[entry.flit.dest]
+            if request is None:
+                allow[entry.flit.dest] = Allowance(1, level, 0)
+            else:
+                request.count += 1
+                if level == request.urgency:
+                    request.run = min(request.run + 1, 3)
+        ingress.allow = allow
 
         # grant register and credit return
         ingress.grant = grant
@@ -229,24 +237,27 @@ class Switch:
         if ingress.credit:
             ingress.pending -= 1
 
-    def _recovering(self, ingress, refused, sent):
-        return refused or (ingress.recovering and not sent)
-
-    def _backoff_draw(self, ingress):
-        return ingress.lfsr & 3
+    def _hold_off_draw(self, ingress):
+        return ingress.lfsr & 7
 
     def _partition_edge(self, j, requests, sends, credit_pulse, egress_pressure):
         partition = self.partition[j]
 
-        # arbitration on the registered requests
+        # arbitration on the registered allowances
+        # Grants of the last three edges are not yet in a registered allowance.
         winner = None
         # A grant that its ingress did not use is freed at its landing edge.
         in_flight = sum(granted is not None for granted in partition.line[:3]) + (partition.head is not None)
         if len(partition.staging) + in_flight + 1 <= self.stage_depth:
-            candidates = [i for i in range(PORTS) if partition.request[i] is not None]
-            if candidates:
-                top = max(partition.request[i] for i in candidates)
-                candidates = [i for i in candidates if partition.request[i] == top]
+            level = {}
+            for i in range(PORTS):
+                request = partition.allow[i]
+                unseen = sum(granted == i for granted in partition.line[:3])
+                if request is not None and request.count > unseen:
+                    level[i] = request.urgency if unseen <= request.run else 0
+            if level:
+                top = max(level.values())
+                candidates = [i for i in level if level[i] == top]
                 winner = next(i for i in candidates
                               if all(k == i or partition.older[i][k] for k in candidates))
 
@@ -294,9 +305,8 @@ class Switch:
         partition.returned = credit_pulse
         assert partition.credit <= QUEUE_DEPTH, "egress credit above the partner buffer"
 
-        # request registers (E2)
-        partition.request = [request.urgency if request is not None and request.dest == j else None
-                             for request in requests]
+        # allowance registers (E2)
+        partition.allow = [allow[j] for allow in requests]
 
 
 class RingNode:

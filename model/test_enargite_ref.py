@@ -106,7 +106,7 @@ def check_delivery(case, switch, sinks):
 @pytest.mark.parametrize("name", ["fixed_permutation", "rotating_permutation", "dr2_sparse_urgent",
                                   "dr4_urgency_inversion", "r2_2_urgent_every_100", "pressure_latency",
                                   "arbitration_order", "promotion", "incast_single_flits",
-                                  "urgent_head_after_refusal", "refused_run_kept"])
+                                  "urgent_head_loses_once", "run_behind_lost_head"])
 def test_case(name):
     case = load(name)
     switch, _, sinks, pressure = run_case(case)
@@ -116,43 +116,58 @@ def test_case(name):
         assert same(result[key], value), (key, result[key])
 
 
-# REFUSAL RULES
+# SPECULATION AND HOLD-OFF
 
-class WithoutBackoff(Switch):
-    def _backoff_draw(self, ingress):
+class WithoutHoldOff(Switch):
+    def _hold_off_draw(self, ingress):
         return 0
 
 
-class WithoutRecovery(Switch):
-    def _recovering(self, ingress, refused, sent):
-        return False
-
-
-class WithoutEither(WithoutBackoff):
-    def _recovering(self, ingress, refused, sent):
-        return False
-
-
-def alternating_flits_delivered(switch, count):
+def shared_alternating_rate(switch, cycles=1200, warm=300):
     switch.configure()
     sources = [Source() for _ in range(PORTS)]
     sinks = [Sink() for _ in range(PORTS)]
-    for i in range(2):
-        sources[i].flits.extend((100, Flit(n % 2, 3, tag=i << 16 | n)) for n in range(count))
-    simulate(switch, sources, sinks, 400)
-    return sum(len(sink.received) for sink in sinks)
+    for i, other in ((1, 3), (6, 4)):
+        sources[i].flits.extend((100, Flit(0 if n % 2 == 0 else other, 3, tag=i << 16 | n)) for n in range(2000))
+    simulate(switch, sources, sinks, cycles)
+    return sum(1 for sink in sinks for cycle, _ in sink.received if cycle >= warm) / (cycles - warm)
 
 
-def test_recovery_keeps_progress_without_backoff():
-    assert alternating_flits_delivered(Switch(), 5) == 10
-    assert alternating_flits_delivered(WithoutBackoff(), 5) == 10
-    assert alternating_flits_delivered(WithoutRecovery(), 5) == 10
-    assert alternating_flits_delivered(WithoutEither(), 4) == 8
-    # With neither rule the two ingresses void each other's grants for good.
-    assert alternating_flits_delivered(WithoutEither(), 5) == 2
+def test_hold_off_breaks_the_refill_parity():
+    # A suspended ingress refills its allowance in four edges, an even count,
+    # so without the draw both ingresses resume on the same parity and lock.
+    assert shared_alternating_rate(Switch()) > 1.9
+    assert shared_alternating_rate(WithoutHoldOff()) < 1.5
 
 
-def test_backoff_lfsr():
+class SuspensionTrace(Switch):
+    def _ingress_edge(self, i, flit, grant, port_pressure):
+        super()._ingress_edge(i, flit, grant, port_pressure)
+        if i == 0:
+            self.trace.append(self.ingress[0].suspended)
+
+    def reset(self):
+        super().reset()
+        self.trace = []
+
+
+def test_wasted_grant_suspends_until_the_head_leaves():
+    switch = SuspensionTrace()
+    switch.configure()
+    sources = [Source() for _ in range(PORTS)]
+    sinks = [Sink() for _ in range(PORTS)]
+    # Ingress 1 keeps egress 0 busy at a higher urgency, so ingress 0's
+    # speculative flit for egress 1 is granted before its head.
+    sources[1].flits.extend((100, Flit(0, 7, tag=1 << 16 | n)) for n in range(40))
+    sources[0].flits.extend([(110, Flit(0, 1, tag=0)), (110, Flit(1, 1, tag=1))])
+    simulate(switch, sources, sinks, 300)
+    assert any(switch.trace)
+    assert not switch.trace[-1]
+    assert [entry.flit.tag for _, entry in sinks[1].received] == [1]
+    assert [entry.flit.tag for _, entry in sinks[0].received][-1] == 0
+
+
+def test_hold_off_lfsr():
     switch = Switch()
     assert [ingress.lfsr for ingress in switch.ingress] == list(range(1, PORTS + 1))
     states = []
