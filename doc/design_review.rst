@@ -129,4 +129,4 @@ runs table.
    "M-3", "An urgency-6 head refused at egress 0 is carried by the kept urgency-1 requests behind
    it, and an urgency-4 stream wins every cycle for as long as it lasts.", "serious", "The prefix
    rule keeps a newer request only at the refused request's egress and urgency.", "reference
-   model case urgent_head_after_refusal, test=congestion"
+   model case urgent_head_loses_once, test=congestion"

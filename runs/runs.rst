@@ -27,3 +27,4 @@ cells, with the partitions as blocks.
    "P3", "9c54101", "output_port", "sign-off", "+29.8", "0", "+10.1", "0", "0", "12,256 cells, 53.96%, OPEN"
    "T3b", "f639915", "enargite_switch", "sign-off", "+16.8", "0", "+12.0", "", "0", "123,057 cells, OPEN, 1.466% drop"
    "W2", "5fbc947", "enargite_switch", "model experiment", "", "", "", "", "", "backoff draws cannot fix the rotating cases"
+   "W3", "6132f3a", "enargite_switch", "model experiment", "", "", "", "", "", "new request protocol: every bench figure met at seed 1"
