@@ -13,7 +13,7 @@ module enargite_tb;
   localparam int RELEASE_EDGES = 4;            // two synchronizer flops and two plain flops
   localparam int ZERO_LOAD_LIMIT = 8;
   localparam int PRESSURE_LIMIT = 5;
-  localparam int SLACK_TURN = 8;               // slots a refused ingress may miss, see check_classes
+  localparam int SLACK_TURN = 8;               // slots an ingress may miss, see check_classes
   localparam int URGENT_WAIT_LIMIT = 64;
   localparam int READY_SLACK = 4;              // credits after the start delay with the ring in reset
   localparam int ERROR_LIMIT = 40;
@@ -813,11 +813,11 @@ module enargite_tb;
     endfunction
 
     // ARBITRATION REFERENCE
-    // After a refusal an ingress backs off, so the order among contenders is free and urgency is compared
-    // with a slack. A refused request resolves 4 edges after it was loaded and up to 3 empty slots follow, so
-    // an ingress that stops losing is back within SLACK_TURN slots. Less urgent flits may take such slots when
-    // the contest opens and when each more urgent class runs out. Two ingresses of one urgency refuse each
-    // other all along, so each class must come from one ingress.
+    // Allowances stay registered in the partition, but an ingress's next flit is eligible only once its
+    // allowance shows it, up to three edges after a grant, and a wasted grant holds the allowance to the
+    // head's run for up to 7 more edges. So less urgent flits may take a few slots when the contest opens and
+    // when each more urgent class runs out, and urgency is compared with a slack of SLACK_TURN slots per
+    // more urgent class. Each class must come from one ingress.
     static function automatic void check_classes(int ingress [$], int level [$], string label);
       int levels [$];
       int owner [8] = '{default: -1};
@@ -1152,8 +1152,7 @@ module enargite_tb;
       blocked_contest(3, 7, "stalled mixed queue");
 
       // A lone urgent flit meets an urgency-1 backlog at an egress that drains one flit in four. A slot frees
-      // once in four cycles, and each refused attempt takes at most 8 cycles with the backoff, so 64 cycles
-      // give it eight attempts at a pseudo-random phase.
+      // once in four cycles, and the flit must leave within 64 cycles of reaching the ingress.
       for (int trial = 0; trial < 8; trial++) begin
         longint arrival;
         settle();
@@ -1369,7 +1368,7 @@ module enargite_tb;
       drain_flits();
       log_on[2] = 1'b0;
 
-      // the urgency-7 stream refused both, so its end opens the contest; ingress 3 holds urgency 6 throughout
+      // the urgency-7 stream beat both, so its end opens the contest; ingress 3 holds urgency 6 throughout
       begin
         int order [$];
         int level [$];
