@@ -6,14 +6,15 @@ The plan was reviewed before design work by readers who had no part in it
 and had only the requirements and the plan. The first review made three
 independent readings, one for ordinary operation, one for limits, errors and
 mode changes, and one for the budgets. The second review read the plan again
-after the first review's fixes, and the third read the amended request
-protocol. Each reading worked concrete cases through the plan step by step,
+after the first review's fixes, the third read the amended request
+protocol, and the fourth read the redesign of the request protocol into
+allowances held in the partition (record W3). Each reading worked concrete cases through the plan step by step,
 recomputed its budgets, and kept only the faults it could show with a
 failing case. A finding that two readings reported is listed once. The plan
 was fixed after each review, and the specification holds the fixes.
 
-Rows carry the review's prefix, DR for the first, R2 for the second and R3
-for the third. Rows M come from the model check of the protocol and from the
+Rows carry the review's prefix, DR for the first, R2 for the second, R3
+for the third and R4 for the fourth. Rows M come from the model check of the protocol and from the
 reference model written beside it. A serious finding breaks a target or a
 rule of the requirements, and a minor one misses no target. A bench run is
 named by its plusarg (test=NAME), and a run of the flow by its ID in the
@@ -130,3 +131,38 @@ runs table.
    it, and an urgency-4 stream wins every cycle for as long as it lasts.", "serious", "The prefix
    rule keeps a newer request only at the refused request's egress and urgency.", "reference
    model case urgent_head_loses_once, test=congestion"
+   "R4-1", "The protocol models still checked the replaced protocol, so nothing model-checked
+   allowances, suspension, hold-off or the unseen count.", "serious", "Both models rewritten for
+   allowances before the RTL, with every hold-off draw chosen freely.", "make model"
+   "R4-2", "Per-egress urgency and run make the request wires 512 instead of 88, so the spine
+   carries 3,371 wires and needs about 11 um more height.", "moderate", "The top's floorplan
+   sizes the spine from the partition nets it finds, so the outline grows with them. The longer
+   hop is timed in the next layout.", "T4, flat timing"
+   "R4-3", "The one-cycle arbiter loop now runs from the grant register through the unseen count
+   and the compares.", "moderate", "Eligibility and level are formed for both values of the grant
+   register's bit, so one 2:1 select per ingress stays in the loop, and a slot freed by an unused
+   grant is free only from the next arbitration.", "T4 timing, sign-off timing"
+   "R4-4", "Read as 'a send lowers D and a new head starts at 1', the depth rule allows only the
+   head after each send, and the aligned rotating permutation falls to 4.56 flits per
+   cycle.", "moderate", "The plan gives D as one rule: D' is D less one on a send, then 1 if D'
+   is 0, else min(D' + 1, N), never below the head group.", "test=workload, reference model"
+   "R4-5", "Ingress 0's stream steps down from urgency 6 to 5 while ingress 1 streams at 3. The
+   urgency-5 flits beyond the run compete at level 0, and ingress 1 takes three grants
+   meanwhile.", "minor", "Accepted and stated in the plan as a bounded inversion of at most three
+   grants. Closing it would take 192 more spine wires.", "model test
+   test_downward_urgency_step_lets_at_most_three_grants_pass"
+   "R4-6", "The plan said effective urgency never rises with position, but an arriving flit can be
+   more urgent than the held one ahead of it, and a maximum over the allowed flits would carry a
+   less urgent flit at level 7.", "minor", "The plan states the exception. Urgency is the first
+   flit's, and the run counts equal urgencies only.", "model test
+   test_arriving_flit_above_the_held_ones_ends_the_run"
+   "R4-7", "Units, the risks, the contention table and the incast finding still described the
+   replaced protocol.", "minor", "Rewritten with the figures of record W3.", "model case
+   incast_single_flits"
+   "R4-8", "The seeds of ingresses 0, 1 and 3 lie one step apart on the LFSR's cycle, so two of
+   them suspended together one edge apart draw the same hold-off.", "minor", "The draw XORs the
+   ingress number into the LFSR's low three bits.", "model test
+   test_hold_off_breaks_the_refill_parity, record W3"
+   "R4-9", "The LFSR form, the moment of the draw, hold-off counting, a waste during a hold-off and
+   the reset values of D, suspension and hold-off were not stated.", "minor", "All stated in the
+   plan's section Depth and speculation.", "reference model, bench"

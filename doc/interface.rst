@@ -349,7 +349,7 @@ Concurrent requests
    * - A grant from an egress that is not the head's
      - Wasted. Nothing is sent, the partition sees ``head_valid[i]`` low
        three edges after the grant and frees the reserved slot, and the
-       ingress allows only its head's run until the head is sent, then for
+       ingress allows only its head group until the head is sent, then for
        0 to 7 more edges drawn from its LFSR.
    * - Grants from two partitions to two ingresses in one cycle
      - Independent. Each ingress sends on its own head bus.

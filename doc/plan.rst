@@ -160,32 +160,44 @@ allowed. At each edge the ingress drives, for each egress d:
 A held flit's effective urgency is taken over the flits held before the
 edge. A flit arriving at that edge is counted at its own mapped urgency, so
 a flit that enters an empty queue is allowed at E1, as before. An egress
-with no allowed flit gets 0 on all three. Effective urgency never rises with
-position, so a grant never sends a flit less urgent than ``urgency[d]``
-while the flits it answers stay within the run.
+with no allowed flit gets 0 on all three. Among held flits effective urgency
+never rises with position. Only the arriving flit can be more urgent than
+the held flits ahead of it, for that one edge, and ``run[d]`` counts equal
+urgencies only, so it ends there. A grant therefore never sends a flit less
+urgent than ``urgency[d]`` while the flits it answers stay within
+``run[d]``.
 
 Depth and speculation
 ---------------------
 
-Positions beyond the head's run are allowed speculatively, because their
-grants may come before the head's and can then not be used. D follows these
-rules at each edge, after the send:
+Positions beyond the head group (the flits from the head onwards bound for
+the head's egress without a break) are allowed speculatively, because their
+grants may come before the head's and can then not be used. With G the
+size of the head group and N the number of flits held, both after the edge
+and both capped at 4, D follows these rules at each edge:
 
-- A send lowers D by one.
-- While the ingress is suspended, or holds off, D is the head's run (the
-  flits from the head onwards bound for the head's egress without a break,
-  at most the window).
-- Otherwise D grows by one position per edge, from 1 for a new head, up to
-  the window, and never below the head's run.
+- With no flit held, D is 0.
+- While the ingress is suspended or holds off, D is G.
+- Otherwise, with D' = D minus one if the edge sends the head, D becomes 1
+  if D' is 0, else min(D' + 1, N), and never less than G.
+
+So a speculating ingress allows one more position per edge, and a send
+keeps D where it was.
 
 A grant that the ingress cannot use suspends it. The suspension ends at the
 edge that sends the head. At that edge the ingress loads a hold-off count
-from the low three bits of its 5-bit LFSR (x^5 + x^3 + 1, seeded with the
-ingress number + 1 at core reset, advanced at every edge), and stays on the
-head's run for that many edges, 0 to 7, before it speculates again. The
-draw keeps ingresses that were suspended together from widening in step. A
-grant that is wasted in the edge that sends the head wins, and the
-suspension goes on.
+h from the low three bits of its LFSR, XORed with the ingress number, and
+then keeps D at G for h edges, that edge included, before it speculates
+again. A draw of 0 lets it speculate at once. The LFSR is 5 bits,
+``s <= {s[3:0], s[4] ^ s[2]}`` (x^5 + x^3 + 1), seeded with the ingress
+number + 1 at core reset and advanced at every working edge. The draw uses
+its state before that edge's advance. The seeds of ingresses 0, 1 and 3 lie
+one step apart on its cycle, and the XOR keeps such neighbours from drawing
+alike. The draw keeps ingresses that were suspended together from widening
+in step. A grant that is wasted in the edge that sends the head wins, and
+the suspension goes on. A waste during a hold-off suspends the ingress, and
+the count drawn at the end of that suspension replaces the one left. A core
+reset clears D, the suspension and the hold-off count.
 
 Grants and sends
 ----------------
@@ -216,9 +228,14 @@ ingress i (0 to 3):
 - its level is ``urgency[i]`` when ``unseen[i] <= run[i]``, else 0.
 
 A request beyond the run therefore competes at level 0, because the flit it
-would send may be less urgent than ``urgency[i]``. A single stream to one
-egress needs an allowance of 4, since three of its grants are always unseen
-at full rate.
+would send may be less urgent than ``urgency[i]``, and it ties with an
+urgency-0 request, which age then decides. Where an ingress's stream steps
+down in urgency, its next flit competes at level 0 until the allowance shows
+it first, and a less urgent stream can take up to three grants meanwhile.
+We accept that bounded inversion. Carrying the urgency of the last allowed
+flit as well would close it for 192 more spine wires. A single stream to
+one egress needs an allowance of 4, since three of its grants are always
+unseen at full rate.
 
 Landing
 -------
@@ -270,7 +287,16 @@ grant edge. After a core reset ingress 0 is the oldest and ingress 7 the
 youngest. The arbiter takes one cycle, from the registered requests (E2) and
 the grant delay line to the registered grant and the updated age matrix
 (E3). When the staging rule forbids a grant, nobody is granted and the
-matrix keeps its state.
+matrix keeps its state. A grant that is later wasted still made its ingress
+the youngest.
+
+The loop runs from the grant register back to itself through ``unseen``.
+The grant delay stages and the registered allowances do not depend on the
+last grant, so eligibility and level are formed for both values of the
+grant register's bit, and only a 2:1 select per ingress is in the loop. The
+staging space counts the grant register the same way. A slot freed by a
+grant that sent nothing is free from the arbitration after its landing
+edge, so ``head_valid`` stays out of the loop.
 
 Throughput under contention
 ===========================
@@ -300,7 +326,7 @@ script on the same traffic.
      - Flits per cycle
      - Ideal head-of-line switch
    * - Uniform random destinations
-     - 3.08
+     - 3.03
      - 4.94
    * - Rotating permutation, ingress i starting i cycles late, so that all
        ask one egress at once
@@ -315,7 +341,7 @@ script on the same traffic.
      - 2.0
    * - Ingresses 1 to 7 sending one flit in eight to a shared egress and the
        rest to their own, worst of three trials
-     - 6.86
+     - 6.80
      - 7.0
    * - Hot spot, eight ingresses to one egress
      - 1.0
@@ -333,9 +359,9 @@ allowance is present when a staging slot frees.
 The rotating figures depend on how fast the ingresses fall out of step, and
 that depends on the traffic's random urgencies and on the hold-off draws.
 Over bench seeds 1 to 16 the skewed and stalled rotating permutations reach
-7.9 in 14 seeds. Seed 3 gives 7.74 for the skewed case and seed 12 gives
-7.77 for the stalled one, because the ingresses take longer than the bench's
-300 warm-up cycles to settle. The bench runs seed 1.
+7.9 in 15 seeds. Seed 10 gives 7.70 for the skewed case, because the
+ingresses take longer than the bench's 300 warm-up cycles to settle. The
+bench runs seed 1.
 
 Urgency map, promotion and effective urgency
 ============================================
@@ -956,9 +982,9 @@ Risks
 - The one-cycle arbiter loop at SS leaves little room, with SLVT at most 35%
   of cells.
 - Speculative allowances waste grants where ingresses contend, so uniform
-  random traffic runs at about 3.1 flits per cycle against 4.9 for an
+  random traffic runs at about 3.0 flits per cycle against 4.9 for an
   ideal head-of-line switch, and the rotating permutations settle to 8.0
-  only as fast as the hold-off draws separate the ingresses (14 of 16 bench
+  only as fast as the hold-off draws separate the ingresses (15 of 16 bench
   seeds within the bench's warm-up).
 - The SRAM view is typical-only and its power is an estimate, so the IR
   figures of the ingress rows are estimates too.

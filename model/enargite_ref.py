@@ -71,7 +71,7 @@ class Ingress:
     def effective(self, position):
         return max((entry.mapped for entry in list(self.queue)[position:]), default=0)
 
-    def head_run(self):
+    def head_group(self):
         """Flits from the head onwards bound for the head's egress, within the window."""
         run = 0
         for entry in list(self.queue)[:WINDOW]:
@@ -207,12 +207,12 @@ class Switch:
         if window == 0:
             ingress.depth = 0
         elif ingress.suspended or ingress.hold_off > 0:
-            ingress.depth = ingress.head_run()
+            ingress.depth = ingress.head_group()
             if not ingress.suspended:
                 ingress.hold_off -= 1
         else:
             ingress.depth = 1 if ingress.depth == 0 else min(ingress.depth + 1, window)
-            ingress.depth = max(ingress.depth, ingress.head_run())
+            ingress.depth = max(ingress.depth, ingress.head_group())
 
         # allowance for each egress
         # A held flit's effective urgency is taken over the flits held before
@@ -238,7 +238,9 @@ class Switch:
             ingress.pending -= 1
 
     def _hold_off_draw(self, ingress):
-        return ingress.lfsr & 7
+        # The seeds of ingresses 0, 1 and 3 lie one step apart on the LFSR's
+        # cycle, so the ingress number is mixed in to part such neighbours.
+        return (ingress.lfsr ^ self.ingress.index(ingress)) & 7
 
     def _partition_edge(self, j, requests, sends, credit_pulse, egress_pressure):
         partition = self.partition[j]

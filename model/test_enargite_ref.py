@@ -310,3 +310,45 @@ def test_counter_snapshot():
     assert ring.read(0x13) == 5 and ring.read(0x26) == 5 and ring.read(0x2E) > 0
     switch.reset()
     assert ring.read(0x13) == 0
+
+
+# REVIEW CASES
+
+def test_downward_urgency_step_lets_at_most_three_grants_pass():
+    switch = Switch()
+    switch.configure()
+    sources = [Source() for _ in range(PORTS)]
+    sinks = [Sink() for _ in range(PORTS)]
+    sources[1].flits.extend((100, Flit(0, 3, tag=1 << 16 | n)) for n in range(200))
+    sources[0].flits.extend([(120, Flit(0, 6, tag=0))] + [(120, Flit(0, 5, tag=n)) for n in range(1, 40)])
+    simulate(switch, sources, sinks, 400)
+    order = [entry.flit.tag >> 16 for _, entry in sinks[0].received]
+    first = order.index(0)
+    between = order[first + 1:order.index(0, first + 1)]
+    assert 0 < len(between) <= 3
+
+
+class AllowanceTrace(Switch):
+    def reset(self):
+        super().reset()
+        self.trace = []
+
+    def _ingress_edge(self, i, flit, grant, port_pressure):
+        super()._ingress_edge(i, flit, grant, port_pressure)
+        if i == 0:
+            self.trace.append(self.ingress[0].allow[0])
+
+
+def test_arriving_flit_above_the_held_ones_ends_the_run():
+    switch = AllowanceTrace()
+    switch.configure()
+    sources = [Source() for _ in range(PORTS)]
+    sinks = [Sink() for _ in range(PORTS)]
+    # Egress 0 is kept full by ingress 1, so ingress 0's urgency-1 flit is
+    # still held when its urgency-7 follower arrives.
+    sources[1].flits.extend((100, Flit(0, 6, tag=1 << 16 | n)) for n in range(60))
+    sources[0].flits.extend([(110, Flit(0, 1, tag=0)), (111, Flit(0, 7, tag=1))])
+    simulate(switch, sources, sinks, 300)
+    seen = [allow for allow in switch.trace if allow is not None and allow.count == 2]
+    assert (seen[0].urgency, seen[0].run) == (1, 0)
+    assert (seen[1].urgency, seen[1].run) == (7, 1)

@@ -72,8 +72,8 @@ Reference model through ``model/bench_runs.py`` at bench seed 1. The
    "alternating", "one ingress alternating", ">= 0.99", "1.0", "1.0"
    "alternating", "shared alternating", ">= 1.5", "2.0", "2.0"
    "alternating", "eight alternating", ">= 7.9", "8.0", "8.0"
-   "destinations", "one in eight, worst of 3", ">= 6.5", "**5.709**", "6.8575"
-   "destinations", "uniform random", "", "2.432", "3.075"
+   "destinations", "one in eight, worst of 3", ">= 6.5", "**5.709**", "6.803"
+   "destinations", "uniform random", "", "2.432", "3.033"
    "destinations", "ideal head-of-line, same traffic", "", "4.943", "4.943"
    "pressure", "pressure latency", "<= 5", "4", "4"
    "every run", "zero-load latency", "<= 8", "7", "7"
@@ -84,19 +84,23 @@ before and after.
 Seeds
 =====
 
-Over bench seeds 1 to 16 the new protocol misses in two: seed 3 gives 7.7375
-for the skewed rotating permutation and seed 12 gives 7.765 for the stalled
-one, against 7.9. In both the ingresses settle into distinct phases later
-than the bench's 300 warm-up cycles, because how fast they part depends on
-the hold-off draws and on the random urgencies of the traffic. One flit in
-eight ranges from 6.511 to 7.0 and uniform random from 2.98 to 3.12. The
-bench runs seed 1, which passes every threshold. The other seeds were run
-only in the model.
+The design review of the change found that the seeds of ingresses 0, 1 and
+3 lie one step apart on the LFSR's cycle, so two of them suspended together
+one edge apart drew the same hold-off. The draw now XORs the ingress number
+into the LFSR's low bits. Over bench seeds 1 to 16 the draw of the LFSR
+alone missed in seeds 3 (skewed rotating 7.7375) and 12 (stalled rotating
+7.765), and the draw with the XOR misses in seed 10 (skewed rotating
+7.6965), against 7.9. In these the ingresses settle into distinct phases
+later than the bench's 300 warm-up cycles, because how fast they part
+depends on the hold-off draws and on the random urgencies of the traffic.
+One flit in eight ranges from 6.712 to 7.0 and uniform random from 3.01 to
+3.07. The bench runs seed 1, which passes every threshold. The other seeds
+were run only in the model.
 
 What is not met
 ===============
 
-- Uniform random traffic carries 3.08 flits per cycle against 4.94 for an
+- Uniform random traffic carries 3.03 flits per cycle against 4.94 for an
   ideal head-of-line switch. Speculative grants are wasted where ingresses
   contend (about 3,300 wasted grants in the destinations run). The
   requirements set no figure for it.
