@@ -192,22 +192,7 @@ include flow/enargite_switch/flat.mk
 include flow/enargite_switch/ir.mk
 
 # HAND-OFF
-# What chip integration takes of each level, gathered in one folder: GDS,
-# LEF, the timing views of SS, TT and FF, the final netlist, its SPEF and the
-# constraints of both modes.
-HANDOFF := build/handoff
-
-.PHONY: handoff
-handoff: $(OP_GDS) $(OP)/views/output_port.lef $(SW_GDS) $(SW)/views/enargite_switch.lef
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/output_port $(HANDOFF)/enargite_switch
-	@cp $(OP_GDS) $(OP)/views/output_port.lef $(OP)/views/output_port.v $(OP)/views/output_port.spef \
-	  $(OP)/views/output_port_ss.lib $(OP)/views/output_port_tt.lib $(OP)/views/output_port_ff.lib $(HANDOFF)/output_port/
-	@cp $(OP_FUNC_SDC) $(HANDOFF)/output_port/func.sdc && cp $(OP_SHIFT_SDC) $(HANDOFF)/output_port/shift.sdc
-	@cp $(SW_GDS) $(SW)/views/enargite_switch.lef $(SW)/enargite_switch.v $(SW)/enargite_switch.spef \
-	  $(SW)/views/enargite_switch_ss.lib $(SW)/views/enargite_switch_tt.lib $(SW)/views/enargite_switch_ff.lib \
-	  $(HANDOFF)/enargite_switch/
-	@cp $(SW_FUNC_SDC) $(HANDOFF)/enargite_switch/func.sdc && cp $(SW_SHIFT_SDC) $(HANDOFF)/enargite_switch/shift.sdc
-	@cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MD5SUMS && ls -l */ | grep -v '^total'
+include flow/handoff.mk
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels from their sources to GDS, the whole sign-off run of each with

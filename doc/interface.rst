@@ -51,7 +51,7 @@ Port                  Dir  Width  Clock  Budget, max / min    Edge
 The resets assert asynchronously in ``func`` mode, and their paths into the
 synchronizers are bounded to 937.5 ps. In ``shift`` mode (``test_mode`` = 1)
 they act directly as synchronous resets, and every port has a 4 ns budget.
-In ``func`` mode the scan ports are held constant and carry 250 ps. Scan bits
+In ``func`` mode the scan ports are held constant and carry 100 ps. Scan bits
 4p+c connect to chain c of ``u_portP``, bits 32 to 46 are the top's core
 chains and bit 47 is the ring chain.
 
