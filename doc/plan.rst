@@ -218,8 +218,8 @@ their grants sends. The ingress never sends a flit out of queue order.
 Partition request state
 -----------------------
 
-Each partition registers ``allow``, ``urgency`` and ``run`` of every ingress
-at every edge (E2). Grants made at the last three edges (the grant register
+Each partition takes ``allow``, ``urgency`` and ``run`` of every ingress at
+every edge (E2). Grants made at the last three edges (the grant register
 and the two stages of the grant delay line behind it) are not yet reflected
 in a registered allowance. With ``unseen[i]`` the number of those grants to
 ingress i (0 to 3):
@@ -291,9 +291,12 @@ matrix keeps its state. A grant that is later wasted still made its ingress
 the youngest.
 
 The loop runs from the grant register back to itself through ``unseen``.
-The grant delay stages and the registered allowances do not depend on the
-last grant, so eligibility and level are formed for both values of the
-grant register's bit, and only a 2:1 select per ingress is in the loop. The
+At the edge that takes an allowance, two of the three grants that count as
+unseen in the next cycle are already known, since they are the grant
+register and the first delay stage before that edge. So the partition
+registers, for each ingress, eligibility and level for both values of the
+grant register's bit that this edge loads, and only a 2:1 select per ingress
+is in the loop. The
 staging space counts the grant register the same way. A slot freed by a
 grant that sent nothing is free from the arbitration after its landing
 edge, so ``head_valid`` stays out of the loop.

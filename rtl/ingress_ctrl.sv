@@ -1,6 +1,6 @@
-// Ingress controller that queues the flits of one link and requests their egress.
+// Ingress controller that queues the flits of one link and offers them to the egresses.
 module ingress_ctrl #(
-  parameter int INGRESS = 0                 // ingress number, seeds the backoff
+  parameter int INGRESS = 0                 // ingress number, seeds the hold-off draw
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -12,8 +12,9 @@ module ingress_ctrl #(
   input  logic         config_load,         // take transfer_map at this edge
   input  logic [23:0]  transfer_map,        // ring domain, held during the transfer
   input  logic         config_ready,
-  output logic [7:0]   req_valid,           // one bit per partition
-  output logic [2:0]   req_urgency,
+  output logic [23:0]  req_allow,           // egress d at 3d+2:3d
+  output logic [23:0]  req_urgency,         // egress d at 3d+2:3d
+  output logic [15:0]  req_run,             // egress d at 2d+1:2d
   input  logic [7:0]   grant,               // one bit per partition
   output logic [7:0]   head_valid,          // one bit per partition
   output logic [283:0] head_flit,
@@ -112,50 +113,6 @@ module ingress_ctrl #(
       at_end[p] = queue_count == 7'(p);
     end
   end
-
-  // GRANT REGISTER
-  logic [7:0] granted;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      granted <= '0;
-    end else begin
-      granted <= grant;
-    end
-  end
-
-  // RESOLUTION
-  // Entry 3 was requested four edges ago and meets its grant now. After a
-  // refusal an entry stays only while it and every valid entry ahead of it
-  // match the refused entry in egress and urgency, because each now stands
-  // one position earlier, for a flit that may be more urgent than its request.
-  logic [3:0]      history_valid;         // entry 0 is the request register
-  logic [3:0][2:0] history_dest;
-  logic [3:0][2:0] history_level;
-  logic            hit;
-  logic            refused;
-  logic [2:0]      same_request;
-  logic [2:0]      refuse_keep;
-  logic [2:0]      keep;
-  logic [2:0]      valid_count;
-  logic [2:0]      refuse_count;
-
-  assign hit = granted[history_dest[3]];
-  assign send = history_valid[3] & hit;
-  assign refused = history_valid[3] & ~hit;
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      same_request[k] = (history_dest[k] == history_dest[3]) & (history_level[k] == history_level[3]);
-    end
-  end
-
-  assign refuse_keep[2] = history_valid[2] & same_request[2];
-  assign refuse_keep[1] = history_valid[1] & same_request[1] & (~history_valid[2] | same_request[2]);
-  assign refuse_keep[0] = history_valid[0] & same_request[0] & (~history_valid[1] | same_request[1]) & (~history_valid[2] | same_request[2]);
-  assign keep = refused ? refuse_keep : history_valid[2:0];
-  assign valid_count = 3'(history_valid[0]) + 3'(history_valid[1]) + 3'(history_valid[2]);
-  assign refuse_count = 3'(refuse_keep[0]) + 3'(refuse_keep[1]) + 3'(refuse_keep[2]);
 
   // WINDOW
   // Positions 0 to 4. Entries at or beyond queue_count are stale.
@@ -281,121 +238,186 @@ module ingress_ctrl #(
     end
   end
 
-  // RECOVERY AND BACKOFF
-  // A refused ingress asks only for the head's run to one egress until the
-  // head leaves, so every grant it wins meanwhile sends a flit. A refusal that
-  // keeps no newer entry also delays the next request by 0 to 3 slots, drawn
-  // from the LFSR, so that ingresses refused together fall out of step. With
-  // entries kept the run goes on asking every cycle, and a pause would only
-  // leave the egress idle.
-  logic       recovering;
+  // GRANT REGISTER
+  logic [7:0] granted;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      granted <= '0;
+    end else begin
+      granted <= grant;
+    end
+  end
+
+  // SEND AND WASTE
+  // Only the grant of the head's egress sends. Every other grant bit is
+  // wasted, because flits leave in queue order.
+  logic [7:0] head_grant;
+  logic       waste;
+
+  assign head_grant = held[0] ? 8'd1 << window_dest[0] : 8'd0;
+  assign send = |(granted & head_grant);
+  assign waste = |(granted & ~head_grant);
+
+  // POSITIONS AFTER THE SEND
+  // Positions 0 to 3 of the held flits once the head has left, with their
+  // effective urgency over the flits held before the edge.
+  logic [3:0]      stay;                  // thermometer, position p is held
+  logic [3:0][2:0] stay_dest;
+  logic [3:0][2:0] stay_level;
+  logic [3:0]      stay_run;              // thermometer, positions on the head's egress without a break
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      stay[p] = send ? held[p+1] : held[p];
+      stay_dest[p] = send ? window_dest[p+1] : window_dest[p];
+      stay_level[p] = send ? effective[p+1] : effective[p];
+    end
+    stay_run[0] = stay[0];
+    for (int p = 1; p < 4; p++) begin
+      stay_run[p] = stay_run[p-1] & stay[p] & (stay_dest[p] == stay_dest[0]);
+    end
+  end
+
+  // SUSPENSION AND HOLD-OFF
+  // A waste suspends the ingress until its head is sent. It then stays on the
+  // head group for 0 to 7 more edges, drawn from the LFSR, so that ingresses
+  // suspended together do not widen in step. The seeds of ingresses 0, 1 and
+  // 3 are one step apart on the LFSR's cycle, so the ingress number is mixed
+  // into the draw.
+  logic       suspended;
+  logic       suspend_next;
+  logic       resume;
   logic [4:0] lfsr;                       // x^5 + x^3 + 1
-  logic [1:0] backoff;                    // empty slots still to leave
-  logic       hold;
+  logic [2:0] hold_off;                   // edges left on the head group
+  logic [2:0] hold_start;
+  logic       holding;
+  logic       occupied_next;
 
-  assign hold = refused ? (refuse_count == 3'd0) & (lfsr[1:0] != 2'd0) : (backoff != 2'd0);
+  assign suspend_next = waste | (suspended & ~send);
+  assign resume = suspended & send & ~waste;
+  assign hold_start = resume ? lfsr[2:0] ^ 3'(INGRESS) : hold_off;
+  assign holding = suspend_next | (hold_start != 3'd0);
+  assign occupied_next = stay[0] | accept;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      recovering <= 1'b0;
+      suspended <= 1'b0;
       lfsr <= 5'(INGRESS + 1);
-      backoff <= '0;
+      hold_off <= '0;
     end else begin
-      recovering <= refused | (recovering & ~send);
+      suspended <= suspend_next;
       lfsr <= {lfsr[3:0], lfsr[4] ^ lfsr[2]};
-      if (refused) begin
-        backoff <= (refuse_count != 3'd0 || lfsr[1:0] == 2'd0) ? 2'd0 : lfsr[1:0] - 2'd1;
-      end else if (backoff != 2'd0) begin
-        backoff <= backoff - 2'd1;
+      if (!suspend_next && hold_start != 3'd0 && occupied_next) begin
+        hold_off <= hold_start - 3'd1;
+      end else begin
+        hold_off <= hold_start;
       end
     end
   end
 
-  // REQUEST
-  // The three outcomes of the resolution are prepared apart and chosen last,
-  // to keep the grant lookup short. The port input joins after the choice,
-  // because it arrives late in the cycle.
-  logic [2:0][2:0] pick;                  // position named: [0] nothing resolved, [1] sent, [2] refused
-  logic [2:0]      pick_gated;            // only the head's run may be requested
-  logic [2:0]      pick_held;
-  logic [2:0]      pick_run;              // a held flit that may be requested
-  logic [2:0]      pick_arrival;          // the arriving flit may be requested
-  logic [2:0][2:0] pick_dest;
-  logic [2:0][2:0] pick_level;
-  logic [4:0]      window_run;            // held positions up to p all go to the head's egress
-  logic [4:0]      run_before;            // the same for the positions ahead of p
-  logic            chosen_gated;
-  logic            chosen_held;
-  logic            chosen_run;
-  logic            chosen_arrival;
-  logic [2:0]      chosen_dest;
-  logic [2:0]      chosen_level;
-  logic            next_valid;
-  logic [2:0]      next_dest;
-  logic [2:0]      next_level;
+  // DEPTH
+  // D counts the allowed positions. A send takes one off, then D grows by one
+  // position per edge, never below the head group, or stays on the group while
+  // the ingress is suspended or holds off.
+  logic [2:0] depth;
+  logic [2:0] depth_less;
+  logic [3:0] less_mask;                  // thermometer of depth_less
+  logic [3:0] allow_mask;                 // allowed held positions
+  logic [2:0] allow_count;
+  logic       grow_take;
+  logic       run_take;
+  logic [7:0] arrival_egress;             // egresses on which the arriving flit is allowed
+  logic [7:0] take;
+  logic [2:0] depth_next;
 
-  assign pick[0] = valid_count;
-  assign pick[1] = valid_count + 3'd1;
-  assign pick[2] = refuse_count;
-  assign pick_gated = {1'b1, 1'b0, recovering};
+  assign depth_less = depth - 3'(send & (depth != 3'd0));
 
   always_comb begin
-    for (int p = 0; p < 5; p++) begin
-      window_run[p] = 1'b1;
-      for (int q = 1; q <= p; q++) begin
-        window_run[p] = window_run[p] & (window_dest[q] == window_dest[0]);
-      end
+    for (int p = 0; p < 4; p++) begin
+      less_mask[p] = depth_less > 3'(p);
     end
   end
 
-  assign run_before = {window_run[3:0], 1'b1};
+  assign allow_mask = stay & (stay_run | (holding ? 4'd0 : {less_mask[2:0], 1'b1}));
+  assign allow_count = 3'(allow_mask[0]) + 3'(allow_mask[1]) + 3'(allow_mask[2]) + 3'(allow_mask[3]);
+
+  // The arriving flit takes the position behind the held ones. It is allowed
+  // when D grows onto it, or when it extends a head group that covers every
+  // held flit. Both terms come from registers, so the port's egress meets
+  // them in one gate per egress.
+  assign grow_take = ~stay[3] & ~holding & (less_mask == stay);
+  assign run_take = ~stay[3] & (stay_run == stay);
 
   always_comb begin
-    for (int o = 0; o < 3; o++) begin
-      pick_held[o] = held[pick[o]];
-      pick_run[o] = held[pick[o]] & (~pick_gated[o] | window_run[pick[o]]);
-      pick_arrival[o] = at_end[pick[o]] & (~pick_gated[o] | run_before[pick[o]]);
-      pick_dest[o] = window_dest[pick[o]];
-      pick_level[o] = effective[pick[o]];
+    for (int e = 0; e < 8; e++) begin
+      arrival_egress[e] = grow_take | (run_take & (~stay[0] | (stay_dest[0] == 3'(e))));
     end
   end
 
-  assign chosen_gated = send ? pick_gated[1] : refused ? pick_gated[2] : pick_gated[0];
-  assign chosen_held = send ? pick_held[1] : refused ? pick_held[2] : pick_held[0];
-  assign chosen_run = send ? pick_run[1] : refused ? pick_run[2] : pick_run[0];
-  assign chosen_arrival = send ? pick_arrival[1] : refused ? pick_arrival[2] : pick_arrival[0];
-  assign chosen_dest = send ? pick_dest[1] : refused ? pick_dest[2] : pick_dest[0];
-  assign chosen_level = send ? pick_level[1] : refused ? pick_level[2] : pick_level[0];
-
-  // A request for the arriving flit in recovery also needs the head's egress.
-  // The egresses that the arriving flit may request are prepared apart, so
-  // the port's decoded egress meets them in one gate per egress.
-  logic [7:0] arrival_allowed;
-  logic [7:0] held_request;
-  logic [7:0] port_request;
-
-  assign arrival_allowed = (~hold & chosen_arrival) ? (chosen_gated ? 8'd1 << window_dest[0] : 8'hff) : 8'd0;
-  assign held_request = (~hold & chosen_run) ? 8'd1 << chosen_dest : 8'd0;
-  assign port_request = accept ? (8'd1 << port_dest) & arrival_allowed : 8'd0;
-  assign next_valid = chosen_held ? ~hold & chosen_run : port_request != 8'd0;
-  assign next_dest = chosen_held ? chosen_dest : port_dest;
-  assign next_level = chosen_held ? chosen_level : port_level;
+  assign take = accept ? (8'd1 << port_dest) & arrival_egress : 8'd0;
+  assign depth_next = (take != 8'd0) ? allow_count + 3'd1 : allow_count;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      req_valid <= '0;
-      req_urgency <= '0;
-      history_valid <= '0;
+      depth <= '0;
     end else begin
-      req_valid <= chosen_held ? held_request : port_request;
-      req_urgency <= next_level;
-      history_valid <= {keep, next_valid};
+      depth <= depth_next;
     end
   end
 
+  // ALLOWANCE
+  // Per egress the allowed held flits give the count, the urgency of the
+  // first and how many later ones share it. The arriving flit is the last
+  // allowed position and joins after these are formed.
+  logic [7:0][2:0] allow_next;
+  logic [7:0][2:0] urgency_next;
+  logic [7:0][1:0] run_next;
+
+  for (genvar e = 0; e < 8; e++) begin : egress
+    logic [3:0] hit;
+    logic [3:1] ahead;                    // an earlier position is a hit
+    logic [3:1] later;
+    logic [2:0] held_allow;
+    logic [2:0] held_urgency;
+    logic [1:0] held_run;
+
+    always_comb begin
+      held_urgency = 3'd0;
+      for (int p = 3; p >= 0; p--) begin
+        hit[p] = allow_mask[p] & (stay_dest[p] == 3'(e));
+        if (hit[p]) begin
+          held_urgency = stay_level[p];
+        end
+      end
+      ahead[1] = hit[0];
+      for (int p = 2; p < 4; p++) begin
+        ahead[p] = ahead[p-1] | hit[p-1];
+      end
+      for (int p = 1; p < 4; p++) begin
+        later[p] = hit[p] & ahead[p] & (stay_level[p] == held_urgency);
+      end
+    end
+
+    assign held_allow = 3'(hit[0]) + 3'(hit[1]) + 3'(hit[2]) + 3'(hit[3]);
+    assign held_run = 2'(later[1]) + 2'(later[2]) + 2'(later[3]);
+
+    assign allow_next[e] = held_allow + 3'(take[e]);
+    assign urgency_next[e] = (take[e] && held_allow == 3'd0) ? port_level : held_urgency;
+    assign run_next[e] = held_run + 2'(take[e] && held_allow != 3'd0 && port_level == held_urgency);
+  end
+
+  // REQUEST REGISTER
   always_ff @(posedge core_clk) begin
-    history_dest <= {history_dest[2:0], next_dest};
-    history_level <= {history_level[2:0], next_level};
+    if (!core_rst_n) begin
+      req_allow <= '0;
+      req_urgency <= '0;
+      req_run <= '0;
+    end else begin
+      req_allow <= allow_next;
+      req_urgency <= urgency_next;
+      req_run <= run_next;
+    end
   end
 
   // SLOTS
@@ -543,7 +565,7 @@ module ingress_ctrl #(
     if (!core_rst_n) begin
       head_valid <= '0;
     end else begin
-      head_valid <= send ? 8'd1 << history_dest[3] : 8'd0;
+      head_valid <= send ? 8'd1 << window_dest[0] : 8'd0;
     end
   end
 
@@ -613,13 +635,14 @@ module ingress_ctrl #(
     end
   end
 
-  grant_one_hot: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) history_valid[3] |-> $onehot0(granted));
-  send_matches_head: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) send |-> head_full && head_slot[258:256] == history_dest[3]);
+  send_on_head_grant: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) send |-> head_full && granted[head_slot[258:256]]);
+  send_in_order: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) send |-> head_slot[258:256] == window_dest[0]);
   no_read_of_written_word: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) !(bank_read && bank_write && read_pointer == write_pointer));
   fetch_has_slot: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) fetch_valid |-> head_vacant || !next_full);
   credits_conserved: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) 8'(queue_count) + 8'(pending) + 8'(outstanding) == 8'd64);
-  recovery_on_head_egress: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) recovering |-> (req_valid & ~(8'd1 << window_dest[0])) == 8'd0);
-  recovery_grant_usable: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) recovering && history_valid[3] |-> history_dest[3] == window_dest[0]);
+  depth_in_window: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) depth <= 3'd4 && 7'(depth) <= queue_count);
+  allow_fills_depth: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    6'(req_allow[2:0]) + 6'(req_allow[5:3]) + 6'(req_allow[8:6]) + 6'(req_allow[11:9]) + 6'(req_allow[14:12]) + 6'(req_allow[17:15]) + 6'(req_allow[20:18]) + 6'(req_allow[23:21]) == 6'(depth));
   flit_with_credit: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) ing_valid |-> outstanding != 7'd0);
 
 endmodule

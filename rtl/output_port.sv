@@ -6,8 +6,9 @@ module output_port #(
   input  logic          core_rst_n,
   input  logic [2271:0] head_flit,
   input  logic [7:0]    head_valid,
-  input  logic [7:0]    req_valid,
+  input  logic [23:0]   req_allow,
   input  logic [23:0]   req_urgency,
+  input  logic [15:0]   req_run,
   output logic [7:0]    grant,
   output logic          egr_valid,
   output logic [283:0]  egr_flit,
@@ -43,8 +44,10 @@ module output_port #(
   age_arbiter u_arbiter (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .req_valid   (req_valid),
+    .req_allow   (req_allow),
     .req_urgency (req_urgency),
+    .req_run     (req_run),
+    .grant_e4    (grant_e4),
     .space       (space),
     .grant       (grant)
   );

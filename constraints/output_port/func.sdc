@@ -24,7 +24,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # HEAD BUS AND REQUESTS
-set head_inputs [get_ports {head_flit[*] head_valid[*] req_valid[*] req_urgency[*]}]
+set head_inputs [get_ports {head_flit[*] head_valid[*] req_allow[*] req_urgency[*] req_run[*]}]
 set_input_delay {*}$outside -max 600 $head_inputs
 set_input_delay {*}$outside -min 40 $head_inputs
 set_output_delay {*}$outside -max 600 [get_ports {grant[*]}]

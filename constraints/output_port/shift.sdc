@@ -31,7 +31,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS
 # They are held by the tester during shift, and their budgets follow the scan clock.
-set data_inputs [get_ports {head_flit[*] head_valid[*] req_valid[*] req_urgency[*] egr_credit egr_pressure[*] core_rst_n}]
+set data_inputs [get_ports {head_flit[*] head_valid[*] req_allow[*] req_urgency[*] req_run[*] egr_credit egr_pressure[*] core_rst_n}]
 set data_outputs [get_ports {grant[*] egr_flit[*] egr_valid port_pressure[*] ring_event[*]}]
 set_input_delay {*}$outside -max 4000 $data_inputs
 set_input_delay {*}$outside -min 40 $data_inputs

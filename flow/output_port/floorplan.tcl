@@ -60,9 +60,13 @@ for {set bit 0} {$bit < 284} {incr bit} {
 set control_left {}
 set control_right {}
 for {set ingress 0} {$ingress < 8} {incr ingress} {
-    set group [list "head_valid\[$ingress\]" "req_valid\[$ingress\]" "grant\[$ingress\]"]
+    set group [list "head_valid\[$ingress\]" "grant\[$ingress\]"]
     for {set bit 0} {$bit < 3} {incr bit} {
+        lappend group "req_allow\[[expr {3 * $ingress + $bit}]\]"
         lappend group "req_urgency\[[expr {3 * $ingress + $bit}]\]"
+    }
+    for {set bit 0} {$bit < 2} {incr bit} {
+        lappend group "req_run\[[expr {2 * $ingress + $bit}]\]"
     }
     if {$ingress < 4} {
         lappend control_left {*}$group

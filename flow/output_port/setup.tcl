@@ -16,7 +16,7 @@ set core_margins {2.16 1.08 1.08 1.08}
 
 # PINS
 set pin_sides {
-    south {head_flit head_valid req_valid req_urgency grant core_clk}
+    south {head_flit head_valid req_allow req_urgency req_run grant core_clk}
     north {egr_flit egr_valid egr_credit}
     west {egr_pressure core_rst_n scan_en test_mode scan_in}
     east {port_pressure ring_event scan_out}
