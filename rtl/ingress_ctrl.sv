@@ -402,9 +402,22 @@ module ingress_ctrl #(
     assign held_allow = 3'(hit[0]) + 3'(hit[1]) + 3'(hit[2]) + 3'(hit[3]);
     assign held_run = 2'(later[1]) + 2'(later[2]) + 2'(later[3]);
 
-    assign allow_next[e] = held_allow + 3'(take[e]);
+    // The port's raw urgency arrives late, so the compare with the held
+    // urgency is made for every map entry ahead of it, and the raw urgency
+    // only selects the result.
+    logic [7:0] level_match;              // map entry r equals the held urgency
+    logic [1:0] run_more;
+
+    always_comb begin
+      for (int r = 0; r < 8; r++) begin
+        level_match[r] = urgency_map[3*r +: 3] == held_urgency;
+      end
+    end
+
+    assign run_more = held_run + 2'(held_allow != 3'd0);
+    assign allow_next[e] = take[e] ? held_allow + 3'd1 : held_allow;
     assign urgency_next[e] = (take[e] && held_allow == 3'd0) ? port_level : held_urgency;
-    assign run_next[e] = held_run + 2'(take[e] && held_allow != 3'd0 && port_level == held_urgency);
+    assign run_next[e] = (take[e] && level_match[ing_flit[261:259]]) ? run_more : held_run;
   end
 
   // REQUEST REGISTER

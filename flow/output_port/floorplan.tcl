@@ -43,7 +43,7 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # SOUTH EDGE
 # Bit k of ingress 0 to 7 stand side by side, so each slice of the crossbar
 # sits above its eight inputs. The arbiter's ports and the clock take the
-# middle, between bits 141 and 142.
+# middle, around the gap between bits 141 and 142.
 set half 142
 set left {}
 set right {}
@@ -74,10 +74,31 @@ for {set ingress 0} {$ingress < 8} {incr ingress} {
         lappend control_right {*}$group
     }
 }
-set south_ports [concat $left $control_left [list core_clk] $control_right $right]
+
+# The 80 arbiter pins are spread among the head pins next to the middle,
+# control_spread head pins apart, because the top's drops to a solid block of
+# them overflowed the spine's vertical tracks below each partition's middle.
+set spread_left [expr {$control_spread * [llength $control_left]}]
+set spread_right [expr {$control_spread * [llength $control_right]}]
+set middle_left {}
+foreach pin $control_left index [lsearch -all $control_left *] {
+    set first [expr {[llength $left] - $spread_left + $index * $control_spread}]
+    lappend middle_left {*}[lrange $left $first [expr {$first + $control_spread - 1}]] $pin
+}
+set middle_right {}
+foreach pin $control_right index [lsearch -all $control_right *] {
+    set first [expr {$index * $control_spread}]
+    lappend middle_right $pin {*}[lrange $right $first [expr {$first + $control_spread - 1}]]
+}
+set outer_left [lrange $left 0 end-$spread_left]
+set outer_right [lrange $right $spread_right end]
+set south_ports [concat $outer_left $middle_left [list core_clk] $middle_right $outer_right]
+if {[llength $south_ports] != [llength [concat $left $control_left $control_right $right]] + 1} {
+    error "south edge lost pins while spreading the arbiter's"
+}
 set slots [llength $south_ports]
 set pitch [expr {floor(($core_width - 1.0) / $slots * 1000) / 1000.0}]
-set clock_slot [llength [concat $left $control_left]]
+set clock_slot [llength [concat $outer_left $middle_left]]
 set x_start [expr {$west + $core_width / 2.0 - $clock_slot * $pitch}]
 set south_x [place_edge_row $south_ports $head_layers south $x_start $pitch $pin_depth]
 puts [format "south edge: %d pins at a slot pitch of %.3f um" $slots $pitch]

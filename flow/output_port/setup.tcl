@@ -22,6 +22,7 @@ set pin_sides {
     east {port_pressure ring_event scan_out}
 }
 set head_layers {M3 M5}
+set control_spread 2                     ;# head pins between two arbiter pins
 set egress_layer M5
 set side_layer M4
 set side_pitch 0.96
