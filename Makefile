@@ -216,18 +216,18 @@ own-checks: check-output_port check-enargite_switch scan-sim-output_port scan-si
 # Every step runs, so that one failure hides no other, and the run fails at
 # the end if any step failed. The top is not placed here, so its early check
 # reads the synthesized netlist. That synthesis needs the partition's views,
-# which take the partition through routing. Coverage runs from RTL freeze on
-# and needs 90% of lines and of branches at each level. It judges only when
-# every bench run passes, so it stays open while the listed misses stand.
+# which take the partition through routing. Coverage (90% of lines and of
+# branches at each level) and mutants run on every landing, since every bench
+# run passes.
 CI_STEP := scripts/ci_step.sh
 
 .PHONY: ci equiv-output_port gate-faults-output_port
 
 ci:
 	@mkdir -p build/ci && rm -f build/ci/steps.txt
-	-@$(CI_STEP) rtl_output_port --verdict signoff run signoff/output_port.toml --only lock,design,bench,coverage \
+	-@$(CI_STEP) rtl_output_port --verdict signoff run signoff/output_port.toml --only lock,design,bench,coverage,mutants \
 	  -j $(THREADS) --out build/signoff/ci_output_port
-	-@$(CI_STEP) rtl_enargite_switch --verdict signoff run signoff/enargite_switch.toml --only lock,design,bench,coverage \
+	-@$(CI_STEP) rtl_enargite_switch --verdict signoff run signoff/enargite_switch.toml --only lock,design,bench,coverage,mutants \
 	  -j $(THREADS) --out build/signoff/ci_enargite_switch
 	-@$(CI_STEP) flow_output_port $(MAKE) --no-print-directory place-output_port check-output_port equiv-output_port
 	-@$(CI_STEP) own_checks $(MAKE) --no-print-directory xcheck model-test
