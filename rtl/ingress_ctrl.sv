@@ -199,19 +199,25 @@ module ingress_ctrl #(
   assign tail_join = input_valid & (queue_count >= (send ? 7'd7 : 7'd6));
   assign tail_leave = send & (queue_count >= 7'd6) & ~refill_from_input;
 
+  logic [7:0][5:0] tail_count_next;
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      tail_count_next[l] = tail_count[l] + 6'(tail_join & (input_level == 3'(l))) - 6'(tail_leave & (refill_level == 3'(l)));
+    end
+  end
+
+  // The mask of non-empty counts is registered beside the counts, because
+  // the effective urgency starts from it in every request path.
   always_ff @(posedge core_clk) begin
     for (int l = 0; l < 8; l++) begin
       if (!core_rst_n) begin
         tail_count[l] <= '0;
+        tail_mask[l] <= 1'b0;
       end else begin
-        tail_count[l] <= tail_count[l] + 6'(tail_join & (input_level == 3'(l))) - 6'(tail_leave & (refill_level == 3'(l)));
+        tail_count[l] <= tail_count_next[l];
+        tail_mask[l] <= tail_count_next[l] != 6'd0;
       end
-    end
-  end
-
-  always_comb begin
-    for (int l = 0; l < 8; l++) begin
-      tail_mask[l] = tail_count[l] != 6'd0;
     end
   end
 
@@ -374,46 +380,67 @@ module ingress_ctrl #(
   logic [7:0][2:0] urgency_next;
   logic [7:0][1:0] run_next;
 
+  // Level compares that do not depend on the egress are made once, between
+  // positions and against every map entry, so that each egress only selects
+  // them by its first allowed position.
+  logic [4:0][4:0] effective_equal;       // [q][p]: positions q and p have one effective urgency
+  logic [4:0][7:0] effective_is;          // [q][r]: position q has the urgency of map entry r
+  logic [3:0][3:0] stay_equal;
+  logic [3:0][7:0] stay_is;
+
+  always_comb begin
+    for (int q = 0; q < 5; q++) begin
+      for (int p = 0; p < 5; p++) begin
+        effective_equal[q][p] = effective[q] == effective[p];
+      end
+      for (int r = 0; r < 8; r++) begin
+        effective_is[q][r] = effective[q] == urgency_map[3*r +: 3];
+      end
+    end
+    for (int q = 0; q < 4; q++) begin
+      for (int p = 0; p < 4; p++) begin
+        stay_equal[q][p] = send ? effective_equal[q+1][p+1] : effective_equal[q][p];
+      end
+      stay_is[q] = send ? effective_is[q+1] : effective_is[q];
+    end
+  end
+
   for (genvar e = 0; e < 8; e++) begin : egress
     logic [3:0] hit;
-    logic [3:1] ahead;                    // an earlier position is a hit
+    logic [3:0] first;                    // the first allowed position bound for this egress
     logic [3:1] later;
     logic [2:0] held_allow;
     logic [2:0] held_urgency;
     logic [1:0] held_run;
-
-    always_comb begin
-      held_urgency = 3'd0;
-      for (int p = 3; p >= 0; p--) begin
-        hit[p] = allow_mask[p] & (stay_dest[p] == 3'(e));
-        if (hit[p]) begin
-          held_urgency = stay_level[p];
-        end
-      end
-      ahead[1] = hit[0];
-      for (int p = 2; p < 4; p++) begin
-        ahead[p] = ahead[p-1] | hit[p-1];
-      end
-      for (int p = 1; p < 4; p++) begin
-        later[p] = hit[p] & ahead[p] & (stay_level[p] == held_urgency);
-      end
-    end
-
-    assign held_allow = 3'(hit[0]) + 3'(hit[1]) + 3'(hit[2]) + 3'(hit[3]);
-    assign held_run = 2'(later[1]) + 2'(later[2]) + 2'(later[3]);
-
-    // The port's raw urgency arrives late, so the compare with the held
-    // urgency is made for every map entry ahead of it, and the raw urgency
-    // only selects the result.
-    logic [7:0] level_match;              // map entry r equals the held urgency
+    logic [7:0] level_match;              // map entry r equals the first one's urgency
     logic [1:0] run_more;
 
     always_comb begin
-      for (int r = 0; r < 8; r++) begin
-        level_match[r] = urgency_map[3*r +: 3] == held_urgency;
+      for (int p = 0; p < 4; p++) begin
+        hit[p] = allow_mask[p] & (stay_dest[p] == 3'(e));
+      end
+      first[0] = hit[0];
+      first[1] = hit[1] & ~hit[0];
+      first[2] = hit[2] & ~hit[1] & ~hit[0];
+      first[3] = hit[3] & ~hit[2] & ~hit[1] & ~hit[0];
+      held_urgency = 3'd0;
+      level_match = 8'd0;
+      for (int q = 0; q < 4; q++) begin
+        held_urgency = held_urgency | (first[q] ? stay_level[q] : 3'd0);
+        level_match = level_match | (first[q] ? stay_is[q] : 8'd0);
+      end
+      for (int p = 1; p < 4; p++) begin
+        later[p] = 1'b0;
+        for (int q = 0; q < p; q++) begin
+          later[p] = later[p] | (hit[p] & first[q] & stay_equal[q][p]);
+        end
       end
     end
 
+    // The port's raw urgency arrives late, so it only selects the compare
+    // made for its map entry.
+    assign held_allow = 3'(hit[0]) + 3'(hit[1]) + 3'(hit[2]) + 3'(hit[3]);
+    assign held_run = 2'(later[1]) + 2'(later[2]) + 2'(later[3]);
     assign run_more = held_run + 2'(held_allow != 3'd0);
     assign allow_next[e] = take[e] ? held_allow + 3'd1 : held_allow;
     assign urgency_next[e] = (take[e] && held_allow == 3'd0) ? port_level : held_urgency;
