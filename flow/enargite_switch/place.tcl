@@ -20,12 +20,29 @@ set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports scan_en]
 
 # GLOBAL PLACEMENT
+# The spine's bus nets get their repeaters on lanes after placement. The
+# timing-driven placer must not buffer them first, because a tree of its
+# inverters would split one bus bit into several lanes.
+set block [ord::get_db_block]
+set spine_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[regexp $spine_bus_pins [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend spine_nets [[$iterm getNet] getName]
+        }
+    }
+}
+set spine_nets [lsort -unique $spine_nets]
+set_dont_touch [get_nets $spine_nets]
 global_placement -timing_driven -density $place_density
+unset_dont_touch [get_nets $spine_nets]
 
 # The ingress regions have done their work once the cells stand. Left in
 # place, they would draw every buffer that repair puts on an ingress net
 # back into its region, however far it belongs.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spine_low 0
 foreach region [$block getRegions] {
@@ -178,6 +195,21 @@ foreach inst [$block getInsts] {
         }
         if {[driver_iterm $net] ne "NULL"} {
             dict lappend roots [$net getName] $iterm
+        }
+    }
+}
+
+# Every head bit must reach its eight partitions from one root net, or it
+# would take several lanes.
+set head_root [dict create]
+dict for {root pins} $roots {
+    foreach iterm $pins {
+        set pin [[$iterm getMTerm] getName]
+        if {[string match head_flit* $pin]} {
+            if {[dict exists $head_root $pin] && [dict get $head_root $pin] ne $root} {
+                error "$pin reaches the partitions from two root nets, $root and [dict get $head_root $pin]"
+            }
+            dict set head_root $pin $root
         }
     }
 }
