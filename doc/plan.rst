@@ -861,74 +861,87 @@ Two Murphi models check the request protocol and its credits at two
 ingresses and two egresses, the smallest switch in which requests collide at
 one egress and an ingress can alternate between egresses. ``make model``
 runs them outside CI with 8 threads and stops any run after 300 s, which
-counts as a failure. It checks the protocol as specified and then 17 faulty
-variants, each of which must fail with its named message. The whole script
-took 18 min 11 s, and the ``pipeline`` run uses about 70% of its 300 s, so it
-can time out on a loaded machine.
+counts as a failure. It checks the protocol as specified in six runs and
+then 23 faulty variants, each of which must fail with its named message. The
+whole script took 16 min 8 s at commit 2a0e1b1 (make model),
+and the longest run used 144 s.
 
-- The message model treats the protocol as messages: requests, grants and
-  refusals, sends with their landing, flits and credit pulses on the links,
-  and the fabric reset of the switch core, its upstream senders and its
-  downstream partners. Nothing in it is timed, and a message that a state
-  does not expect is an error.
+- The message model treats the protocol as messages. An ingress drives its
+  allowance to each partition as a level, and the partition takes it at any
+  later step, so it may grant against an allowance that the ingress has
+  since withdrawn. With the allowance the ingress reports how many of that
+  partition's grants it has resolved, which stands for the fixed timing of
+  ``unseen``. Grants, sends with their landing, wasted grants, suspension
+  and hold-off, flits and credit pulses on the links, and the fabric reset of
+  the switch core, its upstream senders and its downstream partners are steps
+  of their own. Nothing in it is timed, and a message that a state does not
+  expect is an error.
 - The pipeline model is cycle by cycle. Every register of the grant pipeline
-  (request register, partition request register, arbiter with its age
-  matrix, grant register, ingress grant register, history, send register,
-  grant delay line, registered head, staging, credit counter) updates on one
-  edge from the values before it. Arrivals and credit returns are chosen
-  freely at every edge.
+  (D, suspended, hold-off, the ``allow``, ``urgency`` and ``run`` registers
+  at the ingress and in the partition, arbiter with its age matrix, grant
+  register and delay line, ingress grant register, send register,
+  registered head, staging, credit counter) updates on one edge from the
+  values before it, as in the reference model. Arrivals, credit returns and
+  the hold-off draw are chosen freely at every edge.
 
-====================  ==========================================================  ==========  =======
-Run                   Size                                                        States      Seconds
-====================  ==========================================================  ==========  =======
-messages              queue 2, history 4, staging 2                               11,910,580  124
-pipeline              queues 2 and 1, two urgency levels each, staging 4          8,047,804   213
-pipeline_queue3       ingress 0 queue 3, one urgency level, staging 5             5,108,590   134
-pipeline_alternating  both queues 2, one urgency level, staging 4                 6,209,240   187
-pipeline_order        ingress 0 queue 2, one urgency level, staging 5, order tag  5,787,088   159
-====================  ==========================================================  ==========  =======
+====================  =====================================================  ==========  =======
+Run                   Size                                                   States      Seconds
+====================  =====================================================  ==========  =======
+messages              queues 2 and 1, one urgency level, staging 2, reset    10,753,905  144
+pipeline              queues 2 and 1, two levels at ingress 0, hold-off 3    2,288,458   115
+pipeline_queue3       queues 3 and 1, one level, hold-off 1                  1,027,942   43
+pipeline_alternating  queues 2 and 2, one level, hold-off 1                  2,312,298   105
+pipeline_hold7        queues 2 and 1, one level, hold-off 7                  1,405,162   59
+pipeline_order        queues 2 and 1, one level, hold-off 3, order tag       2,082,933   84
+====================  =====================================================  ==========  =======
+
+The pipeline runs have staging 5. Hold-off is the longest draw explored.
 
 Both models check ownership (one copy of each flit, and flits held equal
-arrivals less departures), data (a flit lands and leaves only at its own
-egress, and every send uses the head and a grant from the head's egress),
-order per ingress and egress pair, requests (live requests stand for
-positions 0, 1 and so on and match their egress), landing (a send answers a
-grant, and no grant is used twice), staging (never overflows) and credits
-(conserved on both links outside a reset). For deadlock, the message model
-checks that a tagged flit can always still be delivered, and the pipeline
-model that a draining switch, with no arrivals and every credit returned,
-sends a flit at least every 16 cycles.
+arrivals less departures), data (a flit is sent only on a grant from the
+head's egress and leaves only at its own egress), order (per ingress and
+egress pair, and in queue order from each ingress), urgency (the sent flit's
+effective urgency is at least the level at which its grant won), grants (a
+suspended ingress allows exactly the head's run, and grants on their way
+never exceed the ingress's flits for that egress), landing (a flit reaches
+the registered head three edges after its grant), staging (never overflows)
+and credits (conserved on both links outside a reset). For deadlock, the
+message model checks that a tagged flit can always still be delivered, and
+the pipeline model that a draining switch, with no arrivals and every credit
+returned, sends a flit at least every 24 cycles.
 
 The models leave out:
 
-- Six of the eight ports, and most depth. Queues hold 2 or 3 flits against
-  64, and the downstream partner buffers one flit. With 3 flits at most three
-  of the four history entries are live, so the prefix rule is checked over
-  two newer entries, not three. The pipeline model at queue depth 4 passed
-  once by hand (12,617,780 states, 366 s), too long for ``make model``.
-- Urgency, age and timing in the message model. A partition may refuse any
-  request, which covers losing an arbitration.
-- In the pipeline model, urgency beyond one level at ingress 0 and two at
-  ingress 1, and the reset, credit start delay, pressure and ring.
+- Six of the eight ports, and most depth. Queues hold 1 to 3 flits against
+  64, so the window of four is never full, D reaches at most 3 and ``run``
+  at most 2. Staging has 5 entries in the pipeline model and 2 in the message
+  model, and the downstream partner buffers one flit.
+- Urgency beyond two levels, and two levels anywhere but at ingress 0 of
+  the pipeline model. Ingress 1 sends at the upper level. The message model
+  has one level, because with two it passed 23 million states in 150 s
+  without finishing, so urgency rests on the pipeline model.
+- The full hold-off draw of 0 to 7 edges in all but ``pipeline_hold7``. The
+  LFSR itself is replaced by a free choice, so the runs show progress for
+  every draw but not how fast the draws separate ingresses, which is a rate
+  that the bench measures.
+- Age and urgency in the message model's arbitration. A partition may grant
+  any eligible ingress at any time, which covers every outcome.
+- In the pipeline model, the reset, credit start delay, pressure and ring.
 - The configuration handshake, in both. The credit start after a reset
   stands for the later of the 32-cycle delay and config ready.
-- The LFSR of the backoff. The pipeline model takes every draw of 0 to 3
-  empty slots after a refusal that keeps nothing, so progress holds at these
-  sizes for every backoff sequence, but how fast the LFSR separates ingresses
-  refused together is a rate, which only the bench measures.
-- The urgency condition of the prefix rule in the message model, which keeps
-  every newer request to the same egress and has no backoff. The pipeline
-  model checks that condition.
 
 The models fix these choices, which the specification keeps:
 
-- The request position counts the live entries left after the edge's send
-  or refusal, skipping invalidated ones.
-- A grant for an invalidated request is answered by an empty send, which
-  frees the staging slot at the landing edge.
-- Grants in flight count the grant register and the three stages behind it,
-  including the grant that lands at this edge, so a full-rate egress uses
-  W + 1 = 5 staging slots.
+- The partition learns of resolved grants with the allowance itself. In the
+  RTL the fixed pipeline gives the same count, because an allowance
+  registered at E2 reflects exactly the grants made more than three edges
+  earlier.
+- Grants that reach an ingress at one edge are resolved together. Only the
+  head's egress sends, even where the next flit, bound for the other
+  granting egress, becomes the head at that edge.
+- A grant that its ingress did not use is freed at E6.
+- The hold-off counts only edges at which the ingress holds a flit, and a
+  waste cancels it.
 - The egress register loads only while the credit counter is above zero
   before the edge.
 - After reset the lower ingress number is the older.
@@ -948,29 +961,15 @@ The models found:
 - **The start delay is needed.** Without it the core returned a credit while
   the upstream sender was still in reset, and the sender ended one credit
   short.
+- **The allowance protocol holds at these sizes.** No run of the protocol as
+  specified failed. With the suspension removed, the pipeline model still
+  passed (by hand, one urgency level, 254,690 states with queues of 2 and 1
+  and 1,067,924 with both at 2), and every run includes a hold-off of 0 at
+  every suspension. Within these sizes progress therefore rests neither on
+  the suspension nor on the hold-off, which act on the rate of wasted grants.
 
-Two more findings came from the reference model, which follows the pipeline
-edge by edge at full size and with every urgency, but without recovery and
-backoff:
-
-- **An urgent head can wait behind a whole stream.** Ingress 0 takes an
-  urgency-6 flit for egress 0 and then two urgency-1 flits for the same
-  egress. Ingress 2's urgency-7 flit wins the arbitration, and ingress 0's
-  head is refused. Under a prefix rule on destinations alone the urgency-1
-  requests are kept and stand for the head, so an urgency-4 stream from
-  ingress 1 wins every cycle. The head left after 39 cycles instead of 11,
-  and it waits for as long as the stream lasts. This led to the urgency
-  condition of the prefix rule.
-- **Single flits that meet at one egress leave one every 4 cycles**, because
-  a refused flit is requested again only when its refusal resolves. Eight
-  ingresses with one flit each for egress 0 send at 0.25 flits per cycle.
-  With the backoff they leave in cycles 107 to 120 (case
-  incast_single_flits). This does not touch the throughput targets, and we
-  accept it (section Throughput under contention).
-
-Each of these cases is a test. The reset cases are variants of the message
-model, and the link models of the bench share the core reset with the
-switch. The other two are cases of the reference model.
+The reset cases are variants of the message model, and the link models of
+the bench share the core reset with the switch.
 
 Risks
 =====

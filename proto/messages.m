@@ -1,10 +1,14 @@
 const
   INGRESSES: 2;
   EGRESSES: 2;
-  QUEUE_DEPTH: 2;      -- credits each ingress advertises
-  HISTORY: 4;
+  QUEUE_DEPTH: 2;      -- credits ingress 0 advertises
+  OTHER_DEPTH: 1;      -- credits ingress 1 advertises
+  WINDOW: 4;
+  LEVELS: 1;           -- mapped urgency levels of ingress 0
+  OTHER_LEVELS: 1;     -- the top mapped urgency levels that ingress 1 uses
   STAGE_DEPTH: 2;
   PARTNER_DEPTH: 1;    -- downstream buffer
+  RESETS: 1;           -- 0 leaves out the fabric reset
   RESET_OVERLAP: 1;    -- every end enters reset before any end leaves it
   START_DELAY: 1;      -- credit return waits until the link partner has left reset
   PARTNER_RESET: 1;    -- the downstream partner takes the fabric reset
@@ -16,37 +20,45 @@ type
   ingress_t: 0..INGRESSES-1;
   egress_t: 0..EGRESSES-1;
   queue_count_t: 0..QUEUE_DEPTH;
-  history_count_t: 0..HISTORY;
   stage_count_t: 0..STAGE_DEPTH;
   partner_count_t: 0..PARTNER_DEPTH;
+  urgency_t: 0..LEVELS-1;
   color_t: enum { Plain, Tagged, Later };
-  answer_t: enum { Asked, Granted, Refused };
   phase_t: enum { Normal, InReset, Waiting };
   side_t: enum { Core, Upstream, Downstream };
 
   flit_t: record
     dest: egress_t;
+    urgency: urgency_t;     -- mapped urgency
     color: color_t;
   end;
 
-  -- a request and the answer travelling back for it
-  entry_t: record
-    dest: egress_t;
-    live: boolean;
-    answer: answer_t;
+  allowance_t: record
+    allow: queue_count_t;
+    urgency: urgency_t;
+    run: 0..3;
   end;
 
   ingress_state_t: record
     count: queue_count_t;
     queue: array [0..QUEUE_DEPTH-1] of flit_t;
-    used: history_count_t;
-    history: array [0..HISTORY-1] of entry_t;
-    recovering: boolean;
+    depth: queue_count_t;                          -- D
+    suspended: boolean;
+    holding: boolean;                              -- hold-off running
+    resolved: array [egress_t] of stage_count_t;   -- grants resolved since the partition last took the allowance
     pending: queue_count_t;
   end;
 
+  -- grants on their way to one ingress, oldest first, with the level each won at
+  grants_t: record
+    count: stage_count_t;
+    level: array [0..STAGE_DEPTH-1] of urgency_t;
+  end;
+
   partition_state_t: record
-    granted: array [ingress_t] of history_count_t;
+    allowance: array [ingress_t] of allowance_t;   -- registered level
+    unseen: array [ingress_t] of stage_count_t;    -- grants not yet in the registered allowance
+    granted: array [ingress_t] of grants_t;
     staged: stage_count_t;
     staging: array [0..STAGE_DEPTH-1] of flit_t;
     credit: partner_count_t;
@@ -69,13 +81,79 @@ var
 
 -- HELPERS
 
-function live_count(i: ingress_t): history_count_t;
-var n: history_count_t;
+function depth_of(i: ingress_t): queue_count_t;
+begin
+  return (i = 0 ? QUEUE_DEPTH : OTHER_DEPTH);
+end;
+
+function effective(i: ingress_t; position: queue_count_t): urgency_t;
+var level: urgency_t;
+begin
+  level := 0;
+  for k := 0 to QUEUE_DEPTH-1 do
+    if k >= position & k < ingress[i].count then
+      if ingress[i].queue[k].urgency > level then
+        level := ingress[i].queue[k].urgency;
+      end;
+    end;
+  end;
+  return level;
+end;
+
+function head_run(i: ingress_t): queue_count_t;
+var run: queue_count_t;
+    open: boolean;
+begin
+  run := 0;
+  open := true;
+  for k := 0 to QUEUE_DEPTH-1 do
+    if open & k < ingress[i].count & k < WINDOW then
+      if ingress[i].queue[k].dest = ingress[i].queue[0].dest then
+        run := run + 1;
+      else
+        open := false;
+      end;
+    end;
+  end;
+  return run;
+end;
+
+function window(i: ingress_t): queue_count_t;
+begin
+  return (ingress[i].count < WINDOW ? ingress[i].count : WINDOW);
+end;
+
+-- the level that ingress i drives to partition j
+function allowance(i: ingress_t; j: egress_t): allowance_t;
+var result: allowance_t;
+    level: urgency_t;
+begin
+  result.allow := 0;
+  result.urgency := 0;
+  result.run := 0;
+  for p := 0 to QUEUE_DEPTH-1 do
+    if p < ingress[i].depth then
+      if ingress[i].queue[p].dest = j then
+        level := effective(i, p);
+        if result.allow = 0 then
+          result.urgency := level;
+        elsif level = result.urgency & result.run < 3 then
+          result.run := result.run + 1;
+        end;
+        result.allow := result.allow + 1;
+      end;
+    end;
+  end;
+  return result;
+end;
+
+function flits_for(i: ingress_t; j: egress_t): queue_count_t;
+var n: queue_count_t;
 begin
   n := 0;
-  for k := 0 to HISTORY-1 do
-    if k < ingress[i].used then
-      if ingress[i].history[k].live then
+  for k := 0 to QUEUE_DEPTH-1 do
+    if k < ingress[i].count then
+      if ingress[i].queue[k].dest = j then
         n := n + 1;
       end;
     end;
@@ -83,33 +161,12 @@ begin
   return n;
 end;
 
--- oldest request of ingress i still on its way to egress j, HISTORY if none
-function oldest_asked(i: ingress_t; j: egress_t): history_count_t;
-begin
-  for k := 0 to HISTORY-1 do
-    if k < ingress[i].used then
-      if ingress[i].history[k].dest = j & ingress[i].history[k].answer = Asked then
-        return k;
-      end;
-    end;
-  end;
-  return HISTORY;
-end;
-
-function oldest_answered(i: ingress_t): boolean;
-begin
-  if ingress[i].used = 0 then
-    return false;
-  end;
-  return ingress[i].history[0].answer != Asked;
-end;
-
-function in_flight(j: egress_t): 0..INGRESSES*HISTORY;
-var n: 0..INGRESSES*HISTORY;
+function in_flight(j: egress_t): 0..INGRESSES*STAGE_DEPTH;
+var n: 0..INGRESSES*STAGE_DEPTH;
 begin
   n := 0;
   for i: ingress_t do
-    n := n + partition[j].granted[i];
+    n := n + partition[j].granted[i].count;
   end;
   return n;
 end;
@@ -122,6 +179,18 @@ begin
   else
     return true;
   end;
+end;
+
+function queued_tag(i: ingress_t): boolean;
+begin
+  for k := 0 to QUEUE_DEPTH-1 do
+    if k < ingress[i].count then
+      if ingress[i].queue[k].color = Tagged then
+        return true;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 function tagged_count(): 0..8;
@@ -145,59 +214,6 @@ begin
   return n;
 end;
 
--- queue positions 1 to position all go to the head's egress
-function in_run(i: ingress_t; position: queue_count_t): boolean;
-begin
-  for k := 1 to QUEUE_DEPTH-1 do
-    if k <= position & k < ingress[i].count then
-      if ingress[i].queue[k].dest != ingress[i].queue[0].dest then
-        return false;
-      end;
-    end;
-  end;
-  return true;
-end;
-
--- in recovery every live request names the head's egress
-function recovery_on_head(i: ingress_t): boolean;
-begin
-  if !ingress[i].recovering then
-    return true;
-  end;
-  if ingress[i].count = 0 then
-    return false;
-  end;
-  for k := 0 to HISTORY-1 do
-    if k < ingress[i].used then
-      if ingress[i].history[k].live & ingress[i].history[k].dest != ingress[i].queue[0].dest then
-        return false;
-      end;
-    end;
-  end;
-  return true;
-end;
-
--- live requests stand for queue positions 0, 1, .. in order
-function requests_match(i: ingress_t): boolean;
-var position: history_count_t;
-begin
-  position := 0;
-  for k := 0 to HISTORY-1 do
-    if k < ingress[i].used then
-      if ingress[i].history[k].live then
-        if position >= ingress[i].count then
-          return false;
-        end;
-        if ingress[i].queue[position].dest != ingress[i].history[k].dest then
-          return false;
-        end;
-        position := position + 1;
-      end;
-    end;
-  end;
-  return true;
-end;
-
 procedure clear_colors();
 begin
   for i: ingress_t do
@@ -216,19 +232,43 @@ begin
   end;
 end;
 
+-- D after any change of the queue, suspension or hold-off
+procedure settle(i: ingress_t);
+var run: queue_count_t;
+begin
+  if ingress[i].count = 0 then
+    ingress[i].depth := 0;
+    return;
+  end;
+  run := head_run(i);
+  if ingress[i].suspended | ingress[i].holding then
+    ingress[i].depth := run;
+  elsif ingress[i].depth < run then
+    ingress[i].depth := run;
+  end;
+end;
+
 procedure clear_switch();
 begin
   for i: ingress_t do
     ingress[i].count := 0;
     undefine ingress[i].queue;
-    ingress[i].used := 0;
-    undefine ingress[i].history;
-    ingress[i].recovering := false;
+    ingress[i].depth := 0;
+    ingress[i].suspended := false;
+    ingress[i].holding := false;
+    for j: egress_t do
+      ingress[i].resolved[j] := 0;
+    end;
     ingress[i].pending := 0;
   end;
   for j: egress_t do
     for i: ingress_t do
-      partition[j].granted[i] := 0;
+      partition[j].allowance[i].allow := 0;
+      partition[j].allowance[i].urgency := 0;
+      partition[j].allowance[i].run := 0;
+      partition[j].unseen[i] := 0;
+      partition[j].granted[i].count := 0;
+      undefine partition[j].granted[i].level;
     end;
     partition[j].staged := 0;
     undefine partition[j].staging;
@@ -236,41 +276,21 @@ begin
   end;
 end;
 
-procedure pop_history(i: ingress_t);
+-- take the oldest grant of partition j to ingress i off its channel
+procedure take_grant(i: ingress_t; j: egress_t; var level: urgency_t);
 begin
-  for k := 0 to HISTORY-2 do
-    if k + 1 < ingress[i].used then
-      ingress[i].history[k] := ingress[i].history[k+1];
+  if partition[j].granted[i].count = 0 then
+    error "grant resolved that was never made";
+  end;
+  level := partition[j].granted[i].level[0];
+  for k := 0 to STAGE_DEPTH-2 do
+    if k + 1 < partition[j].granted[i].count then
+      partition[j].granted[i].level[k] := partition[j].granted[i].level[k+1];
     end;
   end;
-  ingress[i].used := ingress[i].used - 1;
-  undefine ingress[i].history[ingress[i].used];
-end;
-
-procedure pop_queue(i: ingress_t);
-begin
-  for k := 0 to QUEUE_DEPTH-2 do
-    if k + 1 < ingress[i].count then
-      ingress[i].queue[k] := ingress[i].queue[k+1];
-    end;
-  end;
-  ingress[i].count := ingress[i].count - 1;
-  undefine ingress[i].queue[ingress[i].count];
-end;
-
--- the send and its landing, one grant each
-procedure land(i: ingress_t; j: egress_t; empty: boolean);
-begin
-  if partition[j].granted[i] = 0 then
-    error "send without a grant";
-  end;
-  partition[j].granted[i] := partition[j].granted[i] - 1;
-  if !empty then
-    assert ingress[i].queue[0].dest = j "flit landed at another egress";
-    assert partition[j].staged < STAGE_DEPTH "staging overflow";
-    partition[j].staging[partition[j].staged] := ingress[i].queue[0];
-    partition[j].staged := partition[j].staged + 1;
-  end;
+  partition[j].granted[i].count := partition[j].granted[i].count - 1;
+  undefine partition[j].granted[i].level[partition[j].granted[i].count];
+  ingress[i].resolved[j] := ingress[i].resolved[j] + 1;
 end;
 
 -- arrival at the downstream partner
@@ -287,7 +307,7 @@ begin
   end;
   partner[j].occupancy := partner[j].occupancy + 1;
   assert flit.dest = j "flit delivered to another egress";
-  if flit.color = Later & tag_active then
+  if flit.color = Later & flit.dest = TAG_DEST & tag_active then
     error "flit overtook an older flit of its pair";
   end;
   if flit.color = Tagged then
@@ -302,7 +322,7 @@ startstate
 begin
   clear_switch();
   for i: ingress_t do
-    source_credit[i] := QUEUE_DEPTH;
+    source_credit[i] := depth_of(i);
   end;
   for j: egress_t do
     partition[j].credit := PARTNER_DEPTH;
@@ -319,29 +339,32 @@ end;
 
 -- UPSTREAM SOURCES
 
-ruleset i: ingress_t; d: egress_t; tag: boolean do
+ruleset i: ingress_t; d: egress_t; u: urgency_t; tag: boolean do
   rule "source sends a flit"
     phase[Upstream] != InReset
     & source_credit[i] > 0
+    & (i = 1 -> u >= LEVELS - OTHER_LEVELS)
     & (tag -> (!tag_active & !episode & i = TAG_SOURCE & d = TAG_DEST))
   ==>
   var flit: flit_t;
   begin
     source_credit[i] := source_credit[i] - 1;
     flit.dest := d;
+    flit.urgency := u;
     if tag then
       flit.color := Tagged;
       tag_active := true;
-    elsif tag_active & i = TAG_SOURCE & d = TAG_DEST then
+    elsif tag_active & i = TAG_SOURCE then
       flit.color := Later;
     else
       flit.color := Plain;
     end;
 
     if phase[Core] != InReset then
-      if QUEUE_DEPTH - ingress[i].count - ingress[i].pending > 0 then
+      if depth_of(i) - ingress[i].count - ingress[i].pending > 0 then
         ingress[i].queue[ingress[i].count] := flit;
         ingress[i].count := ingress[i].count + 1;
+        settle(i);
       elsif UNCREDITED_DROP = 0 then
         error "flit arrived at the ingress with no credit outstanding";
       end;
@@ -352,66 +375,22 @@ end;
 -- INGRESS
 
 ruleset i: ingress_t do
-  -- in recovery only the head's run is requested
-  rule "ingress requests the next flit"
+  rule "ingress widens its allowance"
     phase[Core] != InReset
-    & ingress[i].used < HISTORY
-    & live_count(i) < ingress[i].count
-    & (ingress[i].recovering -> in_run(i, live_count(i)))
+    & !ingress[i].suspended
+    & !ingress[i].holding
+    & ingress[i].depth < window(i)
   ==>
-  var position: queue_count_t;
   begin
-    position := live_count(i);
-    ingress[i].history[ingress[i].used].dest := ingress[i].queue[position].dest;
-    ingress[i].history[ingress[i].used].live := true;
-    ingress[i].history[ingress[i].used].answer := Asked;
-    ingress[i].used := ingress[i].used + 1;
+    ingress[i].depth := ingress[i].depth + 1;
   end;
 
-  rule "ingress resolves its oldest request"
-    phase[Core] != InReset
-    & oldest_answered(i)
+  rule "hold-off ends"
+    ingress[i].holding
   ==>
-  var dest: egress_t;
-      live: boolean;
-      granted: boolean;
-      keep: boolean;
-      position: queue_count_t;
   begin
-    dest := ingress[i].history[0].dest;
-    live := ingress[i].history[0].live;
-    granted := ingress[i].history[0].answer = Granted;
-    pop_history(i);
-
-    if granted & live then
-      assert ingress[i].count > 0 "grant for an empty queue";
-      assert ingress[i].queue[0].dest = dest "grant used by a flit of another egress";
-      land(i, dest, false);
-      pop_queue(i);
-      ingress[i].pending := ingress[i].pending + 1;
-      ingress[i].recovering := false;
-    elsif granted then
-      land(i, dest, true);
-    elsif live then
-      -- refusal: newer live requests move up one position while their egress matches
-      ingress[i].recovering := true;
-      keep := true;
-      position := 0;
-      for k := 0 to HISTORY-2 do
-        if k < ingress[i].used then
-          if ingress[i].history[k].live then
-            position := position + 1;
-            assert position < ingress[i].count "live request beyond the queue";
-            if ingress[i].queue[position].dest != ingress[i].queue[position-1].dest then
-              keep := false;
-            end;
-            if !keep then
-              ingress[i].history[k].live := false;
-            end;
-          end;
-        end;
-      end;
-    end;
+    ingress[i].holding := false;
+    settle(i);
   end;
 
   rule "ingress returns a credit"
@@ -421,29 +400,112 @@ ruleset i: ingress_t do
   begin
     ingress[i].pending := ingress[i].pending - 1;
     if phase[Upstream] != InReset then
-      assert source_credit[i] < QUEUE_DEPTH "source credit above the ingress queue depth";
+      assert source_credit[i] < depth_of(i) "source credit above the ingress queue depth";
       source_credit[i] := source_credit[i] + 1;
     end;
   end;
 end;
 
+-- Grants that reach the ingress at one edge are resolved together. Only a
+-- grant from the head's egress sends, and it sends the head.
+ruleset i: ingress_t; j: egress_t; both: boolean do
+  rule "ingress resolves grants"
+    phase[Core] != InReset
+    & partition[j].granted[i].count > 0
+    & (both -> (j = 0 & partition[1].granted[i].count > 0))
+  ==>
+  var taken: array [egress_t] of boolean;
+      level: array [egress_t] of urgency_t;
+      sent: boolean;
+      wasted: boolean;
+      dest: egress_t;
+      position: queue_count_t;
+  begin
+    for e: egress_t do
+      taken[e] := e = j | both;
+      if taken[e] then
+        take_grant(i, e, level[e]);
+      end;
+    end;
+
+    sent := false;
+    wasted := false;
+    position := 0;
+    if ingress[i].count > 0 then
+      dest := ingress[i].queue[0].dest;
+      sent := taken[dest];
+    end;
+    for e: egress_t do
+      if taken[e] & !(sent & e = dest) then
+        wasted := true;
+      end;
+    end;
+
+    -- send and landing
+    if sent then
+      assert ingress[i].queue[position].dest = dest "flit landed at another egress";
+      assert effective(i, position) >= level[dest] "flit sent on a grant won at a higher urgency";
+      if ingress[i].queue[position].color = Later & queued_tag(i) then
+        error "flit left its ingress out of queue order";
+      end;
+      assert partition[dest].staged < STAGE_DEPTH "staging overflow";
+      partition[dest].staging[partition[dest].staged] := ingress[i].queue[position];
+      partition[dest].staged := partition[dest].staged + 1;
+      for k := 0 to QUEUE_DEPTH-1 do
+        if k >= position & k + 1 < ingress[i].count then
+          ingress[i].queue[k] := ingress[i].queue[k+1];
+        end;
+      end;
+      ingress[i].count := ingress[i].count - 1;
+      undefine ingress[i].queue[ingress[i].count];
+      ingress[i].pending := ingress[i].pending + 1;
+      if ingress[i].depth > 0 then
+        ingress[i].depth := ingress[i].depth - 1;
+      end;
+    end;
+
+    -- suspension and hold-off
+    if wasted then
+      ingress[i].suspended := true;
+      ingress[i].holding := false;
+    elsif sent & ingress[i].suspended then
+      ingress[i].suspended := false;
+      ingress[i].holding := true;
+    end;
+    settle(i);
+  end;
+end;
+
 -- PARTITIONS
 
-ruleset j: egress_t; i: ingress_t; grant: boolean do
-  rule "partition answers a request"
+ruleset j: egress_t; i: ingress_t do
+  rule "partition takes the allowance"
     phase[Core] != InReset
-    & oldest_asked(i, j) < HISTORY
-    & (grant -> partition[j].staged + in_flight(j) + 1 <= STAGE_DEPTH)
+    & (ingress[i].resolved[j] > 0 | partition[j].allowance[i] != allowance(i, j))
   ==>
-  var k: history_count_t;
   begin
-    k := oldest_asked(i, j);
-    if grant then
-      ingress[i].history[k].answer := Granted;
-      partition[j].granted[i] := partition[j].granted[i] + 1;
-    else
-      ingress[i].history[k].answer := Refused;
+    if ingress[i].resolved[j] > partition[j].unseen[i] then
+      error "allowance reports a grant that was never made";
     end;
+    partition[j].unseen[i] := partition[j].unseen[i] - ingress[i].resolved[j];
+    ingress[i].resolved[j] := 0;
+    partition[j].allowance[i] := allowance(i, j);
+  end;
+
+  rule "partition grants"
+    phase[Core] != InReset
+    & partition[j].allowance[i].allow > partition[j].unseen[i]
+    & partition[j].staged + in_flight(j) + 1 <= STAGE_DEPTH
+  ==>
+  var level: urgency_t;
+  begin
+    level := 0;
+    if partition[j].unseen[i] <= partition[j].allowance[i].run then
+      level := partition[j].allowance[i].urgency;
+    end;
+    partition[j].granted[i].level[partition[j].granted[i].count] := level;
+    partition[j].granted[i].count := partition[j].granted[i].count + 1;
+    partition[j].unseen[i] := partition[j].unseen[i] + 1;
   end;
 end;
 
@@ -496,7 +558,7 @@ end;
 -- FABRIC RESET
 
 rule "fabric reset begins"
-  !episode & !tag_active
+  RESETS = 1 & !episode & !tag_active
 ==>
 begin
   episode := true;
@@ -533,7 +595,7 @@ ruleset side: side_t do
       case Core:
         phase[Core] := Waiting;
         for i: ingress_t do
-          ingress[i].pending := QUEUE_DEPTH;
+          ingress[i].pending := depth_of(i);
         end;
       case Upstream:
         phase[Upstream] := Normal;
@@ -570,16 +632,20 @@ end;
 invariant "one tagged flit while tagged"
   tagged_count() = (tag_active ? 1 : 0);
 
-invariant "live requests match the queue"
-  forall i: ingress_t do requests_match(i) end;
+invariant "grants outstanding fit the flits queued"
+  forall i: ingress_t do forall j: egress_t do
+    partition[j].granted[i].count <= flits_for(i, j)
+  end end;
 
-invariant "recovery requests only the head's egress"
-  forall i: ingress_t do recovery_on_head(i) end;
+invariant "a suspended ingress allows only the head's run"
+  forall i: ingress_t do
+    (ingress[i].suspended & ingress[i].count > 0) -> ingress[i].depth = head_run(i)
+  end;
 
 invariant "upstream credits conserved"
   (!episode | (visited[Core] & visited[Upstream] & phase[Core] != InReset & phase[Upstream] != InReset))
   -> forall i: ingress_t do
-       source_credit[i] + ingress[i].count + ingress[i].pending = QUEUE_DEPTH
+       source_credit[i] + ingress[i].count + ingress[i].pending = depth_of(i)
      end;
 
 invariant "downstream credits conserved"

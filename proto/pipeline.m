@@ -1,22 +1,22 @@
 const
   QUEUE_DEPTH: 2;      -- queue of ingress 0
   OTHER_DEPTH: 1;      -- queue of ingress 1
-  HISTORY: 4;          -- request register to send edge
-  STAGE_DEPTH: 4;      -- 6 in the RTL, 4 still holds four grants in flight
+  WINDOW: 4;
+  STAGE_DEPTH: 5;      -- 6 in the RTL, 5 is the least that holds every grant in flight
   PARTNER_DEPTH: 1;    -- downstream buffer
   LEVELS: 2;           -- mapped urgency levels of ingress 0
-  OTHER_LEVELS: 2;     -- the top mapped urgency levels that ingress 1 uses
-  BACKOFF_LIMIT: 3;    -- empty request slots after a refusal that keeps nothing, at most
+  OTHER_LEVELS: 1;     -- the top mapped urgency levels that ingress 1 uses
+  HOLD_LIMIT: 3;       -- longest hold-off draw, 7 in the RTL
   TAG_DEST: 0;         -- egresses are symmetric, so one of them carries the tag
-  TAGGING: 0;          -- 0 leaves out the order check
-  STALL_LIMIT: 16;     -- cycles without a departure that a draining switch may take
+  TAGGING: 0;          -- 0 leaves out the order checks
+  STALL_LIMIT: 24;     -- cycles without a departure that a draining switch may take
   HELD_LIMIT: 20;
 
 type
   ingress_t: 0..1;
   egress_t: 0..1;
   queue_count_t: 0..QUEUE_DEPTH;
-  history_index_t: 0..HISTORY-1;
+  window_t: 0..WINDOW;
   stage_count_t: 0..STAGE_DEPTH;
   partner_count_t: 0..PARTNER_DEPTH;
   urgency_t: 0..LEVELS-1;
@@ -25,7 +25,7 @@ type
 
   flit_t: record
     dest: egress_t;
-    urgency: urgency_t;
+    urgency: urgency_t;     -- mapped urgency
   end;
 
   -- what travels past the send register
@@ -34,36 +34,38 @@ type
     color: color_t;
   end;
 
-  -- history entry: issued when the request register loaded a request, valid
-  -- until the request is invalidated or resolved
-  slot_t: record
-    issued: boolean;
-    valid: boolean;
-    dest: egress_t;
+  -- allow, urgency and run for one egress
+  allowance_t: record
+    allow: window_t;
     urgency: urgency_t;
+    run: 0..3;
   end;
 
-  -- grant delay line entry
+  request_set_t: array [egress_t] of allowance_t;
+
+  -- grant delay line entry, the level is kept for the urgency check only
   grant_t: record
     valid: boolean;
     ingress: ingress_t;
+    level: urgency_t;
   end;
 
   ingress_state_t: record
     count: queue_count_t;
     queue: array [0..QUEUE_DEPTH-1] of flit_t;
-    history: array [history_index_t] of slot_t;   -- 0 is the request register
-    recovering: boolean;
-    backoff: 0..BACKOFF_LIMIT-1;                  -- empty slots that may still follow
-    pausable: boolean;                            -- may_pause, kept to make the guard cheap
+    depth: window_t;                              -- D
+    suspended: boolean;
+    holding: boolean;                             -- hold-off running
+    held_edges: 0..HOLD_LIMIT;                    -- edges of the hold-off so far
+    holdable: boolean;                            -- may_hold, kept to make the guard cheap
+    request: request_set_t;                       -- E1
     grant: array [egress_t] of boolean;           -- E4
     send_valid: boolean;                          -- E5
     send: cargo_t;
   end;
 
   partition_state_t: record
-    request: array [ingress_t] of boolean;        -- E2
-    request_urgency: array [ingress_t] of urgency_t;
+    allowance: array [ingress_t] of allowance_t;  -- E2
     older: array [ingress_t] of array [ingress_t] of boolean;
     line: array [0..2] of grant_t;                -- 0 is the grant register (E3)
     head_valid: boolean;                          -- E6
@@ -74,14 +76,13 @@ type
     occupancy: partner_count_t;                   -- downstream buffer
   end;
 
-  partitions_t: array [egress_t] of partition_state_t;
-  slots_t: array [ingress_t] of slot_t;
+  requests_t: array [ingress_t] of request_set_t;
   flags_t: array [ingress_t] of boolean;
   cargoes_t: array [ingress_t] of cargo_t;
 
 var
   ingress: array [ingress_t] of ingress_state_t;
-  partition: partitions_t;
+  partition: array [egress_t] of partition_state_t;
   tag_active: boolean;
   held: 0..HELD_LIMIT;            -- flits taken in and not yet sent on
   departed: boolean;
@@ -89,12 +90,13 @@ var
 
 -- HELPERS
 
-function effective(i: ingress_t; position: queue_count_t): urgency_t;
+-- highest mapped urgency at positions from position to limit - 1
+function effective(i: ingress_t; position: queue_count_t; limit: queue_count_t): urgency_t;
 var level: urgency_t;
 begin
   level := 0;
   for k := 0 to QUEUE_DEPTH-1 do
-    if k >= position & k < ingress[i].count then
+    if k >= position & k < limit then
       if ingress[i].queue[k].urgency > level then
         level := ingress[i].queue[k].urgency;
       end;
@@ -103,128 +105,37 @@ begin
   return level;
 end;
 
--- queue positions 1 to position all go to the head's egress
-function in_run(i: ingress_t; position: queue_count_t): boolean;
+-- flits from the head onwards bound for the head's egress, within the window
+function head_run(i: ingress_t): window_t;
+var run: window_t;
+    open: boolean;
 begin
-  for k := 1 to QUEUE_DEPTH-1 do
-    if k <= position & k < ingress[i].count then
-      if ingress[i].queue[k].dest != ingress[i].queue[0].dest then
-        return false;
+  run := 0;
+  open := true;
+  for k := 0 to QUEUE_DEPTH-1 do
+    if open & k < ingress[i].count & k < WINDOW then
+      if ingress[i].queue[k].dest = ingress[i].queue[0].dest then
+        run := run + 1;
+      else
+        open := false;
       end;
     end;
   end;
-  return true;
+  return run;
 end;
 
--- valid requests, oldest first, stand for queue positions 0, 1, ..
-function requests_match(i: ingress_t): boolean;
-var position: 0..HISTORY;
+function unseen(j: egress_t; i: ingress_t): 0..3;
+var n: 0..3;
 begin
-  position := 0;
-  for k := HISTORY-1 to 0 by -1 do
-    if ingress[i].history[k].issued then
-      if ingress[i].history[k].valid then
-        if position >= ingress[i].count then
-          return false;
-        end;
-        if ingress[i].queue[position].dest != ingress[i].history[k].dest then
-          return false;
-        end;
-        position := position + 1;
+  n := 0;
+  for k := 0 to 2 do
+    if partition[j].line[k].valid then
+      if partition[j].line[k].ingress = i then
+        n := n + 1;
       end;
     end;
   end;
-  return true;
-end;
-
--- no valid request carries less than the mapped urgency of the flit it stands for
-function urgency_held(i: ingress_t): boolean;
-var position: 0..HISTORY;
-begin
-  position := 0;
-  for k := HISTORY-1 to 0 by -1 do
-    if ingress[i].history[k].issued then
-      if ingress[i].history[k].valid then
-        if position < ingress[i].count then
-          if ingress[i].history[k].urgency < ingress[i].queue[position].urgency then
-            return false;
-          end;
-        end;
-        position := position + 1;
-      end;
-    end;
-  end;
-  return true;
-end;
-
--- in recovery every valid request names the head's egress
-function recovery_on_head(i: ingress_t): boolean;
-begin
-  if !ingress[i].recovering then
-    return true;
-  end;
-  if ingress[i].count = 0 then
-    return false;
-  end;
-  for k: history_index_t do
-    if ingress[i].history[k].issued then
-      if ingress[i].history[k].valid then
-        if ingress[i].history[k].dest != ingress[i].queue[0].dest then
-          return false;
-        end;
-      end;
-    end;
-  end;
-  return true;
-end;
-
--- entry k stays valid when the oldest request is refused
-function prefix_keeps(i: ingress_t; k: history_index_t): boolean;
-var oldest: slot_t;
-begin
-  oldest := ingress[i].history[HISTORY-1];
-  for m := HISTORY-2 to 0 by -1 do
-    if m >= k & ingress[i].history[m].issued then
-      if ingress[i].history[m].valid then
-        if ingress[i].history[m].dest != oldest.dest then
-          return false;
-        end;
-        if ingress[i].history[m].urgency != oldest.urgency then
-          return false;
-        end;
-      end;
-    end;
-  end;
-  return true;
-end;
-
--- the coming edge refuses the oldest request and keeps no newer one
-function keeps_none(i: ingress_t): boolean;
-var oldest: slot_t;
-begin
-  oldest := ingress[i].history[HISTORY-1];
-  if !oldest.issued then
-    return false;
-  end;
-  if !oldest.valid | ingress[i].grant[oldest.dest] then
-    return false;
-  end;
-  for k := HISTORY-2 to 0 by -1 do
-    if ingress[i].history[k].issued then
-      if ingress[i].history[k].valid then
-        if prefix_keeps(i, k) then
-          return false;
-        end;
-      end;
-    end;
-  end;
-  return true;
-end;
-
--- the request slot of the coming edge may be left empty by a backoff
-function may_pause(i: ingress_t): boolean;
-begin
-  return ingress[i].backoff > 0 | keeps_none(i);
+  return n;
 end;
 
 -- grants whose flits can still land, a grant not used is freed at its landing edge
@@ -241,6 +152,32 @@ begin
     n := n + 1;
   end;
   return n;
+end;
+
+-- the coming edge may start or continue a hold-off
+function may_hold(i: ingress_t): boolean;
+begin
+  if ingress[i].holding then
+    return ingress[i].held_edges < HOLD_LIMIT;
+  end;
+  if ingress[i].suspended & ingress[i].count > 0 then
+    return ingress[i].grant[ingress[i].queue[0].dest];
+  end;
+  return false;
+end;
+
+-- a suspended ingress allows only the head's run
+function withdrawn(i: ingress_t): boolean;
+begin
+  if !ingress[i].suspended | ingress[i].count = 0 then
+    return true;
+  end;
+  for j: egress_t do
+    if j != ingress[i].queue[0].dest & ingress[i].request[j].allow > 0 then
+      return false;
+    end;
+  end;
+  return ingress[i].request[ingress[i].queue[0].dest].allow = head_run(i);
 end;
 
 procedure clear_colors();
@@ -299,15 +236,13 @@ begin
   return n;
 end;
 
--- ingress i sends to egress j at the coming edge
-function sends(i: ingress_t; j: egress_t): boolean;
+-- ingress 0 sends to the tagged egress at the coming edge
+function sends_tag_dest(): boolean;
 begin
-  if !ingress[i].history[HISTORY-1].issued then
+  if ingress[0].count = 0 then
     return false;
   end;
-  return ingress[i].history[HISTORY-1].valid
-         & ingress[i].history[HISTORY-1].dest = j
-         & ingress[i].grant[j];
+  return ingress[0].queue[0].dest = TAG_DEST & ingress[0].grant[TAG_DEST];
 end;
 
 -- flit leaves the egress register
@@ -331,160 +266,140 @@ end;
 
 -- Runs before the partition edges, so the partitions still hold their values
 -- from before the edge.
-procedure ingress_edge(i: ingress_t; arrival: arrival_t; pause: boolean; tag: boolean);
-var oldest: slot_t;
-    send: boolean;
-    refused: boolean;
-    keep: array [0..HISTORY-2] of boolean;
-    kept: 0..HISTORY;
-    gated: boolean;
-    hold: boolean;
+procedure ingress_edge(i: ingress_t; arrival: arrival_t; hold: boolean; tag: boolean);
+var sent: boolean;
+    wasted: boolean;
+    ending: boolean;
     position: queue_count_t;
+    dest: egress_t;
+    kept: queue_count_t;
+    window: window_t;
+    run: window_t;
+    level: urgency_t;
     flit: flit_t;
-    grants: 0..2;
 begin
-  oldest := ingress[i].history[HISTORY-1];
-
-  -- grant register against the oldest request
-  grants := 0;
+  -- send or waste
+  sent := false;
+  wasted := false;
+  position := 0;
+  if ingress[i].count > 0 then
+    dest := ingress[i].queue[0].dest;
+    sent := ingress[i].grant[dest];
+  end;
   for j: egress_t do
-    if ingress[i].grant[j] then
-      grants := grants + 1;
-      assert oldest.issued & (!oldest.valid | oldest.dest = j) "grant without a request four edges earlier";
-    end;
-  end;
-  assert grants <= 1 "two partitions granted one request";
-
-  -- resolution
-  send := false;
-  refused := false;
-  if oldest.issued then
-    if oldest.valid then
-      if ingress[i].grant[oldest.dest] then
-        send := true;
-      else
-        refused := true;
-      end;
+    if ingress[i].grant[j] & !(sent & j = dest) then
+      wasted := true;
     end;
   end;
 
-  -- send
-  if send then
-    assert ingress[i].count > 0 "grant for an empty queue";
-    assert ingress[i].queue[0].dest = oldest.dest "grant used by a flit of another egress";
-    assert effective(i, 0) >= oldest.urgency "flit sent on a grant won at a higher urgency";
-    assert partition[oldest.dest].line[1].valid & partition[oldest.dest].line[1].ingress = i
+  if sent then
+    assert position = 0 "flit left its ingress out of queue order";
+    assert ingress[i].queue[position].dest = dest "grant used by a flit of another egress";
+    assert partition[dest].line[1].valid & partition[dest].line[1].ingress = i
       "send without the grant two edges earlier";
+    assert effective(i, position, ingress[i].count) >= partition[dest].line[1].level
+      "flit sent on a grant won at a higher urgency";
     ingress[i].send_valid := true;
-    ingress[i].send.dest := ingress[i].queue[0].dest;
+    ingress[i].send.dest := ingress[i].queue[position].dest;
     if tag then
       ingress[i].send.color := Tagged;
       tag_active := true;
-    elsif tag_active & oldest.dest = TAG_DEST then
+    elsif tag_active & dest = TAG_DEST then
       ingress[i].send.color := Later;
     else
       ingress[i].send.color := Plain;
     end;
     for k := 0 to QUEUE_DEPTH-2 do
-      if k + 1 < ingress[i].count then
+      if k >= position & k + 1 < ingress[i].count then
         ingress[i].queue[k] := ingress[i].queue[k+1];
       end;
     end;
     ingress[i].count := ingress[i].count - 1;
     undefine ingress[i].queue[ingress[i].count];
+    if ingress[i].depth > 0 then
+      ingress[i].depth := ingress[i].depth - 1;
+    end;
   else
     ingress[i].send_valid := false;
     undefine ingress[i].send;
   end;
 
-  -- prefix keep after a refusal
-  -- Every entry is judged on the history before the edge, as in the RTL.
-  kept := 0;
-  for k := 0 to HISTORY-2 do
-    keep[k] := false;
-    if refused & ingress[i].history[k].issued then
-      if ingress[i].history[k].valid then
-        keep[k] := prefix_keeps(i, k);
-      end;
-    end;
+  -- suspension and hold-off
+  -- The LFSR draw is replaced by a free choice at every edge of the hold-off,
+  -- which gives every hold-off length from 0 to HOLD_LIMIT.
+  ending := ingress[i].suspended & sent & !wasted;
+  if wasted then
+    ingress[i].suspended := true;
+    ingress[i].holding := false;
+    ingress[i].held_edges := 0;
+  elsif sent then
+    ingress[i].suspended := false;
   end;
-  if refused then
-    for k := 0 to HISTORY-2 do
-      if ingress[i].history[k].issued then
-        if ingress[i].history[k].valid then
-          if keep[k] then
-            kept := kept + 1;
-          else
-            ingress[i].history[k].valid := false;
-            undefine ingress[i].history[k].dest;
-            undefine ingress[i].history[k].urgency;
-          end;
-        end;
-      end;
-    end;
+  if ending then
+    ingress[i].holding := true;
+    ingress[i].held_edges := 0;
   end;
 
-  -- backoff
-  -- The LFSR is replaced by a free choice at every slot, so the empty slots
-  -- after a refusal that keeps nothing are any run of 0 to BACKOFF_LIMIT.
-  hold := pause;
-  if refused & kept = 0 then
-    ingress[i].backoff := (pause ? BACKOFF_LIMIT - 1 : 0);
-  elsif pause then
-    ingress[i].backoff := ingress[i].backoff - 1;
-  else
-    ingress[i].backoff := 0;
-  end;
-
-  -- recovery: only the head's run may be requested until the head leaves
-  gated := refused | (ingress[i].recovering & !send);
-  ingress[i].recovering := refused | (ingress[i].recovering & !send);
-
-  -- shift the history
-  for k := HISTORY-1 to 1 by -1 do
-    ingress[i].history[k] := ingress[i].history[k-1];
-  end;
-
-  -- next request, for the flit at position s after this edge
-  position := 0;
-  for k := 1 to HISTORY-1 do
-    if ingress[i].history[k].issued then
-      if ingress[i].history[k].valid then
-        position := position + 1;
-      end;
-    end;
-  end;
-  ingress[i].history[0].issued := false;
-  undefine ingress[i].history[0].valid;
-  undefine ingress[i].history[0].dest;
-  undefine ingress[i].history[0].urgency;
-  if !hold then
-    if position < ingress[i].count then
-      if !gated | in_run(i, position) then
-        ingress[i].history[0].issued := true;
-        ingress[i].history[0].valid := true;
-        ingress[i].history[0].dest := ingress[i].queue[position].dest;
-        ingress[i].history[0].urgency := effective(i, position);
-      end;
-    elsif position = ingress[i].count & arrival > 0 then
-      flit.dest := (arrival - 1) / LEVELS;
-      flit.urgency := (arrival - 1) % LEVELS;
-      if !gated | (in_run(i, position) & flit.dest = ingress[i].queue[0].dest) then
-        ingress[i].history[0].issued := true;
-        ingress[i].history[0].valid := true;
-        ingress[i].history[0].dest := flit.dest;
-        ingress[i].history[0].urgency := flit.urgency;
-      end;
-    end;
-  end;
-
-  -- arrival into the input register
+  -- arriving flit
+  kept := ingress[i].count;
   if arrival > 0 then
     flit.dest := (arrival - 1) / LEVELS;
     flit.urgency := (arrival - 1) % LEVELS;
     ingress[i].queue[ingress[i].count] := flit;
     ingress[i].count := ingress[i].count + 1;
     held := held + 1;
+  end;
+
+  -- depth
+  window := (ingress[i].count < WINDOW ? ingress[i].count : WINDOW);
+  if window = 0 then
+    ingress[i].depth := 0;
+  else
+    run := head_run(i);
+    if ingress[i].suspended then
+      ingress[i].depth := run;
+    elsif ingress[i].holding & hold then
+      ingress[i].depth := run;
+      ingress[i].held_edges := ingress[i].held_edges + 1;
+    else
+      ingress[i].holding := false;
+      ingress[i].held_edges := 0;
+      if ingress[i].depth = 0 then
+        ingress[i].depth := 1;
+      elsif ingress[i].depth < window then
+        ingress[i].depth := ingress[i].depth + 1;
+      else
+        ingress[i].depth := window;
+      end;
+      if ingress[i].depth < run then
+        ingress[i].depth := run;
+      end;
+    end;
+  end;
+
+  -- allowance for each egress
+  -- A held flit's effective urgency is taken over the flits held before the
+  -- edge, and an arriving flit counts at its own mapped urgency.
+  for j: egress_t do
+    ingress[i].request[j].allow := 0;
+    ingress[i].request[j].urgency := 0;
+    ingress[i].request[j].run := 0;
+  end;
+  for p := 0 to WINDOW-1 do
+    if p < ingress[i].depth then
+      if p >= kept then
+        level := ingress[i].queue[p].urgency;
+      else
+        level := effective(i, p, kept);
+      end;
+      dest := ingress[i].queue[p].dest;
+      if ingress[i].request[dest].allow = 0 then
+        ingress[i].request[dest].urgency := level;
+      elsif level = ingress[i].request[dest].urgency & ingress[i].request[dest].run < 3 then
+        ingress[i].request[dest].run := ingress[i].request[dest].run + 1;
+      end;
+      ingress[i].request[dest].allow := ingress[i].request[dest].allow + 1;
+    end;
   end;
 
   -- grant register (E4)
@@ -495,41 +410,47 @@ end;
 
 -- PARTITION EDGE
 
-procedure partition_edge(j: egress_t; pulse: boolean; request_register: slots_t;
+procedure partition_edge(j: egress_t; pulse: boolean; requests: requests_t;
                          send_valid: flags_t; send: cargoes_t);
 var winner: 0..2;
     best: boolean;
+    eligible: array [ingress_t] of boolean;
+    level: array [ingress_t] of urgency_t;
     landing_valid: boolean;
     landing: cargo_t;
     sent: boolean;
     reserve: boolean;
 begin
-  -- arbitration on the registered requests
+  -- arbitration on the registered allowances
   reserve := partition[j].staged + in_flight(j) + 1 <= STAGE_DEPTH;
+  for i: ingress_t do
+    eligible[i] := reserve & partition[j].allowance[i].allow > unseen(j, i);
+    level[i] := 0;
+    if eligible[i] & unseen(j, i) <= partition[j].allowance[i].run then
+      level[i] := partition[j].allowance[i].urgency;
+    end;
+  end;
   winner := 2;
-  if reserve then
-    for i: ingress_t do
-      if partition[j].request[i] then
-        best := true;
-        for k: ingress_t do
-          if k != i & partition[j].request[k] then
-            if partition[j].request_urgency[k] > partition[j].request_urgency[i] then
-              best := false;
-            elsif partition[j].request_urgency[k] = partition[j].request_urgency[i]
-                  & partition[j].older[k][i] then
-              best := false;
-            end;
+  for i: ingress_t do
+    if eligible[i] then
+      best := true;
+      for k: ingress_t do
+        if k != i & eligible[k] then
+          if level[k] > level[i] then
+            best := false;
+          elsif level[k] = level[i] & partition[j].older[k][i] then
+            best := false;
           end;
         end;
-        if best then
-          assert winner = 2 "two winners";
-          winner := i;
-        end;
+      end;
+      if best then
+        assert winner = 2 "two winners";
+        winner := i;
       end;
     end;
   end;
 
-  -- landing (E7), one edge after the registered head checked its grant
+  -- landing (E7), one edge after the registered head loaded
   landing_valid := partition[j].head_valid;
   if landing_valid then
     landing := partition[j].head;
@@ -556,6 +477,7 @@ begin
   if winner < 2 then
     partition[j].line[0].valid := true;
     partition[j].line[0].ingress := winner;
+    partition[j].line[0].level := level[winner];
     for k: ingress_t do
       if k != winner then
         partition[j].older[winner][k] := false;
@@ -565,6 +487,7 @@ begin
   else
     partition[j].line[0].valid := false;
     undefine partition[j].line[0].ingress;
+    undefine partition[j].line[0].level;
   end;
 
   -- egress register, staging bypassed when empty
@@ -604,16 +527,9 @@ begin
     partition[j].credit := partition[j].credit + 1;
   end;
 
-  -- request registers (E2)
+  -- allowance registers (E2)
   for i: ingress_t do
-    partition[j].request[i] := false;
-    undefine partition[j].request_urgency[i];
-    if request_register[i].issued then
-      if request_register[i].dest = j then
-        partition[j].request[i] := true;
-        partition[j].request_urgency[i] := request_register[i].urgency;
-      end;
-    end;
+    partition[j].allowance[i] := requests[i][j];
   end;
 end;
 
@@ -625,16 +541,15 @@ ruleset first: ingress_t do
     for i: ingress_t do
       ingress[i].count := 0;
       undefine ingress[i].queue;
-      for k: history_index_t do
-        ingress[i].history[k].issued := false;
-        undefine ingress[i].history[k].valid;
-        undefine ingress[i].history[k].dest;
-        undefine ingress[i].history[k].urgency;
-      end;
-      ingress[i].recovering := false;
-      ingress[i].backoff := 0;
-      ingress[i].pausable := false;
+      ingress[i].depth := 0;
+      ingress[i].suspended := false;
+      ingress[i].holding := false;
+      ingress[i].held_edges := 0;
+      ingress[i].holdable := false;
       for j: egress_t do
+        ingress[i].request[j].allow := 0;
+        ingress[i].request[j].urgency := 0;
+        ingress[i].request[j].run := 0;
         ingress[i].grant[j] := false;
       end;
       ingress[i].send_valid := false;
@@ -642,8 +557,9 @@ ruleset first: ingress_t do
     end;
     for j: egress_t do
       for i: ingress_t do
-        partition[j].request[i] := false;
-        undefine partition[j].request_urgency[i];
+        partition[j].allowance[i].allow := 0;
+        partition[j].allowance[i].urgency := 0;
+        partition[j].allowance[i].run := 0;
         for k: ingress_t do
           partition[j].older[i][k] := i != k & i = first;
         end;
@@ -651,6 +567,7 @@ ruleset first: ingress_t do
       for k := 0 to 2 do
         partition[j].line[k].valid := false;
         undefine partition[j].line[k].ingress;
+        undefine partition[j].line[k].level;
       end;
       partition[j].head_valid := false;
       undefine partition[j].head;
@@ -668,39 +585,37 @@ end;
 
 -- CLOCK EDGE
 
-ruleset tag: 0..TAGGING; pulse0: boolean; pulse1: boolean; pause0: boolean; pause1: boolean;
+ruleset tag: 0..TAGGING; pulse0: boolean; pulse1: boolean; hold0: boolean; hold1: boolean;
         arrival0: arrival_t; arrival1: arrival_t do
   rule "clock edge"
-    (pause0 -> ingress[0].pausable)
-    & (pause1 -> ingress[1].pausable)
+    (hold0 -> ingress[0].holdable)
+    & (hold1 -> ingress[1].holdable)
     & (arrival1 > 0 -> ingress[1].count < OTHER_DEPTH & (arrival1 - 1) % LEVELS >= LEVELS - OTHER_LEVELS)
     & (arrival0 > 0 -> ingress[0].count < QUEUE_DEPTH)
     & (pulse0 -> partition[0].occupancy > 0)
     & (pulse1 -> partition[1].occupancy > 0)
-    & (tag = 1 -> (!tag_active & (sends(0, TAG_DEST) | sends(1, TAG_DEST))))
+    & (tag = 1 -> (!tag_active & sends_tag_dest()))
   ==>
   var drained: boolean;
-      request_register: slots_t;
+      requests: requests_t;
       send_valid: flags_t;
       send: cargoes_t;
-      tag_second: boolean;
   begin
     drained := arrival0 = 0 & arrival1 = 0
                & pulse0 = (partition[0].occupancy > 0) & pulse1 = (partition[1].occupancy > 0);
     departed := false;
     for i: ingress_t do
-      request_register[i] := ingress[i].history[0];
+      requests[i] := ingress[i].request;
       send_valid[i] := ingress[i].send_valid;
       send[i] := ingress[i].send;
     end;
 
-    tag_second := tag = 1 & sends(1, TAG_DEST);
-    ingress_edge(0, arrival0, pause0, tag = 1 & !tag_second);
-    ingress_edge(1, arrival1, pause1, tag_second);
-    partition_edge(0, pulse0, request_register, send_valid, send);
-    partition_edge(1, pulse1, request_register, send_valid, send);
+    ingress_edge(0, arrival0, hold0, tag = 1);
+    ingress_edge(1, arrival1, hold1, false);
+    partition_edge(0, pulse0, requests, send_valid, send);
+    partition_edge(1, pulse1, requests, send_valid, send);
     for i: ingress_t do
-      ingress[i].pausable := may_pause(i);
+      ingress[i].holdable := may_hold(i);
     end;
 
     -- progress while draining
@@ -716,14 +631,8 @@ end;
 
 -- PROPERTIES
 
-invariant "live requests match the queue"
-  forall i: ingress_t do requests_match(i) end;
-
-invariant "no request below the urgency of its flit"
-  forall i: ingress_t do urgency_held(i) end;
-
-invariant "recovery requests only the head's egress"
-  forall i: ingress_t do recovery_on_head(i) end;
+invariant "a suspended ingress allows only the head's run"
+  forall i: ingress_t do withdrawn(i) end;
 
 invariant "grants in flight fit in staging"
   forall j: egress_t do partition[j].staged + in_flight(j) <= STAGE_DEPTH end;

@@ -61,23 +61,27 @@ check() {
 }
 
 # PIPELINE SIZES
-# The defaults of pipeline.m give ingress 0 two flits and both ingresses two
-# urgency levels. The other runs trade urgency for a deeper queue, a second
-# queue of two flits or the order tag.
-queue3_depth='s/^  QUEUE_DEPTH: 2;/  QUEUE_DEPTH: 3;/'
-other2_depth='s/^  OTHER_DEPTH: 1;/  OTHER_DEPTH: 2;/'
+# The defaults of pipeline.m give ingress 0 two flits at two urgency levels,
+# ingress 1 one flit at the top level and hold-off draws of 0 to 3. The other
+# runs trade urgency and hold-off for depth, the full draw or the order tag.
 one_level='s/^  LEVELS: 2;/  LEVELS: 1;/'
-other_one_level='s/^  OTHER_LEVELS: 2;/  OTHER_LEVELS: 1;/'
-staging5='s/^  STAGE_DEPTH: 4;/  STAGE_DEPTH: 5;/'
+hold1='s/^  HOLD_LIMIT: 3;/  HOLD_LIMIT: 1;/'
+hold7='s/^  HOLD_LIMIT: 3;/  HOLD_LIMIT: 7;/'
+queue3='s/^  QUEUE_DEPTH: 2;/  QUEUE_DEPTH: 3;/'
+other2='s/^  OTHER_DEPTH: 1;/  OTHER_DEPTH: 2;/'
 tagging='s/^  TAGGING: 0;/  TAGGING: 1;/'
-recovery_removed='s/^  gated := refused | (ingress\[i\].recovering \& !send);/  gated := false;/'
+
+# Both send a flit behind the head when the head's egress did not grant.
+skip_head_messages='      sent := taken[dest]; if !sent \& ingress[i].count > 1 then if taken[ingress[i].queue[1].dest] then position := 1; dest := ingress[i].queue[1].dest; sent := true; end; end;'
+skip_head_pipeline='    sent := ingress[i].grant[dest]; if !sent \& ingress[i].count > 1 then if ingress[i].grant[ingress[i].queue[1].dest] then position := 1; dest := ingress[i].queue[1].dest; sent := true; end; end;'
 
 # PROTOCOL AS SPECIFIED
 check messages messages pass
 check pipeline pipeline pass
-check pipeline_queue3 pipeline pass "$queue3_depth" "$one_level" "$other_one_level" "$staging5"
-check pipeline_alternating pipeline pass "$other2_depth" "$one_level" "$other_one_level"
-check pipeline_order pipeline pass "$one_level" "$other_one_level" "$staging5" "$tagging"
+check pipeline_queue3 pipeline pass "$queue3" "$one_level" "$hold1"
+check pipeline_alternating pipeline pass "$other2" "$one_level" "$hold1"
+check pipeline_hold7 pipeline pass "$one_level" "$hold7"
+check pipeline_order pipeline pass "$one_level" "$tagging"
 
 # RESET RULES LEFT OUT
 check messages_no_overlap messages 'flit arrived at the ingress with no credit outstanding' \
@@ -91,34 +95,46 @@ check messages_switch_alone messages 'downstream credits conserved' \
     's/^  PARTNER_RESET: 1;/  PARTNER_RESET: 0;/'
 
 # FAULTS THE CHECKS MUST CATCH
-check messages_keep_all messages 'live requests match the queue' \
-    's/^              keep := false;/              keep := true;/'
 check messages_overbook messages 'staging overflow' \
     's/partition\[j\].staged + in_flight(j) + 1 <= STAGE_DEPTH/partition[j].staged + in_flight(j) <= STAGE_DEPTH/'
 check messages_starve messages 'liveness property "tagged flit delivered" violated' \
-    's/^  HISTORY: 4;/  HISTORY: 2;/' \
-    's/^    & (grant -> partition\[j\].staged/    \& (grant -> i + j > 0 \& partition[j].staged/'
+    's/^    \& partition\[j\].allowance\[i\].allow > partition\[j\].unseen\[i\]$/    \& i + j > 0 \& partition[j].allowance[i].allow > partition[j].unseen[i]/'
 check messages_reorder messages 'flit overtook an older flit of its pair' \
     's/^    flit := partition\[j\].staging\[0\];/    flit := partition[j].staging[partition[j].staged - 1];/' \
     's/^        partition\[j\].staging\[k\] := partition\[j\].staging\[k+1\];/        partition[j].staging[k] := partition[j].staging[k];/'
-check messages_no_recovery messages "recovery requests only the head's egress" \
-    's/^    \& (ingress\[i\].recovering -> in_run(i, live_count(i)))$/    \& true/'
-check pipeline_keep_other_egress pipeline 'live requests match the queue' \
-    's/if ingress\[i\].history\[m\].dest != oldest.dest then/if false then/'
-check pipeline_prefix_any_urgency pipeline 'no request below the urgency of its flit' \
-    's/if ingress\[i\].history\[m\].urgency != oldest.urgency then/if false then/'
-check pipeline_head_urgency pipeline 'flit sent on a grant won at a higher urgency' \
-    's/ingress\[i\].history\[0\].urgency := effective(i, position);/ingress[i].history[0].urgency := effective(i, 0);/'
-check pipeline_no_recovery pipeline "recovery requests only the head's egress" \
-    "$recovery_removed"
-check pipeline_late_grant pipeline 'grant without a request four edges earlier' \
-    's/partition\[j\].line\[0\].valid \& partition\[j\].line\[0\].ingress = i;/partition[j].line[1].valid \& partition[j].line[1].ingress = i;/'
+check messages_out_of_order messages 'flit left its ingress out of queue order' \
+    "s/^      sent := taken\[dest\];/$skip_head_messages/"
+check messages_wrong_egress messages 'flit landed at another egress' \
+    's/^      sent := taken\[dest\];/      sent := taken[0] | taken[1]; if sent \& !taken[dest] then dest := 1 - dest; end;/'
+check messages_level_beyond_run messages 'flit sent on a grant won at a higher urgency' \
+    's/^  LEVELS: 1;/  LEVELS: 2;/' \
+    's/^    if partition\[j\].unseen\[i\] <= partition\[j\].allowance\[i\].run then/    if true then/'
+check messages_unseen_ignored messages 'grants outstanding fit the flits queued' \
+    's/^    \& partition\[j\].allowance\[i\].allow > partition\[j\].unseen\[i\]$/    \& partition[j].allowance[i].allow > 0/'
+check messages_stale_resolved messages 'allowance reports a grant that was never made' \
+    's/^    ingress\[i\].resolved\[j\] := 0;/    ingress[i].resolved[j] := ingress[i].resolved[j];/'
+check messages_no_withdraw messages "a suspended ingress allows only the head's run" \
+    's/^  if ingress\[i\].suspended | ingress\[i\].holding then/  if false then/'
 check pipeline_overbook pipeline 'staging' \
     's/reserve := partition\[j\].staged + in_flight(j) + 1 <= STAGE_DEPTH;/reserve := partition[j].staged + in_flight(j) <= STAGE_DEPTH;/'
 check pipeline_starve pipeline 'a draining switch stopped sending' \
-    's/^      if partition\[j\].request\[i\] then/      if partition[j].request[i] \& i + j > 0 then/'
+    's/^    eligible\[i\] := reserve \& /    eligible[i] := i + j > 0 \& reserve \& /'
 check pipeline_reorder pipeline 'flit overtook an older flit of its pair' \
-    "$one_level" "$other_one_level" "$staging5" "$tagging" \
+    "$one_level" "$tagging" \
     's/^    if partition\[j\].staged > 0 then/    if partition[j].staged > 0 \& !landing_valid then/'
+check pipeline_out_of_order pipeline 'flit left its ingress out of queue order' \
+    "s/^    sent := ingress\[i\].grant\[dest\];/$skip_head_pipeline/"
+check pipeline_wrong_egress pipeline 'grant used by a flit of another egress' \
+    's/^    sent := ingress\[i\].grant\[dest\];/    sent := ingress[i].grant[0] | ingress[i].grant[1]; if sent \& !ingress[i].grant[dest] then dest := 1 - dest; end;/'
+check pipeline_duplicate pipeline 'flits conserved' \
+    's/^      if send\[i\].dest = j then/      if partition[j].line[2].valid \& partition[j].line[2].ingress = i then/'
+check pipeline_level_beyond_run pipeline 'flit sent on a grant won at a higher urgency' \
+    's/^    if eligible\[i\] \& unseen(j, i) <= partition\[j\].allowance\[i\].run then/    if eligible[i] then/'
+check pipeline_late_grant pipeline 'grant two edges earlier' \
+    's/:= partition\[j\].line\[0\].valid \& partition\[j\].line\[0\].ingress = i;/:= partition[j].line[1].valid \& partition[j].line[1].ingress = i;/'
+check pipeline_no_credit pipeline 'flit sent without a credit' \
+    's/^  if partition\[j\].credit > 0 then/  if true then/'
+check pipeline_no_withdraw pipeline "a suspended ingress allows only the head's run" \
+    's/^    if ingress\[i\].suspended then/    if false then/'
 
 exit $status
