@@ -863,7 +863,7 @@ one egress and an ingress can alternate between egresses. ``make model``
 runs them outside CI with 8 threads and stops any run after 300 s, which
 counts as a failure. It checks the protocol as specified in six runs and
 then 23 faulty variants, each of which must fail with its named message. The
-whole script took 16 min 8 s at commit 2a0e1b1 (make model),
+whole script took 16 min 8 s on a shared machine,
 and the longest run used 144 s.
 
 - The message model treats the protocol as messages. An ingress drives its
