@@ -12,6 +12,8 @@ module enargite_tb;
   localparam int CREDIT_START_DELAY = 32;
   localparam int RELEASE_EDGES = 4;            // two synchronizer flops and two plain flops
   localparam int ZERO_LOAD_LIMIT = 8;
+  localparam int ZERO_LOAD_CYCLES = 7;         // E0 to E7 with the request allowed at arrival
+  localparam int HOLD_SEND_DELAY = 6;          // from the last flit of a blocking stream to the next send
   localparam int PRESSURE_LIMIT = 5;
   localparam int SLACK_TURN = 8;               // slots an ingress may miss, see check_classes
   localparam int URGENT_WAIT_LIMIT = 64;
@@ -53,6 +55,7 @@ module enargite_tb;
   localparam int URGENCY_BURST = 2;            // urgency 7 on every 100th flit
 
   typedef struct packed {
+    logic        exact;                        // must take exactly ZERO_LOAD_CYCLES
     logic        zero_load;
     logic [63:0] stamp;
     logic [FLIT_BITS-1:0] flit;
@@ -375,6 +378,9 @@ module enargite_tb;
         if (latency > ZERO_LOAD_LIMIT)
           fail($sformatf("zero-load flit %0d->%0d took %0d cycles", ingress, egress, latency));
       end
+      if (head.exact && latency != ZERO_LOAD_CYCLES)
+        fail($sformatf("flit %0d->%0d (tag %h), allowed on arrival at an idle egress, took %0d cycles instead of %0d",
+                       ingress, egress, flit[283:262], latency, ZERO_LOAD_CYCLES));
       if (log_on[egress])
         delivery_log[egress].push_back({3'(ingress), flit[261:259], flit[283:262], 16'(latency), 64'(cycle - 1)});
     endfunction
@@ -724,11 +730,13 @@ module enargite_tb;
       stream_wait[ingress] = 0;
     endtask
 
-    static task automatic offer(int ingress, int dest, int raw_urgency, longint not_before = 0, bit zero_load = 1'b0);
+    static task automatic offer(int ingress, int dest, int raw_urgency, longint not_before = 0, bit zero_load = 1'b0,
+                               bit exact = 1'b0);
       entry_t item;
       item.flit = make_flit(ingress, dest, raw_urgency);
       item.stamp = 64'(not_before);
       item.zero_load = zero_load;
+      item.exact = exact;
       offer_queue[ingress].push_back(item);
     endtask
 
@@ -899,20 +907,32 @@ module enargite_tb;
       age_order[egress] = order;
     endtask
 
-    // Flits enter empty queues in one cycle and meet at the arbiter of an idle egress. The winner is the
-    // most urgent, then the oldest; the rest may follow in any order, and each grant makes its ingress youngest.
+    // Flits enter empty queues in one cycle and meet at the arbiter of an idle egress. Every request is
+    // registered at the same edge and stays until granted, so they leave most urgent first, then oldest,
+    // and each grant makes its ingress youngest.
     static task automatic race(int egress, int member [$], int raw [$], string label);
       int age [$] = age_order[egress];
-      int expected = -1;
-      int best = -1;
+      int expected [$];
       int observed [$];
+      bit used [PORTS] = '{default: 1'b0};
       longint start;
-      foreach (age[k])
-        foreach (member[m])
-          if (member[m] == age[k] && mapped(member[m], raw[m]) > best) begin
-            best = mapped(member[m], raw[m]);
-            expected = member[m];
+      for (int n = 0; n < member.size(); n++) begin
+        int pick = -1;
+        int pick_level = -1;
+        int pick_age = PORTS;
+        for (int m = 0; m < member.size(); m++) begin
+          int slot [$] = age.find_first_index(x) with (x == member[m]);
+          int position = (slot.size() > 0) ? slot[0] : PORTS;
+          if (used[m]) continue;
+          if (mapped(member[m], raw[m]) > pick_level || (mapped(member[m], raw[m]) == pick_level && position < pick_age)) begin
+            pick = m;
+            pick_level = mapped(member[m], raw[m]);
+            pick_age = position;
           end
+        end
+        used[pick] = 1'b1;
+        expected.push_back(member[pick]);
+      end
       settle();
       delivery_log[egress].delete();
       log_on[egress] = 1'b1;
@@ -923,9 +943,9 @@ module enargite_tb;
       for (int k = 0; k < delivery_log[egress].size(); k++) observed.push_back(int'(delivery_log[egress][k].ingress));
       if (observed.size() != member.size())
         fail($sformatf("%s: %0d of %0d race flits came out", label, observed.size(), member.size()));
-      else if (observed[0] != expected)
-        fail($sformatf("%s: ingress %0d won, expected %0d (age order %s, racers %s)", label, observed[0], expected,
-                       sequence_text(age), sequence_text(member)));
+      else if (observed != expected)
+        fail($sformatf("%s: order %s, expected %s (age order %s)", label, sequence_text(observed),
+                       sequence_text(expected), sequence_text(age)));
       foreach (observed[k]) begin
         int slot [$] = age.find_first_index(x) with (x == observed[k]);
         if (slot.size() > 0) age.delete(slot[0]);
@@ -1047,6 +1067,23 @@ module enargite_tb;
         end
       end
 
+      // all eight at one urgency after opposite age orders, then each ingress once as the most urgent
+      for (int egress = 0; egress < PORTS; egress += 5) begin
+        int everyone [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+        int reverse [$] = '{7, 6, 5, 4, 3, 2, 1, 0};
+        int same [$] = '{3, 3, 3, 3, 3, 3, 3, 3};
+        establish_age(egress, reverse);
+        race(egress, everyone, same, $sformatf("egress %0d, youngest first", egress));
+        establish_age(egress, everyone);
+        race(egress, everyone, same, $sformatf("egress %0d, oldest first", egress));
+      end
+      for (int top = 0; top < PORTS; top++) begin
+        int everyone [$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+        int raw [$];
+        for (int i = 0; i < PORTS; i++) raw.push_back((i - top + 7) % PORTS);
+        race(4, everyone, raw, $sformatf("ingress %0d most urgent", top));
+      end
+
       // urgency classes behind a stalled egress, one ingress each
       for (int q = 0; q < 12; q++) begin
         contest_urgency[0].push_back(6);
@@ -1131,9 +1168,39 @@ module enargite_tb;
       check_counters_plain();
     endtask
 
+    // Ingress i^1 sends eight urgency-7 flits and then 24 of urgency 1 to one egress, and ingress i sends 16
+    // of urgency 3 from the same cycle. Its queue fills behind the urgency-7 flits, and once they are gone it
+    // takes every grant with four flits allowed, so the egress sends exactly 8, 16 and 24 flits by turns.
+    static task automatic strict_round(int parity, int shift);
+      longint start;
+      settle();
+      start = cycle + 2;
+      for (int i = parity; i < PORTS; i += 2) begin
+        int egress = (i + shift) % PORTS;
+        delivery_log[egress].delete();
+        log_on[egress] = 1'b1;
+        for (int q = 0; q < 32; q++) offer(i ^ 1, egress, (q < 8) ? 7 : 1, start);
+        for (int q = 0; q < 16; q++) offer(i, egress, 3, start);
+      end
+      drain_flits();
+      for (int i = parity; i < PORTS; i += 2) begin
+        int egress = (i + shift) % PORTS;
+        int order [$];
+        string expected = "";
+        for (int q = 0; q < 48; q++) expected = {expected, $sformatf("%0d", (q >= 8 && q < 24) ? i : i ^ 1)};
+        log_on[egress] = 1'b0;
+        for (int k = 0; k < delivery_log[egress].size(); k++) order.push_back(int'(delivery_log[egress][k].ingress));
+        if (sequence_text(order) != expected)
+          fail($sformatf("strict urgency at egress %0d: order %s, expected %s", egress, sequence_text(order), expected));
+      end
+    endtask
+
     static task automatic run_congestion();
       int worst = 0;
       start_up();
+
+      // every ingress against a less urgent backlog, on every egress
+      for (int round = 0; round < 2 * PORTS; round++) strict_round(round / PORTS, round % PORTS);
 
       // DR-4 with the egress stalled: an urgency-6 head and an urgency-1 tail against an urgency-4 backlog
       contest_urgency[1].push_back(6);
@@ -1182,6 +1249,84 @@ module enargite_tb;
       $display("FIGURE lone_urgent_worst_cycles %0d", worst);
     endtask
 
+    // The hold-off count that an ingress draws at a core edge, from its LFSR seeded at the core reset
+    static function automatic int hold_draw(int ingress, longint core_edge);
+      logic [4:0] state = 5'(ingress + 1);
+      longint steps = (core_edge - core_live_cycle) % 31;
+      for (longint k = 0; k < steps; k++) state = {state[3:0], state[4] ^ state[2]};
+      return int'(state[2:0] ^ 3'(ingress));
+    endfunction
+
+    // The ingress holds C behind an urgency-7 stream and D for another egress, whose speculative grant is
+    // wasted, so the ingress is suspended. The stream stops, C is sent at edge c and the ingress holds off
+    // for the drawn count h, allowing D alone. B arrives one edge after c, for the given egress. Bound for
+    // D's egress it joins the head group and is allowed at once. Bound elsewhere it waits until the hold-off
+    // ends or D has been sent.
+    static task automatic hold_off_trial(int ingress, int egress_b, bit same);
+      int blocker = (ingress + 4) % PORTS;
+      int egress_d = same ? egress_b : (egress_b + 1) % PORTS;
+      int egress_c = (egress_d + 1) % PORTS;
+      int draw;
+      longint stop;
+      longint send_c = -1;
+      longint send_d = -1;
+      longint arrival_b = -1;
+      longint allowed_b;
+      int latency_b = -1;
+      string label = $sformatf("hold-off, ingress %0d, B for egress %0d", ingress, egress_b);
+
+      settle();
+      for (int j = 0; j < PORTS; j++) begin
+        delivery_log[j].delete();
+        log_on[j] = 1'b1;
+      end
+      start_stream(blocker, STREAM_FIXED, egress_c, 0, URGENCY_FIXED, 7);
+      wait_cycles(20);
+      offer(ingress, egress_c, 0);
+      offer(ingress, egress_d, 0);
+      wait_cycles(30);
+
+      // stop the stream where the draw at C's send edge holds off for at least 3 edges
+      while (hold_draw(ingress, cycle + HOLD_SEND_DELAY) < 3) wait_cycles(1);
+      stop = cycle;
+      stop_streams();
+      offer(ingress, egress_b, 0, stop + HOLD_SEND_DELAY);
+      drain_flits();
+      for (int j = 0; j < PORTS; j++) log_on[j] = 1'b0;
+
+      for (int k = 0; k < delivery_log[egress_c].size(); k++)
+        if (delivery_log[egress_c][k].ingress == 3'(ingress)) send_c = longint'(delivery_log[egress_c][k].stamp) - 2;
+      for (int k = 0; k < delivery_log[egress_d].size(); k++)
+        if (delivery_log[egress_d][k].ingress == 3'(ingress)) begin
+          if (send_d < 0) send_d = longint'(delivery_log[egress_d][k].stamp) - 2;
+          else begin
+            latency_b = int'(delivery_log[egress_d][k].latency);
+            arrival_b = longint'(delivery_log[egress_d][k].stamp) - latency_b + 1;
+          end
+        end
+      if (!same)
+        for (int k = 0; k < delivery_log[egress_b].size(); k++)
+          if (delivery_log[egress_b][k].ingress == 3'(ingress)) begin
+            latency_b = int'(delivery_log[egress_b][k].latency);
+            arrival_b = longint'(delivery_log[egress_b][k].stamp) - latency_b + 1;
+          end
+      if (send_c < 0 || send_d < 0 || latency_b < 0) begin
+        fail($sformatf("%s: flits missing", label));
+        return;
+      end
+      if (arrival_b != send_c + 1) begin
+        fail($sformatf("%s: B arrived at edge %0d, C was sent at edge %0d", label, arrival_b, send_c));
+        return;
+      end
+      draw = hold_draw(ingress, send_c);
+      allowed_b = arrival_b;
+      if (!same && arrival_b < send_c + draw && arrival_b < send_d)
+        allowed_b = (send_c + draw < send_d) ? send_c + draw : send_d;
+      if (latency_b != ZERO_LOAD_CYCLES + int'(allowed_b - arrival_b))
+        fail($sformatf("%s: B took %0d cycles, expected %0d (hold-off %0d from edge %0d, D sent at edge %0d)", label,
+                       latency_b, ZERO_LOAD_CYCLES + int'(allowed_b - arrival_b), draw, send_c, send_d));
+    endtask
+
     static task automatic run_alternating();
       longint start_count [PORTS];
       longint total;
@@ -1199,6 +1344,35 @@ module enargite_tb;
       drain_flits();
       $display("FIGURE alternating_pair_latency_cycles %0d", latency_max);
       if (latency_max > ZERO_LOAD_LIMIT) fail("the second of two flits for different egresses took more than 8 cycles");
+
+      // Zero-load bursts on every ingress. Each flit is allowed as it arrives, so every one takes exactly 7
+      // cycles, first four to one egress, then to two egresses by turns.
+      begin
+        longint start;
+        settle();
+        start = cycle + 2;
+        for (int i = 0; i < PORTS; i++)
+          for (int q = 0; q < 4; q++) offer(i, (i + 3) % PORTS, random_below(8), start + q, 1'b1, 1'b1);
+        drain_flits();
+        for (int parity = 0; parity < 2; parity++) begin
+          settle();
+          start = cycle + 2;
+          for (int i = parity; i < PORTS; i += 2) begin
+            int first = (i + parity + 4) % PORTS;
+            int second = (first + 1) % PORTS;
+            int dests [5] = '{first, second, first, first, second};
+            foreach (dests[q]) offer(i, dests[q], random_below(8), start + q, 1'b1, 1'b1);
+          end
+          drain_flits();
+        end
+      end
+
+      // hold-off after a suspension, on every ingress for every egress
+      for (int i = 0; i < PORTS; i++)
+        for (int j = 0; j < PORTS; j++) begin
+          hold_off_trial(i, j, 1'b1);
+          hold_off_trial(i, j, 1'b0);
+        end
 
       // one ingress alternating two egresses at full rate
       settle();
@@ -1309,6 +1483,23 @@ module enargite_tb;
       // idle queues show no pressure
       wait_cycles(10);
       for (int i = 0; i < PORTS; i++) expect_pressure(i, 0, "idle");
+
+      // Every egress's level reaches every ingress whose head waits on it, through both sideband bits. The
+      // streams are urgency 0, so nothing blocked adds a level.
+      for (int shift = 0; shift < PORTS; shift++) begin
+        settle();
+        for (int i = 0; i < PORTS; i++) start_stream(i, STREAM_FIXED, (i + shift) % PORTS, 0, URGENCY_FIXED, 0);
+        wait_cycles(20);
+        for (int step = 0; step < 4; step++) begin
+          for (int j = 0; j < PORTS; j++) egr_pressure[j] = 2'((j + shift + step) % 4);
+          wait_cycles(PRESSURE_LIMIT + 1);
+          for (int i = 0; i < PORTS; i++)
+            expect_pressure(i, int'(egr_pressure[(i + shift) % PORTS]), $sformatf("egress %0d level", (i + shift) % PORTS));
+        end
+        for (int j = 0; j < PORTS; j++) egr_pressure[j] = 2'd0;
+        stop_streams();
+      end
+      settle();
 
       // ingress 3 waits on egress 2 behind an urgency-7 stream from ingress 7
       start_stream(7, STREAM_FIXED, 2, 0, URGENCY_FIXED, 7);
@@ -1623,7 +1814,8 @@ module enargite_tb;
       int promoted [PORTS];
       longint lower [32];
       longint upper [32];
-      longint stall_start;
+      longint stall_start [PORTS];
+      int deep_urgency [2] = '{7, 0};
 
       start_up();
       zero_load_probe(7);
@@ -1739,38 +1931,51 @@ module enargite_tb;
       stop_streams();
       settle();
 
-      // full queue: 64 credits in the downstream buffer, staging full, 64 flits queued at the ingress
-      read_counters();
-      for (int n = 0; n < PORTS; n++) begin
-        stalls[n] = int'(counter_value[24+n]);
-        promoted[n] = int'(counter_value[8+n]);
-      end
-      credit_delay[5] = 1;
-      drain_enable[5] = 1'b0;
-      for (int q = 0; q < 150; q++) offer(2, 5, 0);
-      wait_output_stops(5, 60);
-      wait_cycles(40);
-      watch_restart[5] = 1'b1;
-      stall_start = zero_credit_cycle[5];
-      if (down_buffer[5] != DOWNSTREAM_CREDITS) fail($sformatf("egress 5 passed %0d flits on 64 credits", down_buffer[5]));
-      if (up_credits[2] != 0) fail($sformatf("ingress 2 with a full queue left %0d credits upstream", up_credits[2]));
-      if (expect_queue[2][5].size() != QUEUE_CREDITS + STAGE_DEPTH)
-        fail($sformatf("ingress 2 and egress 5 hold %0d flits, expected 64 queued and 6 staged", expect_queue[2][5].size()));
-      if (offer_queue[2].size() != 150 - 2 * QUEUE_CREDITS - STAGE_DEPTH)
-        fail($sformatf("%0d flits accepted into a full switch", 150 - offer_queue[2].size()));
-      expect_pressure(2, 3, "full queue behind a starved egress");
-      drain_enable[5] = 1'b1;
-      settle();
-      credit_delay[5] = 2;
-      begin
-        longint estimate = restart_pulse_cycle[5] - stall_start + 1;
+      // Full queues on every ingress: 64 credits in the downstream buffer, staging full, 64 flits queued. A
+      // uniform queue promotes nothing, first at urgency 7 and then at 0 behind it, so every descriptor and
+      // tail count of every ingress carries both values.
+      foreach (deep_urgency[round]) begin
         read_counters();
-        if (longint'(counter_value[24+5] - 32'(stalls[5])) < estimate - 3 || longint'(counter_value[24+5] - 32'(stalls[5])) > estimate + 3)
-          fail($sformatf("STALLS_5 grew by %0d, the egress held a flit without a credit for about %0d cycles",
-                         counter_value[24+5] - 32'(stalls[5]), estimate));
-        for (int n = 0; n < PORTS; n++)
-          if (n != 5 && counter_value[24+n] !== 32'(stalls[n])) fail($sformatf("STALLS_%0d grew without a stall", n));
-        if (counter_value[8+2] !== 32'(promoted[2])) fail("PROMOTED_2 grew on a uniform queue");
+        for (int n = 0; n < PORTS; n++) begin
+          stalls[n] = int'(counter_value[24+n]);
+          promoted[n] = int'(counter_value[8+n]);
+        end
+        for (int j = 0; j < PORTS; j++) begin
+          credit_delay[j] = 1;
+          drain_enable[j] = 1'b0;
+        end
+        for (int i = 0; i < PORTS; i++) for (int q = 0; q < 150; q++) offer(i, (i + 3) % PORTS, deep_urgency[round]);
+        for (int j = 0; j < PORTS; j++) wait_output_stops(j, 60);
+        wait_cycles(40);
+        for (int j = 0; j < PORTS; j++) begin
+          watch_restart[j] = 1'b1;
+          stall_start[j] = zero_credit_cycle[j];
+          if (down_buffer[j] != DOWNSTREAM_CREDITS) fail($sformatf("egress %0d passed %0d flits on 64 credits", j, down_buffer[j]));
+        end
+        for (int i = 0; i < PORTS; i++) begin
+          if (up_credits[i] != 0) fail($sformatf("ingress %0d with a full queue left %0d credits upstream", i, up_credits[i]));
+          if (expect_queue[i][(i + 3) % PORTS].size() != QUEUE_CREDITS + STAGE_DEPTH)
+            fail($sformatf("ingress %0d and egress %0d hold %0d flits, expected 64 queued and 6 staged", i, (i + 3) % PORTS,
+                           expect_queue[i][(i + 3) % PORTS].size()));
+          if (offer_queue[i].size() != 150 - 2 * QUEUE_CREDITS - STAGE_DEPTH)
+            fail($sformatf("%0d flits accepted into a full switch at ingress %0d", 150 - offer_queue[i].size(), i));
+          expect_pressure(i, 3, "full queue behind a starved egress");
+        end
+        for (int j = 0; j < PORTS; j++) drain_enable[j] = 1'b1;
+        settle();
+        read_counters();
+        for (int j = 0; j < PORTS; j++) begin
+          longint estimate = restart_pulse_cycle[j] - stall_start[j] + 1;
+          longint grown = longint'(counter_value[24+j] - 32'(stalls[j]));
+          credit_delay[j] = 2;
+          if (grown < estimate - 3 || grown > estimate + 3)
+            fail($sformatf("STALLS_%0d grew by %0d, the egress held a flit without a credit for about %0d cycles", j, grown,
+                           estimate));
+        end
+        for (int i = 0; i < PORTS; i++)
+          if (counter_value[8+i] !== 32'(promoted[i]))
+            fail($sformatf("PROMOTED_%0d grew by %0d on a uniform queue of urgency %0d", i, counter_value[8+i] - 32'(promoted[i]),
+                           deep_urgency[round]));
       end
     endtask
 
