@@ -131,7 +131,7 @@ appears on ``egrN_valid`` after E7, 7 cycles after E0 against the limit of 8.
 This zero-load latency is what the bench reports. The grant-to-landing window
 is W = 4 (grant at E3, egress register at E7). The grant register at the
 ingress (E4) is there from the start, because a grant crosses up to about
-780 um of top wire and then selects the head's destination and enables the
+810 um of top wire and then selects the head's destination and enables the
 send register's clock gate.
 
 Requests, grants and sends
@@ -543,10 +543,10 @@ buffers grow cell area by 8 to 24% after synthesis on ASAP7, so the core area
 is the scan netlist's cell area x 1.2 / 0.54. The width is rounded up to
 whole sites (0.054 um) and the height to an even number of rows (0.27 um).
 
-The scan netlist of run P1 has 1,962.7 um2, which gives 4,362 um2 and a core
-of 93.42 x 46.98 um (1,730 sites, 174 rows). The die adds 2.16 um below the
+The scan netlist of run P4 has 1,995.5 um2, which gives a core of
+94.18 x 47.52 um (1,744 sites, 176 rows). The die adds 2.16 um below the
 core for the head pins and 1.08 um on the other sides, so the block is
-95.58 x 50.22 um. After routing the core is at 53.96% (run P2).
+96.34 x 50.76 um. After routing the core is at 53.8% (run P4).
 
 Data flows south to north in bit slices:
 
@@ -591,15 +591,17 @@ north edge. No partition faces another across the spine.
 
 Macros and the core keep to steps of 0.432 um in x and 2.16 um in y, which
 put every macro pin on its track and every macro edge on a row. The
-partitions stand at a pitch of 99.79 um, their 95.58 um width plus at least
-4 um rounded up to the x step, which leaves 4.21 um channels.
+partitions stand at a pitch of 100.66 um, their 96.34 um width plus at least
+4 um rounded up to the x step, which leaves 4.32 um channels.
 
-In run T1 the spine carries 2,947 wires along its length. They are the
-2,587 nets on partition pins, most of them the eight head buses, and 360
-more for the promotion lanes (8 x 17), the configuration maps (192) and the
-events (32).
-M2, M4 and M6 give 64.24 tracks per um of height. At 60% use the wires need
-76.5 um, which rounds up to 77.76 um (36 y steps).
+In run T4 the spine carries 3,371 wires along its length. They are the
+3,011 nets on partition pins, most of them the eight head buses and the 512
+allowance, urgency and run wires, and 360 more for the promotion lanes
+(8 x 17), the configuration maps (192) and the events (32). M2, M4 and M6
+give 64.24 tracks per um of height. At 50% use the wires need 104.9 um,
+which rounds up to 105.84 um (49 y steps). Each bus bit gets one lane at
+its own height, with a repeater in every column it passes, and the placer
+may not buffer these nets before their lanes are built.
 
 Each ingress column stands under its partition at the same pitch. The five
 banks stand in a row in R0 midway up the column, each flush with the east
@@ -607,15 +609,15 @@ side of a 19.1 um slot, so its pins on the west edge face the logic of its
 own 64 bits. The column is 36.72 um tall, the bank height of 28 um plus four
 y steps, which holds its logic and its banks at 50%.
 
-The outline of run T1 is 7 x 99.79 + 95.58 = 794.1 um wide and 36.72 +
-77.76 + 50.22 + 4.32 = 169.0 um tall for the core, where 4.32 um above the
+The outline of run T4 is 7 x 100.66 + 96.34 = 800.9 um wide and 36.72 +
+105.84 + 50.76 + 4.32 = 197.6 um tall for the core, where 4.32 um above the
 partitions hold the egress port buffers. A 2.16 um margin on every side
-gives a die of 798.4 x 173.3 um.
+gives a die of 805.2 x 202.0 um.
 
 The longest hop joins ingress 0 and ``u_port7``. It runs about 650 um along
 the spine from the east side of column 0 to the centre of ``u_port7`` and
-78 um across the spine, and the farthest bit of the bit-interleaved bus adds
-up to 47 um, about 780 um in all. Every 10 um of partition width adds 70 um
+106 um across the spine, and the farthest bit of the bit-interleaved bus adds
+up to 47 um, about 810 um in all. Every 10 um of partition width adds 70 um
 to it.
 
 Signals are routed on M2 to M6 in the partition and on M2 to M7 at the top,
@@ -639,7 +641,7 @@ keeps 309.5 ps and the top 600 ps. The partition's share holds its port
 buffer, the wire between the pin band and a register anywhere in its 47 um
 height, and the setup or the clock-to-output, all derated. Into a partition
 the top then has 600 / 1.05 - 90 = 481 ps of repeated wire for the longest
-hop of about 780 um, 62 ps per 100 um. Out of a partition it has
+hop of about 810 um, 59 ps per 100 um. Out of a partition it has
 600 / 1.05 - 40 = 531 ps, 68 ps per 100 um. In run T1, placed, one head bit
 (the send register of ``u_ingress3`` to ``u_port7``, 11 repeaters) missed by
 5.9 ps and every other endpoint met. SLVT repeaters are allowed on these nets
@@ -651,7 +653,8 @@ Partition budgets in ``func`` mode, in ps:
 Max      Min    Ports                             Derived from
 =======  =====  ================================  ==============================
 600 in   40 in  ``head_flit``, ``head_valid``,    top hop, FF clock-to-output of
-                ``req_valid``, ``req_urgency``    the launching top register
+                ``req_allow``, ``req_urgency``,   the launching top register
+                ``req_run``
 600 out  0 out  ``grant``, ``port_pressure``,     top hop
                 ``ring_event``
 460 out  0 out  ``egr_valid``, ``egr_flit``       420 at the top pin and 40 for
@@ -699,7 +702,7 @@ Power grid and IR drop
 ======================
 
 A 50 um bump array covers the whole block, VDD and VSS in a checkerboard,
-centred on the die. For the 798.4 x 173.3 um die of run T1 that is 16 x 4
+centred on the die. For the 805.2 x 202.0 um die of run T4 that is 16 x 4
 sites, 32 per net, so each net has a bump every 100 um along a row or a
 column. Each bump is a 16 um square pad.
 
@@ -976,7 +979,7 @@ Risks
 
 - Each partition's south edge takes 2,353 pins through the straps of a
   dense crossbar at 54%.
-- Every top hop crosses up to about 780 um in one cycle at SS with 5% OCV.
+- Every top hop crosses up to about 810 um in one cycle at SS with 5% OCV.
   One head bit missed by 5.9 ps in run T1, and a partition wider than
   95.6 um lengthens the hop.
 - The head buses take about 49,400 repeaters in run T1, and the top's placed

@@ -13,14 +13,16 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_corner_slack $build/reports/eco_before_slack.rpt $repair_corners
 
 # REPAIR
-# The last slew, setup and hold misses are mended on extracted wires. Scan
-# paths are timed as functional ones here too, for their hold.
+# The last slew, setup and hold misses are mended on extracted wires, with
+# the margins of the earlier repairs, because flat timing across the
+# partitions reads a few ps worse than the views do. Scan paths are timed as
+# functional ones here too, for their hold.
 remove_fillers
 set insts_before [instance_snapshot]
 set nets_before [net_snapshot]
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
-repair_slack $eco_setup_margin $hold_margin
+repair_slack $setup_margin $hold_margin
 
 # LEGALIZATION
 legalize_changed_cells $insts_before

@@ -137,9 +137,6 @@ foreach vt {R L SL} {
 }
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# ECO
-set eco_setup_margin 0
-
 # Clock port that a register's clock pin traces back to, through clock gates
 # and buffers
 proc clock_source {inst} {
