@@ -104,19 +104,22 @@ set south_x [place_edge_row $south_ports $head_layers south $x_start $pitch $pin
 puts [format "south edge: %d pins at a slot pitch of %.3f um" $slots $pitch]
 
 # NORTH EDGE
-# Each egress bit leaves at the x of its slice.
+# Each egress bit leaves at the x of its slice. The valid and the credit
+# take the gap between the two middle slices, which the spread arbiter pins
+# widen, so that neither pushes an egress bit off its slice.
 set north {}
+set slice_x [dict create]
 for {set bit 0} {$bit < 284} {incr bit} {
     set sum 0.0
     for {set ingress 0} {$ingress < 8} {incr ingress} {
         set sum [expr {$sum + [dict get $south_x "head_flit\[[expr {284 * $ingress + $bit}]\]"]}]
     }
-    lappend north "egr_flit\[$bit\]" [expr {$sum / 8}]
-    if {$bit == $half - 1} {
-        set centre [dict get $south_x core_clk]
-        lappend north egr_valid [expr {$centre - 0.5}] egr_credit [expr {$centre + 0.5}]
-    }
+    dict set slice_x $bit [expr {$sum / 8}]
+    lappend north "egr_flit\[$bit\]" [dict get $slice_x $bit]
 }
+set gap_west [dict get $slice_x [expr {$half - 1}]]
+set gap [expr {[dict get $slice_x $half] - $gap_west}]
+lappend north egr_valid [expr {$gap_west + $gap / 3.0}] egr_credit [expr {$gap_west + 2.0 * $gap / 3.0}]
 place_edge_at $north $egress_layer north $pin_depth
 
 # WEST AND EAST EDGES
