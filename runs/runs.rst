@@ -28,3 +28,10 @@ cells, with the partitions as blocks.
    "T3b", "f639915", "enargite_switch", "sign-off", "+16.8", "0", "+12.0", "", "0", "123,057 cells, OPEN, 1.466% drop"
    "W2", "5fbc947", "enargite_switch", "model experiment", "", "", "", "", "", "backoff draws cannot fix the rotating cases"
    "W3", "6132f3a", "enargite_switch", "model experiment", "", "", "", "", "", "new request protocol: every bench figure met at seed 1"
+   "P4", "52b3423", "output_port", "sign-off", "+34.0", "0", "+9.7", "0", "0", "12,629 cells, 53.82%, SIGNOFF PASS"
+   "T4a", "44697a5", "enargite_switch", "global route", "", "", "", "741 gcells", "", "stopped: overflow"
+   "T4b", "63ad406", "enargite_switch", "global route", "", "", "", "388 gcells", "", "stopped: overflow"
+   "T4c", "63ad406", "enargite_switch", "global route", "-67.0 (placed)", "", "", "3,608 gcells", "", "stopped: overflow"
+   "T4d", "c028430", "enargite_switch", "global route", "-23.7 (placed)", "", "", "298 gcells", "", "stopped: overflow"
+   "T4e", "166a6c8", "enargite_switch", "ECO, GDS", "+0.2", "0", "+10.5", "routed", "0", "slack check +0.055 ps"
+   "T4g", "52b3423", "enargite_switch", "ECO, GDS, sign-off", "+1.5", "0", "+10.4", "routed", "", "ECO margin 10 ps"
