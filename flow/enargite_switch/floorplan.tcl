@@ -242,15 +242,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # SCAN FLOPS
-# The reset synchronizers' plain flops are sized up first, so that the swap,
-# which takes the two smallest sizes only, passes them over.
-foreach inst [$block getInsts] {
-    set cell [[$inst getMaster] getName]
-    if {[regexp $unscanned [$inst getName]] && [regsub {^DFFHQNx[12]_} $cell {DFFHQNx3_} larger]} {
-        $inst swapMaster [$db findMaster $larger]
-    }
-}
-set swapped [swap_scan_flops $plain_flop $scan_flop scan_en]
+# The reset synchronizers' flops are left out by name, whatever size
+# synthesis gave them.
+set swapped [swap_scan_flops $plain_flop $scan_flop scan_en $unscanned]
 set plain {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]

@@ -54,7 +54,7 @@ set row_min_width 4.32                    ;# rows left in the channels between p
 
 # SCAN
 # The flops of the reset synchronizers are the only ones left without scan.
-set plain_flop {^DFFHQN(x[12]_ASAP7_75t_[A-Z]+)$}
+set plain_flop {^DFFHQN(x[0-9]+_ASAP7_75t_[A-Z]+)$}
 set scan_flop {SDFH\1}
 set scan_cell {^SDFHx[0-9]+_ASAP7_75t_}
 set scan_output QN

@@ -1,8 +1,10 @@
 # Replace every plain flop whose cell matches pattern by the scan flop that
 # regsub makes of its name. The instance keeps its name and its D, CLK and
 # output nets; the scan enable goes on the enable port's net, and the scan
-# input stays open until the chains are stitched. Returns the count.
-proc swap_scan_flops {pattern replacement enable_port} {
+# input stays open until the chains are stitched. Instances whose name
+# matches keep (a regular expression; empty keeps none) are left as they
+# are. Returns the count.
+proc swap_scan_flops {pattern replacement enable_port {keep {}}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set enable [[$block findBTerm $enable_port] getNet]
@@ -10,6 +12,9 @@ proc swap_scan_flops {pattern replacement enable_port} {
     foreach inst [$block getInsts] {
         set cell [[$inst getMaster] getName]
         if {![regsub $pattern $cell $replacement scan_cell]} {
+            continue
+        }
+        if {$keep ne {} && [regexp $keep [$inst getName]]} {
             continue
         }
         set scan_master [$db findMaster $scan_cell]
