@@ -200,12 +200,13 @@ include flow/handoff.mk
 # partitions' power from its run, then the project's own checks and their
 # bad inputs. Every step runs, and the target fails at the end if one failed.
 .PHONY: signoff own-checks
+# A release run adds the release bars: make signoff SIGNOFF_RECORD="--record --release"
 SIGNOFF_RECORD := --record
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-output_port SIGNOFF_FLAGS=$(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_FLAGS=$(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) --no-print-directory signoff-output_port SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" || status=1; \
+	$(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
