@@ -865,9 +865,9 @@ ingresses and two egresses, the smallest switch in which requests collide at
 one egress and an ingress can alternate between egresses. ``make model``
 runs them outside CI with 8 threads and stops any run after 300 s, which
 counts as a failure. It checks the protocol as specified in six runs and
-then 23 faulty variants, each of which must fail with its named message. The
-whole script took 16 min 8 s on a shared machine,
-and the longest run used 144 s.
+then 23 faulty variants, each of which must fail with its named message. At
+e64f458 every run and variant did, and the whole script took about 13
+minutes on a shared machine, of which the longest run used 161 s.
 
 - The message model treats the protocol as messages. An ingress drives its
   allowance to each partition as a level, and the partition takes it at any
@@ -890,12 +890,12 @@ and the longest run used 144 s.
 ====================  =====================================================  ==========  =======
 Run                   Size                                                   States      Seconds
 ====================  =====================================================  ==========  =======
-messages              queues 2 and 1, one urgency level, staging 2, reset    10,753,905  144
-pipeline              queues 2 and 1, two levels at ingress 0, hold-off 3    2,288,458   115
-pipeline_queue3       queues 3 and 1, one level, hold-off 1                  1,027,942   43
-pipeline_alternating  queues 2 and 2, one level, hold-off 1                  2,312,298   105
-pipeline_hold7        queues 2 and 1, one level, hold-off 7                  1,405,162   59
-pipeline_order        queues 2 and 1, one level, hold-off 3, order tag       2,082,933   84
+messages              queues 2 and 1, one urgency level, staging 2, reset    10,753,905  161
+pipeline              queues 2 and 1, two levels at ingress 0, hold-off 3    2,288,458   122
+pipeline_queue3       queues 3 and 1, one level, hold-off 1                  1,027,942   34
+pipeline_alternating  queues 2 and 2, one level, hold-off 1                  2,312,298   97
+pipeline_hold7        queues 2 and 1, one level, hold-off 7                  1,405,162   53
+pipeline_order        queues 2 and 1, one level, hold-off 3, order tag       2,082,933   73
 ====================  =====================================================  ==========  =======
 
 The pipeline runs have staging 5. Hold-off is the longest draw explored.
