@@ -954,6 +954,70 @@ module enargite_tb;
       age_order[egress] = age;
     endtask
 
+    // Ingress i sends three flits to other egresses, then one of urgency 3 and one of urgency 1 to egress e,
+    // one per cycle, beside an urgency-1 stream from ingress i+1. The urgency-1 flit arrives at the edge that
+    // sends the head, behind the urgency-3 flit, so its run is 0. The urgency-3 flit wins at once, and while
+    // that grant is unseen the next request is beyond the run and competes at level 0. The stream therefore
+    // takes exactly three grants, and then age gives the next one to ingress i.
+    static task automatic step_down_contest(int ingress);
+      int egress = (ingress + 2) % PORTS;
+      int stream = (ingress + 1) % PORTS;
+      int observed [$];
+      int between [$];
+      int expected [$];
+      longint start;
+      delivery_log[egress].delete();
+      log_on[egress] = 1'b1;
+      start_stream(stream, STREAM_FIXED, egress, 0, URGENCY_FIXED, 1, 0, 100, 32);
+      start = cycle + 12;
+      for (int k = 3; k < 6; k++) offer(ingress, (ingress + k) % PORTS, 0, start);
+      offer(ingress, egress, 3, start);
+      offer(ingress, egress, 1, start);
+      drain_flits();
+      stop_streams();
+      log_on[egress] = 1'b0;
+      for (int k = 0; k < delivery_log[egress].size(); k++) observed.push_back(int'(delivery_log[egress][k].ingress));
+      between = observed.find_index(x) with (x == ingress);
+      expected = '{ingress, stream, stream, stream, ingress};
+      if (observed.size() != 34 || between.size() != 2)
+        fail($sformatf("step down on ingress %0d: %0d flits left egress %0d, order %s", ingress, observed.size(), egress,
+                       sequence_text(observed)));
+      else if (observed[between[0] : between[1]] != expected)
+        fail($sformatf("step down on ingress %0d: egress %0d sent %s around its flits, expected %s (order %s)", ingress,
+                       egress, sequence_text(observed[between[0] : between[1]]), sequence_text(expected),
+                       sequence_text(observed)));
+    endtask
+
+    // Ingress i queues an urgency-4 flit for egress e ahead of urgency-2 and urgency-3 flits for other
+    // egresses, while an urgency-6 stream from ingress i+3 keeps e busy and ingress i+5 sends one urgency-5
+    // flit to e. The flits behind the head are less urgent, so it requests at 4 throughout and leaves last.
+    static task automatic held_urgency_contest(int ingress);
+      int egress = (ingress + 1) % PORTS;
+      int stream = (ingress + 3) % PORTS;
+      int single = (ingress + 5) % PORTS;
+      int observed [$];
+      int expected [$];
+      longint start;
+      delivery_log[egress].delete();
+      log_on[egress] = 1'b1;
+      start_stream(stream, STREAM_FIXED, egress, 0, URGENCY_FIXED, 6, 0, 100, 24);
+      start = cycle + 10;
+      offer(ingress, egress, 4, start);
+      offer(ingress, (ingress + 2) % PORTS, 2, start);
+      offer(ingress, (ingress + 3) % PORTS, 3, start);
+      offer(single, egress, 5, start);
+      drain_flits();
+      stop_streams();
+      log_on[egress] = 1'b0;
+      for (int k = 0; k < delivery_log[egress].size(); k++) observed.push_back(int'(delivery_log[egress][k].ingress));
+      for (int k = 0; k < 24; k++) expected.push_back(stream);
+      expected.push_back(single);
+      expected.push_back(ingress);
+      if (observed != expected)
+        fail($sformatf("held urgency on ingress %0d: egress %0d order %s, expected %s", ingress, egress,
+                       sequence_text(observed), sequence_text(expected)));
+    endtask
+
     // TESTS
     // The fixed permutation is the peak workload for power, and +phase=permutation ends the workload run after it.
     static task automatic run_permutation();
@@ -1164,6 +1228,15 @@ module enargite_tb;
       drain_enable[2] = 1'b1;
       wait_cycles(200);
       stop_streams();
+      settle();
+
+      // urgency and run of the positions behind the head, on every ingress
+      // Eight flits through every queue first use up any hold-off left from the random traffic, so that each
+      // ingress allows one more position at every edge from its first flit.
+      for (int i = 0; i < PORTS; i++) for (int q = 0; q < 8; q++) offer(i, i, 0);
+      drain_flits();
+      for (int i = 0; i < PORTS; i++) step_down_contest(i);
+      for (int i = 0; i < PORTS; i++) held_urgency_contest(i);
       settle();
       check_counters_plain();
     endtask
