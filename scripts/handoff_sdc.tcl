@@ -133,6 +133,9 @@ check_setup -verbose > $out_dir/check_setup.rpt
 # SIGNED-OFF FIGURES
 # The sign-off report gives each mode and corner. Its worst figures must be
 # the ones recorded for the run, or it is the report of some other run.
+# The router's interpreter starts with no package path, so tcllib is looked
+# for where Debian installs it.
+lappend ::auto_path /usr/share/tcltk /usr/lib/tcltk
 package require json
 package require csv
 set level $::env(TOP)
