@@ -9,16 +9,16 @@ to the supply pins of the eight partitions, and each partition spreads it
 from its own M7 pins to its rows. There is one supply, VDD at 0.70 V, with
 VSS as its ground. The grid is written by the power grid scripts of both
 levels at the floorplan, and the figures below are read back from the final
-layouts: the top of run T3b (798.444 x 188.460 um) and the partition of run
-P3 (95.58 x 50.22 um). Positions are centre lines in um from the lower left
+layouts: the top of run T5 (805.248 x 201.960 um) and the partition of run
+P5 (96.336 x 50.760 um). Positions are centre lines in um from the lower left
 corner of the die of each level.
 
 .. figure:: img/power_grid.png
    :width: 100%
 
    The M8 and M9 straps and the bump pads over the whole top, and every
-   layer in a window that holds a corner of ``u_port0`` (run I1, layout of
-   run T3b).
+   layer in a window that holds a corner of ``u_port0`` (run I2, layout of
+   run T5).
 
 Bumps
 =====
@@ -27,7 +27,7 @@ The array has a pitch of 50 um in both directions and is centred on the
 die, which gives 16 columns and 4 rows. VDD and VSS alternate in a
 checkerboard, so every column and every row holds both nets, and a net has a
 bump every 100 um along a row or a column. The first site, a VDD bump, is at
-(24.222, 19.230), and the last at (774.222, 169.230).
+(27.624, 25.980), and the last at (777.624, 175.980).
 
 Each bump is a 16 um square pad. A pad spans three or four M9 straps of its
 own net, and it feeds each of them at three points, at its centre and 5 um
@@ -41,7 +41,7 @@ Top
 =====  ==========  =====  =====================  ===============  ===================================
 Layer  Direction   Width  Pitch per net          First VDD, VSS   Use
 =====  ==========  =====  =====================  ===============  ===================================
-M9     vertical    1.600  5.2, nets 2.6 apart    5.76, 3.16       mesh under the pads, 153 per net
+M9     vertical    1.600  5.2, nets 2.6 apart    5.76, 3.16       mesh under the pads, 154 per net
 M8     horizontal  1.600  5.2, nets 2.6 apart    5.76, 3.16       mesh, joins the partitions' M7 pins
 M7     vertical    0.544  5.4, nets 0.992 apart  4.152, 3.160     from M8 down to the cell grid
 M6     horizontal  0.288  5.4, nets 0.384 apart  3.057, 2.673     cell grid
@@ -83,7 +83,7 @@ How the levels meet
 A partition's supply pins are its nine M7 straps of each net, 10.8 um apart,
 running the full height of its core. The top's M8 straps cross them, and
 every crossing of a pin and an M8 strap of the same net holds a via array,
-81 per net in each partition. The partition has no M8 or M9 of its own and
+90 on VDD and 81 on VSS in each partition. The partition has no M8 or M9 of its own and
 the top has no M7 over a partition, so a via array at each crossing is the
 whole joint.
 
@@ -127,32 +127,33 @@ Drop
      - Limit
      - Run
    * - Top and partition added, every instance, 1.25 x workload
-     - 2.111%
-     - 1.905%
+     - 1.895%
+     - 2.089%
      - 3%
-     - I1
+     - I2
    * - Top alone, sign-off, 1.0 x workload
-     - 1.426%
-     - 1.466%
+     - 1.419%
+     - 1.471%
      - 1.9%
-     - T3b
+     - T5
    * - Partition alone, sign-off, 1.0 x workload
-     - 0.197%
-     - 0.179%
+     - 0.190%
+     - 0.177%
      - 0.5%
-     - P3
+     - P5
 
-The worst places on the top are the register-file clock buffers in the
-ingress rows and the runs of head-bus repeaters across the spine, half way
-between bumps.
+The worst places on the top are the runs of head-bus repeaters across the
+spine (VDD, ``spine_221_5_repeater``) and the register-file clock buffers in
+the ingress rows (VSS, ``u_ingress7.u_bank1.u_macro_clock``), half way
+between bumps (run I2).
 
 .. figure:: img/ir_vdd.png
    :width: 100%
 
    Static drop on VDD at 1.25 times the workload, top and partitions added,
-   with the bump pads (run I1).
+   with the bump pads (run I2).
 
 .. figure:: img/ir_vss.png
    :width: 100%
 
-   The same for VSS (run I1).
+   The same for VSS (run I2).

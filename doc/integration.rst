@@ -4,7 +4,7 @@ Enargite-SW integration notes
 
 Enargite-SW (``enargite_switch``) is the 8x8 switch of one media cluster's
 display and camera fabric, and the chip carries two of them. Each is a
-hardened block of 798.444 x 188.460 um in ASAP7 that holds its eight
+hardened block of 805.248 x 201.960 um in ASAP7 that holds its eight
 ``output_port`` partitions and its 40 register files, and is fed from its
 own bumps. These notes are for placing the two copies on the chip and for
 wiring their links, clocks, resets, ring and scan. The ports and their
@@ -12,11 +12,11 @@ protocols are specified in the Enargite-SW interface specification, and the
 power grid in the Enargite-SW power grid.
 
 Every figure here names the run that made it. The top's layout is the one
-signed off in run T3b, and the partition's the one signed off in run P3.
-Both runs end SIGNOFF OPEN, not PASS: every layout, timing, power, drop and
-deck check passes at both levels, and what stays open is the bench's three
-listed throughput and latency misses and the checks that wait on them. The
-switch is therefore not signed off.
+signed off in run T5, and the partition's the one signed off in run P5.
+Both runs end SIGNOFF PASS, from one ``make signoff`` on a clean checkout
+(e64f458). The own checks of the same layouts are runs F2 (flat timing), I2
+(drop of both levels added) and S2 (scan shift, reset, SLVT share and
+floorplans).
 
 Hand-off
 ========
@@ -53,25 +53,27 @@ Outline and pins
 The LEF is the reference for every pin shape, and the figures below are
 read from it. Pins are 0.024 x 0.100 um rectangles on the die edge, 0.1 um
 deep. Ingress N and egress N lie in the column of partition ``u_portN``,
-whose pitch is 99.792 um, so the x ranges below move by 99.792 um from one
-N to the next.
+whose pitch is 100.656 um, so the x ranges below move by 100.656 um from
+one N to the next.
 
 =====  ====================================================  =========  ===================  ===========
 Edge   Ports                                                 Layer      Span (um), N = 0     Least pitch
 =====  ====================================================  =========  ===================  ===========
-south  ``ingN_valid``, ``ingN_flit``, ``ingN_credit``,       M3 and M5  x 2.421 to 97.164    0.249 um
+south  ``ingN_valid``, ``ingN_flit``, ``ingN_credit``,       M3 and M5  x 2.421 to 97.980    0.249 um
        ``ingN_pressure``, 288 pins an ingress                by turns
-north  ``egrN_valid``, ``egrN_flit``, ``egrN_credit``,       M5         x 2.700 to 95.100    0.288 um
+north  ``egrN_valid``, ``egrN_flit``, ``egrN_credit``,       M5         x 2.700 to 96.204    0.048 um
        ``egrN_pressure``, 288 pins an egress
-west   ``scan_in``, ``scan_en``, ``test_mode``,              M4         y 60.876 to 112.716  0.480 um
+west   ``scan_in``, ``scan_en``, ``test_mode``,              M4         y 67.356 to 119.196  0.480 um
        ``core_rst_n``, ``core_clk``, ``ring_clk``,
        ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
        ``ring_id``
-east   ``scan_out``, ``ring_out_valid``, ``ring_out_data``   M4         y 62.316 to 108.396  0.480 um
+east   ``scan_out``, ``ring_out_valid``, ``ring_out_data``   M4         y 68.796 to 114.876  0.480 um
 =====  ====================================================  =========  ===================  ===========
 
-Bit k of ``egrN_flit`` leaves above slice k of ``u_portN``, and each
-ingress's flit bits are ordered bank by bank under its register files. The
+Bit k of ``egrN_flit`` leaves above slice k of ``u_portN``, and
+``egrN_valid`` and ``egrN_credit`` follow the last bit at the east end of
+the column, on adjacent M5 tracks. Each ingress's flit bits are ordered
+bank by bank under its register files. The
 order along each edge is fixed by the LEF, and the fabric's buses should
 follow it.
 
@@ -102,7 +104,7 @@ The switch has one supply, VDD at 0.70 V, with VSS. Its grid was designed
 from the bumps down and assumes a bump array over the whole block:
 
 - 16 x 4 sites at a 50 um pitch, centred on the die, the first at
-  (24.222, 19.230) and the last at (774.222, 169.230) from the origin;
+  (27.624, 25.980) and the last at (777.624, 175.980) from the origin;
 - VDD and VSS in a checkerboard, VDD at the first site, 32 bumps per net;
 - a 16 um square pad at each site, which lands on the three or four M9
   straps of its net beneath it.
@@ -127,27 +129,27 @@ Current
      - Current per rail
      - Run
    * - Workload, as sign-off measured it
-     - 231.9 mW
-     - 331 mA
-     - T3b
+     - 240.0 mW
+     - 343 mA
+     - T5
    * - Workload, as the drop map took it
-     - 236.2 mW
-     - 337 mA
-     - I1
+     - 243.9 mW
+     - 348 mA
+     - I2
    * - 1.25 x workload, the drop map's load
-     - 295.3 mW
-     - 422 mA
-     - I1
+     - 304.9 mW
+     - 436 mA
+     - I2
    * - Average per bump at 1.25 x
      -
-     - 13.2 mA
-     - I1
+     - 13.6 mA
+     - I2
 
 The two switches draw twice this. The workload is the bench's fixed
-permutation with every ingress streaming at full rate. Of the 236.2 mW, the
-top's cells take 155.1 mW (most of it the head-bus repeaters), the 40
+permutation with every ingress streaming at full rate. Of the 243.9 mW, the
+top's cells take 162.3 mW (most of it the head-bus repeaters), the 40
 register files 40.0 mW at the specification's 1.0 mW each, and the eight
-partitions 41.1 mW (run I1).
+partitions 41.5 mW (run I2).
 
 Drop
 ----
@@ -169,24 +171,25 @@ theirs:
      - VSS
      - Run
    * - Top and partition added, worst instance, 1.25 x
-     - 2.111% (14.8 mV)
-     - 1.905% (13.3 mV)
-     - I1
+     - 1.895% (13.3 mV)
+     - 2.089% (14.6 mV)
+     - I2
    * - Left to bumps and package, 1.25 x
-     - 0.889% (6.2 mV)
-     - 1.095% (7.7 mV)
-     - I1
+     - 1.105% (7.7 mV)
+     - 0.911% (6.4 mV)
+     - I2
    * - Top alone, 1.0 x, sign-off
-     - 1.426%
-     - 1.466%
-     - T3b
+     - 1.419%
+     - 1.471%
+     - T5
    * - Partition alone, 1.0 x, sign-off
-     - 0.197%
-     - 0.179%
-     - P3
+     - 0.190%
+     - 0.177%
+     - P5
 
-If the current divided evenly over the bumps, 6.2 mV at 13.2 mA would allow
-about 0.47 ohm from a VDD pad to the package plane, and 0.58 ohm on VSS.
+If the current divided evenly over the bumps, 7.7 mV at 13.6 mA would allow
+about 0.57 ohm from a VDD pad to the package plane, and 6.4 mV about 0.47
+ohm on VSS.
 The analysis takes the pads as ideal sources and gives no current per bump,
 so a bump beside the hottest places (the register-file clock buffers in the
 ingress rows and the head-bus repeaters across the spine) may carry more
@@ -195,9 +198,9 @@ than the average. That was not measured.
 Clocks
 ======
 
-``core_clk`` enters on the west edge at y = 85.356 um (M4), at the middle of
+``core_clk`` enters on the west edge at y = 91.836 um (M4), at the middle of
 the head spine, where its trunk starts. ``ring_clk`` enters beside it at
-y = 85.836 um and serves only the ring node. The two clocks are
+y = 92.316 um and serves only the ring node. The two clocks are
 asynchronous. In ``shift`` mode the tester drives both at 10 ns.
 
 The constraints put the clock's edge at the pin with no source latency, and
@@ -217,35 +220,35 @@ plus the mean insertion delay, within the uncertainty.
      - TT
      - FF
      - Run
-   * - ``core_clk``, 2,846 port registers, sign-off
-     - 562.9
-     - 454.4
-     - 390.1
-     - T3b
+   * - ``core_clk``, 3,265 port registers, sign-off
+     - 613.7
+     - 495.2
+     - 424.2
+     - T5
    * - ``core_clk``, farthest port register from that mean
-     - 13.2
-     - 11.6
-     - 9.6
-     - T3b
-   * - ``ring_clk``, 302 port registers, sign-off
-     - 400.2
-     - 317.5
-     - 270.0
-     - T3b
+     - 30.8
+     - 20.3
+     - 18.9
+     - T5
+   * - ``ring_clk``, 303 port registers, sign-off
+     - 408.1
+     - 320.5
+     - 270.3
+     - T5
    * - ``core_clk`` in the hand-off SDC, early and late
-     - 501.6, 573.3
-     - 402.1, 458.0
-     - 342.0, 391.8
-     - T3b
+     - 536.9, 614.8
+     - 428.2, 489.6
+     - 364.7, 414.4
+     - T5
    * - ``ring_clk`` in the hand-off SDC, early and late
-     - 359.9, 413.1
-     - 282.7, 324.8
-     - 238.7, 274.3
-     - T3b
+     - 371.5, 419.3
+     - 287.5, 328.3
+     - 241.0, 275.1
+     - T5
 
 Sign-off holds the port registers within 46.9 ps (5% of the period) of the
-mean. The partitions' clock pins sit on the trunk, and a partition adds 139.7 to
-144.4 ps at SS from its pin to its registers (run F1). The uncertainty held
+mean. The partitions' clock pins sit on the trunk, and a partition adds 141.5 to
+153.3 ps at SS from its pin to its registers (run F2). The uncertainty held
 back on both clocks is the specification's 28 ps for setup and 8 ps for
 hold. The chip's jitter and its skew between the switch and its partners
 must fit in it.
@@ -272,8 +275,8 @@ Resets, ``func``       ``core_rst_n``, ``ring_rst_n``                   937.5 ma
 =====================  ===============================================  =========  =========  ============================
 
 The hand-off SDC gives the same budgets from the edge at the pin: at SS an
-ingress input may arrive 1,043.3 ps after the pin's edge (470 + 573.3), and
-at FF it must hold until 342.0 ps after it (run T3b). In ``func`` mode the
+ingress input may arrive 1,084.8 ps after the pin's edge (470 + 614.8), and
+at FF it must hold until 364.7 ps after it (run T5). In ``func`` mode the
 reset pins carry no input delay. Their paths to the synchronizers' first
 stages are bounded to one core period and have no hold check, and in
 ``shift`` mode they are bounded to 10 ns.
@@ -285,25 +288,29 @@ With these budgets the switch met every mode and corner in sign-off:
    :widths: 40 20 20 20
 
    * - Worst slack
-     - Top (T3b)
-     - Partition (P3)
-     - Flat (F1)
+     - Top (T5)
+     - Partition (P5)
+     - Flat (F2)
    * - Setup, ``func``, SS
-     - +16.8 ps
-     - +29.8 ps
-     - +24.7 ps
+     - +5.6 ps
+     - +40.7 ps
+     - +15.3 ps
    * - Setup, ``shift``, SS
-     - +456.4 ps
-     - +5,670.2 ps
-     - +451.6 ps
+     - +465.2 ps
+     - +5,669.8 ps
+     - +455.8 ps
    * - Hold, both modes, FF
-     - +12.0 ps
-     - +10.1 ps
-     - +11.3 ps
+     - +6.5 ps
+     - +10.2 ps
+     - +9.8 ps
 
 The worst setup path of the top starts at a port, ``ing4_valid`` into
-``u_ingress4.req_valid[4]`` (run T3b), so the switch's side of the ingress
-hop keeps only 16.8 ps.
+``u_ingress4.req_allow[3]`` (run T5), so the switch's side of the ingress
+hop keeps only 5.6 ps. Flat timing reads the same kind of path (from
+``ing4_flit[259]``) at +15.3 ps, because it counts the port budgets from
+the register clocked nearest the mean over all registers, partitions
+included (570.9 ps at SS), and not from the mean over the port registers
+(613.7 ps).
 
 Resets
 ======
@@ -348,7 +355,7 @@ bench checks each reset alone in mid-traffic, an access in the first cycle
 after each, and partners whose first credits come from 32 cycles early to
 31 cycles late (test=core_reset, test=ring_reset, test=ring_reset_write,
 test=reset_skew). All four pass on the RTL and on the final netlists (run
-T3b).
+T5).
 
 Scan
 ====
@@ -360,16 +367,16 @@ the scan flop has an inverting output only.
 ========  ======================  ==============  ========  ===
 Bits      Through                 Flops           Clock     Run
 ========  ======================  ==============  ========  ===
-0 to 31   chain c of ``u_portP``  1,096 or 1,097  core_clk  P3
+0 to 31   chain c of ``u_portP``  1,104 or 1,105  core_clk  P5
           for bit 4P+c
-32 to 46  the top's core logic    1,082 or 1,083  core_clk  T3b
-47        the ring node           512             ring_clk  T3b
+32 to 46  the top's core logic    1,101 to 1,103  core_clk  T5
+47        the ring node           512             ring_clk  T5
 ========  ======================  ==============  ========  ===
 
 - ``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at
   1, which opens every clock gate and bypasses both reset synchronizers.
 - In ``shift`` both clocks run at 10 ns (100 MHz) and every port has 4 ns
-  each way. The longest chain takes 1,097 shifts, 10.97 us a load.
+  each way. The longest chain takes 1,105 shifts, 11.05 us a load.
 - The tester holds both resets still while it shifts.
 - The eight synchronizer flops are the only flops outside the chains. The
   register files are in no chain, and there is no memory test.
@@ -383,8 +390,8 @@ sign-off's +456.4 ps (hand-off check on the layout of T3b). Sign-off and
 ``make handoff-check`` both read copies of the sequential views without that
 condition.
 
-A shift simulation of the final netlists passes every chain (run S1, on the
-layout of T3b). Capture was not simulated and no pattern was generated, and
+A shift simulation of the final netlists passes every chain (run S2, on the
+layout of T5). Capture was not simulated and no pattern was generated, and
 only the two signed-off modes were timed, so capture at speed is untimed.
 
 Register ring
@@ -425,35 +432,36 @@ estimates:
 - their power, taken at the specification's 1.0 mW each at full rate;
 - the drop in the ingress rows, where the worst places lie.
 
-The top's sign-off also takes each partition at the 5.061 mW of the
-partition's own run (P3), because the partition's timing views carry no
+The top's sign-off also takes each partition at the 5.106 mW of the
+partition's own run (P5), because the partition's timing views carry no
 power.
 
 Run:
 
-- sign-off of both levels, with every layout, timing, power, drop, DRC and
-  LVS check passing (T3b, P3);
+- sign-off of both levels, SIGNOFF PASS, with the bench, gatesim,
+  coverage, mutants and every layout, timing, power, drop, DRC and LVS check
+  passing (T5, P5);
 - flat timing of the top with the eight partition netlists, both modes at
-  SS and FF (F1);
-- the drop map of both levels added at 1.25 times the workload (I1);
-- scan shift through every chain, the four-state reset check and the SLVT
-  share (S1);
-- the read-back of every hand-off SDC against sign-off, 24 comparisons of
-  24 within 18.75 ps, and the same check failing on constraints with one
-  input delay moved by 50 ps (``make handoff-check``, layouts of T3b and
-  P3).
+  SS and FF (F2);
+- the drop map of both levels added at 1.25 times the workload (I2);
+- scan shift through every chain, the four-state reset check, the SLVT
+  share and the floorplan checks of both levels (S2);
+- the read-back of every hand-off SDC against sign-off (``make
+  handoff-check``, layouts of T5 and P5): 23 of 24 comparisons within
+  18.75 ps. The partition's shift setup at SS reads +5,650.7 ps against
+  sign-off's +5,669.8 ps, 19.1 ps apart, and fails the comparison. Its
+  worst path starts at the ``core_rst_n`` port, and the hand-off SDC folds
+  the late clock arrival at one register (164.8 ps) into the port budget,
+  where sign-off counts from the mean arrival (151.3 ps). The same check
+  fails, as it must, on constraints with one input delay moved by 50 ps.
 
 Not run, or open:
 
-- the three bench misses (rotating permutations, a lone urgent flit, one
-  flit in eight to a shared egress), with gatesim, coverage and mutants,
-  which wait on them;
 - the bumps and the package: no resistance and no current per bump;
 - current density, for which the kit gives no limits;
 - capture mode, pattern generation and any memory test;
 - timing of the chip with both switches, their partners and the chip's
   clock tree;
-- ``make handoff-reports`` on these layouts, whose flat timing needs the
-  partition netlist's sum that the top's build now records and these
-  layouts predate. The drop map and flat timing above are runs I1 and F1 on
-  the same layouts.
+- bench seeds other than 1 on the RTL. In the reference model, seed 10
+  carries the skewed rotating permutation at 7.70 flits per cycle against
+  7.9.
