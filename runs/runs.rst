@@ -34,4 +34,11 @@ cells, with the partitions as blocks.
    "T4c", "63ad406", "enargite_switch", "global route", "-67.0 (placed)", "", "", "3,608 gcells", "", "stopped: overflow"
    "T4d", "c028430", "enargite_switch", "global route", "-23.7 (placed)", "", "", "298 gcells", "", "stopped: overflow"
    "T4e", "166a6c8", "enargite_switch", "ECO, GDS", "+0.2", "0", "+10.5", "routed", "0", "slack check +0.055 ps"
-   "T4g", "52b3423", "enargite_switch", "ECO, GDS, sign-off", "+1.5", "0", "+10.4", "routed", "", "ECO margin 10 ps"
+   "T4g", "52b3423", "enargite_switch", "ECO, GDS", "+1.5", "0", "+10.4", "routed", "", "ECO margin 10 ps, sign-off cut off by a machine stop"
+   "P5", "e64f458", "output_port", "sign-off", "+40.7", "0", "+10.2", "0", "0", "12,479 cells, 53.70%, SIGNOFF PASS"
+   "T5", "e64f458", "enargite_switch", "sign-off", "+5.6", "0", "+6.5", "0", "0", "118,035 cells, 42.6%, SIGNOFF PASS"
+   "F2", "e64f458", "both", "flat timing", "+15.3", "0", "+9.8", "", "", "every mode and corner met"
+   "I2", "e64f458", "both", "IR at 1.25x", "", "", "", "", "", "1.895% VDD, 2.089% VSS"
+   "S2", "e64f458", "both", "own checks", "", "", "", "", "", "scan, reset, Vt and floorplan checks pass"
+   "H2", "4fdf8bd", "both", "hand-off check", "", "", "", "", "", "23 of 24 read-backs within 18.75 ps"
+   "P5r", "5352c33", "output_port", "release sign-off", "+40.7", "0", "+10.2", "0", "0", "SIGNOFF PASS with the release bars"
