@@ -154,7 +154,10 @@ $(OP)/views/output_port.lef: $(OP)/views.stamp
 # GDS
 # The cells' own layouts replace their LEF views, and the port pins are
 # drawn on the metal's drawn datatype as well.
-$(OP_GDS): $(OP)/5_eco.odb flow/lib/stream_gds.py
+$(OP)/gds.stamp: FORCE $(OP)/5_eco.odb
+	$(call stamp,$(OP)/5_eco.def flow/lib/stream_gds.py $(CELL_GDS),)
+
+$(OP_GDS): $(OP)/gds.stamp
 	@echo "  GDS of output_port"
 	@$(PYTHON_EXE) flow/lib/stream_gds.py --def $(OP)/5_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(CELL_LEFS) --cells $(CELL_GDS) --top output_port --out $@ > $(OP)/logs/gds.log 2>&1 \
@@ -162,7 +165,10 @@ $(OP_GDS): $(OP)/5_eco.odb flow/lib/stream_gds.py
 	@tail -1 $(OP)/logs/gds.log
 
 # PICTURE
-$(OP)/output_port.png: $(OP)/5_eco.odb flow/lib/picture.tcl
+$(OP)/picture.stamp: FORCE $(OP)/5_eco.odb
+	$(call stamp,$(OP)/5_eco.def flow/lib/picture.tcl,)
+
+$(OP)/output_port.png: $(OP)/picture.stamp
 	@QT_QPA_PLATFORM=offscreen DEF=$(OP)/5_eco.def IMAGE=$@ \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl > $(OP)/logs/picture.log 2>&1 \
 	  || { tail -20 $(OP)/logs/picture.log; exit 1; }

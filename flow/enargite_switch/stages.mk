@@ -163,7 +163,10 @@ $(SW)/views/enargite_switch.lef: $(SW)/views.stamp
 # The partitions come in by their own GDS. The register file has no layout
 # in the platform and stays an empty cell, as its LEF is all that sign-off
 # takes of it.
-$(SW_GDS): $(SW)/5_eco.odb $(OP_GDS) flow/lib/stream_gds.py
+$(SW)/gds.stamp: FORCE $(SW)/5_eco.odb $(OP_GDS)
+	$(call stamp,$(SW)/5_eco.def $(OP_GDS) flow/lib/stream_gds.py $(CELL_GDS),)
+
+$(SW_GDS): $(SW)/gds.stamp
 	@echo "  GDS of enargite_switch"
 	@$(PYTHON_EXE) flow/lib/stream_gds.py --def $(SW)/5_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(SW_LEFS) --merge $(OP_GDS) $(CELL_GDS) --allow-empty 'fakeregfile_.*' \
@@ -173,7 +176,10 @@ $(SW_GDS): $(SW)/5_eco.odb $(OP_GDS) flow/lib/stream_gds.py
 # PICTURE
 # The die is 4.6 times as wide as it is high, so the picture is wide enough
 # to show the cells.
-$(SW)/enargite_switch.png: $(SW)/5_eco.odb flow/lib/picture.tcl
+$(SW)/picture.stamp: FORCE $(SW)/5_eco.odb
+	$(call stamp,$(SW)/5_eco.def flow/lib/picture.tcl,)
+
+$(SW)/enargite_switch.png: $(SW)/picture.stamp
 	@$(SW_ENV) QT_QPA_PLATFORM=offscreen DEF=$(SW)/5_eco.def IMAGE=$@ IMAGE_WIDTH=2400 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl > $(SW)/logs/picture.log 2>&1 \
 	  || { tail -20 $(SW)/logs/picture.log; exit 1; }
