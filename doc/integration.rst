@@ -449,10 +449,11 @@ Run:
 - the read-back of every hand-off SDC against sign-off (``make
   handoff-check``, layouts of T5 and P5): 23 of 24 comparisons within
   18.75 ps. The partition's shift setup at SS reads +5,650.7 ps against
-  sign-off's +5,669.8 ps, 19.1 ps apart, and fails the comparison. Its
-  worst path starts at the ``core_rst_n`` port, and the hand-off SDC folds
-  the late clock arrival at one register (164.8 ps) into the port budget,
-  where sign-off counts from the mean arrival (151.3 ps). The same check
+  sign-off's +5,669.8 ps, 19.1 ps apart, and fails the comparison. Both
+  time the same path from the ``core_rst_n`` port with the same input
+  delay, but two gates after the reset buffer read 8.8 and 10.1 ps slower
+  in the hand-off session, which reads the flow's SPEF where sign-off
+  extracts its own. The cause was not found. The same check
   fails, as it must, on constraints with one input delay moved by 50 ps.
 
 Not run, or open:
