@@ -453,7 +453,8 @@ Run:
   time the same path from the ``core_rst_n`` port with the same input
   delay, but two gates after the reset buffer read 8.8 and 10.1 ps slower
   in the hand-off session, which reads the flow's SPEF where sign-off
-  extracts its own. The cause was not found. The same check
+  extracts its own. The flow's SPEF gives the reset buffer's net 4.68 fF
+  against sign-off's 4.10 fF, the likely cause, which was not proved. The same check
   fails, as it must, on constraints with one input delay moved by 50 ps.
 
 Not run, or open:
