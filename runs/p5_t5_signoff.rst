@@ -102,3 +102,22 @@ ingress's request urgency and run for positions behind the head, and leave
 bit 29 of a 32-bit event counter as the only survivor of the top. The bench
 and gatesim with them passed at both levels on these layouts, and the
 release runs (P5r, T5r) judge them whole.
+
+Release runs
+============
+
+Both whole runs again with the release bars, from a clean checkout of
+5352c33 (the record above and the two bench checks on e64f458), with the
+flow's stages taken from this run's build folder, where no stage was
+redone: ``make signoff-output_port signoff-enargite_switch
+SIGNOFF_FLAGS=--release``::
+
+  SIGNOFF PASS output_port: 27 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS enargite_switch: 31 passed; not applicable: frozen, antenna,
+  faults
+
+Every figure equals the record, and the top's mutants read 30 of 30 and 19
+of 20. The partition's run took 18 minutes and the top's 186, beside two CI
+runs and the hand-off checks.
+

@@ -42,3 +42,4 @@ cells, with the partitions as blocks.
    "S2", "e64f458", "both", "own checks", "", "", "", "", "", "scan, reset, Vt and floorplan checks pass"
    "H2", "4fdf8bd", "both", "hand-off check", "", "", "", "", "", "23 of 24 read-backs within 18.75 ps"
    "P5r", "5352c33", "output_port", "release sign-off", "+40.7", "0", "+10.2", "0", "0", "SIGNOFF PASS with the release bars"
+   "T5r", "5352c33", "enargite_switch", "release sign-off", "+5.6", "0", "+6.5", "0", "0", "SIGNOFF PASS with the release bars"

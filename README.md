@@ -6,7 +6,8 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 
 *The routed top level (805.2 x 202.0 um): the eight partitions along the north edge, the head spine below them, and the ingress rows with their 40 register files along the south edge. Drawn by `make picture-enargite_switch` and scaled by `make doc-images`, layout of run T5.*
 
-**Release 1.0: both levels SIGNOFF PASS in one `make signoff` from a clean checkout (runs P5 and T5); with the release bars the partition reads SIGNOFF PASS (P5r), and the top's release run (T5r) had not finished when this was written.**
+**Release 1.0 (tag `v1.0`): signed off at both levels. Both read SIGNOFF PASS in one `make signoff` from a clean checkout (runs P5 and T5) and again with the release bars (runs P5r and T5r).**
+
 
 The release is tag `v1.0`. One `make signoff` from a clean checkout of e64f458 with an empty build folder rebuilt both levels and gave runs P5 and T5, with the own checks F2, I2 and S2 on the same layouts, and recorded their figures in `runs/signoff.csv`. The whole sign-off of both levels was then run again with the release bars (`make signoff-output_port signoff-enargite_switch SIGNOFF_FLAGS=--release`) from a clean checkout of 5352c33, which adds that record and two bench checks to e64f458 (runs P5r and T5r). Every stage of the flow was the same and no layout changed. From 5352c33 to `v1.0` only the README, `doc/`, `runs/`, the hand-off script and the make rules of the GDS merge and the pictures changed, none of which sign-off reads. `make handoff` builds the hand-off views from these layouts (see the Enargite-SW integration notes).
 
