@@ -47,8 +47,6 @@ Figures from runs P5 and T5 (`make signoff` at e64f458) and from the own checks 
 | Top's own cells | about 17,000 | 55,241 synthesized, 118,035 placed | T5 |
 | Placed cells of the switch | about 209,000 | 217,867 (118,035 and 8 x 12,479) | T5, P5 |
 
-The bench runs seed 1. Over seeds 1 to 16 in the reference model, seed 10 carries the skewed rotating permutation at 7.70 flits per cycle, against 7.9 (record W3).
-
 ## Open items and known weaknesses
 
 - **Thin setup margin at the top.** Sign-off reads +5.6 ps at SS in `func`, where the router's own timer read +11.2 ps after the ECO round (record of runs P5 and T5). The worst paths run from the ingress ports' valid and flit bits into the allowance, urgency and run registers of the requests (`ing4_valid` to `u_ingress4.req_allow[3]`), through four hold buffers. A change of the partition's views or of the port budgets can turn it negative, and the ECO round is where such a miss is repaired.
