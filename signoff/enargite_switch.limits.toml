@@ -73,3 +73,7 @@ max = 8
 [[goal]]
 figure = "bench_max_pressure_latency_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 162630

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 16000
 
 [[timing.clock]]
 name = "core_clk"
@@ -20,3 +20,7 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M7"
+
+[[goal]]
+figure = "die_area_um2"
+max = 4891
