@@ -100,6 +100,15 @@ ingress i drives for egress J to ``u_portJ`` as ingress i's, and drives
 ``head_valid[i]`` when the send register of ingress i is valid and bound
 for egress J. Each ingress registers bit i of all eight ``grant`` buses.
 
+``head_flit[284i+283:284i]`` holds ingress i's send register at the edge
+where ``head_valid[i]`` is set, and the partition reads it only then. At
+other edges it may hold any value: the send register of an earlier flit,
+or zero where the spine has closed the side of ingress i's column that the
+partition lies on. ``u_portI`` always sees the send register of ingress I;
+a partition of higher number sees it while that flit is bound for a
+partition of higher number than I, and one of lower number while it is
+bound for one of lower number (the plan's section "Head lanes").
+
 Ingress link
 ============
 

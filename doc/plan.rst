@@ -75,10 +75,12 @@ Top level (``enargite_switch``):
   destination and mapped urgency, per-urgency counts of the flits behind
   position 4, the depth, suspension and hold-off registers with the LFSR,
   the allowance, urgency and run registers for every egress, the grant
-  register, the send register and credit return.
+  register, the send register with its two side registers, and credit
+  return.
 - ``head_spine`` (``u_spine``). Routes each ingress's allowance, urgency and
-  run for egress J to partition J, and drives the eight head buses to all
-  partitions through repeaters.
+  run for egress J to partition J, and drives each ingress's head to the
+  partitions on lanes of repeaters, through a gate at the start of each
+  side's lanes (section Head lanes).
 - ``promotion_unit`` (``u_promotion``), one lane per ingress. Forms the
   lane's pressure from the blocked urgency and the head's egress, and marks
   the flits sent promoted.
@@ -121,7 +123,8 @@ E2    request registered in the partition, flit in a slot or the  ``output_port`
       SRAM
 E3    grant and age matrix registered                             ``age_arbiter``
 E4    grant registered at the ingress                             ``ingress_ctrl``
-E5    send register drives the head bus                           ``ingress_ctrl``
+E5    send register drives the head lanes, side registers their   ``ingress_ctrl``
+      gates
 E6    registered ingress head in the partition                    ``output_port``
 E7    egress output register, staging bypassed when empty         ``output_port``
 ====  ==========================================================  ================
@@ -249,6 +252,50 @@ never arrives at a partition without the matching grant three edges earlier
 (asserted). At most one flit lands per cycle, because the partition grants at
 most one ingress per cycle. At E7 the crossbar moves the landed flit into the
 egress register or into staging.
+
+Head lanes
+----------
+
+Each head bit of ingress i runs on one lane of the spine, from the tap of
+column i to both ends, with a repeater at each column's tap and a drop from
+it to that column's partition. Every partition is reached, but only the one
+that the flit is bound for loads it (section Landing). In release 1.0 every
+lane therefore toggled along the whole spine under the permutation workload,
+and the spine's repeaters drew 102.2 of the switch's 240.0 mW (run T5).
+
+The lanes are now closed on the side away from the flit's partition. With
+the send register, ingress i loads two side registers: east, set when the
+flit is for a partition of higher number than i, and west, set when it is
+for one of lower number. A core reset clears both, and both hold while
+nothing is sent, as the send register does. At the tap of column i each head
+bit goes three ways: the drop to ``u_portI``, which always sees the send
+register; the first gate of its east lane, a kit AND cell enabled by the
+east register; and the first gate of its west lane, enabled by the west
+register. Ingress 0 has no west lane and ingress 7 no east lane. A flit for
+``u_portI`` itself closes both sides. A closed lane holds 0 and toggles
+neither its repeaters nor the partition pins that it reaches.
+
+The gates are named cells of the RTL, ``u_spine.ingress[i].east.bit_lane[b].u_gate``
+and ``u_spine.ingress[i].west.bit_lane[b].u_gate``, so that layout places
+each on its bit's lane at the tap of column i. A bit keeps one lane: its
+west lane, its drop in column i and its east lane share one height, and the
+lane builder follows the bit through its gates, so the spine's wire count
+does not change (section Top). Each side register has four copies, each
+enabling the gates of 71 bits, so that the enable comes ready from a
+register and the hop gains only the gate, which stands where the source
+column's repeater stood. No register is added between the send register
+(E5) and the partition's head register (E6), and the zero-load latency stays
+at 7 cycles.
+
+Function is unchanged: a partition loads ingress i's head only with
+``head_valid[i]``, which is set only for the flit's own partition, and that
+partition lies in column i or on the open side. At the workload's
+permutation (bench seed 1, ingresses 0 to 7 to egresses 2, 6, 4, 1, 0, 5, 3
+and 7) closing the far sides silences 25 of the 56 lane segments of each bit
+position. Stopping every lane at the flit's own column would silence 38, but
+it needs an enable at every tap, 56 more spine wires against the 28 that the
+spine's height leaves, and a gate in series at every column of the longest
+hop.
 
 Staging reservation
 -------------------
@@ -601,7 +648,10 @@ allowance, urgency and run wires, and 360 more for the promotion lanes
 give 64.24 tracks per um of height. At 50% use the wires need 104.9 um,
 which rounds up to 105.84 um (49 y steps). Each bus bit gets one lane at
 its own height, with a repeater in every column it passes, and the placer
-may not buffer these nets before their lanes are built.
+may not buffer these nets before their lanes are built. A head bit's two
+side gates stand on its lane at the tap of its ingress's column (section
+Head lanes), so its three nets count as one wire. Their enables fan out
+across the spine within that column and run along no lane.
 
 Each ingress column stands under its partition at the same pitch. The five
 banks stand in a row in R0 midway up the column, each flush with the east
@@ -646,6 +696,13 @@ hop of about 810 um, 59 ps per 100 um. Out of a partition it has
 (the send register of ``u_ingress3`` to ``u_port7``, 11 repeaters) missed by
 5.9 ps and every other endpoint met. SLVT repeaters are allowed on these nets
 within the 35% limit.
+
+The side gates of the head lanes (section Head lanes) take the place of the
+source column's repeater on every lane that leaves its ingress's column, so
+the hop keeps its stage count. The gate's enable and its data both start at
+E5, and the enable's register copies are free to stand in the spine beside
+their gates. The two longest pairs, ingress 0 to ``u_port7`` and ingress 7
+to ``u_port0``, are the ones to watch in placed and flat timing.
 
 Partition budgets in ``func`` mode, in ps:
 
@@ -820,8 +877,11 @@ Size
      - about 218,000 with taps (120,049 + 8 x 12,256)
      - T1, P2
 
-The cell limits of the levels are 48,000 for the partition and 96,000 for
-the top, and the sign-off size check allows 1.5 times each. The partition is
+The cell limits of the levels are 16,000 for the partition, twice its
+planned size since the first synthesis moved the request window to the top,
+and 96,000 for the top, and the sign-off size check allows 1.5 times each.
+The head lanes' side gates add 3,976 kit AND cells and 64 flops to the top
+(section Head lanes). The partition is
 far below its limit. Its crossbar column and staging map into about 3,300
 logic cells where the estimate allowed up to 20,000. Depth 6 comes nearer
 the estimate than depth 5, so it is kept.
