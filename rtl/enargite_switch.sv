@@ -106,6 +106,9 @@ module enargite_switch (
   logic [63:0]   ingress_grant;
   logic [63:0]   ingress_head_valid;
   logic [2271:0] head_flit;             // ingress i at 284i+283:284i
+  logic [31:0]   head_east;             // ingress i at 4i+3:4i
+  logic [31:0]   head_west;             // ingress i at 4i+3:4i
+  logic [18175:0] port_head_flit;       // partition j at 2272j+2271:2272j
   logic [191:0]  port_req_allow;        // partition j at 24j+23:24j
   logic [191:0]  port_req_urgency;
   logic [127:0]  port_req_run;          // partition j at 16j+15:16j
@@ -149,6 +152,8 @@ module enargite_switch (
     .grant              (ingress_grant[7:0]),
     .head_valid         (ingress_head_valid[7:0]),
     .head_flit          (head_flit[283:0]),
+    .head_east          (head_east[3:0]),
+    .head_west          (head_west[3:0]),
     .lane_pressure      (lane_pressure[1:0]),
     .lane_occupied      (lane_occupied[0]),
     .lane_head_dest     (lane_head_dest[2:0]),
@@ -179,6 +184,8 @@ module enargite_switch (
     .grant              (ingress_grant[15:8]),
     .head_valid         (ingress_head_valid[15:8]),
     .head_flit          (head_flit[567:284]),
+    .head_east          (head_east[7:4]),
+    .head_west          (head_west[7:4]),
     .lane_pressure      (lane_pressure[3:2]),
     .lane_occupied      (lane_occupied[1]),
     .lane_head_dest     (lane_head_dest[5:3]),
@@ -209,6 +216,8 @@ module enargite_switch (
     .grant              (ingress_grant[23:16]),
     .head_valid         (ingress_head_valid[23:16]),
     .head_flit          (head_flit[851:568]),
+    .head_east          (head_east[11:8]),
+    .head_west          (head_west[11:8]),
     .lane_pressure      (lane_pressure[5:4]),
     .lane_occupied      (lane_occupied[2]),
     .lane_head_dest     (lane_head_dest[8:6]),
@@ -239,6 +248,8 @@ module enargite_switch (
     .grant              (ingress_grant[31:24]),
     .head_valid         (ingress_head_valid[31:24]),
     .head_flit          (head_flit[1135:852]),
+    .head_east          (head_east[15:12]),
+    .head_west          (head_west[15:12]),
     .lane_pressure      (lane_pressure[7:6]),
     .lane_occupied      (lane_occupied[3]),
     .lane_head_dest     (lane_head_dest[11:9]),
@@ -269,6 +280,8 @@ module enargite_switch (
     .grant              (ingress_grant[39:32]),
     .head_valid         (ingress_head_valid[39:32]),
     .head_flit          (head_flit[1419:1136]),
+    .head_east          (head_east[19:16]),
+    .head_west          (head_west[19:16]),
     .lane_pressure      (lane_pressure[9:8]),
     .lane_occupied      (lane_occupied[4]),
     .lane_head_dest     (lane_head_dest[14:12]),
@@ -299,6 +312,8 @@ module enargite_switch (
     .grant              (ingress_grant[47:40]),
     .head_valid         (ingress_head_valid[47:40]),
     .head_flit          (head_flit[1703:1420]),
+    .head_east          (head_east[23:20]),
+    .head_west          (head_west[23:20]),
     .lane_pressure      (lane_pressure[11:10]),
     .lane_occupied      (lane_occupied[5]),
     .lane_head_dest     (lane_head_dest[17:15]),
@@ -329,6 +344,8 @@ module enargite_switch (
     .grant              (ingress_grant[55:48]),
     .head_valid         (ingress_head_valid[55:48]),
     .head_flit          (head_flit[1987:1704]),
+    .head_east          (head_east[27:24]),
+    .head_west          (head_west[27:24]),
     .lane_pressure      (lane_pressure[13:12]),
     .lane_occupied      (lane_occupied[6]),
     .lane_head_dest     (lane_head_dest[20:18]),
@@ -359,6 +376,8 @@ module enargite_switch (
     .grant              (ingress_grant[63:56]),
     .head_valid         (ingress_head_valid[63:56]),
     .head_flit          (head_flit[2271:1988]),
+    .head_east          (head_east[31:28]),
+    .head_west          (head_west[31:28]),
     .lane_pressure      (lane_pressure[15:14]),
     .lane_occupied      (lane_occupied[7]),
     .lane_head_dest     (lane_head_dest[23:21]),
@@ -376,11 +395,15 @@ module enargite_switch (
     .ingress_req_urgency (ingress_req_urgency),
     .ingress_req_run     (ingress_req_run),
     .ingress_head_valid  (ingress_head_valid),
+    .ingress_head_flit   (head_flit),
+    .ingress_head_east   (head_east),
+    .ingress_head_west   (head_west),
     .port_grant          (port_grant),
     .port_req_allow      (port_req_allow),
     .port_req_urgency    (port_req_urgency),
     .port_req_run        (port_req_run),
     .port_head_valid     (port_head_valid),
+    .port_head_flit      (port_head_flit),
     .ingress_grant       (ingress_grant)
   );
 
@@ -432,7 +455,7 @@ module enargite_switch (
   output_port u_port0 (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
-    .head_flit     (head_flit),
+    .head_flit     (port_head_flit[2271:0]),
     .head_valid    (port_head_valid[7:0]),
     .req_allow     (port_req_allow[23:0]),
     .req_urgency   (port_req_urgency[23:0]),
@@ -453,7 +476,7 @@ module enargite_switch (
   output_port u_port1 (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
-    .head_flit     (head_flit),
+    .head_flit     (port_head_flit[4543:2272]),
     .head_valid    (port_head_valid[15:8]),
     .req_allow     (port_req_allow[47:24]),
     .req_urgency   (port_req_urgency[47:24]),
@@ -474,7 +497,7 @@ module enargite_switch (
   output_port u_port2 (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
-    .head_flit     (head_flit),
+    .head_flit     (port_head_flit[6815:4544]),
     .head_valid    (port_head_valid[23:16]),
     .req_allow     (port_req_allow[71:48]),
     .req_urgency   (port_req_urgency[71:48]),
@@ -495,7 +518,7 @@ module enargite_switch (
   output_port u_port3 (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
-    .head_flit     (head_flit),
+    .head_flit     (port_head_flit[9087:6816]),
     .head_valid    (port_head_valid[31:24]),
     .req_allow     (port_req_allow[95:72]),
     .req_urgency   (port_req_urgency[95:72]),
@@ -516,7 +539,7 @@ module enargite_switch (
   output_port u_port4 (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
-    .head_flit     (head_flit),
+    .head_flit     (port_head_flit[11359:9088]),
     .head_valid    (port_head_valid[39:32]),
     .req_allow     (port_req_allow[119:96]),
     .req_urgency   (port_req_urgency[119:96]),
@@ -537,7 +560,7 @@ module enargite_switch (
   output_port u_port5 (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
-    .head_flit     (head_flit),
+    .head_flit     (port_head_flit[13631:11360]),
     .head_valid    (port_head_valid[47:40]),
     .req_allow     (port_req_allow[143:120]),
     .req_urgency   (port_req_urgency[143:120]),
@@ -558,7 +581,7 @@ module enargite_switch (
   output_port u_port6 (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
-    .head_flit     (head_flit),
+    .head_flit     (port_head_flit[15903:13632]),
     .head_valid    (port_head_valid[55:48]),
     .req_allow     (port_req_allow[167:144]),
     .req_urgency   (port_req_urgency[167:144]),
@@ -579,7 +602,7 @@ module enargite_switch (
   output_port u_port7 (
     .core_clk      (core_clk),
     .core_rst_n    (core_reset_n),
-    .head_flit     (head_flit),
+    .head_flit     (port_head_flit[18175:15904]),
     .head_valid    (port_head_valid[63:56]),
     .req_allow     (port_req_allow[191:168]),
     .req_urgency   (port_req_urgency[191:168]),

@@ -18,6 +18,8 @@ module ingress_ctrl #(
   input  logic [7:0]   grant,               // one bit per partition
   output logic [7:0]   head_valid,          // one bit per partition
   output logic [283:0] head_flit,
+  output logic [3:0]   head_east,           // send register's flit is for a higher partition, one copy a quarter
+  output logic [3:0]   head_west,           // send register's flit is for a lower partition, one copy a quarter
   input  logic [1:0]   lane_pressure,
   output logic         lane_occupied,
   output logic [2:0]   lane_head_dest,
@@ -609,6 +611,37 @@ module ingress_ctrl #(
     end
   end
 
+  // SEND SIDE
+  // Which side of this ingress's own column the flit in the send register is
+  // for, loaded with it. The spine passes each side's copy of the head only
+  // while it is set, so that a head toggles only the lanes towards its
+  // partition. Four copies each enable a quarter of the 284 gates of a side.
+  // Ingress 0 has no lower partition and ingress 7 no higher one, so those
+  // sides have no register and read 0.
+  if (INGRESS < 7) begin : east
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        head_east <= '0;
+      end else if (send) begin
+        head_east <= {4{window_dest[0] > 3'(INGRESS)}};
+      end
+    end
+  end else begin : no_east
+    assign head_east = '0;
+  end
+
+  if (INGRESS > 0) begin : west
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        head_west <= '0;
+      end else if (send) begin
+        head_west <= {4{window_dest[0] < 3'(INGRESS)}};
+      end
+    end
+  end else begin : no_west
+    assign head_west = '0;
+  end
+
   // CREDIT RETURN
   // The first credit waits 32 cycles, so a link partner released from reset up
   // to 31 cycles later still counts every one.
@@ -683,6 +716,16 @@ module ingress_ctrl #(
   depth_in_window: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) depth <= 3'd4 && 7'(depth) <= queue_count);
   allow_fills_depth: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
     6'(req_allow[2:0]) + 6'(req_allow[5:3]) + 6'(req_allow[8:6]) + 6'(req_allow[11:9]) + 6'(req_allow[14:12]) + 6'(req_allow[17:15]) + 6'(req_allow[20:18]) + 6'(req_allow[23:21]) == 6'(depth));
+  // The side registers follow the flit in the send register, hold while
+  // nothing is sent and clear with the reset. The locked bench sees a lane
+  // that fails to open but not one that fails to close, which only costs
+  // power; these checks see both.
+  side_follows_send: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    head_valid != 8'd0 |-> head_east == {4{head_flit[258:256] > 3'(INGRESS)}} && head_west == {4{head_flit[258:256] < 3'(INGRESS)}});
+  side_holds: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen)
+    $past(core_rst_n) && !$past(send) |-> $stable(head_east) && $stable(head_west));
+  side_cleared: assert property (@(posedge core_clk) disable iff (!reset_seen)
+    $past(core_rst_n) === 1'b0 |-> head_east == 4'd0 && head_west == 4'd0);
   flit_with_credit: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !reset_seen) ing_valid |-> outstanding != 7'd0);
 
 endmodule

@@ -67,15 +67,24 @@ foreach inst [$block getInsts] {
 
 # SPINE WIRES
 # Every net on a partition pin runs along the spine, but for the egress
-# ports and the clock, and the head bus is shared by all eight. The nets
-# from the ingress controllers to the promotion unit and the ring node are
-# no longer marked in a flat netlist, and come in as a setting.
+# ports and the clock, and the head bus is shared by all eight. A head bit
+# leaves its ingress's column through a side gate on each side, and its
+# three nets share one lane, so a net behind a side gate counts as the net
+# on the gate's input. The nets from the ingress controllers to the
+# promotion unit and the ring node are no longer marked in a flat netlist,
+# and come in as a setting.
 set partition_nets [dict create]
 dict for {port inst} $partitions {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} {
             continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [regexp $spine_gate [[$driver getInst] getName]]} {
+                set net [[[$driver getInst] findITerm A] getNet]
+                break
+            }
         }
         set outside 0
         foreach bterm [$net getBTerms] {
@@ -263,9 +272,14 @@ puts $report "scan flops $swapped"
 # to the middle of the die, where their requests and head buses average out,
 # and their input paths from the south edge grow long. Other cells may enter.
 # The groups are made after the scan swap, which makes the flops anew.
+# The head lanes' side gates and the registers that enable them stay free
+# for the spine, where the lanes are built after placement.
 set ingress_of [dict create]
+set spine_free [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE" && [regexp {^u_ingress(\d+)\.} [$inst getName] -> ingress]} {
+    if {[regexp $spine_free_cells [$inst getName]]} {
+        dict set spine_free [$inst getName] 1
+    } elseif {[[$inst getMaster] getType] eq "CORE" && [regexp {^u_ingress(\d+)\.} [$inst getName] -> ingress]} {
         dict set ingress_of [$inst getName] $ingress
     }
 }
@@ -278,7 +292,7 @@ for {set round 0} {$round < $group_rounds} {incr round} {
     set joined [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[[$inst getMaster] getType] ne "CORE" || [dict exists $ingress_of $name]} {
+        if {[[$inst getMaster] getType] ne "CORE" || [dict exists $ingress_of $name] || [dict exists $spine_free $name]} {
             continue
         }
         set seen {}
@@ -318,7 +332,7 @@ dict for {ingress members} $ingress_members {
         $group addInst $inst
     }
 }
-puts $report "ingress regions [dict size $ingress_members], [llength [concat {*}[dict values $ingress_members]]] cells"
+puts $report "ingress regions [dict size $ingress_members], [llength [concat {*}[dict values $ingress_members]]] cells, [dict size $spine_free] side gates and enable registers left free"
 
 # POWER GRID
 source flow/enargite_switch/pdn.tcl

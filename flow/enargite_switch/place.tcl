@@ -35,6 +35,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The side gates' enables are held too, so that each stays one net from its
+# register until the register stands among its gates.
+foreach inst [$block getInsts] {
+    if {[regexp $spine_gate [$inst getName]]} {
+        lappend spine_nets [[[$inst findITerm B] getNet] getName]
+    }
+}
 set spine_nets [lsort -unique $spine_nets]
 set_dont_touch [get_nets $spine_nets]
 global_placement -timing_driven -density $place_density
@@ -178,9 +185,16 @@ proc column_of {x} {
     return [expr {max(0, min($partition_count - 1, $column))}]
 }
 
+proc is_spine_gate {inst} {
+    global spine_gate
+    return [regexp $spine_gate [$inst getName]]
+}
+
 # Root net of each bus bit, the net of its sender, with the partition pins
-# that it reaches through the placer's buffers
+# that it reaches through the placer's buffers and the head lanes' side
+# gates, and the side gates that it feeds (section Head lanes of the plan).
 set roots [dict create]
+set side_gates [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition_master} {
         continue
@@ -190,11 +204,24 @@ foreach inst [$block getInsts] {
             continue
         }
         set net [$iterm getNet]
-        while {[set driver [driver_iterm $net]] ne "NULL" && [is_buffer [$driver getInst]]} {
-            set net [[[$driver getInst] findITerm A] getNet]
+        set gate NULL
+        while {[set driver [driver_iterm $net]] ne "NULL"} {
+            set driver_inst [$driver getInst]
+            if {[is_buffer $driver_inst]} {
+                set net [[$driver_inst findITerm A] getNet]
+            } elseif {$gate eq "NULL" && [is_spine_gate $driver_inst]} {
+                set gate $driver_inst
+                set net [[$driver_inst findITerm A] getNet]
+            } else {
+                break
+            }
         }
         if {[driver_iterm $net] ne "NULL"} {
             dict lappend roots [$net getName] $iterm
+            if {$gate ne "NULL"} {
+                regexp $spine_gate [$gate getName] -> side
+                dict set side_gates [$net getName] $side $gate
+            }
         }
     }
 }
@@ -214,28 +241,36 @@ dict for {root pins} $roots {
     }
 }
 
-# Placer's buffers out: every load of a bus tree goes back on its root net.
+# Placer's buffers out: every load of a bus tree goes back on the net of its
+# root or of the side gate that it lies behind.
+proc flatten_bus {net target buffers_var} {
+    upvar 1 $buffers_var buffers
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend buffers $inst
+            flatten_bus [[$inst findITerm Y] getNet] $target buffers
+            continue
+        }
+        if {$net ne $target} {
+            $iterm disconnect
+            $iterm connect $target
+        }
+        if {[is_spine_gate $inst] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm A]} {
+            set output [[$inst findITerm Y] getNet]
+            flatten_bus $output $output buffers
+        }
+    }
+}
+
 set removed 0
 dict for {root pins} $roots {
     set root_net [$block findNet $root]
-    set nets [list $root_net]
     set buffers {}
-    while {[llength $nets] > 0} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [is_buffer $inst]} {
-                    lappend buffers $inst
-                    lappend next [[$inst findITerm Y] getNet]
-                } elseif {[$iterm isInputSignal] && $net ne $root_net} {
-                    $iterm disconnect
-                    $iterm connect $root_net
-                }
-            }
-        }
-        set nets $next
-    }
+    flatten_bus $root_net $root_net buffers
     foreach inst $buffers {
         set output [[$inst findITerm Y] getNet]
         odb::dbInst_destroy $inst
@@ -253,11 +288,23 @@ dict for {root pins} $roots {
 }
 set order [lsort -real -index 1 $order]
 
+# Each lane gets a repeater in every column from its sender's outwards. A
+# side gate stands beside the sender's column repeater and feeds the first
+# repeater of its side, and that repeater then drives only its own column's
+# drop, so it is a smaller one. Gates are sized for a segment and held like
+# the repeaters. A gated side that ends within spine_short_columns of its
+# ingress has slack to spare for smaller repeaters, which draw about half
+# the internal power (record of the power recovery).
 set spine_low [expr {$spine_low + $spine_lane_margin}]
 set spine_high [expr {$spine_high - $spine_lane_margin}]
 set lane_count [llength $order]
 set repeater_master [$db findMaster $spine_repeater]
+set drop_master [$db findMaster $spine_drop_repeater]
+set short_master [$db findMaster $spine_short_repeater]
+set gate_master [$db findMaster $spine_gate_master]
+set gate_step [$repeater_master getWidth]
 set added 0
+set gated 0
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     lassign [lindex $order $lane] root offset
     set y [expr {round(($spine_low + ($lane + 0.5) / $lane_count * ($spine_high - $spine_low)) * $dbu)}]
@@ -269,10 +316,35 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     }
     set west [tcl::mathfunc::min $source {*}[dict keys $drops]]
     set east [tcl::mathfunc::max $source {*}[dict keys $drops]]
+    set gates [expr {[dict exists $side_gates $root] ? [dict get $side_gates $root] : [dict create]}]
+    dict for {side gate} $gates {
+        regexp {ingress\\?\[(\d+)} [$gate getName] -> ingress
+        if {$ingress != $source} {
+            error "the sender of [$gate getName] stands in column $source, not in its ingress's column"
+        }
+    }
+    set tap [expr {round(([dict get $column_west $source] + $offset) * $dbu)}]
+    dict for {side gate} $gates {
+        $gate swapMaster $gate_master
+        $gate setLocation [expr {$side eq "east" ? $tap + $gate_step : $tap - [$gate_master getWidth]}] $y
+        $gate setPlacementStatus PLACED
+        if {($side eq "east" && $east == $source) || ($side eq "west" && $west == $source)} {
+            error "side gate [$gate getName] leads to no partition"
+        }
+        incr gated
+    }
     set outputs [dict create]
     for {set column $west} {$column <= $east} {incr column} {
         set name "spine_${lane}_$column"
-        set inst [odb::dbInst_create $block $repeater_master "${name}_repeater"]
+        set master $repeater_master
+        if {$column == $source && ($column == $west || [dict exists $gates west]) \
+                && ($column == $east || [dict exists $gates east])} {
+            set master $drop_master
+        } elseif {($column > $source && [dict exists $gates east] && $east - $source <= $spine_short_columns)
+                || ($column < $source && [dict exists $gates west] && $source - $west <= $spine_short_columns)} {
+            set master $short_master
+        }
+        set inst [odb::dbInst_create $block $master "${name}_repeater"]
         $inst setLocation [expr {round(([dict get $column_west $column] + $offset) * $dbu)}] $y
         $inst setPlacementStatus PLACED
         set net [odb::dbNet_create $block $name]
@@ -288,6 +360,10 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     dict for {column entry} $outputs {
         if {$column == $source} {
             set feed $root_net
+        } elseif {$column == $source + 1 && [dict exists $gates east]} {
+            set feed [[[dict get $gates east] findITerm Y] getNet]
+        } elseif {$column == $source - 1 && [dict exists $gates west]} {
+            set feed [[[dict get $gates west] findITerm Y] getNet]
         } elseif {$column < $source} {
             set feed [lindex [dict get $outputs [expr {$column + 1}]] 1]
         } else {
@@ -297,14 +373,61 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     }
 }
 global_connect
-puts [format "spine buses: %d nets, %d placed buffers taken out, %d repeaters on lanes from %.2f to %.2f um" \
-    $lane_count $removed $added $spine_low $spine_high]
+puts [format "spine buses: %d nets, %d placed buffers taken out, %d repeaters and %d side gates on lanes from %.2f to %.2f um" \
+    $lane_count $removed $added $gated $spine_low $spine_high]
+
+# The enable registers of the side gates, with the inverter that restores
+# their polarity, stand at the middle of the gates that they enable, so the
+# enable is ready at the start of the hop. The enables were held from the
+# placer's buffering, so each is still one net; repair buffers it from here.
+proc enable_path {net} {
+    global scan_cell
+    set cells {}
+    set master none
+    while {[set driver [driver_iterm $net]] ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        lappend cells $inst
+        if {[regexp $scan_cell $master]} {
+            return $cells
+        } elseif {![regexp {^(CK)?(INV|BUF)} $master]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "the enable [$net getName] of the side gates comes from $master, not from a register"
+}
+set enables [dict create]
+foreach inst [$block getInsts] {
+    if {[is_spine_gate $inst]} {
+        set path [enable_path [[$inst findITerm B] getNet]]
+        dict lappend enables [[lindex $path end] getName] $inst
+        dict set enable_cells [[lindex $path end] getName] $path
+    }
+}
+set moved 0
+dict for {register gates} $enables {
+    set x 0.0
+    set y 0.0
+    foreach gate $gates {
+        lassign [$gate getLocation] gx gy
+        set x [expr {$x + $gx}]
+        set y [expr {$y + $gy}]
+    }
+    set x [expr {round($x / [llength $gates])}]
+    set y [expr {round($y / [llength $gates])}]
+    foreach inst [dict get $enable_cells $register] {
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "side gate enables: [dict size $enables] registers, $moved cells moved to their gates"
 
 # The repeaters are legalized and then held: repair would otherwise pull
 # them back to the pins, resize them out of step or buffer their nets again.
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[string match spine_*_repeater [$inst getName]]} {
+    if {[string match spine_*_repeater [$inst getName]] || [is_spine_gate $inst]} {
         $inst setPlacementStatus FIRM
         set_dont_touch [get_cells [$inst getName]]
         set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]

@@ -91,6 +91,12 @@ set reset_cone_fanout 4                   ;# the cone from the synchronizer ends
 set spine_bus_pins {^(head_flit|head_valid|req_[a-z]+)\[\d+\]$}   ;# partition pins fed along the spine lanes
 set spine_lane_margin 2.0                 ;# um kept clear of the lanes at the spine's edges
 set spine_repeater BUFx12f_ASAP7_75t_L
+set spine_drop_repeater BUFx4f_ASAP7_75t_L   ;# drives only its column's drop, where side gates carry the lane on
+set spine_short_repeater BUFx6f_ASAP7_75t_L  ;# on a head lane's side that reaches at most spine_short_columns beyond its ingress
+set spine_short_columns 4
+set spine_gate {^u_spine\.ingress\\?\[\d+\\?\]\.(east|west)\.bit_lane\\?\[\d+\\?\]\.u_gate$}   ;# side gates of the head lanes
+set spine_gate_master AND2x6_ASAP7_75t_L    ;# the RTL's kit AND cell, sized for a lane segment
+set spine_free_cells {^(u_spine\.|u_ingress\d+\.head_(east|west)\\?\[)}   ;# side gates and their enable registers stay out of the ingress regions
 
 # CLOCK TREE
 # The trunk runs from the west pin to the middle of the spine and splits
