@@ -217,7 +217,7 @@ unset_case_analysis [get_ports scan_en]
 
 # REPAIR
 estimate_parasitics -placement
-repair_slack $setup_margin $hold_margin
+repair_top_slack $setup_margin $hold_margin
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -22,7 +22,7 @@ set insts_before [instance_snapshot]
 set nets_before [net_snapshot]
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
-repair_slack $setup_margin $hold_margin
+repair_top_slack $setup_margin $hold_margin
 
 # LEGALIZATION
 legalize_changed_cells $insts_before

@@ -43,7 +43,7 @@ report_corner_slack $build/reports/grt_before_slack.rpt $repair_corners
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_slack $setup_margin $hold_margin
+repair_top_slack $setup_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 check_congestion $build/reports/congestion_repair.rpt

@@ -124,6 +124,24 @@ set repair_corners {SS FF}
 set setup_margin 10
 set hold_margin 10
 
+# HOLD CELLS
+# Hold repair may use the kit's hold buffers, which the platform's list of
+# cells not to use bars with the other cells of fractional drive. At FF one
+# HB4xp67 gives about 51 ps for 0.18 fJ a transition, where the chains of
+# BUFx2 that it replaces need three cells and about 0.96 fJ. Most hold
+# buffers stand on the ingress links' inputs and toggle with the flits
+# (record of the power recovery). No other repair may use these cells.
+set hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
+
+proc repair_top_slack {setup_margin hold_margin} {
+    global hold_cells
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use [get_lib_cells $hold_cells]
+}
+
 # ROUTING
 # M1 is left to the cells' own pins, so signals are routed on M2 to M7. The
 # horizontal layers carry the spine lanes' straight trunks, which the
