@@ -197,6 +197,9 @@ include flow/enargite_switch/flat.mk
 # STATIC DROP OF BOTH LEVELS
 include flow/enargite_switch/ir.mk
 
+# POWER BY GROUP AT ANY STAGE
+include flow/enargite_switch/power.mk
+
 # HAND-OFF
 include flow/handoff.mk
 
@@ -217,7 +220,7 @@ signoff:
 	exit $$status
 
 own-checks: check-output_port check-enargite_switch scan-sim-output_port scan-sim-enargite_switch xcheck vt-share \
-    flat-timing clock-skew ir own-check-faults flat-timing-faults ir-fault check-enargite_switch-fault
+    flat-timing clock-skew ir ir-seed70 peak-power own-check-faults flat-timing-faults ir-fault check-enargite_switch-fault
 
 # CI
 # Every step runs, so that one failure hides no other, and the run fails at

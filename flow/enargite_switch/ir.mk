@@ -2,7 +2,11 @@
 # The routed top and the routed partition are read from their build
 # folders, or from others given as IR_SW and IR_OP (the same files). The
 # workload's activity comes from a simulation of both final netlists.
-IR ?= build/ir
+# IR_SEED picks the bench's seed, and with it the permutation: seed 70's
+# draws the most since the head lanes close on the far side (plan, section
+# Head lanes), so the drop is taken at both (make ir ir-seed70).
+IR_SEED ?= 1
+IR ?= build/ir$(if $(filter-out 1,$(IR_SEED)),-seed$(IR_SEED))
 IR_SW ?= $(SW)
 IR_OP ?= $(OP)
 IR_RUN ?= $(shell git rev-parse --short HEAD)
@@ -18,9 +22,12 @@ IR_SRAM_MODEL := tb/models/fakeregfile_64x64.sv
 IR_ENV := DESIGN_BUILD=$(IR) LIB_TT="$(LIB_TT) $(SRAM_LIB) $(IR_OP)/views/output_port_tt.lib" \
     IR_SCALE=$(IR_SCALE) IR_SCOPE=$(IR_SCOPE) IR_VCD=$(IR)/sim/workload.vcd
 
-.PHONY: ir ir-fault
+.PHONY: ir ir-fault ir-seed70
 
 ir: $(IR)/ir.rpt
+
+ir-seed70:
+	@$(MAKE) --no-print-directory ir IR_SEED=70
 
 # WORKLOAD WINDOW
 # The bench reports the steady-state window of its fixed permutation, the
@@ -37,11 +44,11 @@ IR_INPUTS = $(IR_RTL) $(IR_SRAM_MODEL) $(IR_SW)/enargite_switch.v $(IR_OP)/views
 
 $(IR)/inputs.stamp: FORCE $(LIB_TT)
 	@for file in $(IR_INPUTS); do test -r $$file || { echo "IR FAIL input $$file is missing"; exit 1; }; done
-	$(call stamp,$(IR_INPUTS),$(PNR_VERSION) $(IR_SCALE))
+	$(call stamp,$(IR_INPUTS),$(PNR_VERSION) $(IR_SCALE) $(IR_SEED))
 
 $(IR)/window/window.txt: $(IR)/inputs.stamp
 	@mkdir -p $(@D)
-	@printf '%s\n' $(IR_RTL) $(IR_SRAM_MODEL) +test=workload +phase=permutation > $(@D)/files.f
+	@printf '%s\n' $(IR_RTL) $(IR_SRAM_MODEL) +test=workload +phase=permutation +seed=$(IR_SEED) > $(@D)/files.f
 	@echo "  workload window on the RTL"
 	@$(call run_sim,$(@D)/files.f,enargite_tb,$(@D)/rtl.log) && grep -q '^BENCH PASS' $(@D)/rtl.log \
 	  || { echo "the fixed permutation failed on the RTL"; tail -20 $(@D)/rtl.log; exit 1; }
@@ -58,7 +65,7 @@ $(IR)/sim/workload.vcd: $(IR)/window/window.txt
 	@mkdir -p $(@D)
 	@python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --skip dff.v --out $(@D)/cells.v > /dev/null
 	@read start end < $<; printf '%s\n' $(@D)/cells.v $(IR_SRAM_MODEL) $(IR_SW)/enargite_switch.v \
-	  $(IR_OP)/views/output_port.v tb/enargite_tb.sv tb/power/power_dump.sv +test=workload +phase=permutation \
+	  $(IR_OP)/views/output_port.v tb/enargite_tb.sv tb/power/power_dump.sv +test=workload +phase=permutation +seed=$(IR_SEED) \
 	  +dump_file=$@ +dump_from_ns=$$start +dump_to_ns=$$end > $(@D)/files.f
 	@echo "  workload dump of the final netlists"
 	@rm -f $@; $(call run_sim,$(@D)/files.f,power_dump,$(@D)/sim.log,,gates) \
