@@ -8,13 +8,18 @@ independent readings, one for ordinary operation, one for limits, errors and
 mode changes, and one for the budgets. The second review read the plan again
 after the first review's fixes, the third read the amended request
 protocol, and the fourth read the redesign of the request protocol into
-allowances held in the partition (record W3). Each reading worked concrete cases through the plan step by step,
+allowances held in the partition (record W3). For release 1.1 a fifth
+reading took the work order for the power recovery and worked cases
+through gating the head spine, and a sixth read the change that followed
+(the plan's section Head lanes and its RTL) against the plan, the layout
+scripts and the locked bench, running the bench, four-state and mutant
+cases of its own on copies. Each reading worked concrete cases through the plan step by step,
 recomputed its budgets, and kept only the faults it could show with a
 failing case. A finding that two readings reported is listed once. The plan
 was fixed after each review, and the specification holds the fixes.
 
 Rows carry the review's prefix, DR for the first, R2 for the second, R3
-for the third and R4 for the fourth. Rows M come from the model check of the protocol and from the
+for the third, R4 for the fourth, PR for the fifth and GR for the sixth. Rows M come from the model check of the protocol and from the
 reference model written beside it. A serious finding breaks a target or a
 rule of the requirements, and a minor one misses no target. A bench run is
 named by its plusarg (test=NAME), and a run of the flow by its ID in the
@@ -166,3 +171,45 @@ runs table.
    "R4-9", "The LFSR form, the moment of the draw, hold-off counting, a waste during a hold-off and
    the reset values of D, suspension and hold-off were not stated.", "minor", "All stated in the
    plan's section Depth and speculation.", "reference model, bench"
+   "PR-1", "The spine has one lane a bit for all eight partitions, and every head toggles its whole
+   lane. Gating the drops of the partitions that a head is not for saves about a third of the
+   spine's switching, and none of the repeaters' internal power.", "serious", "The lanes are
+   closed on the far side of each head's partition by side gates at the ingress's column (plan,
+   section Head lanes); stopping each lane at its partition was weighed and not taken (PR-3).",
+   "record of the power recovery, table by group before and after"
+   "PR-2", "An enable decoded at each column from the head's valid bits drives about 284 gate
+   inputs inside the tightest hop, about 100 ps late on the 810 um pairs.", "serious", "The
+   enable comes from side registers loaded with the send register, four copies a side, each
+   moved among its 71 gates before repair buffers it.", "placed and flat timing of ingress 0 to
+   u_port7 and ingress 7 to u_port0"
+   "PR-3", "A gate that gives each partition pin its own net breaks the spine's wire count and the
+   outline goal (28 wires to spare).", "serious", "A bit's side gates stand on its lane at its
+   ingress's column, and the floorplan and lane builder follow the bit through them, so the
+   spine keeps 3,371 wires.", "floorplan report, die_area_um2 goal of the top's sign-off"
+   "PR-4", "The locked bench holds zero-load latency at exactly 7 cycles, so no register may be
+   added in the hop.", "serious", "No register between the send register and the partition's
+   head register; the side registers load with the send register.", "test=workload and
+   test=alternating (uncontended latency 7)"
+   "PR-5", "Once gated, the spine's power depends on the permutation, and the workload's is no
+   longer the peak.", "minor", "Sign-off's workload stays at seed 1; the power figure and the
+   drop at 1.25 times are also taken at seed 70, whose permutation closes the fewest
+   segments.", "stage power at seeds 1 and 70, drop run at seed 70"
+   "GR-1", "The committed floorplan and lane builder could not build the gated RTL: the spine
+   would count 7,347 wires, and placement would stop on a bit with two roots.", "serious", "The
+   RTL landed together with the floorplan and lane builder that follow a bit through its side
+   gates.", "floorplan and place logs of the record's runs (3,371 wires, 3,976 side gates)"
+   "GR-2", "Seed 1's permutation silences 25 of 56 segments, seed 70's only 12, the fewest any
+   permutation can; the plan still called the workload the peak.", "serious", "The plan names
+   seed 70's permutation as the spine's peak; the drop run takes a seed, and the drop at 1.25
+   times and a power figure are taken at seed 70 too.", "drop run and stage power at seed 70"
+   "GR-3", "The locked bench sees a lane that fails to open but not one that fails to close: five
+   opening mutants of the side registers pass all 12 runs.", "minor", "Three assertions in
+   ingress_ctrl check that the side registers follow the send register, hold and clear with the
+   reset; each opening mutant fails them.", "bench runs with the assertions, sign-off's mutants"
+   "GR-4", "The enable passed up to five buffer stages and set the worst head path; the RTL's
+   AND2x2 would use up the hop's margin.", "minor", "Layout moves each enable register once,
+   with its inverter, to the middle of its own 71 gates, and sizes the gate to AND2x6; the plan
+   names both.", "placed timing through the gates' B pins in the record"
+   "GR-5", "The side registers of ingress 0's west and ingress 7's east are constant and unused,
+   and synthesis dropped them: 56 flops, not the plan's 64.", "minor", "Generated only where the
+   side exists; the plan says 56.", "synthesis cell report, sign-off's rtl check"

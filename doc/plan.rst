@@ -271,19 +271,32 @@ nothing is sent, as the send register does. At the tap of column i each head
 bit goes three ways: the drop to ``u_portI``, which always sees the send
 register; the first gate of its east lane, a kit AND cell enabled by the
 east register; and the first gate of its west lane, enabled by the west
-register. Ingress 0 has no west lane and ingress 7 no east lane. A flit for
-``u_portI`` itself closes both sides. A closed lane holds 0 and toggles
-neither its repeaters nor the partition pins that it reaches.
+register. Ingress 0 has no west lane and ingress 7 no east lane, and
+neither has the side register that would serve it, so the ingresses hold 56
+side registers in all. A flit for ``u_portI`` itself closes both sides. A
+closed lane holds 0 and toggles neither its repeaters nor the partition pins
+that it reaches. Assertions in ``ingress_ctrl`` check that the side
+registers follow the flit in the send register, hold while nothing is sent
+and clear with the reset: the bench sees a lane that fails to open, as a
+corrupted flit, but not one that fails to close, which costs only power.
 
 The gates are named cells of the RTL, ``u_spine.ingress[i].east.bit_lane[b].u_gate``
 and ``u_spine.ingress[i].west.bit_lane[b].u_gate``, so that layout places
-each on its bit's lane at the tap of column i. A bit keeps one lane: its
+each on its bit's lane at the tap of column i. The RTL instantiates the kit's
+``AND2x2_ASAP7_75t_R``, whose model the bench reads; layout sizes each gate
+to ``AND2x6_ASAP7_75t_L``, the same function with the drive of a lane
+segment, which takes about 68 ps at SS into a segment's 45 fF where the
+``BUFx12f_ASAP7_75t_L`` repeater that it replaces takes about 44 ps. A bit keeps one lane: its
 west lane, its drop in column i and its east lane share one height, and the
 lane builder follows the bit through its gates, so the spine's wire count
 does not change (section Top). Each side register has four copies, each
-enabling the gates of 71 bits, so that the enable comes ready from a
-register and the hop gains only the gate, which stands where the source
-column's repeater stood. No register is added between the send register
+enabling the gates of 71 bits. Layout moves each copy and its polarity
+inverter to the middle of its 71 gates before repair buffers the enable, so
+the enable reaches the gates through a short tree of its own. The gate
+stands where the source column's repeater stood, and the enable must reach
+the gate no later than the bit does, about 120 ps after E5 at SS in the
+placed release 1.0 layout; where it comes later, the difference is the
+hop's cost of the gate. No register is added between the send register
 (E5) and the partition's head register (E6), and the zero-load latency stays
 at 7 cycles.
 
@@ -292,7 +305,17 @@ Function is unchanged: a partition loads ingress i's head only with
 partition lies in column i or on the open side. At the workload's
 permutation (bench seed 1, ingresses 0 to 7 to egresses 2, 6, 4, 1, 0, 5, 3
 and 7) closing the far sides silences 25 of the 56 lane segments of each bit
-position. Stopping every lane at the flit's own column would silence 38, but
+position.
+
+With the lanes closed, the spine's power depends on the permutation, and
+the workload's own is no longer the peak. The worst permutation sends every
+ingress to the side with its longer lane and silences only the sum of
+min(i, 7 - i), 12 segments. Of the bench's seeds 1 to 200, five give it;
+seed 70 (ingresses 0 to 7 to egresses 7, 5, 6, 4, 2, 1, 3 and 0) is one of
+them and also has the longest lanes to the flits' own columns (32 segments).
+Sign-off's power is taken on the workload as before (seed 1), and the power
+figure and the drop at 1.25 times are also taken at seed 70's permutation,
+the peak for the drop (section Bench figures). Stopping every lane at the flit's own column would silence 38, but
 it needs an enable at every tap, 56 more spine wires against the 28 that the
 spine's height leaves, and a gate in series at every column of the longest
 hop.
@@ -880,7 +903,7 @@ Size
 The cell limits of the levels are 16,000 for the partition, twice its
 planned size since the first synthesis moved the request window to the top,
 and 96,000 for the top, and the sign-off size check allows 1.5 times each.
-The head lanes' side gates add 3,976 kit AND cells and 64 flops to the top
+The head lanes' side gates add 3,976 kit AND cells and 56 flops to the top
 (section Head lanes). The partition is
 far below its limit. Its crossbar column and staging map into about 3,300
 logic cells where the estimate allowed up to 20,000. Depth 6 comes nearer
@@ -913,9 +936,11 @@ The bench prints these lines, which the top's goals read:
   flits, the largest at most 8.
 - ``FIGURE pressure_latency_cycles`` from bench run test=pressure, at most 5.
 
-Bench run test=workload is also the peak workload for power. Every ingress
+Bench run test=workload is also the workload for power. Every ingress
 streams random data at full rate under permutation traffic, with the ring
-idle.
+idle. Since the head lanes close on the far side (section Head lanes), its
+permutation at seed 1 is no longer the one that draws the most: seed 70's
+does, and the drop at 1.25 times the power is taken at both.
 
 Model checking
 ==============
