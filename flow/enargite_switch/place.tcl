@@ -137,8 +137,9 @@ foreach {clock setting} [list core_clk $core_chains ring_clk $ring_chains] {
 }
 
 # SPINE BUSES
-# The head bits run from each ingress to all eight partitions, and the
-# request and valid bits from each ingress to one or more of them, some
+# The head bits run from each ingress to all eight partitions, the
+# request and valid bits from each ingress to one or more of them, and the
+# partitions' scan inputs from the west edge to their partitions, some
 # 2,400 nets along the spine. Left to repair, their buffer trees gather along
 # the partitions' south edge, where the trunks cannot all run side by side,
 # and string long rows of small buffers. The placer's buffers on them are
@@ -164,6 +165,34 @@ proc is_buffer {inst} {
 proc centre_x {iterm} {
     set box [$iterm getBBox]
     return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# The x of a bus bit's sender: a cell's output, or an input port of the
+# top, as for the partitions' scan inputs.
+proc sender_x {net} {
+    set driver [driver_iterm $net]
+    if {$driver ne "NULL"} {
+        return [centre_x $driver]
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set box [$bterm getBBox]
+            return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+        }
+    }
+    error "bus net [$net getName] has no sender"
+}
+
+proc has_sender {net} {
+    if {[driver_iterm $net] ne "NULL"} {
+        return 1
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return 1
+        }
+    }
+    return 0
 }
 
 set db [ord::get_db]
@@ -216,7 +245,7 @@ foreach inst [$block getInsts] {
                 break
             }
         }
-        if {[driver_iterm $net] ne "NULL"} {
+        if {[has_sender $net]} {
             dict lappend roots [$net getName] $iterm
             if {$gate ne "NULL"} {
                 regexp $spine_gate [$gate getName] -> side
@@ -309,7 +338,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     lassign [lindex $order $lane] root offset
     set y [expr {round(($spine_low + ($lane + 0.5) / $lane_count * ($spine_high - $spine_low)) * $dbu)}]
     set root_net [$block findNet $root]
-    set source [column_of [centre_x [driver_iterm $root_net]]]
+    set source [column_of [sender_x $root_net]]
     set drops [dict create]
     foreach iterm [dict get $roots $root] {
         dict set drops [string range [[$iterm getInst] getName] 6 end] $iterm

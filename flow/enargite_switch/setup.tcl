@@ -88,7 +88,7 @@ set port_buffer BUFx2_ASAP7_75t_L
 set core_reset_cells {^u_core_reset\.}
 set core_reset_output {^u_core_reset\.retime\\?\[1\\?\]}   ;# last stage, whose output fans out
 set reset_cone_fanout 4                   ;# the cone from the synchronizer ends at the first wider net
-set spine_bus_pins {^(head_flit|head_valid|req_[a-z]+)\[\d+\]$}   ;# partition pins fed along the spine lanes
+set spine_bus_pins {^(head_flit|head_valid|req_[a-z]+|scan_in)\[\d+\]$}   ;# partition pins fed along the spine lanes
 set spine_lane_margin 2.0                 ;# um kept clear of the lanes at the spine's edges
 set spine_repeater BUFx12f_ASAP7_75t_L
 set spine_drop_repeater BUFx4f_ASAP7_75t_L   ;# drives only its column's drop, where side gates carry the lane on
