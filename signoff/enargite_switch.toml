@@ -61,6 +61,12 @@ workload = "test=workload +phase=permutation"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
 
+# Release 1.1 takes a fifth off release 1.0's 240.0 mW (run T5) on the same
+# workload, window and register-file figure.
+[[goal]]
+figure = "power_mw"
+max = 192.0
+
 # Both reset pins assert asynchronously and release through the two-stage
 # synchronizers u_core_reset and u_ring_reset.
 [[crossing]]
