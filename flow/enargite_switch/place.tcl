@@ -323,13 +323,18 @@ set order [lsort -real -index 1 $order]
 # drop, so it is a smaller one. Gates are sized for a segment and held like
 # the repeaters. A gated side that ends within spine_short_columns of its
 # ingress has slack to spare for smaller repeaters, which draw about half
-# the internal power (record of the power recovery).
+# the internal power (record of the power recovery). Lanes without side
+# gates carry requests, valid bits and scan inputs, which toggle seldom;
+# SLVT repeaters cost them only leakage and take about 7 ps a column off
+# the spine's tightest pairs (ingress 0's head_valid to u_port7 read 2 ps
+# short at sign-off with LVT, record U4).
 set spine_low [expr {$spine_low + $spine_lane_margin}]
 set spine_high [expr {$spine_high - $spine_lane_margin}]
 set lane_count [llength $order]
 set repeater_master [$db findMaster $spine_repeater]
 set drop_master [$db findMaster $spine_drop_repeater]
 set short_master [$db findMaster $spine_short_repeater]
+set ungated_master [$db findMaster $spine_ungated_repeater]
 set gate_master [$db findMaster $spine_gate_master]
 set gate_step [$repeater_master getWidth]
 set added 0
@@ -366,7 +371,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     for {set column $west} {$column <= $east} {incr column} {
         set name "spine_${lane}_$column"
         set master $repeater_master
-        if {$column == $source && ($column == $west || [dict exists $gates west]) \
+        if {[dict size $gates] == 0} {
+            set master $ungated_master
+        } elseif {$column == $source && ($column == $west || [dict exists $gates west]) \
                 && ($column == $east || [dict exists $gates east])} {
             set master $drop_master
         } elseif {($column > $source && [dict exists $gates east] && $east - $source <= $spine_short_columns)

@@ -94,6 +94,7 @@ set spine_repeater BUFx12f_ASAP7_75t_L
 set spine_drop_repeater BUFx4f_ASAP7_75t_L   ;# drives only its column's drop, where side gates carry the lane on
 set spine_short_repeater BUFx6f_ASAP7_75t_L  ;# on a head lane's side that reaches at most spine_short_columns beyond its ingress
 set spine_short_columns 4
+set spine_ungated_repeater BUFx12f_ASAP7_75t_SL   ;# request, valid and scan lanes: seldom toggled, and their longest pairs are the spine's tightest
 set spine_gate {^u_spine\.ingress\\?\[\d+\\?\]\.(east|west)\.bit_lane\\?\[\d+\\?\]\.u_gate$}   ;# side gates of the head lanes
 set spine_gate_master AND2x6_ASAP7_75t_L    ;# the RTL's kit AND cell, sized for a lane segment
 set spine_free_cells {^(u_spine\.|u_ingress\d+\.head_(east|west)\\?\[)}   ;# side gates and their enable registers stay out of the ingress regions
