@@ -4,7 +4,7 @@ P5 and T5: both levels from a clean checkout
 
 These are the layouts of the release. ``make signoff`` ran at e64f458 from a
 clean checkout with an empty build folder, eight threads for every stage of
-the flow and 8 (partition) and 12 (top) jobs for sign-off. It rebuilt both
+the flow and 8 (partition) and 10 (top) jobs for sign-off. It rebuilt both
 levels from their sources and ran both whole sign-off runs with
 ``--record`` and then the own checks.
 
