@@ -674,7 +674,13 @@ its own height, with a repeater in every column it passes, and the placer
 may not buffer these nets before their lanes are built. A head bit's two
 side gates stand on its lane at the tap of its ingress's column (section
 Head lanes), so its three nets count as one wire. Their enables fan out
-across the spine within that column and run along no lane.
+across the spine within that column and run along no lane. The partitions'
+scan inputs get lanes from the west edge too. The lanes without side gates
+(requests, valid bits and scan inputs) toggle seldom and carry SLVT
+repeaters, which cost them only leakage and shorten the spine's tightest
+pairs; a head lane's side that ends within four columns of its ingress has
+slack for BUFx6f repeaters, and the repeater that drives only the source
+column's drop is a BUFx4f.
 
 Each ingress column stands under its partition at the same pitch. The five
 banks stand in a row in R0 midway up the column, each flush with the east
