@@ -9,16 +9,16 @@ to the supply pins of the eight partitions, and each partition spreads it
 from its own M7 pins to its rows. There is one supply, VDD at 0.70 V, with
 VSS as its ground. The grid is written by the power grid scripts of both
 levels at the floorplan, and the figures below are read back from the final
-layouts: the top of run T5 (805.248 x 201.960 um) and the partition of run
-P5 (96.336 x 50.760 um). Positions are centre lines in um from the lower left
+layouts: the top of run T6 (805.248 x 201.960 um) and the partition of run
+P6 (96.336 x 50.760 um). Positions are centre lines in um from the lower left
 corner of the die of each level.
 
 .. figure:: img/power_grid.png
    :width: 100%
 
    The M8 and M9 straps and the bump pads over the whole top, and every
-   layer in a window that holds a corner of ``u_port0`` (run I2, layout of
-   run T5).
+   layer in a window that holds a corner of ``u_port0`` (run I4, layout of
+   run T6).
 
 Bumps
 =====
@@ -126,34 +126,43 @@ Drop
      - VSS
      - Limit
      - Run
-   * - Top and partition added, every instance, 1.25 x workload
-     - 1.895%
-     - 2.089%
+   * - Top and partition added, every instance, 1.25 x seed 70's permutation
+     - 1.771%
+     - 1.831%
      - 3%
-     - I2
+     - I4
+   * - Top and partition added, every instance, 1.25 x workload
+     - 1.678%
+     - 1.791%
+     - 3%
+     - I3
    * - Top alone, sign-off, 1.0 x workload
-     - 1.419%
-     - 1.471%
+     - 1.279%
+     - 1.280%
      - 1.9%
-     - T5
+     - T6
    * - Partition alone, sign-off, 1.0 x workload
-     - 0.190%
      - 0.177%
+     - 0.149%
      - 0.5%
-     - P5
+     - P6
 
-The worst places on the top are the runs of head-bus repeaters across the
-spine (VDD, ``spine_221_5_repeater``) and the register-file clock buffers in
-the ingress rows (VSS, ``u_ingress7.u_bank1.u_macro_clock``), half way
-between bumps (run I2).
+Since the head lanes close on the far side of each flit's partition, the
+spine's load depends on the permutation, and seed 70's, which opens the
+longest lanes, is the peak for the drop. Its worst places on the top are a
+run of head-lane repeaters across the spine (VDD, ``spine_269_4_repeater``)
+and the register-file clock buffers in the ingress rows (VSS,
+``u_ingress3.u_bank4.u_macro_clock``), half way between bumps (run I4). At
+the workload's own permutation both worst places are register-file clock
+buffers of ``u_ingress3`` (run I3).
 
 .. figure:: img/ir_vdd.png
    :width: 100%
 
-   Static drop on VDD at 1.25 times the workload, top and partitions added,
-   with the bump pads (run I2).
+   Static drop on VDD at 1.25 times seed 70's permutation, top and
+   partitions added, with the bump pads (run I4).
 
 .. figure:: img/ir_vss.png
    :width: 100%
 
-   The same for VSS (run I2).
+   The same for VSS (run I4).

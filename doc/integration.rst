@@ -12,10 +12,11 @@ protocols are specified in the Enargite-SW interface specification, and the
 power grid in the Enargite-SW power grid.
 
 Every figure here names the run that made it. The top's layout is the one
-signed off in run T5, and the partition's the one signed off in run P5.
-Both runs end SIGNOFF PASS, from one ``make signoff`` on a clean checkout
-(e64f458). The own checks of the same layouts are runs F2 (flat timing), I2
-(drop of both levels added) and S2 (scan shift, reset, SLVT share and
+signed off in run T6, and the partition's the one signed off in run P6, of
+release 1.1. Both runs end SIGNOFF PASS, from one ``make signoff`` on a
+clean checkout (f53f99f). The own checks of the same layouts are runs F3
+(flat timing), I3 and I4 (drop of both levels added, at the workload's
+permutation and at seed 70's) and S3 (scan shift, reset, SLVT share and
 floorplans).
 
 Hand-off
@@ -129,27 +130,35 @@ Current
      - Current per rail
      - Run
    * - Workload, as sign-off measured it
-     - 240.0 mW
-     - 343 mA
-     - T5
+     - 181.6 mW
+     - 259 mA
+     - T6
    * - Workload, as the drop map took it
-     - 243.9 mW
-     - 348 mA
-     - I2
-   * - 1.25 x workload, the drop map's load
-     - 304.9 mW
-     - 436 mA
-     - I2
-   * - Average per bump at 1.25 x
+     - 185.4 mW
+     - 265 mA
+     - I3
+   * - Seed 70's permutation, as the drop map took it
+     - 212.2 mW
+     - 303 mA
+     - I4
+   * - 1.25 x seed 70's permutation, the peak drop map's load
+     - 265.2 mW
+     - 379 mA
+     - I4
+   * - Average per bump at 1.25 x seed 70
      -
-     - 13.6 mA
-     - I2
+     - 11.8 mA
+     - I4
 
 The two switches draw twice this. The workload is the bench's fixed
-permutation with every ingress streaming at full rate. Of the 243.9 mW, the
-top's cells take 162.3 mW (most of it the head-bus repeaters), the 40
-register files 40.0 mW at the specification's 1.0 mW each, and the eight
-partitions 41.5 mW (run I2).
+permutation with every ingress streaming at full rate. Each ingress's head
+now toggles only the lanes towards its flit's partition, so the power
+depends on the permutation: seed 70's, which sends every ingress to the
+side with its longer lanes, draws the most of the bench's seeds and is the
+peak for the drop. Of its 212.2 mW, the top's cells take 133.2 mW (most of
+it the head-lane repeaters), the 40 register files 40.0 mW at the
+specification's 1.0 mW each, and the eight partitions 38.9 mW (run I4).
+Release 1.0 drew 240.0 mW on the workload (run T5).
 
 Drop
 ----
@@ -170,29 +179,33 @@ theirs:
      - VDD
      - VSS
      - Run
-   * - Top and partition added, worst instance, 1.25 x
-     - 1.895% (13.3 mV)
-     - 2.089% (14.6 mV)
-     - I2
-   * - Left to bumps and package, 1.25 x
-     - 1.105% (7.7 mV)
-     - 0.911% (6.4 mV)
-     - I2
+   * - Top and partition added, worst instance, 1.25 x seed 70
+     - 1.771% (12.4 mV)
+     - 1.831% (12.8 mV)
+     - I4
+   * - Left to bumps and package, 1.25 x seed 70
+     - 1.229% (8.6 mV)
+     - 1.169% (8.2 mV)
+     - I4
+   * - Top and partition added, worst instance, 1.25 x workload
+     - 1.678% (11.7 mV)
+     - 1.791% (12.5 mV)
+     - I3
    * - Top alone, 1.0 x, sign-off
-     - 1.419%
-     - 1.471%
-     - T5
+     - 1.279%
+     - 1.280%
+     - T6
    * - Partition alone, 1.0 x, sign-off
-     - 0.190%
      - 0.177%
-     - P5
+     - 0.149%
+     - P6
 
-If the current divided evenly over the bumps, 7.7 mV at 13.6 mA would allow
-about 0.57 ohm from a VDD pad to the package plane, and 6.4 mV about 0.47
+If the current divided evenly over the bumps, 8.6 mV at 11.8 mA would allow
+about 0.73 ohm from a VDD pad to the package plane, and 8.2 mV about 0.69
 ohm on VSS.
 The analysis takes the pads as ideal sources and gives no current per bump,
 so a bump beside the hottest places (the register-file clock buffers in the
-ingress rows and the head-bus repeaters across the spine) may carry more
+ingress rows and the head-lane repeaters across the spine) may carry more
 than the average. That was not measured.
 
 Clocks
@@ -220,35 +233,35 @@ plus the mean insertion delay, within the uncertainty.
      - TT
      - FF
      - Run
-   * - ``core_clk``, 3,265 port registers, sign-off
-     - 613.7
-     - 495.2
-     - 424.2
-     - T5
+   * - ``core_clk``, 3,262 port registers, sign-off
+     - 586.0
+     - 470.6
+     - 402.0
+     - T6
    * - ``core_clk``, farthest port register from that mean
-     - 30.8
      - 20.3
-     - 18.9
-     - T5
+     - 14.5
+     - 11.9
+     - T6
    * - ``ring_clk``, 303 port registers, sign-off
-     - 408.1
-     - 320.5
-     - 270.3
-     - T5
+     - 426.9
+     - 338.1
+     - 287.1
+     - T6
    * - ``core_clk`` in the hand-off SDC, early and late
-     - 536.9, 614.8
-     - 428.2, 489.6
-     - 364.7, 414.4
-     - T5
+     - 523.4, 601.0
+     - 417.2, 477.5
+     - 355.0, 404.1
+     - T6
    * - ``ring_clk`` in the hand-off SDC, early and late
-     - 371.5, 419.3
-     - 287.5, 328.3
-     - 241.0, 275.1
-     - T5
+     - 388.0, 440.5
+     - 302.7, 347.8
+     - 257.8, 292.2
+     - T6
 
 Sign-off holds the port registers within 46.9 ps (5% of the period) of the
-mean. The partitions' clock pins sit on the trunk, and a partition adds 141.5 to
-153.3 ps at SS from its pin to its registers (run F2). The uncertainty held
+mean. The partitions' clock pins sit on the trunk, and a partition adds 141.4 to
+150.9 ps at SS from its pin to its registers (run F3). The uncertainty held
 back on both clocks is the specification's 28 ps for setup and 8 ps for
 hold. The chip's jitter and its skew between the switch and its partners
 must fit in it.
@@ -275,8 +288,8 @@ Resets, ``func``       ``core_rst_n``, ``ring_rst_n``                   937.5 ma
 =====================  ===============================================  =========  =========  ============================
 
 The hand-off SDC gives the same budgets from the edge at the pin: at SS an
-ingress input may arrive 1,084.8 ps after the pin's edge (470 + 614.8), and
-at FF it must hold until 364.7 ps after it (run T5). In ``func`` mode the
+ingress input may arrive 1,071.0 ps after the pin's edge (470 + 601.0), and
+at FF it must hold until 355.0 ps after it (run T6). In ``func`` mode the
 reset pins carry no input delay. Their paths to the synchronizers' first
 stages are bounded to one core period and have no hold check, and in
 ``shift`` mode they are bounded to 10 ns.
@@ -288,29 +301,26 @@ With these budgets the switch met every mode and corner in sign-off:
    :widths: 40 20 20 20
 
    * - Worst slack
-     - Top (T5)
-     - Partition (P5)
-     - Flat (F2)
+     - Top (T6)
+     - Partition (P6)
+     - Flat (F3)
    * - Setup, ``func``, SS
-     - +5.6 ps
+     - +12.9 ps
      - +40.7 ps
-     - +15.3 ps
+     - +12.2 ps
    * - Setup, ``shift``, SS
-     - +465.2 ps
+     - +437.4 ps
      - +5,669.8 ps
-     - +455.8 ps
+     - +427.8 ps
    * - Hold, both modes, FF
-     - +6.5 ps
+     - +12.6 ps
      - +10.2 ps
-     - +9.8 ps
+     - +10.8 ps
 
-The worst setup path of the top starts at a port, ``ing4_valid`` into
-``u_ingress4.req_allow[3]`` (run T5), so the switch's side of the ingress
-hop keeps only 5.6 ps. Flat timing reads the same kind of path (from
-``ing4_flit[259]``) at +15.3 ps, because it counts the port budgets from
-the register clocked nearest the mean over all registers, partitions
-included (570.9 ps at SS), and not from the mean over the port registers
-(613.7 ps).
+The worst setup path of the top starts at a port, ``ing1_valid`` into
+``u_ingress1.req_allow[12]`` (run T6), so the switch's side of the ingress
+hop keeps 12.9 ps. Flat timing reads the top's worst path at +12.2 ps and
+the hops between the top and the partitions at +14.2 ps (run F3).
 
 Resets
 ======
@@ -355,7 +365,7 @@ bench checks each reset alone in mid-traffic, an access in the first cycle
 after each, and partners whose first credits come from 32 cycles early to
 31 cycles late (test=core_reset, test=ring_reset, test=ring_reset_write,
 test=reset_skew). All four pass on the RTL and on the final netlists (run
-T5).
+T6).
 
 Scan
 ====
@@ -367,16 +377,16 @@ the scan flop has an inverting output only.
 ========  ======================  ==============  ========  ===
 Bits      Through                 Flops           Clock     Run
 ========  ======================  ==============  ========  ===
-0 to 31   chain c of ``u_portP``  1,104 or 1,105  core_clk  P5
+0 to 31   chain c of ``u_portP``  1,104 or 1,105  core_clk  P6
           for bit 4P+c
-32 to 46  the top's core logic    1,101 to 1,103  core_clk  T5
-47        the ring node           512             ring_clk  T5
+32 to 46  the top's core logic    1,105 or 1,106  core_clk  T6
+47        the ring node           512             ring_clk  T6
 ========  ======================  ==============  ========  ===
 
 - ``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at
   1, which opens every clock gate and bypasses both reset synchronizers.
 - In ``shift`` both clocks run at 10 ns (100 MHz) and every port has 4 ns
-  each way. The longest chain takes 1,105 shifts, 11.05 us a load.
+  each way. The longest chain takes 1,106 shifts, 11.06 us a load.
 - The tester holds both resets still while it shifts.
 - The eight synchronizer flops are the only flops outside the chains. The
   register files are in no chain, and there is no memory test.
@@ -390,8 +400,8 @@ sign-off's +456.4 ps (hand-off check on the layout of T3b). Sign-off and
 ``make handoff-check`` both read copies of the sequential views without that
 condition.
 
-A shift simulation of the final netlists passes every chain (run S2, on the
-layout of T5). Capture was not simulated and no pattern was generated, and
+A shift simulation of the final netlists passes every chain (run S3, on the
+layout of T6). Capture was not simulated and no pattern was generated, and
 only the two signed-off modes were timed, so capture at speed is untimed.
 
 Register ring
@@ -432,23 +442,27 @@ estimates:
 - their power, taken at the specification's 1.0 mW each at full rate;
 - the drop in the ingress rows, where the worst places lie.
 
-The top's sign-off also takes each partition at the 5.106 mW of the
-partition's own run (P5), because the partition's timing views carry no
-power.
+The top's sign-off also takes each partition at the 4.252 mW of the
+partition's own run (P6), because the partition's timing views carry no
+power. The partition's run takes its activity from the top-level bench's
+partition instances.
 
 Run:
 
 - sign-off of both levels, SIGNOFF PASS, with the bench, gatesim,
   coverage, mutants and every layout, timing, power, drop, DRC and LVS check
-  passing (T5, P5);
+  passing, and the goals on the outlines and on power met (T6, P6);
 - flat timing of the top with the eight partition netlists, both modes at
-  SS and FF (F2);
-- the drop map of both levels added at 1.25 times the workload (I2);
+  SS and FF (F3);
+- the drop map of both levels added at 1.25 times the workload (I3) and at
+  1.25 times seed 70's permutation (I4), and the power at seed 70's
+  permutation, 215.2 mW with each partition at release 1.0's 5.106 mW
+  (I4);
 - scan shift through every chain, the four-state reset check, the SLVT
-  share and the floorplan checks of both levels (S2);
+  share and the floorplan checks of both levels (S3);
 - the read-back of every hand-off SDC against sign-off (``make
-  handoff-check``, layouts of T5 and P5): 23 of 24 comparisons within
-  18.75 ps. The partition's shift setup at SS reads +5,650.7 ps against
+  handoff-check``, run H3 on the layouts of T6 and P6): 23 of 24
+  comparisons within 18.75 ps. The partition's shift setup at SS reads +5,650.7 ps against
   sign-off's +5,669.8 ps, 19.1 ps apart, and fails the comparison. Both
   time the same path from the ``core_rst_n`` port with the same input
   delay, but two gates after the reset buffer read 8.8 and 10.1 ps slower

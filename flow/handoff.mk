@@ -1,8 +1,8 @@
 # RUNS
 # The sign-off runs of the layouts in the build folder. Every generated file
 # and every check line names them.
-HANDOFF_RUN_output_port := P5
-HANDOFF_RUN_enargite_switch := T5
+HANDOFF_RUN_output_port := P6
+HANDOFF_RUN_enargite_switch := T6
 
 HANDOFF := build/handoff
 HANDOFF_CHECK := build/handoff_check

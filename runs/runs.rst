@@ -43,3 +43,15 @@ cells, with the partitions as blocks.
    "H2", "4fdf8bd", "both", "hand-off check", "", "", "", "", "", "23 of 24 read-backs within 18.75 ps"
    "P5r", "5352c33", "output_port", "release sign-off", "+40.7", "0", "+10.2", "0", "0", "SIGNOFF PASS with the release bars"
    "T5r", "5352c33", "enargite_switch", "release sign-off", "+5.6", "0", "+6.5", "0", "0", "SIGNOFF PASS with the release bars"
+   "U1", "e767292", "enargite_switch", "ECO, power", "+20.1 (flow)", "0", "+10.4 (flow)", "routed", "", "head lanes closed on the far side (working tree), 197.8 mW"
+   "U2", "c16df4f", "enargite_switch", "ECO, power", "+15.0 (flow)", "0", "+12.2 (flow)", "routed", "", "review's fixes, smaller repeaters, 200.4 mW stage power"
+   "U3", "72c2b3c", "enargite_switch", "slack and power", "-3.5", "-3.5", "+12.7", "routed", "", "hold cells, 188.5 mW; scan_in[31] to u_port7 short"
+   "U4", "a2d91ea", "enargite_switch", "ECO, slack", "-2.0", "-2.0", "+7.9", "routed", "", "scan inputs on lanes; head_valid 0 to u_port7 short"
+   "U5", "f53f99f", "enargite_switch", "slack", "+12.9", "0", "+12.6", "routed", "", "SLVT on the lanes without side gates"
+   "P6", "f53f99f", "output_port", "sign-off", "+40.7", "0", "+10.2", "0", "0", "12,479 cells, 53.70%, 4.252 mW, SIGNOFF PASS"
+   "T6", "f53f99f", "enargite_switch", "sign-off", "+12.9", "0", "+12.6", "0", "0", "113,980 cells, 41.95%, 181.6 mW, SIGNOFF PASS"
+   "F3", "f53f99f", "both", "flat timing", "+12.2", "0", "+10.8", "", "", "every mode and corner met"
+   "I3", "f53f99f", "both", "IR at 1.25x", "", "", "", "", "", "1.678% VDD, 1.791% VSS, seed 1"
+   "I4", "f53f99f", "both", "IR at 1.25x", "", "", "", "", "", "1.771% VDD, 1.831% VSS, seed 70; 215.2 mW"
+   "S3", "f53f99f", "both", "own checks", "", "", "", "", "", "scan, reset, Vt and floorplan checks pass"
+   "H3", "f53f99f", "both", "hand-off check", "", "", "", "", "", "23 of 24 read-backs within 18.75 ps"

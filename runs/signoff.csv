@@ -21,19 +21,19 @@ enargite_switch,bench_uncontended_latency_cycles,7
 enargite_switch,bench_urgency_burst_egress_flits_per_cycle,1
 enargite_switch,bench_workload_window_end_ns,2367.5
 enargite_switch,bench_workload_window_start_ns,491.5
-enargite_switch,cell_area_um2,18530.2
+enargite_switch,cell_area_um2,17441.6
 enargite_switch,core_area_um2,158295
 enargite_switch,die_area_um2,162628
-enargite_switch,excepted_endpoints,7366
+enargite_switch,excepted_endpoints,7478
 enargite_switch,exceptions,14
-enargite_switch,hold_slack_ns,0.006534
+enargite_switch,hold_slack_ns,0.012638
 enargite_switch,max_delays_ns,10.9375
 enargite_switch,period_ns,0.9375
-enargite_switch,power_mw,239.975
-enargite_switch,setup_slack_ns,0.005637
-enargite_switch,synth_cells,55241
-enargite_switch,timed_endpoints,117360
-enargite_switch,wire_length_um,3.66673e+06
+enargite_switch,power_mw,181.592
+enargite_switch,setup_slack_ns,0.012876
+enargite_switch,synth_cells,58929
+enargite_switch,timed_endpoints,117584
+enargite_switch,wire_length_um,3.60599e+06
 output_port,bench_cycles,9961
 output_port,bench_lone_urgent_worst_cycles,29
 output_port,bench_permutation_latency_cycles,7
@@ -55,7 +55,7 @@ output_port,excepted_endpoints,0
 output_port,exceptions,2
 output_port,hold_slack_ns,0.01019
 output_port,period_ns,0.9375
-output_port,power_mw,5.10645
+output_port,power_mw,4.2517
 output_port,setup_slack_ns,0.040694
 output_port,synth_cells,7928
 output_port,timed_endpoints,18304

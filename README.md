@@ -4,34 +4,43 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 
 ![The routed top level](doc/img/enargite_switch.png)
 
-*The routed top level (805.2 x 202.0 um): the eight partitions along the north edge, the head spine below them, and the ingress rows with their 40 register files along the south edge. Drawn by `make picture-enargite_switch` and scaled by `make doc-images`, layout of run T5.*
+*The routed top level (805.2 x 202.0 um): the eight partitions along the north edge, the head spine below them, and the ingress rows with their 40 register files along the south edge. Drawn by `make picture-enargite_switch` and scaled by `make doc-images`, layout of run T6.*
 
-**Release 1.0 (tag `v1.0`): signed off at both levels. Both read SIGNOFF PASS in one `make signoff` from a clean checkout (runs P5 and T5) and again with the release bars (runs P5r and T5r).**
+## Releases
 
+| Release | Commit | Runs | Verdict |
+|---|---|---|---|
+| 1.0 | e64f458 (layouts), ad9ca0f (documents, tag `v1.0`) | P5, T5 by `make signoff`; P5r, T5r with the release bars at 5352c33 | SIGNOFF PASS at both levels |
+| 1.1 | f53f99f (layouts), the commit that holds this README (documents) | P6, T6 by `make signoff`, own checks F3, I3, I4, S3, hand-off H3 | SIGNOFF PASS at both levels, power goal met |
 
-The release is tag `v1.0`. One `make signoff` from a clean checkout of e64f458 with an empty build folder rebuilt both levels and gave runs P5 and T5, with the own checks F2, I2 and S2 on the same layouts, and recorded their figures in `runs/signoff.csv`. The whole sign-off of both levels was then run again with the release bars (`make signoff-output_port signoff-enargite_switch SIGNOFF_FLAGS=--release`) from a clean checkout of 5352c33, which adds that record and two bench checks to e64f458 (runs P5r and T5r). Every stage of the flow was the same and no layout changed. From 5352c33 to `v1.0` only the README, `doc/`, `runs/`, the hand-off script and the make rules of the GDS merge and the pictures changed, none of which sign-off reads. `make handoff` builds the hand-off views from these layouts (see the Enargite-SW integration notes).
+**Release 1.1** takes power out of the switch at the workload that sign-off measures: 181.6 mW at TT against release 1.0's 240.0 mW, below the goal of 192.0 mW, with every limit of the specification held. One `make signoff` from a clean checkout of f53f99f with an empty build folder rebuilt both levels and gave runs P6 and T6, with the own checks on the same layouts, and recorded their figures in `runs/signoff.csv`. From f53f99f to the documents' commit only the README, `doc/` and `runs/` changed, none of which sign-off reads. The causes, the fixes and the power by group before and after are in the record of runs U1 to U5.
 
-**RTL freeze** is declared again at c028430, the last change of `rtl/`. The request protocol was redesigned after three bench runs failed on the earlier one (record W3): every ingress now tells every partition how many of its leading flits it may take, and the partition holds that allowance until it is granted or withdrawn. The review of the change (rows R4 of the design review) and the top's timing (record T4) gave the later RTL changes up to c028430. A later RTL change needs a reason from a report, a review or a failing test.
+**Release 1.0** is rebuilt from its own commit: check out e64f458 (or tag `v1.0`) into a clean folder and run `make signoff` with an empty build folder. Its sign-off against today's locked limits fails the lock check, since the specification's limits changed after it (outline goals on the die area of both levels, and the partition's cell limit of 16,000); under the limits of its own commit it passed (runs P5 and T5).
+
+**RTL freeze** is declared again at c16df4f, the last change of `rtl/`. The power report of run T5 gave its reason: every head toggled its lane along the whole spine, and the spine's repeaters drew 102.2 of the 240.0 mW. Each ingress now closes the lanes on the side away from its flit's partition with two side registers and 3,976 kit AND gates (plan, section Head lanes). The change was reviewed by a reader who had no part in it (rows PR and GR of the design review), and the locked bench, gatesim, coverage and mutants pass at both levels (P6, T6). The request path is unchanged, so the reference model and the protocol models were not run again. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures from runs P5 and T5 (`make signoff` at e64f458) and from the own checks of the same run, unless the row names another. The release runs P5r and T5r gave the same layout, timing, power and drop figures.
+Figures from runs P6 and T6 (`make signoff` at f53f99f) and from the own checks of the same run, unless the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition setup, SS, routed and extracted | >= 0 ps | +40.7 ps | P5 |
-| Partition hold, FF | >= 0 ps | +10.2 ps | P5 |
-| Top setup, SS, sign-off on the partition's views | >= 0 ps | +5.6 ps (func), every mode and corner met | T5 |
-| Top hold, FF, sign-off on the partition's views | >= 0 ps | +6.5 ps, every mode and corner met | T5 |
-| Flat setup, SS, top and eight partition netlists | >= 0 ps | +15.3 ps (func), +455.8 ps (shift) | F2 |
-| Flat hold, FF, top and eight partition netlists | >= 0 ps | +9.8 ps (func and shift) | F2 |
-| Partition utilization | 54% | 53.70% | P5 |
-| Channels between partitions | <= 10 um | 4.320 um | T5 |
-| Static IR drop at 1.25x workload, top and partition added, every instance | <= 3% | 1.895% VDD, 2.089% VSS | I2 |
-| Static IR drop, top alone, 1.0x workload (sign-off) | <= 1.9% | 1.419% VDD, 1.471% VSS | T5 |
-| Static IR drop, partition alone, 1.0x workload (sign-off) | <= 0.5% | 0.190% | P5 |
-| Power, workload at TT (sign-off) | | 240.0 mW top with partitions, 5.106 mW each partition | T5, P5 |
-| DRC beyond a stock block's rules, LVS | none, clean | none, clean at both levels | T5, P5 |
+| Partition setup, SS, routed and extracted | >= 0 ps | +40.7 ps | P6 |
+| Partition hold, FF | >= 0 ps | +10.2 ps | P6 |
+| Top setup, SS, sign-off on the partition's views | >= 0 ps | +12.9 ps (func, `ing1_valid` to `u_ingress1.req_allow[12]`), +437.4 ps (shift), every mode and corner met | T6 |
+| Top hold, FF, sign-off on the partition's views | >= 0 ps | +12.6 ps, every mode and corner met | T6 |
+| Flat setup, SS, top and eight partition netlists | >= 0 ps | +12.2 ps (func), +427.8 ps (shift) | F3 |
+| Flat hold, FF, top and eight partition netlists | >= 0 ps | +10.8 ps (func and shift) | F3 |
+| Partition outline | <= 4,891 um2 (goal) | 4,890 um2, 53.70% utilization | P6 |
+| Top outline | <= 162,630 um2 (goal) | 162,627.9 um2 (805.248 x 201.960 um), 41.95% utilization | T6 |
+| Channels between partitions | <= 10 um | 4.320 um | T6 |
+| Static IR drop at 1.25x workload, top and partition added, every instance | <= 3% | 1.678% VDD, 1.791% VSS | I3 |
+| The same at seed 70's permutation, the peak since the lanes close | <= 3% | 1.771% VDD, 1.831% VSS | I4 |
+| Static IR drop, top alone, 1.0x workload (sign-off) | <= 1.9% | 1.279% VDD, 1.280% VSS | T6 |
+| Static IR drop, partition alone, 1.0x workload (sign-off) | <= 0.5% | 0.177% VDD, 0.149% VSS | P6 |
+| Power, workload at TT (sign-off) | <= 192.0 mW (goal of release 1.1) | 181.6 mW, against 240.0 mW in release 1.0 (T5); each partition 4.252 mW, against 5.106 | T6, P6 |
+| Power at seed 70's permutation, TT (own figure) | none set | 215.2 mW, partitions at release 1.0's 5.106 mW each | I4 |
+| DRC beyond a stock block's rules, LVS | none, clean | none, clean at both levels | T6, P6 |
 | Throughput, fixed permutation | >= 7.99 flits/cycle | 8.00 | bench workload |
 | Slowest egress | >= 0.998 | 1.00 | bench workload |
 | Uncontended latency | <= 8 cycles | 7 | bench workload |
@@ -40,23 +49,25 @@ Figures from runs P5 and T5 (`make signoff` at e64f458) and from the own checks 
 | Lone urgent flit behind a slow backlog | <= 64 cycles | 29 | bench congestion |
 | One flit in eight to a shared egress | >= 6.5 flits/cycle | 6.803 | bench destinations |
 | Uniform random destinations | none set (ideal head-of-line switch 4.94) | 3.033 flits/cycle | bench destinations |
-| Coverage, lines and branches, each level | >= 90% | 100% and 100% at both levels | P5r, T5r |
-| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | partition 30 and 20, top 30 and 19 | P5r, T5r |
-| SLVT share of cells | <= 35% | 4.5% partition, 9.1% top | S2 |
-| Partition cells | about 24,000 | 7,928 synthesized, 12,479 placed | P5 |
-| Top's own cells | about 17,000 | 55,241 synthesized, 118,035 placed | T5 |
-| Placed cells of the switch | about 209,000 | 217,867 (118,035 and 8 x 12,479) | T5, P5 |
+| Coverage, lines and branches, each level | >= 90% | 100% and 100% at both levels | P6, T6 |
+| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | partition 30 and 20, top 29 and 19 | P6, T6 |
+| SLVT share of cells | <= 35% | 4.5% partition, 8.4% top | S3 |
+| Partition cells | 16,000 (limit) | 7,928 synthesized, 12,479 placed | P6 |
+| Top's own cells | 96,000 (limit) | 58,929 synthesized, 113,980 placed | T6 |
+| Placed cells of the switch | about 209,000 | 213,812 (113,980 and 8 x 12,479) | T6, P6 |
 
 ## Open items and known weaknesses
 
-- **Thin setup margin at the top.** Sign-off reads +5.6 ps at SS in `func`, where the router's own timer read +11.2 ps after the ECO round (record of runs P5 and T5). The worst paths run from the ingress ports' valid and flit bits into the allowance, urgency and run registers of the requests (`ing4_valid` to `u_ingress4.req_allow[3]`), through four hold buffers. A change of the partition's views or of the port budgets can turn it negative, and the ECO round is where such a miss is repaired.
+- **Setup margin at the top.** Sign-off reads +12.9 ps at SS in `func` (run T6), on `ing1_valid` into `u_ingress1.req_allow[12]`. The spine's longest pairs, ingress 0 to `u_port7` and ingress 7 to `u_port0`, and the ingress ports' paths into the request registers are the tightest. In runs U3 and U4 sign-off read two such paths 3.5 and 2.0 ps short where the router's own timer read +8.9 and +12.4 ps, so the flow's margin of 10 ps is about what the two timers differ by on the spine (record of runs U1 to U5).
+- **A mutant of the side gates survives.** Sign-off's draw at the top stuck one side gate's enable pin at 1 (`u_spine.ingress[4].east.bit_lane[226].u_gate`, pin B). A lane that fails to close only costs power, so no bench check sees it; the side registers' assertions check the registers, not the gates' pins, and sign-off's mutant runs use no assertions. The top catches 29 of 30 and 19 of 20; the other survivor is bit 29 of a 32-bit event counter of the register ring, which changes only after 2^29 events. The bench is locked in this release.
+- **Partition power follows the top's bench.** The partition's sign-off takes its activity from the top-level bench's partition instances, so closing the lanes also brought each partition from 5.106 to 4.252 mW (run P6). At seed 70's permutation more drops toggle; the figure at seed 70 takes each partition at release 1.0's 5.106 mW, when every drop toggled, as an upper bound.
+- **Further hold savings not taken.** A trial on copies of run T5 (not signed off) found the hold repair padding ends that already meet its margin, the register files' early write clock arriving 0.4 ps early instead of 40 ps, and scan neighbours on different clock leaves. With the hold cells of this release, fixing all three gave 1.67 mW of hold buffers against 4.13 mW in T6 (record of runs U1 to U5).
 - **Bench seeds.** The bench runs seed 1, which meets every threshold. In the reference model, seed 10 carries the skewed rotating permutation at 7.70 flits per cycle against 7.9, because how fast the ingresses part after a collision depends on the hold-off draws and the traffic's random urgencies, and no rule bounds that settling time (record W3).
 - **Uniform random traffic** runs at 3.03 flits per cycle, against 4.94 for an ideal head-of-line switch on the same traffic. Grants are wasted where ingresses contend. The requirements set no figure for it.
-- **One mutant survives at the top**, on bit 29 of a 32-bit event counter of the register ring, which changes only after 2^29 events. The partition catches 30 of 30 and 20 of 20.
-- **Estimates.** The register files have a typical-only view, so timing into and out of the 40 banks (with a 10% derate), their power (the specification's 1.0 mW each) and the drop in the ingress rows are estimates. The top's sign-off takes each partition at the 5.106 mW of the partition's own run, because the partition's timing views carry no power.
-- **Size.** A partition has 7,928 synthesized cells against about 24,000 in the requirements, and the top 55,241 against about 17,000, because the request window and the allowance logic of each ingress sit in the top. The whole switch places 217,867 cells against about 209,000.
+- **Estimates.** The register files have a typical-only view, so timing into and out of the 40 banks (with a 10% derate), their power (the specification's 1.0 mW each) and the drop in the ingress rows are estimates. The top's sign-off takes each partition at the 4.252 mW of the partition's own run, because the partition's timing views carry no power.
+- **Size.** A partition has 7,928 synthesized cells against about 24,000 in the requirements, and the top 58,929 against about 17,000, because the request window and the allowance logic of each ingress sit in the top. The whole switch places 213,812 (113,980 and 8 x 12,479) against about 209,000.
 - **Models.** The Murphi models check the protocol at two ports, with queues of one to three flits and urgency at two levels at most (specification, section Model checking).
-- **Hand-off read-back, 23 of 24.** The partition's stand-alone shift constraints at SS read setup +5,650.7 ps against sign-off's +5,669.8 ps, 19.1 ps apart against a tolerance of 18.75 ps (run H2). Both sessions time the same path from the `core_rst_n` port with the same input delay, but two gates after the reset buffer (an AO32 and an OA33) read 8.8 and 10.1 ps slower in the hand-off session, which reads the flow's SPEF where sign-off extracts its own. The flow's SPEF gives the reset buffer's net 4.68 fF against sign-off's 4.10 fF, the likely cause, which was not proved.
+- **Hand-off read-back.** The hand-off constraints read back against sign-off within 18.75 ps in 23 of 24 comparisons (run H3, layouts of P6 and T6). The partition's stand-alone shift constraints at SS read setup +5,650.7 ps against sign-off's +5,669.8 ps, 19.1 ps apart, as in release 1.0 (run H2): the partition's layout is unchanged. Both sessions time the same path from the `core_rst_n` port with the same input delay, but two gates after the reset buffer (an AO32 and an OA33) read 8.8 and 10.1 ps slower in the hand-off session, which reads the flow's SPEF where sign-off extracts its own. The flow's SPEF gives the reset buffer's net 4.68 fF against sign-off's 4.10 fF, the likely cause, which was not proved. The check's tolerance was left as it is.
 - **Not run:** capture-mode timing at speed, pattern generation and memory test; resistance and current per bump of the bumps and the package; current density, for which the kit gives no limits; timing of the chip with both switches and their partners.
 
 ## Building and testing
@@ -71,7 +82,10 @@ The flow is driven by make. Every stage saves a database and is redone only when
     make signoff                # both levels from a clean checkout, both sign-off runs and the own checks
     make flat-timing clock-skew # the top with the eight partition netlists, one mode and corner a session
     make ir                     # the static drop of both levels at 1.25 times the workload
-    make own-checks             # scan shift, four-state reset, SLVT share, floorplans, flat timing, drop and their bad inputs
+    make ir-seed70              # the same at seed 70's permutation, the peak since the head lanes close
+    make stage-power            # the top's power by group at a stage (POWER_STAGE=2_place ... 5_eco, POWER_SEED=N)
+    make peak-power             # the final layout's power at seed 70's permutation
+    make own-checks             # scan shift, four-state reset, SLVT share, floorplans, flat timing, drop at both seeds, power at seed 70 and their bad inputs
     make handoff                # GDS, LEF, SS/TT/FF timing views, netlist, SPEF and constraints of both levels in build/handoff
     make handoff-check          # each hand-off SDC read back against the signed-off slacks
     make handoff-reports        # the drop map and flat timing that go with the hand-off views
