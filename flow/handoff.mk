@@ -176,12 +176,13 @@ handoff-check-fault: $(HANDOFF)/output_port/func_ss.sdc
 # targets into the hand-off folder. Flat timing reads the hand-off netlists
 # and SPEF, and holds the partition netlist to the sum that the top recorded
 # when it took the partition's views. The drop reads the final databases of
-# the same layouts.
+# the same layouts, at seed 70's permutation, the peak since the head lanes
+# close on the far side (plan, section Head lanes).
 HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LAYOUTS = $(HANDOFF_RUN_enargite_switch)/$(HANDOFF_RUN_output_port)
 
 handoff-reports: $(HANDOFF_COPIES)
-	@$(MAKE) --no-print-directory ir IR=$(HANDOFF_REPORTS)/ir IR_RUN="$(HANDOFF_LAYOUTS)"
+	@$(MAKE) --no-print-directory ir IR=$(HANDOFF_REPORTS)/ir IR_SEED=70 IR_RUN="$(HANDOFF_LAYOUTS)"
 	@$(MAKE) --no-print-directory flat-timing clock-skew FLAT=$(HANDOFF_REPORTS)/flat \
 	  FLAT_TOP_DIR=$(HANDOFF)/enargite_switch FLAT_PARTITION_VIEWS=$(HANDOFF)/output_port \
 	  FLAT_PARTITION_SUM=$(OP_NETLIST_SUM) FLAT_RUN="$(HANDOFF_LAYOUTS)"
