@@ -15,7 +15,7 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 
 **Release 1.1** takes power out of the switch at the workload that sign-off measures: 181.6 mW at TT against release 1.0's 240.0 mW, below the goal of 192.0 mW, with every limit of the specification held. One `make signoff` from a clean checkout of f53f99f with an empty build folder rebuilt both levels and gave runs P6 and T6, with the own checks on the same layouts, and recorded their figures in `runs/signoff.csv`. After f53f99f only the README, `doc/`, `runs/` and the run labels of the hand-off files changed, none of which sign-off or the flow reads. The causes, the fixes and the power by group before and after are in the record of runs U1 to U5.
 
-**Release 1.0** is rebuilt from its own commit: check out e64f458 (or tag `v1.0`) into a clean folder and run `make signoff` with an empty build folder. Its sign-off against today's locked limits fails the lock check, since the specification's limits changed after it (outline goals on the die area of both levels, and the partition's cell limit of 16,000); under the limits of its own commit it passed (runs P5 and T5).
+**Release 1.0** is rebuilt from its own commit: check out e64f458 (or tag `v1.0`) into a clean folder and run `make signoff` with an empty build folder. Its sign-off against today's lock fails the lock check, since the specification's limits changed after it (outline goals on the die area of both levels, and the partition's cell limit of 16,000): `signoff run ... --only lock` at e64f458 names both limits files, and the bench, which gained two checks at 65236c2, before the locked copy. Under the files of its own commit it passed (runs P5 and T5, and P5r and T5r with the bench of 5352c33).
 
 **RTL freeze** is declared again at c16df4f, the last change of `rtl/`. The power report of run T5 gave its reason: every head toggled its lane along the whole spine, and the spine's repeaters drew 102.2 of the 240.0 mW. Each ingress now closes the lanes on the side away from its flit's partition with two side registers and 3,976 kit AND gates (plan, section Head lanes). The change was reviewed by a reader who had no part in it (rows PR and GR of the design review), and the locked bench, gatesim, coverage and mutants pass at both levels (P6, T6). The request path is unchanged, so the reference model and the protocol models were not run again. A later RTL change needs a reason from a report, a review or a failing test.
 
