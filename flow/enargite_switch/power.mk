@@ -16,9 +16,10 @@ POWER_SCOPE := power_dump/bench/dut
 POWER_NETLIST = $(POWER_OUT)/netlist/enargite_switch.v
 
 # The partitions' timing views carry no power, so each partition instance
-# is taken at the figure of the partition's own sign-off run, and each
-# register file at the specification's figure.
-POWER_PARTITION_MW ?= 5.106
+# is taken at the figure of the partition's own sign-off run (4.252 mW, run
+# P6, at the workload's seed 1), and each register file at the
+# specification's figure.
+POWER_PARTITION_MW ?= 4.252
 POWER_REGISTER_FILE_MW := 1.0
 POWER_MIN_DUMP_SHARE := 0.95            # of the pins, as the drop analysis takes it
 
@@ -123,7 +124,10 @@ $(POWER_OUT)/instances.tsv: $(POWER_OUT)/table.stamp $(POWER_OUT)/sim/workload.v
 # PEAK OF THE HEAD LANES
 # With the head lanes closed on the far side, seed 70's permutation draws
 # the most (plan, section Head lanes). Its power on the final layout is one
-# of the own checks, beside sign-off's figure at the workload's seed 1.
+# of the own checks, beside sign-off's figure at the workload's seed 1. The
+# partition's own run measures seed 1 only, so each partition is taken at
+# release 1.0's 5.106 mW (run P5), when every drop toggled, as a bound
+# that seed 70's more open lanes cannot pass.
 .PHONY: peak-power
 peak-power:
-	@$(MAKE) --no-print-directory stage-power POWER_STAGE=5_eco POWER_SEED=70
+	@$(MAKE) --no-print-directory stage-power POWER_STAGE=5_eco POWER_SEED=70 POWER_PARTITION_MW=5.106

@@ -67,7 +67,7 @@ Figures from runs P6 and T6 (`make signoff` at f53f99f) and from the own checks 
 - **Estimates.** The register files have a typical-only view, so timing into and out of the 40 banks (with a 10% derate), their power (the specification's 1.0 mW each) and the drop in the ingress rows are estimates. The top's sign-off takes each partition at the 4.252 mW of the partition's own run, because the partition's timing views carry no power.
 - **Size.** A partition has 7,928 synthesized cells against about 24,000 in the requirements, and the top 58,929 against about 17,000, because the request window and the allowance logic of each ingress sit in the top. The whole switch places 213,812 (113,980 and 8 x 12,479) against about 209,000.
 - **Models.** The Murphi models check the protocol at two ports, with queues of one to three flits and urgency at two levels at most (specification, section Model checking).
-- **Hand-off read-back.** The hand-off constraints read back against sign-off within 18.75 ps in 23 of 24 comparisons (run H3, layouts of P6 and T6). The partition's stand-alone shift constraints at SS read setup +5,650.7 ps against sign-off's +5,669.8 ps, 19.1 ps apart, as in release 1.0 (run H2): the partition's layout is unchanged. Both sessions time the same path from the `core_rst_n` port with the same input delay, but two gates after the reset buffer (an AO32 and an OA33) read 8.8 and 10.1 ps slower in the hand-off session, which reads the flow's SPEF where sign-off extracts its own. The flow's SPEF gives the reset buffer's net 4.68 fF against sign-off's 4.10 fF, the likely cause, which was not proved. The check's tolerance was left as it is.
+- **Hand-off read-back.** The hand-off constraints read back against sign-off within 18.75 ps in 23 of 24 comparisons (run H3, layouts of P6 and T6). The partition's stand-alone shift constraints at SS read setup +5,650.7 ps against sign-off's +5,669.8 ps, 19.1 ps apart, as in release 1.0 (run H2): the partition's layout is unchanged. Both sessions time the same path from the `core_rst_n` port with the same input delay, but two gates after the reset buffer (an AO32 and an OA33) read 8.8 and 10.1 ps slower in the hand-off session, which reads the flow's SPEF where sign-off extracts its own. The flow's SPEF gives the reset buffer's net 4.68 fF against sign-off's 4.10 fF, the likely cause, which was not proved. The check's tolerance was left as it is, and the miss stands in `tb/pending`, the project's list of open items.
 - **Not run:** capture-mode timing at speed, pattern generation and memory test; resistance and current per bump of the bumps and the package; current density, for which the kit gives no limits; timing of the chip with both switches and their partners.
 
 ## Building and testing
