@@ -20,7 +20,9 @@ simulates the stage's netlist and the partition's netlist on the bench's
 workload window, reads the dump in the router with the stage's parasitics
 and writes a table in sign-off's form. On T5's final layout it reads
 244.33 mW, 1.8% above sign-off, most of it switching power on the flow's
-SPEF; the comparisons below are made within one method.
+SPEF; the comparisons below are made within one method. Its tables in
+this record take each partition at run P5's 5.106 mW, as sign-off's table
+of T5 does.
 
 The head lanes were judged at placement as well as after the ECO round.
 Hold buffers and the clock tree exist only from the clock tree on, and a

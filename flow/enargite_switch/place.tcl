@@ -168,7 +168,7 @@ proc centre_x {iterm} {
 }
 
 # The x of a bus bit's sender: a cell's output, or an input port of the
-# top, as for the partitions' scan inputs.
+# top, as for the partitions' scan inputs. Empty where the net has neither.
 proc sender_x {net} {
     set driver [driver_iterm $net]
     if {$driver ne "NULL"} {
@@ -180,19 +180,7 @@ proc sender_x {net} {
             return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
         }
     }
-    error "bus net [$net getName] has no sender"
-}
-
-proc has_sender {net} {
-    if {[driver_iterm $net] ne "NULL"} {
-        return 1
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return 1
-        }
-    }
-    return 0
+    return ""
 }
 
 set db [ord::get_db]
@@ -245,7 +233,7 @@ foreach inst [$block getInsts] {
                 break
             }
         }
-        if {[has_sender $net]} {
+        if {[sender_x $net] ne ""} {
             dict lappend roots [$net getName] $iterm
             if {$gate ne "NULL"} {
                 regexp $spine_gate [$gate getName] -> side
