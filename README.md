@@ -11,9 +11,9 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 | Release | Commit | Runs | Verdict |
 |---|---|---|---|
 | 1.0 | e64f458 (layouts), ad9ca0f (documents, tag `v1.0`) | P5, T5 by `make signoff`; P5r, T5r with the release bars at 5352c33 | SIGNOFF PASS at both levels |
-| 1.1 | f53f99f (every file that sign-off and the flow read; later commits change only documents, records and run labels) | P6, T6 by `make signoff`, own checks F3, I3, I4, S3, hand-off H3 | SIGNOFF PASS at both levels, power goal met |
+| 1.1 | f53f99f (the layouts; later commits change documents, records, run labels, the open-items list and, at 3c527d4, the lane builder's code with the same placed database) | P6, T6 by `make signoff`, own checks F3, I3, I4, S3, hand-off H3 | SIGNOFF PASS at both levels, power goal met |
 
-**Release 1.1** takes power out of the switch at the workload that sign-off measures: 181.6 mW at TT against release 1.0's 240.0 mW, below the goal of 192.0 mW, with every limit of the specification held. One `make signoff` from a clean checkout of f53f99f with an empty build folder rebuilt both levels and gave runs P6 and T6, with the own checks on the same layouts, and recorded their figures in `runs/signoff.csv`. After f53f99f only the README, `doc/`, `runs/` and the run labels of the hand-off files changed, none of which sign-off or the flow reads. The causes, the fixes and the power by group before and after are in the record of runs U1 to U5.
+**Release 1.1** takes power out of the switch at the workload that sign-off measures: 181.6 mW at TT against release 1.0's 240.0 mW, below the goal of 192.0 mW, with every limit of the specification held. One `make signoff` from a clean checkout of f53f99f with an empty build folder rebuilt both levels and gave runs P6 and T6, with the own checks on the same layouts, and recorded their figures in `runs/signoff.csv`. After f53f99f the README, `doc/`, `runs/`, the hand-off files' run labels and seed, the stage-power default, `tb/pending` and the lane builder's code changed; the lane builder gives the same placed database, so the flow redid no later stage and the top's final DEF kept T6's checksum. The causes, the fixes and the power by group before and after are in the record of runs U1 to U5.
 
 **Release 1.0** is rebuilt from its own commit: check out e64f458 (or tag `v1.0`) into a clean folder and run `make signoff` with an empty build folder. Its sign-off against today's lock fails the lock check, since the specification's limits changed after it (outline goals on the die area of both levels, and the partition's cell limit of 16,000): `signoff run ... --only lock` at e64f458 names both limits files, and the bench, which gained two checks at 65236c2, before the locked copy. Under the files of its own commit it passed (runs P5 and T5, and P5r and T5r with the bench of 5352c33).
 
