@@ -134,7 +134,9 @@ pressure back.
 - ``ingN_pressure`` holds a level from 0 to 3 in every cycle. A change of
   the ingress's own state (blocked urgency, head destination, empty queue)
   shows on it within 4 cycles, and it is 0 for an ingress that has held no
-  flit for 4 cycles.
+  flit for 4 cycles. In release 1.2 it is never below the ingress's floor
+  in use, and an ingress that has held no flit for 4 cycles shows its floor
+  (section Pressure floor).
 
 A flit driven from edge e that finds an empty queue and a free egress with a
 credit appears on the egress named in its header after edge e+7.
@@ -152,7 +154,8 @@ Egress link
 - The count has 7 bits, so the partner may hold at most 127 credits out.
 - ``egrN_pressure`` is sampled at every edge. A level driven from edge e
   reaches ``ingM_pressure`` after edge e+4 for every ingress M whose head
-  waits on egress N.
+  waits on egress N. In release 1.2 this holds for a level above the floor
+  of ingress M. A level at or below the floor does not show.
 
 Reset timing at the pins
 ========================
@@ -226,11 +229,11 @@ No port accepts a transfer while the logic behind it is in reset.
      - as usual
      - held at 0
    * - State
-     - flits dropped, counters cleared, shadows to defaults and reload
-       asked, working registers and last snapshot kept, config ready at
-       once while the ring is in reset
-     - working registers to defaults, configuration in use, counters and
-       traffic kept
+     - flits dropped, counters cleared, shadows to defaults and floors in
+       use to 0 (release 1.2), reload asked, working registers and last
+       snapshot kept, config ready at once while the ring is in reset
+     - working registers to defaults (PRESS_FLOOR to 0 in release 1.2),
+       configuration and floors in use, counters and traffic kept
 
 Ring protocol
 =============
@@ -264,7 +267,9 @@ Register map
 
 Registers are 32 bits. Unused bits read 0. A write to a read-only or unmapped
 address is ignored and answered with the read value. A read of an unmapped
-address (0x0C to 0x0F, 0x30 to 0xFF) returns 0.
+address (0x0D to 0x0F, 0x30 to 0xFF) returns 0. PRESS_FLOOR at 0x0C is new
+in release 1.2. Release 1.1 treats 0x0C as unmapped, so there it reads 0
+and ignores writes.
 
 ==========  ============  ======  ============  ===================================
 Address     Name          Access  Reset         Contents
@@ -279,6 +284,9 @@ Address     Name          Access  Reset         Contents
 0x0A        STATUS        ro      see below     bit 0 snapshot busy, bit 1
                                                 configuration transfer busy
 0x0B        ID            ro      0x454E5357    block identifier
+0x0C        PRESS_FLOOR   rw      0x00000000    pressure floor of ingress N at
+                                                bits 2N+1:2N, bits 31:16 read 0
+                                                (release 1.2)
 0x10..0x17  FLITS_IN_N    ro      0             flits accepted by ingress N
 0x18..0x1F  PROMOTED_N    ro      0             flits of ingress N sent promoted
 0x20..0x27  FLITS_OUT_N   ro      0             flits sent on egress N
@@ -286,7 +294,7 @@ Address     Name          Access  Reset         Contents
                                                 flit in staging with no credit
 ==========  ============  ======  ============  ===================================
 
-MAP_N and THRESH take their reset values from a ring reset. The counters take
+MAP_N, THRESH and PRESS_FLOOR take their reset values from a ring reset. The counters take
 0 from a core reset and keep counting through a ring reset. A counter address
 returns the last snapshot, and 0 before the first snapshot after a ring
 reset.
@@ -295,8 +303,8 @@ STATUS bit 0 is the OR of a pending CTRL write, ``snap_req`` and the
 synchronized ``snap_ack``. Bit 1 is the OR of dirty, the synchronized
 ``cfg_reload`` (reload asked), the cycle that loads the transfer copy,
 ``cfg_req`` and the synchronized ``cfg_ack``. Each bit is set at the ring
-edge that performs the write that asks for its work (CTRL for bit 0, MAP_N
-or THRESH for bit 1), so a STATUS read right behind the write reads 1. Each
+edge that performs the write that asks for its work (CTRL for bit 0, MAP_N,
+THRESH or PRESS_FLOOR for bit 1), so a STATUS read right behind the write reads 1. Each
 clears only after the ring has seen the acknowledge fall. STATUS
 reads 0 after a ring reset, except that bit 1 reads 1 while the core asks
 for a reload.
@@ -310,8 +318,10 @@ own.
 Configuration
 -------------
 
-- A write to MAP_N or THRESH changes the working register at once, and a read
-  returns the working value.
+- A write to MAP_N, THRESH or PRESS_FLOOR changes the working register at
+  once, and a read returns the working value. The response to a write
+  carries the register's value after it, so a PRESS_FLOOR write answers
+  with bits 15:0 of its data and 0 in bits 31:16.
 - Every such write marks the configuration for transfer. STATUS bit 1 reads 1
   from the write until the core has copied a configuration that contains it
   and the handshake is idle again.
@@ -322,6 +332,43 @@ Configuration
 - After a ring reset the readback shows the defaults while the core keeps the
   configuration in use. The next transfer carries every register, so
   software must rewrite the whole configuration.
+
+Pressure floor (release 1.2)
+----------------------------
+
+Software can throttle an initiator by a floor under the pressure level that
+its ingress reports. Bits 2N+1:2N of PRESS_FLOOR hold the floor of ingress N.
+The floor is configuration and travels with the maps and thresholds.
+
+- A PRESS_FLOOR write marks the configuration for transfer and sets STATUS
+  bit 1, as a MAP_N or THRESH write does. The transfer copy carries the
+  working PRESS_FLOOR, and the core's floors in use load at the copy edge L,
+  the edge that loads the thresholds.
+- ``ingN_pressure`` is the higher of release 1.1's level and the floor of
+  ingress N in use. The lane register takes a new floor at edge L+1 and the
+  pin register at L+2, so the pin shows it after edge L+2. This holds for an
+  empty ingress too, which then shows its floor instead of 0.
+- Every ``ingN_pressure`` after the response of a STATUS read with bit 1
+  clear, which follows the write, reflects the written floor. After a core
+  reset this holds only once the ring has seen the reload asked, through
+  its two-stage synchronizer, so a STATUS read within two ring cycles of a
+  core reset can still read bit 1 clear.
+- A level of the ingress's own state or of an egress reaches the pin with
+  the latencies of section Ingress link only where it is above the floor.
+- With every floor at 0 the switch behaves exactly as release 1.1.
+
+Resets and the floor:
+
+- A core reset sets the floors in use to 0 and asks for the reload, which
+  carries every working register. The working PRESS_FLOOR keeps its value
+  through a core reset, so the floors show again two edges after the
+  reload's copy. Until that copy the pressure shows no floor, and while the
+  ring is held in reset no copy comes.
+- A ring reset sets the working PRESS_FLOOR, and so its readback, to 0 and
+  leaves the floors in use unchanged. The next transfer, whatever write
+  causes it, carries every register and so sets every floor in use to the
+  working value. Software must write PRESS_FLOOR again with the rest of the
+  configuration.
 
 Snapshots
 ---------
@@ -388,6 +435,22 @@ Concurrent requests
      - The transfer under way carries the set loaded at its start. The write
        causes another transfer after it, and the core never sees part of a
        set.
+   * - A PRESS_FLOOR write during a configuration transfer (release 1.2)
+     - As for the other registers. The floors of the transfer under way
+       load with its maps and thresholds at one edge, and the written
+       floors follow with the next transfer. A write at the ring edge that
+       loads the transfer copy misses that copy and causes the next one.
+   * - A PRESS_FLOOR write and a core reset (release 1.2)
+     - The working register keeps the write. The floors in use are 0 from
+       the reset until the reload's copy, which carries the written floors.
+   * - A PRESS_FLOOR write and a ring reset (release 1.2)
+     - A write performed before the reset is lost from the working register,
+       and one sent during it is ignored. The floors in use keep the value
+       of the last completed copy until the next transfer.
+   * - A floor and an egress level of one ingress change in one cycle
+       (release 1.2)
+     - The pin shows the higher of the two as each reaches the lane
+       register, the floor at L+2 and the level with its own latency.
    * - A counter increment in the cycle of its snapshot
      - Not in the snapshot, counted in the counter.
    * - A counter increment at the clear of a core reset
