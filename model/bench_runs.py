@@ -7,7 +7,7 @@ import random
 import sys
 from collections import deque
 
-from enargite_ref import DEFAULT_THRESHOLDS, IDENTITY_MAP, PORTS, QUEUE_DEPTH, Flit
+from enargite_ref import DEFAULT_THRESHOLDS, IDENTITY_MAP, PORTS, QUEUE_DEPTH, RELEASES, Flit
 
 # BENCH SETTINGS
 STAGE_DEPTH = 6
@@ -49,8 +49,8 @@ class Item:
 
 
 class Bench:
-    def __init__(self, switch_class, seed=1, quiet=False):
-        self.switch = switch_class()
+    def __init__(self, switch_class, seed=1, quiet=False, release=None):
+        self.switch = switch_class(release=release) if release else switch_class()
         self.quiet = quiet
         self.cycle = 0
         self.errors = []
@@ -975,8 +975,8 @@ def ideal_hol(cycles=20000, warm=2000, seed=1):
 TESTS = ["workload", "contention", "congestion", "alternating", "destinations", "pressure"]
 
 
-def run_test(switch_class, name, seed=1, quiet=False):
-    bench = Bench(switch_class, seed, quiet)
+def run_test(switch_class, name, seed=1, quiet=False, release=None):
+    bench = Bench(switch_class, seed, quiet, release)
     return bench.finish(name, getattr(bench, "run_" + name)())
 
 
@@ -990,6 +990,7 @@ def main():
     parser.add_argument("--switch", default="enargite_ref:Switch", help="module:class of the switch model")
     parser.add_argument("--test", action="append", choices=TESTS)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--release", choices=RELEASES, help="release of the switch model, its default if not given")
     parser.add_argument("--quiet", action="store_true")
     options = parser.parse_args()
     switch_class = load_class(options.switch)
@@ -997,7 +998,7 @@ def main():
     failed = 0
     for name in options.test or TESTS:
         print(f"== {name}")
-        bench = run_test(switch_class, name, options.seed, options.quiet)
+        bench = run_test(switch_class, name, options.seed, options.quiet, options.release)
         for figure, value, limit, lower, ok in bench.results:
             text = f"{value:.4f}" if isinstance(value, float) else str(value)
             print(f"{figure:45s} {text:>9s}  {'>=' if lower else '<='} {limit:<6}  {'PASS' if ok else 'FAIL'}")

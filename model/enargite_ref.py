@@ -9,6 +9,8 @@ CREDIT_START_DELAY = 32
 IDENTITY_MAP = 0xFAC688
 DEFAULT_THRESHOLDS = 2 | 4 << 3 | 6 << 6
 SWITCH_ID = 0x454E5357
+RELEASES = ("1.1", "1.2")
+DEFAULT_RELEASE = "1.2"
 
 
 @dataclass
@@ -48,6 +50,10 @@ def threshold_list(word):
     return [word & 7, word >> 3 & 7, word >> 6 & 7]
 
 
+def floor_list(word):
+    return [word >> 2 * n & 3 for n in range(PORTS)]
+
+
 class Ingress:
     def __init__(self, number):
         self.queue = deque()
@@ -62,7 +68,7 @@ class Ingress:
         self.credit = False                 # ingN_credit
         self.status = None                  # head egress and blocked urgency, registered for the lane
         self.blocked_level = 0              # promotion lane registers
-        self.lane = 0
+        self.lane = 0                       # lane pressure register (E3)
         self.pressure = 0                   # ingN_pressure
 
     def outstanding(self):
@@ -98,8 +104,15 @@ class Partition:
 class Switch:
     """Core clock domain of the switch, one call of step() per core cycle."""
 
-    def __init__(self, stage_depth=STAGE_DEPTH):
+    def __init__(self, stage_depth=STAGE_DEPTH, release=DEFAULT_RELEASE):
+        if release not in RELEASES:
+            raise ValueError(f"release {release} is not one of {', '.join(RELEASES)}")
+        self.release = release
         self.stage_depth = stage_depth
+
+        # synchronizers into core_clk, which have no reset
+        self.request_sync = [False, False]
+        self.ring_sync = [True, True]
         self.reset()
 
     def reset(self):
@@ -107,7 +120,13 @@ class Switch:
         self.partition = [Partition() for _ in range(PORTS)]
         self.maps = [IDENTITY_MAP] * PORTS
         self.thresholds = DEFAULT_THRESHOLDS
+        self.floors = [0] * PORTS           # floors in use, release 1.2
         self.config_ready = False
+        self.request_last = False           # configuration handshake, core side
+        self.config_load = False
+        self.acknowledge = False            # cfg_ack
+        self.reload_asked = True            # cfg_reload
+        self.loaded = False                 # the last edge loaded the shadows
         self.cycle = 0
         self.flits_in = [0] * PORTS
         self.promoted = [0] * PORTS
@@ -116,19 +135,29 @@ class Switch:
         self.snapshot = [0] * 32
         self.errors = []
 
-    def configure(self, maps=None, thresholds=None):
+    def configure(self, maps=None, thresholds=None, floors=None):
+        """Copy at the edge that ended the last step, as edge L of the specification."""
+        self._load(maps, thresholds, floors)
+        self.config_ready = True
+
+    def _load(self, maps, thresholds, floors):
         if maps is not None:
             self.maps = list(maps)
         if thresholds is not None:
             self.thresholds = thresholds
-        self.config_ready = True
+        if floors is not None:
+            if self.release == "1.1" and any(floors):
+                raise ValueError("release 1.1 has no pressure floor")
+            self.floors = list(floors)
 
     def counters(self):
         return self.flits_in + self.promoted + self.flits_out + self.stalls
 
     # CLOCK EDGE
 
-    def step(self, flits=None, egress_credit=None, egress_pressure=None):
+    def step(self, flits=None, egress_credit=None, egress_pressure=None, ring=None):
+        """ring holds cfg_req, the transfer copy and ring_rst_n as this edge samples them, or None
+        where the configuration comes through configure()."""
         flits = flits or [None] * PORTS
         egress_credit = egress_credit or [False] * PORTS
         egress_pressure = egress_pressure or [0] * PORTS
@@ -142,6 +171,8 @@ class Switch:
             self._ingress_edge(i, flits[i], grants[i], port_pressure)
         for j in range(PORTS):
             self._partition_edge(j, requests, sends, egress_credit[j], egress_pressure[j])
+        if ring is not None:
+            self.handshake_edge(*ring)
         self.cycle += 1
         return ([partition.out for partition in self.partition],
                 [ingress.credit for ingress in self.ingress],
@@ -154,15 +185,17 @@ class Switch:
 
         # pressure lane and output register
         # The blocked urgency takes one register more than the egress pressure,
-        # which alone has a latency limit.
+        # which alone has a latency limit. The floor in use joins at the lane
+        # register, for an empty ingress too.
         ingress.pressure = ingress.lane
-        ingress.lane = 0
+        lane = 0
         level = 0
         if ingress.status is not None:
             head_dest, blocked = ingress.status
-            ingress.lane = max(port_pressure[head_dest], ingress.blocked_level)
+            lane = max(port_pressure[head_dest], ingress.blocked_level)
             if blocked is not None:
                 level = sum(blocked >= threshold for threshold in threshold_list(self.thresholds))
+        ingress.lane = max(lane, self.floors[i])
         ingress.blocked_level = level
         ingress.status = None
         if queue:
@@ -236,6 +269,28 @@ class Switch:
         ingress.credit = started and returnable
         if ingress.credit:
             ingress.pending -= 1
+
+    def hold_reset(self, ring):
+        """One edge with the logic in core reset, which the synchronizers ignore."""
+        self.reset()
+        self.request_sync = [ring[0], self.request_sync[0]]
+        self.ring_sync = [ring[2], self.ring_sync[0]]
+        return [None] * PORTS, [False] * PORTS, [0] * PORTS
+
+    def handshake_edge(self, request, transfer, ring_running):
+        """Core side of the configuration handshake at one edge."""
+        seen = self.request_sync[1]
+        running = self.ring_sync[1]
+        self.loaded = self.config_load
+        if self.config_load:
+            self._load(*transfer)
+        self.config_ready = self.config_ready or self.config_load or not running
+        self.acknowledge = seen and (self.acknowledge or self.config_load)
+        self.reload_asked = self.reload_asked and not self.config_load
+        self.config_load = seen and not self.request_last
+        self.request_last = seen
+        self.request_sync = [request, self.request_sync[0]]
+        self.ring_sync = [ring_running, self.ring_sync[0]]
 
     def _hold_off_draw(self, ingress):
         # The seeds of ingresses 0, 1 and 3 lie one step apart on the LFSR's
@@ -312,28 +367,55 @@ class Switch:
 
 
 class RingNode:
-    """Ring clock domain, one call of step() per ring cycle."""
+    """Ring clock domain, one call of step() per ring cycle.
 
-    def __init__(self, node_id, switch):
+    With handshake False a transfer completes at once, in the ring cycle of
+    the write. With handshake True the ring side of the four-phase handshake
+    runs, and System steps the core side with it."""
+
+    def __init__(self, node_id, switch, handshake=False):
         self.node_id = node_id
         self.switch = switch
+        self.handshake = handshake
+        self.transfer = None                # transfer copy, no reset
+        self.acknowledge_sync = [False, False]
+        self.reload_sync = [False, False]
         self.reset()
 
     def reset(self):
         self.maps = [IDENTITY_MAP] * PORTS
         self.thresholds = DEFAULT_THRESHOLDS
+        self.floor = 0                      # PRESS_FLOOR, release 1.2
+        self.dirty = False
+        self.loading = False
+        self.request = False                # cfg_req
+        self.written = False
         self.out = None
 
+    def has_floor(self):
+        return self.switch.release != "1.1"
+
+    def working(self):
+        return list(self.maps), self.thresholds, floor_list(self.floor) if self.has_floor() else None
+
     def reload(self):
-        self.switch.configure(self.maps, self.thresholds)
+        self.switch.configure(*self.working())
+
+    def status(self):
+        busy = self.dirty or self.reload_sync[1] or self.loading or self.request or self.acknowledge_sync[1]
+        return 2 if busy else 0
 
     def read(self, address):
         if address < 8:
             return self.maps[address]
         if address == 0x08:
             return self.thresholds
+        if address == 0x0A:
+            return self.status()
         if address == 0x0B:
             return SWITCH_ID
+        if address == 0x0C and self.has_floor():
+            return self.floor
         if 0x10 <= address < 0x30:
             return self.switch.snapshot[address - 0x10]
         return 0
@@ -341,16 +423,38 @@ class RingNode:
     def write(self, address, data):
         if address < 8:
             self.maps[address] = data & 0xFFFFFF
-            self.reload()
+            self._mark()
         elif address == 0x08:
             self.thresholds = data & 0x1FF
-            self.reload()
+            self._mark()
+        elif address == 0x0C and self.has_floor():
+            self.floor = data & 0xFFFF
+            self._mark()
         elif address == 0x09 and data & 1:
             self.switch.snapshot = [value & 0xFFFFFFFF for value in self.switch.counters()]
 
-    def step(self, message=None):
+    def _mark(self):
+        self.written = True
+        if not self.handshake:
+            self.reload()
+
+    def step(self, message=None, core=(False, False)):
+        """core holds cfg_ack and cfg_reload as this ring edge samples them."""
+        acknowledge_seen = self.acknowledge_sync[1]
+        reload_seen = self.reload_sync[1]
+
+        # transfer copy
+        # It takes the working registers from before a write at this edge, so
+        # such a write waits for the next transfer.
+        start = (self.handshake and not (self.loading or self.request or acknowledge_seen)
+                 and (self.dirty or reload_seen))
+        if start:
+            self.transfer = self.working()
+
+        # message
         out = self.out
         self.out = None
+        self.written = False
         if message is not None:
             node = message >> 42 & 0x3F
             op = message >> 40 & 3
@@ -362,11 +466,103 @@ class RingNode:
                 self.out = self.node_id << 42 | 3 << 40 | address << 32 | self.read(address)
             else:
                 self.out = message
+
+        # handshake, ring side
+        if self.handshake:
+            self.dirty = self.written or (self.dirty and not start)
+            self.request = self.loading or (self.request and not acknowledge_seen)
+            self.loading = start
+        self._sample(core)
         return out
+
+    def hold_reset(self, core=(False, False)):
+        """One ring edge in ring reset. An incoming message is lost."""
+        self.reset()
+        self._sample(core)
+        return None
+
+    def _sample(self, core):
+        self.acknowledge_sync = [core[0], self.acknowledge_sync[0]]
+        self.reload_sync = [core[1], self.reload_sync[0]]
 
 
 def ring_message(node, op, address, data=0):
     return node << 42 | op << 40 | address << 32 | data
+
+
+class System:
+    """Core and ring domains together, joined by the configuration handshake.
+
+    Time counts in steps of 0.3125 ns, so a core cycle takes 3 steps and a
+    ring cycle 32. No traffic runs, so every ingress is empty."""
+
+    CORE_STEPS = 3
+    RING_STEPS = 32
+
+    def __init__(self, release=DEFAULT_RELEASE, node_id=1, ring_phase=1):
+        self.switch = Switch(release=release)
+        self.ring = RingNode(node_id, self.switch, handshake=True)
+        self.node_id = node_id
+        self.ring_phase = ring_phase
+        self.time = 0
+        self.core_reset = False             # as the logic sees them, after the synchronizers
+        self.ring_reset = False
+        self.messages = deque()
+        self.responses = []                 # (core edges so far, message)
+        self.pressure = []                  # ingN_pressure after each core edge
+        self.copy_edges = []                # core edges that loaded the shadows
+
+    def tick(self):
+        core_edge = self.time % self.CORE_STEPS == 0
+        ring_edge = self.time % self.RING_STEPS == self.ring_phase
+
+        # Both edges sample what crosses before either one changes it.
+        to_core = (self.ring.request, self.ring.transfer, not self.ring_reset)
+        to_ring = (self.switch.acknowledge, self.switch.reload_asked)
+
+        if core_edge:
+            if self.core_reset:
+                outputs = self.switch.hold_reset(to_core)
+            else:
+                outputs = self.switch.step(ring=to_core)
+                if self.switch.loaded:
+                    self.copy_edges.append(len(self.pressure))
+            self.pressure.append(outputs[2])
+        if ring_edge:
+            message = self.messages.popleft() if self.messages else None
+            if self.ring_reset:
+                self.ring.hold_reset(to_ring)
+            else:
+                out = self.ring.step(message, to_ring)
+                if out is not None:
+                    self.responses.append((len(self.pressure), out))
+        self.time += 1
+
+    def run_core(self, cycles):
+        end = len(self.pressure) + cycles
+        while len(self.pressure) < end:
+            self.tick()
+
+    def run_ring(self, cycles):
+        for _ in range(cycles * self.RING_STEPS):
+            self.tick()
+
+    def access(self, op, address, data=0, limit=8):
+        """Sends one message to this node and returns its response."""
+        self.messages.append(ring_message(self.node_id, op, address, data))
+        seen = len(self.responses)
+        for _ in range(limit * self.RING_STEPS):
+            self.tick()
+            if len(self.responses) > seen:
+                return self.responses[-1][1] & 0xFFFFFFFF
+        raise AssertionError(f"no response to the access of address {address:#04x}")
+
+    def wait_config(self, limit=40):
+        """Reads STATUS until bit 1 is clear, and returns the core edges run by its response."""
+        for _ in range(limit):
+            if not self.access(2, 0x0A) & 2:
+                return self.responses[-1][0]
+        raise AssertionError("configuration transfer did not finish")
 
 
 # TRAFFIC
