@@ -477,6 +477,11 @@ A change on ``egrN_pressure`` sampled at E1 reaches ``ingN_pressure`` after
 E4, 4 cycles against the limit of 5, for every ingress whose head waits on
 egress N.
 
+Release 1.2 puts a floor under each lane's pressure, set by software
+(section Release 1.2). The lane register then takes the higher of the level
+above and the lane's floor in use, for an empty ingress too. The 4-cycle
+latency holds for a level above the floor.
+
 Credits
 =======
 
@@ -530,6 +535,9 @@ reaches the core through a transfer copy and a four-phase handshake:
    synchronized ``cfg_req`` only, in one cycle, and raises ``cfg_ack``.
 #. The ring drops ``cfg_req``, and the core then drops ``cfg_ack``.
 
+In release 1.2 the transfer copy also carries PRESS_FLOOR, and the core's
+floors load with the thresholds.
+
 The transfer copy has no reset and does not change while a transfer is under
 way. A write during a transfer sets dirty again and causes another transfer
 after it, so the core never sees part of a set. After a core reset the core
@@ -578,8 +586,9 @@ Core reset alone:
 - It drops every queued, in-flight and staged flit.
 - It holds ``ingN_credit``, ``ingN_pressure`` and ``egrN_valid`` at 0, and
   ignores ``ingN_valid``, ``egrN_credit`` and ``egrN_pressure``.
-- It clears the counters, sets the shadows to the defaults and asks for a
-  reload. The snapshot registers keep the last snapshot.
+- It clears the counters, sets the shadows to the defaults (and in release
+  1.2 the floors in use to 0) and asks for a reload. The snapshot registers
+  keep the last snapshot.
 - It leaves the ring's working registers as they are, and the ring keeps
   serving messages.
 
@@ -589,8 +598,9 @@ traffic runs on the defaults.
 
 Ring reset alone:
 
-- It returns the working registers to the defaults, clears dirty and starts
-  no transfer unless the core asks for a reload.
+- It returns the working registers to the defaults (PRESS_FLOOR to 0 in
+  release 1.2), clears dirty and starts no transfer unless the core asks
+  for a reload.
 - It holds ``ring_out_valid`` low and ignores ``ring_in_valid``.
 - It leaves the configuration in use, the counters and the traffic as they
   are.
@@ -1064,6 +1074,127 @@ The models found:
 
 The reset cases are variants of the message model, and the link models of
 the bench share the core reset with the switch.
+
+Release 1.2: pressure floor
+===========================
+
+Chip software needs to throttle an initiator from the switch. Release 1.2
+adds a floor under the pressure level that each ingress reports upstream,
+set by the ring register PRESS_FLOOR at 0x0C (Enargite-SW interface
+specification, section Pressure floor). Release 1.1 is the frozen design.
+Its RTL, scripts and layouts stay as they are, and ``make`` still rebuilds
+its databases. The change is made as an ECO on release 1.1's routed top.
+The partition is not touched, so its layout, views and sign-off stay those
+of release 1.1.
+
+Function
+--------
+
+- The ring node holds 16 working bits at 0x0C. A write marks the
+  configuration for transfer as MAP_N and THRESH do, and the transfer copy
+  gains 16 bits.
+- The promotion unit holds the 16 floors in use, two beside each lane's
+  pressure register. They load at ``config_load`` with the thresholds and
+  clear on a core reset.
+- Each lane register takes the higher of release 1.1's level and its floor
+  at its D input, so the pressure path gains no cycle. With every floor at 0
+  the switch behaves exactly as release 1.1.
+- The new flops are scan flops on the chains of their own clock: the 32
+  ring flops on the ring chain, which grows from 512 to 544, and each pair
+  of lane floors on its lane register's core chain, 16 more in all.
+
+Timing of the floor
+-------------------
+
+The core's floors load at the copy edge L, the lane register takes them at
+L+1 and the pin register at L+2, so ``ingN_pressure`` shows a new floor two
+edges after the copy. A level of an egress or of the ingress's own state at
+or below the floor does not show, so the bench's pressure run, which gives
+the pressure latency figure, keeps every floor at 0, and another run raises
+an egress level above a floor.
+
+ECO method
+----------
+
+- ``eco/`` holds the RTL patch and the bench patch. ``make`` applies both to
+  copies of ``rtl/``, ``tb/`` and the design description in the build
+  folder, and synthesizes the patched RTL with release 1.1's settings. That
+  netlist is the reference for equivalence, and sign-off's RTL check and
+  bench read the patched copies.
+- The patch is made at the changed registers' inputs, and every old cone is
+  kept. The response data takes the new register through an OR term at each
+  of the 16 response registers' inputs, which is exact because 0x0C answers
+  0 in release 1.1. ``config_dirty`` takes the new write through an OR term.
+  Each lane register takes one stage of maximum at its input. Only cells
+  that release 1.1's netlist lacks are added, and no old cell is removed, so
+  the repeaters of the pressure hop stay as they are.
+- Every register output is an inverting QN pin, so the patch takes each
+  signal from the buffer and inverter tree of its source in the polarity
+  that its gate needs. A start net whose driver lies more than 10 um from
+  the new gate is taken through a new buffer beside its driver, so that the
+  long wire is a new net that repair may buffer.
+- The script starts from release 1.1's final top database, places the new
+  cells with every start cell locked, stitches the new flops, and routes the
+  touched nets. Timing repair then works on extracted wires, with every
+  start cell and start net set don't-touch: it buffers and sizes the new
+  cells and nets, and never resizes, moves or removes a start cell. Repair
+  rounds go on until no slew, load or fanout violation is left, three at
+  most. Fill gives way to the new cells and is placed again around them.
+- The ECO's sign-off configuration includes the same locked limits, and its
+  ``[frozen]`` table keeps release 1.1's ports, pins, pin order, outline,
+  placement and clock tree, with the new registers named as the only new
+  clock sinks.
+
+Size of the ECO
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15
+
+   * - Cells
+     - Estimate
+   * - flops: 16 working, 16 transfer copy, 16 floors in use
+     - 48
+   * - address decode and write enables (node id, address, op)
+     - 15
+   * - working register next state, transfer copy inputs
+     - 32
+   * - response OR terms and ``config_dirty``
+     - 17
+   * - floors in use, next state
+     - 16
+   * - maximum stages, 7 cells a lane with the reset gating
+     - 56
+   * - inverters for a missing polarity and taps on far start nets, up to
+     - 60
+   * - scan entry hold cells
+     - 9
+   * - repeaters on the 16 transfer nets, up to 400 um each at about 100 um,
+       and on the decode's far inputs
+     - 80
+   * - hold cells on the new scan and configuration paths
+     - 30
+   * - total
+     - 363
+
+The ECO's goal allows at most 600 added cells, about 1.65 times this
+estimate, and none moved or removed.
+
+Hazards
+-------
+
+- The transfer bus widens by 16 bits. They cross from ``ring_clk`` to
+  ``core_clk`` under the existing handshake and stay still while the
+  request is high. The sign-off crossing table of the changed top names
+  ``u_ring.transfer_floor*`` beside the other transfer registers.
+- The floor's transfer bits run from the ring node to each lane, up to
+  about 400 um, as the map bits do today, within the 937.5 ps that bounds
+  every crossing path.
+- The lane register's clear for an empty ingress changes from 0 to the
+  floor, and the bench's check of an empty ingress changes with it.
+- The ring scan chain grows by 32 flops and the core chains by 16, and the
+  scan shift bench runs the new lengths.
 
 Risks
 =====
