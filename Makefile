@@ -180,8 +180,36 @@ check-output_port: $(OP)/2_place.odb
 
 # SIGN-OFF
 # The whole run takes minutes and writes build/signoff/output_port.
-signoff-output_port: $(OP_GDS) $(OP)/5_eco.odb $(OP)/synth/output_port.v $(OP)/views/output_port.lef
-	signoff run signoff/output_port.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+# SIGN-OFF RUNS
+# A level's sign-off runs again only when the content of what it reads
+# changes: the project's sources and configurations and the level's built
+# files. The verdict file is written only on SIGNOFF PASS, so a run that
+# ends otherwise runs again at the next call. runs/signoff.csv is left out,
+# since a recording run rewrites it.
+SIGNOFF_SOURCES = $(shell git ls-files rtl tb constraints signoff designs design.json doc/plan.rst)
+
+# signoff_level NAME,CONFIG,JOBS,BUILT: the rules of one level's run, where
+# BUILT lists the built files that it reads. SIGNOFF_LEFT_OUT_NAME names
+# flags that this level's run leaves out.
+define signoff_level
+build/signoff/$(1).stamp: FORCE $(4)
+	$$(call stamp,$$(SIGNOFF_SOURCES) $(4),$$(filter-out $$(SIGNOFF_LEFT_OUT_$(1)),$$(SIGNOFF_FLAGS)))
+
+build/signoff/$(1)/verdict.txt: build/signoff/$(1).stamp
+	@rm -f $$@
+	@echo "  sign-off of $(1)"
+	@signoff run $(2) -j $(3) $$(filter-out $$(SIGNOFF_LEFT_OUT_$(1)),$$(SIGNOFF_FLAGS)) > build/signoff/$(1).log 2>&1; \
+	  last=$$$$(grep -v '^[[:space:]]*$$$$' build/signoff/$(1).log | tail -n 1); \
+	  grep -E '^(FAIL|ERROR|OPEN) ' build/signoff/$(1).log; echo "  $$$$last"; \
+	  case "$$$$last" in "SIGNOFF PASS"*) echo "$$$$last" > $$@ ;; *) exit 1 ;; esac
+endef
+
+OP_SIGNED := $(OP_GDS) $(OP)/5_eco.def $(OP)/synth/output_port.v $(OP)/views/output_port.lef \
+  $(foreach corner,ss tt ff,$(OP)/views/output_port_$(corner).lib)
+$(eval $(call signoff_level,output_port,signoff/output_port.toml,$(THREADS),$(OP_SIGNED)))
+
+signoff-output_port: build/signoff/output_port/verdict.txt
+	@cat $<
 
 early-output_port: $(OP)/2_place.odb
 	signoff run signoff/output_port.toml --early $(OP)/2_place.def
@@ -200,31 +228,45 @@ include flow/enargite_switch/ir.mk
 # POWER BY GROUP AT ANY STAGE
 include flow/enargite_switch/power.mk
 
+# RELEASE 1.2
+include flow/enargite_switch/floor.mk
+
 # HAND-OFF
 include flow/handoff.mk
 
 # SIGN-OFF OF EVERY LEVEL
-# Both levels from their sources to GDS, the whole sign-off run of each with
-# its figures recorded, the partition first because the top takes the
-# partitions' power from its run, then the project's own checks and their
-# bad inputs. Every step runs, and the target fails at the end if one failed.
+# Both levels of release 1.1 from their sources to GDS, release 1.2's ECO
+# on release 1.1's top, and the whole sign-off run of each with its figures
+# recorded: the partition first, because both tops take the partitions'
+# power from its run, then the two tops side by side, then the project's
+# own checks on both tops and their bad inputs. Every step runs, and the
+# target fails at the end if one failed. Release 1.1's top is run without
+# recording, so that the two runs never write the record at once; its
+# figures stand in the record from its own release run, and its record
+# check compares them.
 .PHONY: signoff own-checks
 # A release run adds the release bars: make signoff SIGNOFF_RECORD="--record --release"
 SIGNOFF_RECORD := --record
+SIGNOFF_PAIR_JOBS := 7
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-output_port SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" || status=1; \
-	$(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" || status=1; \
+	$(MAKE) --no-print-directory gds-enargite_switch gds-floor views-floor || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-enargite_switch signoff-floor SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
+	  SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" SIGNOFF_LEFT_OUT_enargite_switch=--record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-floor || status=1; \
 	exit $$status
 
 own-checks: check-output_port check-enargite_switch scan-sim-output_port scan-sim-enargite_switch xcheck vt-share \
-    flat-timing clock-skew ir ir-seed70 peak-power own-check-faults flat-timing-faults ir-fault check-enargite_switch-fault
+    flat-timing clock-skew ir ir-seed70 peak-power head-lanes head-lanes-netlist counter-wrap own-check-faults \
+    flat-timing-faults ir-fault check-enargite_switch-fault
 
 # CI
 # Every step runs, so that one failure hides no other, and the run fails at
-# the end if any step failed. The top is not placed here, so its early check
+# the end if any step failed. Release 1.2's bench runs on the patched copies
+# of the RTL and bench. The top is not placed here, so its early check
 # reads the synthesized netlist. That synthesis needs the partition's views,
 # which take the partition through routing. Coverage (90% of lines and of
 # branches at each level) and mutants run on every landing, since every bench
@@ -246,9 +288,12 @@ ci:
 	-@$(CI_STEP) synth_enargite_switch $(MAKE) --no-print-directory synth-enargite_switch $(SRAM_POWER_LIB)
 	-@$(CI_STEP) early_enargite_switch --verdict signoff run signoff/enargite_switch.toml \
 	  --early build/enargite_switch/synth/enargite_switch.v -j $(THREADS) --out build/signoff/ci_enargite_switch.early
+	-@$(CI_STEP) sources_floor $(MAKE) --no-print-directory sources-floor
+	-@$(CI_STEP) rtl_floor --verdict signoff run signoff/enargite_switch_floor.toml --only lock,design,bench \
+	  -j $(THREADS) --out build/signoff/ci_floor
 	@echo "CI STEPS" && cat build/ci/steps.txt
 	@awk '$$2 == "PASS" { passed++ } $$2 != "PASS" { failed++ } \
-	  END { printf "ci: %d passed, %d failed\n", passed, failed; exit (failed > 0 || passed != 7) }' build/ci/steps.txt
+	  END { printf "ci: %d passed, %d failed\n", passed, failed; exit (failed > 0 || passed != 9) }' build/ci/steps.txt
 
 # EQUIVALENCE
 # The placed netlist, with its scan chains stitched, against the RTL. Shift
@@ -362,6 +407,45 @@ xcheck_sim = ( mkdir -p $(1) && printf '%s\n' $(2) > $(1)/files.f || exit 1; \
 
 xcheck:
 	@$(call xcheck_sim,$(DFT)/xcheck,$(XCHECK_FILES))
+
+# CHECKS INSIDE THE SWITCH
+# The top-level bench may not reach inside the switch, so two wrappers of it
+# check what its ports cannot show: that a closed side of a head lane holds
+# zero at the partitions' pins (plan, section Head lanes), on the RTL and on
+# the final netlists, and that the event counters carry into their top bits
+# and wrap, on the RTL only, where the counters can be preloaded. Each run
+# passes only with the bench's pass line and no failure line.
+BENCH_RUNS = $(shell python3 -c "import json; print('\n'.join(json.load(open('$(1)'))['bench']['plusargs']))" | tr ' ' ',')
+COUNTER_WRAP_RUNS := +test=random,+seed=1 +test=destinations +test=contention +test=ring_reset
+
+# wrapper_sim DIR,FILES,TOP,RUNS,GATES: one run of the wrapper per entry of
+# RUNS, whose plusargs are joined by commas
+wrapper_sim = status=0; for run in $(4); do \
+  name=$$(echo $$run | tr -c 'a-z0-9\n' '_'); mkdir -p $(1)/$$name; \
+  { printf '%s\n' $(2); echo $$run | tr ',' '\n'; } > $(1)/$$name/files.f; \
+  if $(call run_sim,$(1)/$$name/files.f,$(3),$(1)/$$name/sim.log,,$(5)) && grep -q '^BENCH PASS' $(1)/$$name/sim.log \
+    && ! grep -q '^BENCH FAIL' $(1)/$$name/sim.log; then echo "  $$run: pass"; \
+  else echo "  $$run: FAIL"; grep -m3 '^BENCH \(ERROR\|FAIL\)' $(1)/$$name/sim.log | sed 's/^/    /'; status=1; fi; \
+  done; exit $$status
+
+INSIDE_RTL := tb/models/AND2x2_ASAP7_75t_R.sv tb/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) $(sort $(SW_RTL) $(OP_RTL)) \
+  tb/enargite_tb.sv
+.PHONY: head-lanes head-lanes-netlist counter-wrap
+head-lanes head-lanes-netlist counter-wrap: THREADS := 4
+
+head-lanes:
+	@echo "head lanes on the RTL"
+	@$(call wrapper_sim,$(DFT)/head_lanes,$(INSIDE_RTL) tb/internal/head_lanes_tb.sv,head_lanes_tb,$(call BENCH_RUNS,design.json))
+
+head-lanes-netlist: $(CELL_MODELS) $(SW_NETLIST)
+	@$(op_netlist_current)
+	@echo "head lanes on the final netlists"
+	@$(call wrapper_sim,$(DFT)/head_lanes_netlist,$(CELL_MODELS) $(SRAM_MODEL) $(SW_NETLIST) $(OP_NETLIST) \
+	  tb/enargite_tb.sv tb/internal/head_lanes_tb.sv,head_lanes_tb,$(call BENCH_RUNS,design.json),gates)
+
+counter-wrap:
+	@echo "counter wrap on the RTL"
+	@$(call wrapper_sim,$(DFT)/counter_wrap,$(INSIDE_RTL) tb/internal/counter_wrap_tb.sv,counter_wrap_tb,$(COUNTER_WRAP_RUNS))
 
 # VT SHARE
 # Each level counts its own cells. The partitions and register files in the

@@ -420,7 +420,7 @@ bit 0 and finished when STATUS bit 0 clears.
 ===========================  ==========================================  ==========================================
 What software reads          After a core reset                          After a ring reset
 ===========================  ==========================================  ==========================================
-MAP_N, THRESH                the values it wrote, which the ring copies  the defaults, while the core keeps using
+MAP_N, THRESH, PRESS_FLOOR   the values it wrote, which the ring copies  the defaults, while the core keeps using
                              to the core again                           the last configuration
 Counters                     the last snapshot, until a new one          0, until the next snapshot
 STATUS                       bit 1 set until the reload completes        0, but bit 1 while the core asks for a
@@ -430,6 +430,18 @@ Configuration in use         the ring's working registers, once copied   the old
 
 After a ring reset software must rewrite the whole configuration, because
 the next transfer carries every register.
+
+Release 1.2 adds PRESS_FLOOR at 0x0C, which release 1.1 leaves unmapped.
+Bits 2N+1:2N set a floor under the pressure level that ingress N reports on
+``ingN_pressure``, so software can hold an initiator's regulator at a level
+whatever the traffic. The floor is configuration: a write starts a transfer
+like a map or threshold write, and ``ingN_pressure`` shows the floor from
+two core cycles after the core's copy, also while the ingress is empty. A
+core reset clears the floors in use until the reload, and a ring reset
+clears the register, so the floors must be written again with the rest of
+the configuration. With every floor at 0 the switch behaves as release 1.1.
+A level at or below the floor does not reach the pin, so a link partner
+that measures the pressure latency must do so with the floor at 0.
 
 Estimates and what was run
 ==========================

@@ -1,8 +1,15 @@
 # RUNS
 # The sign-off runs of the layouts in the build folder. Every generated file
 # and every check line names them.
-HANDOFF_RUN_output_port := P6
-HANDOFF_RUN_enargite_switch := T6
+HANDOFF_RUN_output_port := P7
+HANDOFF_RUN_enargite_switch := T8
+
+# The top handed off is release 1.2's, the ECO on release 1.1's top, with
+# the sign-off configuration and recorded figures of its own.
+HANDOFF_TOP := $(FL)
+HANDOFF_TOP_GDS := $(FL_GDS)
+HANDOFF_SIGNOFF_output_port := output_port
+HANDOFF_SIGNOFF_enargite_switch := enargite_switch_floor
 
 HANDOFF := build/handoff
 HANDOFF_CHECK := build/handoff_check
@@ -27,11 +34,11 @@ HANDOFF_COPIES := $(HANDOFF)/output_port/output_port.gds $(addprefix $(HANDOFF)/
 
 $(HANDOFF)/output_port/output_port.gds: $(OP_GDS)
 $(addprefix $(HANDOFF)/output_port/,$(HANDOFF_OP_VIEWS)): $(HANDOFF)/output_port/%: $(OP)/views/output_port.lef
-$(HANDOFF)/enargite_switch/enargite_switch.gds: $(SW_GDS)
+$(HANDOFF)/enargite_switch/enargite_switch.gds: $(HANDOFF_TOP_GDS)
 $(HANDOFF)/enargite_switch/enargite_switch.v $(HANDOFF)/enargite_switch/enargite_switch.spef: \
-    $(HANDOFF)/enargite_switch/%: $(SW)/5_eco.odb
+    $(HANDOFF)/enargite_switch/%: $(HANDOFF_TOP)/5_eco.odb
 $(addprefix $(HANDOFF)/enargite_switch/,$(HANDOFF_SW_VIEWS)): $(HANDOFF)/enargite_switch/%: \
-    $(SW)/views/enargite_switch.lef
+    $(HANDOFF_TOP)/views/enargite_switch.lef
 
 # A view stage writes several files, of which only one is its target, so
 # each copy is taken from the folder of its prerequisite.
@@ -132,7 +139,8 @@ HANDOFF_VERDICTS := $(patsubst $(HANDOFF)/%.sdc,$(HANDOFF_CHECK)/%/verdict.txt,$
 # with a verdict that passes
 handoff_time = mkdir -p $(4) && rm -f $(4)/verdict.txt; \
   $(call handoff_session,time,$(1),$(call handoff_mode,$(2)),$(call handoff_corner,$(2)),$(4)/session.log,\
-    SDC=$(3) OUT_DIR=$(4) SIGNOFF_REPORT=build/signoff/$(1)/report.json RECORD=runs/signoff.csv \
+    SDC=$(3) OUT_DIR=$(4) SIGNOFF_REPORT=build/signoff/$(HANDOFF_SIGNOFF_$(1))/report.json RECORD=runs/signoff.csv \
+    RECORD_NAME=$(HANDOFF_SIGNOFF_$(1)) \
     TOLERANCE_PCT=$(HANDOFF_TOLERANCE_PCT)); \
   status=$$?; grep -h '^HANDOFF ' $(4)/session.log > $(4)/lines.txt; \
   [ $$status -eq 0 ] || grep -q '^HANDOFF FAIL' $(4)/lines.txt \
@@ -182,7 +190,8 @@ HANDOFF_REPORTS := $(HANDOFF)/reports
 HANDOFF_LAYOUTS = $(HANDOFF_RUN_enargite_switch)/$(HANDOFF_RUN_output_port)
 
 handoff-reports: $(HANDOFF_COPIES)
-	@$(MAKE) --no-print-directory ir IR=$(HANDOFF_REPORTS)/ir IR_SEED=70 IR_RUN="$(HANDOFF_LAYOUTS)"
+	@$(MAKE) --no-print-directory ir IR=$(HANDOFF_REPORTS)/ir IR_SEED=70 IR_RUN="$(HANDOFF_LAYOUTS)" IR_SW=$(HANDOFF_TOP) \
+	  IR_SOURCES=$(HANDOFF_TOP)/grid IR_DESIGN=$(FL_SOURCES)/design.json IR_BENCH=$(FL_SOURCES)/tb/enargite_tb.sv
 	@$(MAKE) --no-print-directory flat-timing clock-skew FLAT=$(HANDOFF_REPORTS)/flat \
 	  FLAT_TOP_DIR=$(HANDOFF)/enargite_switch FLAT_PARTITION_VIEWS=$(HANDOFF)/output_port \
 	  FLAT_PARTITION_SUM=$(OP_NETLIST_SUM) FLAT_RUN="$(HANDOFF_LAYOUTS)"

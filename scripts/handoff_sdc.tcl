@@ -140,6 +140,7 @@ package require json
 package require csv
 set level $::env(TOP)
 set run $::env(RUN)
+set record_name $::env(RECORD_NAME)
 if {![file readable $::env(SIGNOFF_REPORT)]} {
     puts "HANDOFF FAIL $level $mode $corner: no sign-off report $::env(SIGNOFF_REPORT)"
     exit 1
@@ -151,7 +152,7 @@ set recorded [dict create]
 set in [open $::env(RECORD) r]
 while {[gets $in line] >= 0} {
     lassign [csv::split $line] name figure value
-    if {$name eq $level} {
+    if {$name eq $record_name} {
         dict set recorded $figure $value
     }
 }

@@ -219,9 +219,13 @@ early-enargite_switch: $(SW)/2_place.odb signoff/enargite_switch.bumps.toml $(SR
 # It needs the partition's own run, which gives the partitions' power.
 SIGNOFF_JOBS ?= 10
 
-signoff-enargite_switch: $(SW_GDS) $(SW)/5_eco.odb $(SW)/synth/enargite_switch.v signoff/enargite_switch.bumps.toml \
-    $(SRAM_POWER_LIB)
-	signoff run signoff/enargite_switch.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# The top takes the partitions' power from the partition's run.
+SW_SIGNED := $(SW_GDS) $(SW)/5_eco.def $(SW)/synth/enargite_switch.v $(SRAM_POWER_LIB) $(OP_SIGNED) \
+  build/signoff/output_port/verdict.txt
+$(eval $(call signoff_level,enargite_switch,signoff/enargite_switch.toml,$(SIGNOFF_JOBS),$(SW_SIGNED)))
+
+signoff-enargite_switch: build/signoff/enargite_switch/verdict.txt
+	@cat $<
 
 clean-enargite_switch:
 	rm -rf $(SW)
