@@ -182,11 +182,11 @@ check-output_port: $(OP)/2_place.odb
 # The whole run takes minutes and writes build/signoff/output_port.
 # SIGN-OFF RUNS
 # A level's sign-off runs again only when the content of what it reads
-# changes: the project's sources and configurations and the level's built
-# files. The verdict file is written only on SIGNOFF PASS, so a run that
+# changes: the project's sources, the level's configuration and the files
+# that it includes, and the level's built files. The verdict file is written only on SIGNOFF PASS, so a run that
 # ends otherwise runs again at the next call. runs/signoff.csv is left out,
 # since a recording run rewrites it.
-SIGNOFF_SOURCES = $(shell git ls-files rtl tb constraints signoff designs design.json doc/plan.rst)
+SIGNOFF_SOURCES = $(shell git ls-files rtl tb constraints designs design.json doc/plan.rst)
 
 # signoff_level NAME,CONFIG,JOBS,BUILT: the rules of one level's run, where
 # BUILT lists the built files that it reads. SIGNOFF_LEFT_OUT_NAME names
@@ -204,7 +204,8 @@ build/signoff/$(1)/verdict.txt: build/signoff/$(1).stamp
 	  case "$$$$last" in "SIGNOFF PASS"*) echo "$$$$last" > $$@ ;; *) exit 1 ;; esac
 endef
 
-OP_SIGNED := $(OP_GDS) $(OP)/5_eco.def $(OP)/synth/output_port.v $(OP)/views/output_port.lef \
+OP_SIGNED := signoff/output_port.toml signoff/output_port.limits.toml \
+  $(OP_GDS) $(OP)/5_eco.def $(OP)/synth/output_port.v $(OP)/views/output_port.lef \
   $(foreach corner,ss tt ff,$(OP)/views/output_port_$(corner).lib)
 $(eval $(call signoff_level,output_port,signoff/output_port.toml,$(THREADS),$(OP_SIGNED)))
 

@@ -117,7 +117,7 @@ picture-floor: $(FL)/enargite_switch.png
 
 # SIGN-OFF OF THE CHANGED TOP
 # It reads release 1.1's final top as the start of its frozen check.
-FL_SIGNED := $(FL_GDS) $(FL)/5_eco.def $(FL)/synth/enargite_switch.v $(FL_SOURCES)/design.json $(FL_PATCHES) $(SW)/5_eco.def \
+FL_SIGNED := signoff/enargite_switch_floor.toml $(SW_CONFIG) $(FL_GDS) $(FL)/5_eco.def $(FL)/synth/enargite_switch.v $(FL_SOURCES)/design.json $(FL_PATCHES) $(SW)/5_eco.def \
   $(SRAM_POWER_LIB) $(OP_SIGNED) build/signoff/output_port/verdict.txt
 $(eval $(call signoff_level,enargite_switch_floor,signoff/enargite_switch_floor.toml,$(SIGNOFF_JOBS),$(FL_SIGNED)))
 

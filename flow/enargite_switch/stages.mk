@@ -220,7 +220,9 @@ early-enargite_switch: $(SW)/2_place.odb signoff/enargite_switch.bumps.toml $(SR
 SIGNOFF_JOBS ?= 10
 
 # The top takes the partitions' power from the partition's run.
-SW_SIGNED := $(SW_GDS) $(SW)/5_eco.def $(SW)/synth/enargite_switch.v $(SRAM_POWER_LIB) $(OP_SIGNED) \
+SW_CONFIG := signoff/enargite_switch.limits.toml signoff/enargite_switch.bumps.toml
+SW_SIGNED := signoff/enargite_switch.toml $(SW_CONFIG) $(SW_GDS) $(SW)/5_eco.def $(SW)/synth/enargite_switch.v \
+  $(SRAM_POWER_LIB) $(OP_SIGNED) \
   build/signoff/output_port/verdict.txt
 $(eval $(call signoff_level,enargite_switch,signoff/enargite_switch.toml,$(SIGNOFF_JOBS),$(SW_SIGNED)))
 
