@@ -229,18 +229,14 @@ include flow/enargite_switch/ir.mk
 # POWER BY GROUP AT ANY STAGE
 include flow/enargite_switch/power.mk
 
-# RELEASE 1.2
-include flow/enargite_switch/floor.mk
 
-# HAND-OFF
-include flow/handoff.mk
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels of release 1.1 from their sources to GDS, release 1.2's ECO
 # on release 1.1's top, and the whole sign-off run of each with its figures
 # recorded: the partition first, because both tops take the partitions'
-# power from its run, then the two tops side by side, then the project's
-# own checks on both tops and their bad inputs. Every step runs, and the
+# power from its run, then the two tops side by side, with the project's
+# own checks on both tops and their bad inputs beside them. Every step runs, and the
 # target fails at the end if one failed. Release 1.1's top is run without
 # recording, so that the two runs never write the record at once; its
 # figures stand in the record from its own release run, and its record
@@ -248,16 +244,23 @@ include flow/handoff.mk
 .PHONY: signoff own-checks
 # A release run adds the release bars: make signoff SIGNOFF_RECORD="--record --release"
 SIGNOFF_RECORD := --record
-SIGNOFF_PAIR_JOBS := 7
+SIGNOFF_PAIR_JOBS := 5
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-output_port SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" || status=1; \
 	$(MAKE) --no-print-directory gds-enargite_switch gds-floor views-floor || status=1; \
-	$(MAKE) --no-print-directory -j 2 -k signoff-enargite_switch signoff-floor SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
-	  SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" SIGNOFF_LEFT_OUT_enargite_switch=--record || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -k own-checks-floor || status=1; \
+	$(MAKE) --no-print-directory -j 3 -k signoff-enargite_switch signoff-floor own-checks-both \
+	  SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" SIGNOFF_LEFT_OUT_enargite_switch=--record \
+	  || status=1; \
+	exit $$status
+
+# The own checks of both tops, one at a time beside the two sign-off runs
+.PHONY: own-checks-both
+own-checks-both:
+	@status=0; \
+	$(MAKE) --no-print-directory -j 1 -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k own-checks-floor || status=1; \
 	exit $$status
 
 own-checks: check-output_port check-enargite_switch scan-sim-output_port scan-sim-enargite_switch xcheck vt-share \
@@ -494,3 +497,10 @@ doc-images: $(OP)/output_port.png build/enargite_switch/enargite_switch.png
 	@mkdir -p doc/img
 	convert $(OP)/output_port.png -resize '960x>' -colors 64 PNG8:doc/img/output_port.png
 	convert build/enargite_switch/enargite_switch.png -resize '960x>' -colors 64 PNG8:doc/img/enargite_switch.png
+
+# RELEASE 1.2
+# The ECO and the hand-off read the variables of the checks above, so they come last.
+include flow/enargite_switch/floor.mk
+
+# HAND-OFF
+include flow/handoff.mk

@@ -127,12 +127,12 @@ signoff-floor: build/signoff/enargite_switch_floor/verdict.txt
 # OWN CHECKS ON THE CHANGED TOP
 # The same scripts as for release 1.1's top, on the ECO's database, netlist
 # and chains, with the patched RTL and bench where they run a simulation.
-FL_NETLIST := $(DFT)/enargite_switch_floor/enargite_switch.v
-FL_SCAN := --top enargite_switch --chains $(FL)/reports/scan_chains.txt \
+FL_NETLIST = $(DFT)/enargite_switch_floor/enargite_switch.v
+FL_SCAN = --top enargite_switch --chains $(FL)/reports/scan_chains.txt \
   --partition-chains $(OP)/reports/scan_chains.txt --partition-module output_port \
   --clocks core_clk ring_clk --high scan_en test_mode core_rst_n ring_rst_n
-FL_XCHECK_FILES := tb/models/AND2x2_ASAP7_75t_R.sv tb/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) \
-  $(sort $(FL_RTL) $(OP_RTL)) $(FL_SOURCES)/tb/xcheck/xcheck_tb.sv
+FL_XCHECK_FILES = tb/models/AND2x2_ASAP7_75t_R.sv tb/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) \
+  $(sort $(FL_RTL) $(addprefix $(FL_SOURCES)/,$(OP_RTL))) $(FL_SOURCES)/tb/xcheck/xcheck_tb.sv
 FL_CHECK_VARS := IR_SW=$(FL) IR_SOURCES=$(FL)/grid IR_DESIGN=$(FL_SOURCES)/design.json \
   IR_BENCH=$(FL_SOURCES)/tb/enargite_tb.sv POWER_SW=$(FL) POWER_DESIGN=$(FL_SOURCES)/design.json \
   POWER_BENCH=$(FL_SOURCES)/tb/enargite_tb.sv FLAT_TOP_DIR=$(FL) FLAT=build/flat_floor
@@ -146,9 +146,9 @@ $(FL_NETLIST): FORCE
 	fi
 
 .PHONY: own-checks-floor check-floor scan-sim-floor xcheck-floor vt-share-floor flat-timing-floor ir-floor \
-    ir-seed70-floor peak-power-floor
+    ir-seed70-floor peak-power-floor head-lanes-floor head-lanes-netlist-floor counter-wrap-floor
 own-checks-floor: check-floor scan-sim-floor xcheck-floor vt-share-floor flat-timing-floor ir-floor ir-seed70-floor \
-    peak-power-floor
+    peak-power-floor head-lanes-floor head-lanes-netlist-floor counter-wrap-floor
 
 check-floor: $(FL)/5_eco.odb
 	@$(TOP_CHECK) --def $(FL)/5_eco.def
@@ -177,3 +177,24 @@ ir-seed70-floor: $(FL)/5_eco.odb $(FL_TAKEN) $(FL_SOURCES)/design.json
 peak-power-floor: $(FL)/5_eco.odb $(FL_SOURCES)/design.json
 	@$(MAKE) --no-print-directory stage-power POWER_STAGE=5_eco POWER_SEED=70 POWER_PARTITION_MW=5.106 \
 	  $(FL_CHECK_VARS) POWER_OUT=build/power_floor/5_eco-seed70
+
+FL_INSIDE_RTL = tb/models/AND2x2_ASAP7_75t_R.sv tb/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) \
+  $(sort $(FL_RTL) $(addprefix $(FL_SOURCES)/,$(OP_RTL))) $(FL_SOURCES)/tb/enargite_tb.sv
+head-lanes-floor head-lanes-netlist-floor counter-wrap-floor: THREADS := 4
+
+head-lanes-floor: $(FL_SOURCES)/design.json
+	@echo "head lanes on the patched RTL"
+	@$(call wrapper_sim,$(DFT)/head_lanes_floor,$(FL_INSIDE_RTL) $(FL_SOURCES)/tb/internal/head_lanes_tb.sv,head_lanes_tb,\
+	  $(call BENCH_RUNS,$(FL_SOURCES)/design.json))
+
+head-lanes-netlist-floor: $(CELL_MODELS) $(FL_NETLIST) $(FL_SOURCES)/design.json
+	@$(op_netlist_current)
+	@echo "head lanes on the changed top's netlists"
+	@$(call wrapper_sim,$(DFT)/head_lanes_netlist_floor,$(CELL_MODELS) $(SRAM_MODEL) $(FL_NETLIST) $(OP_NETLIST) \
+	  $(FL_SOURCES)/tb/enargite_tb.sv $(FL_SOURCES)/tb/internal/head_lanes_tb.sv,head_lanes_tb,\
+	  $(call BENCH_RUNS,$(FL_SOURCES)/design.json),gates)
+
+counter-wrap-floor: $(FL_SOURCES)/design.json
+	@echo "counter wrap on the patched RTL"
+	@$(call wrapper_sim,$(DFT)/counter_wrap_floor,$(FL_INSIDE_RTL) $(FL_SOURCES)/tb/internal/counter_wrap_tb.sv,\
+	  counter_wrap_tb,$(COUNTER_WRAP_RUNS))
