@@ -13,13 +13,15 @@ reading took the work order for the power recovery and worked cases
 through gating the head spine, and a sixth read the change that followed
 (the plan's section Head lanes and its RTL) against the plan, the layout
 scripts and the locked bench, running the bench, four-state and mutant
-cases of its own on copies. Each reading worked concrete cases through the plan step by step,
+cases of its own on copies. For release 1.2 a seventh reading took the
+plan's section on the pressure floor, the interface specification and the
+released RTL of the ring node and promotion unit. Each reading worked concrete cases through the plan step by step,
 recomputed its budgets, and kept only the faults it could show with a
 failing case. A finding that two readings reported is listed once. The plan
 was fixed after each review, and the specification holds the fixes.
 
 Rows carry the review's prefix, DR for the first, R2 for the second, R3
-for the third, R4 for the fourth, PR for the fifth and GR for the sixth. Rows M come from the model check of the protocol and from the
+for the third, R4 for the fourth, PR for the fifth, GR for the sixth and EC for the seventh. Rows M come from the model check of the protocol and from the
 reference model written beside it. A serious finding breaks a target or a
 rule of the requirements, and a minor one misses no target. A bench run is
 named by its plusarg (test=NAME), and a run of the flow by its ID in the
@@ -213,3 +215,30 @@ runs table.
    "GR-5", "The side registers of ingress 0's west and ingress 7's east are constant and unused,
    and synthesis dropped them: 56 flops, not the plan's 64.", "minor", "Generated only where the
    side exists; the plan says 56.", "synthesis cell report, sign-off's rtl check"
+   "EC-1", "Copying the changed registers' whole fan-in cones into the routed top adds about 660
+   cells before repair (the response bits sit behind the snapshot and map read-back trees, the
+   lane registers behind the egress select), and removing the old cones strips the repeaters of
+   the pressure hop.", "serious", "The ECO patches at the register inputs and keeps every old
+   cone: an OR term into each response bit, exact since 0x0C answers 0 in release 1.1, and one
+   maximum stage at each lane register; only cells that release 1.1 lacks are added (plan,
+   section Release 1.2).", "frozen check and goals of run T8: 344 cells added, none removed or
+   moved (record E1 and E2)"
+   "EC-2", "The flow's ECO legalization locks only cells that kept their master, so a start cell
+   that repair upsizes pushes its neighbours.", "minor", "Every start cell and start net is
+   don't-touch during the ECO's repair and every start cell is locked during legalization, so
+   repair only buffers and sizes new cells.", "cells_moved and cells_resized of 0 in the frozen
+   check (E2, T8)"
+   "EC-3", "The floor reaches the pin two edges after the core's copy loads (lane register, then
+   pin register), so a check that compares the pin with the copy at once fails.", "minor", "The
+   interface specification gives the two edges (section Pressure floor).", "test=pressure of the
+   patched bench: every empty ingress's pin changes exactly after edge L+2 (copy edge 4901,
+   floors shown after 4903)"
+   "EC-4", "With a floor of 2, an egress change from 0 to 1 never shows upstream, so the
+   pressure latency rule reads false with a floor.", "minor", "The 4-cycle latency holds for a
+   level above the floor, and the bench's pressure run keeps every floor at 0 (interface, section
+   Egress link).", "test=pressure at floor 0 (FIGURE pressure_latency_cycles 4), then in the
+   same run every egress level against every floor, a level above the floor shown exactly after
+   e+4 (FIGURE floor_pressure_latency_cycles 4) and one at or below it never"
+   "EC-5", "The top's crossing table names the transfer registers by pattern, so the new transfer
+   copy would fall outside it.", "minor", "The changed top's sign-off configuration names
+   u_ring.transfer_floor* with the other transfer registers.", "crossings check of run T8"
