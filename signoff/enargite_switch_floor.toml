@@ -68,6 +68,12 @@ to_ns = "workload_window_end_ns"
 figure = "power_mw"
 max = 192.0
 
+# A level above a floor reaches the sideband within the specification's
+# pressure latency, as a level does with every floor at 0.
+[[goal]]
+figure = "bench_floor_pressure_latency_cycles"
+max = 5
+
 # The ECO adds cells and moves none of release 1.1's. The limit of added
 # cells is derived in the plan, section Release 1.2.
 [[goal]]
