@@ -55,3 +55,5 @@ cells, with the partitions as blocks.
    "I4", "f53f99f", "both", "IR at 1.25x", "", "", "", "", "", "1.771% VDD, 1.831% VSS, seed 70; 215.2 mW"
    "S3", "f53f99f", "both", "own checks", "", "", "", "", "", "scan, reset, Vt and floorplan checks pass"
    "H3", "f53f99f", "both", "hand-off check", "", "", "", "", "", "23 of 24 read-backs within 18.75 ps"
+   "E1", "2da5eec", "enargite_switch", "ECO rounds", "", "", "", "routed", "0", "five failed rounds: 4,581 to 277 cells added, repair on start cells and nets, slew misses"
+   "E2", "2da5eec", "enargite_switch", "ECO, GDS", "+9.0 (flow)", "0", "+12.7 (flow)", "routed", "0", "release 1.2: 344 cells added, none moved, removed or resized"
