@@ -491,12 +491,13 @@ own-check-faults: $(CELL_MODELS) $(LIB_SS)
 	@grep '^VT FAIL' $(OWN_FAULTS)/slvt.txt | sed 's/^/  /'
 
 # DOCUMENT PICTURES
-# Copies of the layout pictures for the README, scaled to 960 pixels wide.
+# Copies of the layout pictures for the README, scaled to 960 pixels wide:
+# the partition and release 1.2's top.
 .PHONY: doc-images
-doc-images: $(OP)/output_port.png build/enargite_switch/enargite_switch.png
+doc-images: $(OP)/output_port.png build/enargite_switch_floor/enargite_switch.png
 	@mkdir -p doc/img
 	convert $(OP)/output_port.png -resize '960x>' -colors 64 PNG8:doc/img/output_port.png
-	convert build/enargite_switch/enargite_switch.png -resize '960x>' -colors 64 PNG8:doc/img/enargite_switch.png
+	convert build/enargite_switch_floor/enargite_switch.png -resize '960x>' -colors 64 PNG8:doc/img/enargite_switch.png
 
 # RELEASE 1.2
 # The ECO and the hand-off read the variables of the checks above, so they come last.
