@@ -110,9 +110,10 @@ class Switch:
         self.release = release
         self.stage_depth = stage_depth
 
-        # synchronizers into core_clk, which have no reset
+        # synchronizers into core_clk and the snapshot registers, which have no reset
         self.request_sync = [False, False]
         self.ring_sync = [True, True]
+        self.snapshot = [0] * 32
         self.reset()
 
     def reset(self):
@@ -132,7 +133,6 @@ class Switch:
         self.promoted = [0] * PORTS
         self.flits_out = [0] * PORTS
         self.stalls = [0] * PORTS
-        self.snapshot = [0] * 32
         self.errors = []
 
     def configure(self, maps=None, thresholds=None, floors=None):

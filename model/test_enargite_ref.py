@@ -310,6 +310,8 @@ def test_counter_snapshot():
     ring_transact(ring, ring_message(1, 1, 0x09, 1))
     assert ring.read(0x13) == 5 and ring.read(0x26) == 5 and ring.read(0x2E) > 0
     switch.reset()
+    assert ring.read(0x13) == 5
+    ring_transact(ring, ring_message(1, 1, 0x09, 1))
     assert ring.read(0x13) == 0
 
 
