@@ -189,16 +189,15 @@ check-output_port: $(OP)/2_place.odb
 SIGNOFF_SOURCES = $(shell git ls-files rtl tb constraints designs design.json doc/plan.rst)
 
 # signoff_level NAME,CONFIG,JOBS,BUILT: the rules of one level's run, where
-# BUILT lists the built files that it reads. SIGNOFF_LEFT_OUT_NAME names
-# flags that this level's run leaves out.
+# BUILT lists the built files that it reads.
 define signoff_level
 build/signoff/$(1).stamp: FORCE $(4)
-	$$(call stamp,$$(SIGNOFF_SOURCES) $(4),$$(filter-out $$(SIGNOFF_LEFT_OUT_$(1)),$$(SIGNOFF_FLAGS)))
+	$$(call stamp,$$(SIGNOFF_SOURCES) $(4),$$(SIGNOFF_FLAGS))
 
 build/signoff/$(1)/verdict.txt: build/signoff/$(1).stamp
 	@rm -f $$@
 	@echo "  sign-off of $(1)"
-	@signoff run $(2) -j $(3) $$(filter-out $$(SIGNOFF_LEFT_OUT_$(1)),$$(SIGNOFF_FLAGS)) > build/signoff/$(1).log 2>&1; \
+	@signoff run $(2) -j $(3) $$(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1; \
 	  last=$$$$(grep -v '^[[:space:]]*$$$$' build/signoff/$(1).log | tail -n 1); \
 	  grep -E '^(FAIL|ERROR|OPEN) ' build/signoff/$(1).log; echo "  $$$$last"; \
 	  case "$$$$last" in "SIGNOFF PASS"*) echo "$$$$last" > $$@ ;; *) exit 1 ;; esac
@@ -235,32 +234,34 @@ include flow/enargite_switch/power.mk
 # Both levels of release 1.1 from their sources to GDS, release 1.2's ECO
 # on release 1.1's top, and the whole sign-off run of each with its figures
 # recorded: the partition first, because both tops take the partitions'
-# power from its run, then the two tops side by side, with the project's
-# own checks on both tops and their bad inputs beside them. Every step runs, and the
-# target fails at the end if one failed. Release 1.1's top is run without
-# recording, so that the two runs never write the record at once; its
-# figures stand in the record from its own release run, and its record
-# check compares them.
+# power from its run, then the two tops side by side, then the project's
+# own checks on both tops and their bad inputs. Every step runs, and the
+# target fails at the end if one failed.
+#
+# The two top runs start SIGNOFF_STAGGER_S apart, or as soon as the first
+# ends. Each holds 16 to 20 GB in its power analysis, about 25 minutes in,
+# and on a machine of 48 GB two such analyses at once ran out of memory
+# (record of run T8). Release 1.1's top is run without recording, so that
+# the two runs never write the record at once; its figures stand in the
+# record from its own release run, and its record check compares them.
 .PHONY: signoff own-checks
 # A release run adds the release bars: make signoff SIGNOFF_RECORD="--record --release"
 SIGNOFF_RECORD := --record
 SIGNOFF_PAIR_JOBS := 5
+SIGNOFF_STAGGER_S := 1800
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-output_port SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" || status=1; \
 	$(MAKE) --no-print-directory gds-enargite_switch gds-floor views-floor || status=1; \
-	$(MAKE) --no-print-directory -j 3 -k signoff-enargite_switch signoff-floor own-checks-both \
-	  SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" SIGNOFF_LEFT_OUT_enargite_switch=--record \
+	$(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
+	  SIGNOFF_FLAGS="$(filter-out --record,$(SIGNOFF_RECORD))" & first=$$!; \
+	for second in $$(seq $(SIGNOFF_STAGGER_S)); do kill -0 $$first 2> /dev/null || break; sleep 1; done; \
+	$(MAKE) --no-print-directory signoff-floor SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" \
 	  || status=1; \
-	exit $$status
-
-# The own checks of both tops, one at a time beside the two sign-off runs
-.PHONY: own-checks-both
-own-checks-both:
-	@status=0; \
-	$(MAKE) --no-print-directory -j 1 -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -j 1 -k own-checks-floor || status=1; \
+	wait $$first || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-floor || status=1; \
 	exit $$status
 
 own-checks: check-output_port check-enargite_switch scan-sim-output_port scan-sim-enargite_switch xcheck vt-share \

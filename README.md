@@ -1,10 +1,10 @@
 # Enargite-SW
 
-Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera fabric of a mobile application processor, in ASAP7 at 1.0667 GHz (937.5 ps). Eight credit-based ingress links of 284-bit flits write into 64-flit queues, each held in five 64x64 two-port SRAMs. Eight hardened output-port partitions (`output_port`, placed as `u_port0` to `u_port7`) each grant one ingress per cycle by effective urgency and then age, and send one flit per cycle. The top level (`enargite_switch`) holds the ingress controllers, the head spine, the promotion unit and the register ring node on its own 100 MHz clock.
+Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera fabric of a mobile application processor, in ASAP7 at 1.0667 GHz (937.5 ps). Eight credit-based ingress links of 284-bit flits write into 64-flit queues, each held in five 64x64 two-port SRAMs. Eight hardened output-port partitions (`output_port`, placed as `u_port0` to `u_port7`) each grant one ingress per cycle by effective urgency and then age, and send one flit per cycle. The top level (`enargite_switch`) holds the ingress controllers, the head spine, the promotion unit and the register ring node on its own 100 MHz clock. Release 1.2 adds a pressure floor that software sets through the register ring, made as an ECO on release 1.1's routed top.
 
 ![The routed top level](doc/img/enargite_switch.png)
 
-*The routed top level (805.2 x 202.0 um): the eight partitions along the north edge, the head spine below them, and the ingress rows with their 40 register files along the south edge. Drawn by `make picture-enargite_switch` and scaled by `make doc-images`, layout of run T6.*
+*The routed top level of release 1.2 (805.2 x 202.0 um): the eight partitions along the north edge, the head spine below them, and the ingress rows with their 40 register files along the south edge. Drawn by `make picture-floor` and scaled by `make doc-images`, layout of run T8.*
 
 ## Releases
 
@@ -12,6 +12,9 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 |---|---|---|---|
 | 1.0 | e64f458 (layouts), ad9ca0f (documents, tag `v1.0`) | P5, T5 by `make signoff`; P5r, T5r with the release bars at 5352c33 | SIGNOFF PASS at both levels |
 | 1.1 | f53f99f (the layouts; later commits change documents, records, run labels, the open-items list and, at 3c527d4, the lane builder's code with the same placed database) | P6, T6 by `make signoff`, own checks F3, I3, I4, S3, hand-off H3 | SIGNOFF PASS at both levels, power goal met |
+| 1.2 | @@COMMIT@@ (release 1.1's layouts and the ECO) | P7, T7 (release 1.1's top), T8 (the changed top) by one `make signoff`, own checks F4, F5, I5 to I8, S4, S5, hand-off H4 | @@VERDICT@@ |
+
+**Release 1.2** adds a floor under the pressure level that each ingress reports upstream, so that chip software can throttle an initiator from the switch. The ring register PRESS_FLOOR at 0x0C holds a 2-bit floor for each ingress; it travels to the core with the maps and thresholds, and `ingN_pressure` shows the higher of release 1.1's level and the floor two core edges after the core's copy (Enargite-SW interface specification, section Pressure floor). With every floor at 0 the switch behaves as release 1.1. The change is an ECO on release 1.1's final top: release 1.1's RTL, scripts and layouts stay as they are, `eco/` holds the RTL and bench patches that `make` applies to copies in the build folder, and `flow/enargite_switch/floor_eco.tcl` patches release 1.1's database at the changed registers' inputs. It adds 344 cells and moves, removes or resizes none (records E1 and E2). The partition is not touched. The changed top has its own sign-off configuration, `signoff/enargite_switch_floor.toml`, which includes the same locked limits and adds a `[frozen]` table started from release 1.1's final top and goals on the cells added, moved and removed. @@R12RUN@@
 
 **Release 1.1** takes power out of the switch at the workload that sign-off measures: 181.6 mW at TT against release 1.0's 240.0 mW, below the goal of 192.0 mW, with every limit of the specification held. One `make signoff` from a clean checkout of f53f99f with an empty build folder rebuilt both levels and gave runs P6 and T6, with the own checks on the same layouts, and recorded their figures in `runs/signoff.csv`. After f53f99f the README, `doc/`, `runs/`, the hand-off files' run labels and seed, the stage-power default, `tb/pending` and the lane builder's code changed; the lane builder gives the same placed database, so the flow redid no later stage and the top's final DEF kept T6's checksum. The causes, the fixes and the power by group before and after are in the record of runs U1 to U5.
 
@@ -59,7 +62,7 @@ Figures from runs P6 and T6 (`make signoff` at f53f99f) and from the own checks 
 ## Open items and known weaknesses
 
 - **Setup margin at the top.** Sign-off reads +12.9 ps at SS in `func` (run T6), on `ing1_valid` into `u_ingress1.req_allow[12]`. The spine's longest pairs, ingress 0 to `u_port7` and ingress 7 to `u_port0`, and the ingress ports' paths into the request registers are the tightest. In runs U3 and U4 sign-off read two such paths 3.5 and 2.0 ps short where the router's own timer read +8.9 and +12.4 ps, so the flow's margin of 10 ps is about what the two timers differ by on the spine (record of runs U1 to U5).
-- **A mutant of the side gates survives.** Sign-off's draw at the top stuck one side gate's enable pin at 1 (`u_spine.ingress[4].east.bit_lane[226].u_gate`, pin B). A lane that fails to close only costs power, so no bench check sees it; the side registers' assertions check the registers, not the gates' pins, and sign-off's mutant runs use no assertions. The top catches 29 of 30 and 19 of 20; the other survivor is bit 29 of a 32-bit event counter of the register ring, which changes only after 2^29 events. The bench is locked in this release.
+- **Two mutants survive sign-off's bench.** Sign-off's draw at the top stuck one side gate's enable pin at 1 (`u_spine.ingress[4].east.bit_lane[226].u_gate`, pin B) and bit 29 of FLITS_IN_1's increment at 0; both tops catch 29 of 30 and 19 of 20. The side-gate mutant changes no port of the switch: a partition loads ingress i's head only with its grant and `head_valid[i]`, which is set only at the flit's own partition on the open side, so only a check inside the switch sees the leaked bit. Sign-off's bench may not reach inside the design, and sign-off runs its mutants on a flattened copy in which the partitions' pins have no names. The counter mutant shows only after 2^29 accepted flits, some nine hours of simulation against the 40 s that sign-off allows all runs together, and a counter starts only at 0 and cannot be written over the ring. Two wrappers of the bench in `tb/internal/` catch both outside sign-off, as own checks: `make head-lanes head-lanes-netlist` checks the plan's rule for closed lanes at the partitions' pins at every edge, on the RTL and the final netlists, and `make counter-wrap` preloads the RTL's counters near their carries (RTL only). Both fail on their mutant and pass on the design.
 - **Partition power follows the top's bench.** The partition's sign-off takes its activity from the top-level bench's partition instances, so closing the lanes also brought each partition from 5.106 to 4.252 mW (run P6). At seed 70's permutation more drops toggle; the figure at seed 70 takes each partition at release 1.0's 5.106 mW, when every drop toggled, as an upper bound.
 - **Further hold savings not taken.** A trial on copies of run T5 (not signed off) found the hold repair padding ends that already meet its margin, the register files' early write clock arriving 0.4 ps early instead of 40 ps, and scan neighbours on different clock leaves. With the hold cells of this release, fixing all three gave 1.67 mW of hold buffers against 4.13 mW in T6 (record of runs U1 to U5).
 - **Bench seeds.** The bench runs seed 1, which meets every threshold. In the reference model, seed 10 carries the skewed rotating permutation at 7.70 flits per cycle against 7.9, because how fast the ingresses part after a collision depends on the hold-off draws and the traffic's random urgencies, and no rule bounds that settling time (record W3).
@@ -68,6 +71,8 @@ Figures from runs P6 and T6 (`make signoff` at f53f99f) and from the own checks 
 - **Size.** A partition has 7,928 synthesized cells against about 24,000 in the requirements, and the top 58,929 against about 17,000, because the request window and the allowance logic of each ingress sit in the top. The whole switch places 213,812 (113,980 and 8 x 12,479) against about 209,000.
 - **Models.** The Murphi models check the protocol at two ports, with queues of one to three flits and urgency at two levels at most (specification, section Model checking).
 - **Hand-off read-back.** The hand-off constraints read back against sign-off within 18.75 ps in 23 of 24 comparisons (run H3, layouts of P6 and T6). The partition's stand-alone shift constraints at SS read setup +5,650.7 ps against sign-off's +5,669.8 ps, 19.1 ps apart, as in release 1.0 (run H2): the partition's layout is unchanged. Both sessions time the same path from the `core_rst_n` port with the same input delay, but two gates after the reset buffer (an AO32 and an OA33) read 8.8 and 10.1 ps slower in the hand-off session, which reads the flow's SPEF where sign-off extracts its own. The flow's SPEF gives the reset buffer's net 4.68 fF against sign-off's 4.10 fF, the likely cause, which was not proved. The check's tolerance was left as it is, and the miss stands in `tb/pending`, the project's list of open items.
+- **Pressure floor, what the bench leaves out.** The bench finds the core's copy edge from the ports, since it may not reach inside the design, and checks the pin at exactly two edges after it on empty ingresses. A floor and an egress level that change in one cycle are checked only by the every-cycle comparison under random traffic, not at a chosen edge. After a core reset the bench checks the pins at 0 until two edges after the reset, then only against floor sets that the reload may carry, because the reload's copy edge cannot be found from the ports. A STATUS read within two ring cycles of a core reset can read bit 1 clear before the ring has seen the reload asked (interface specification, section Pressure floor).
+- **Reference model.** The model's two-clock system, which carries the configuration handshake, runs no traffic, so its reset cases with floors in traffic use the single-clock switch.
 - **Not run:** capture-mode timing at speed, pattern generation and memory test; resistance and current per bump of the bumps and the package; current density, for which the kit gives no limits; timing of the chip with both switches and their partners.
 
 ## Building and testing
@@ -79,21 +84,24 @@ The flow is driven by make. Every stage saves a database and is redone only when
     make signoff-output_port    # clock tree, routing, ECO, GDS, views, then the whole sign-off run
     make place-enargite_switch  # the top on the partition's views
     make signoff-enargite_switch
-    make signoff                # both levels from a clean checkout, both sign-off runs and the own checks
+    make signoff                # both levels and release 1.2's ECO from a clean checkout, the three sign-off runs and the own checks of both tops
+    make eco-floor              # release 1.2: patched copies, their synthesis and the ECO on release 1.1's final top
+    make signoff-floor          # the changed top's sign-off run
+    make own-checks-floor       # the own checks on the changed top
     make flat-timing clock-skew # the top with the eight partition netlists, one mode and corner a session
     make ir                     # the static drop of both levels at 1.25 times the workload
     make ir-seed70              # the same at seed 70's permutation, the peak since the head lanes close
     make stage-power            # the top's power by group at a stage (POWER_STAGE=2_place ... 5_eco, POWER_SEED=N)
     make peak-power             # the final layout's power at seed 70's permutation
-    make own-checks             # scan shift, four-state reset, SLVT share, floorplans, flat timing, drop at both seeds, power at seed 70 and their bad inputs
-    make handoff                # GDS, LEF, SS/TT/FF timing views, netlist, SPEF and constraints of both levels in build/handoff
+    make own-checks             # scan shift, four-state reset, SLVT share, floorplans, flat timing, drop at both seeds, power at seed 70, the head-lane and counter wrappers, and their bad inputs
+    make handoff                # GDS, LEF, SS/TT/FF timing views, netlist, SPEF and constraints of the partition and release 1.2's top in build/handoff
     make handoff-check          # each hand-off SDC read back against the signed-off slacks
     make handoff-reports        # the drop map and flat timing that go with the hand-off views
     make model                  # the protocol models (outside CI)
 
 A release run adds the release bars to the whole sign-off of both levels, after a recording run: `make signoff-output_port signoff-enargite_switch SIGNOFF_FLAGS=--release`. Besides the four tools and `signoff`, the hand-off script needs tcllib and `make model` needs rumur, both Debian packages.
 
-`make ci` runs the bench, coverage and mutants through sign-off at both levels, the partition flow through placement with its gates (unconstrained endpoint, constraint matching nothing, illegal macro, unconnected supply), the equivalence proof of the placed netlist, the four-state reset check, the reference model's tests, and the early sign-off of both levels.
+`make ci` runs the bench, coverage and mutants through sign-off at both levels, release 1.2's bench on the patched copies, the partition flow through placement with its gates (unconstrained endpoint, constraint matching nothing, illegal macro, unconnected supply), the equivalence proof of the placed netlist, the four-state reset check, the reference model's tests, and the early sign-off of both levels.
 
 The tools that synthesize, place and route, simulate and prove equivalence are named, with their versions and the step each runs, in `tools/README.rst`. Sign-off is the installed `signoff` command, configured in `signoff/`; the project needs it and writes no check that repeats it.
 
@@ -106,7 +114,8 @@ The tools that synthesize, place and route, simulate and prove equivalence are n
 | `model/`, `tests/cases/` | the Python reference model and its directed cases |
 | `proto/` | the Murphi models of the request protocol |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the Tcl flow: shared procedures, then setup, floorplan, grid, placement, clock, routing and ECO files per level |
+| `flow/` | the Tcl flow: shared procedures, then setup, floorplan, grid, placement, clock, routing and ECO files per level, and release 1.2's ECO |
+| `eco/` | release 1.2's RTL and bench patches, applied by `make` to copies in the build folder |
 | `tools/` | tool commands, the synthesis script and tool notes |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `scripts/` | analysis and check scripts |
