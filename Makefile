@@ -234,32 +234,28 @@ include flow/enargite_switch/power.mk
 # Both levels of release 1.1 from their sources to GDS, release 1.2's ECO
 # on release 1.1's top, and the whole sign-off run of each with its figures
 # recorded: the partition first, because both tops take the partitions'
-# power from its run, then the two tops side by side, then the project's
-# own checks on both tops and their bad inputs. Every step runs, and the
-# target fails at the end if one failed.
+# power from its run, then the two tops, then the project's own checks on
+# both tops and their bad inputs. Every step runs, and the target fails at
+# the end if one failed.
 #
-# The two top runs start SIGNOFF_STAGGER_S apart, or as soon as the first
-# ends. Each holds 16 to 20 GB in its power analysis, about 25 minutes in,
-# and on a machine of 48 GB two such analyses at once ran out of memory
-# (record of run T8). Release 1.1's top is run without recording, so that
-# the two runs never write the record at once; its figures stand in the
-# record from its own release run, and its record check compares them.
+# The two top runs go one after the other. Each holds 13 to 20 GB in its
+# power check and up to 5 GB in each of its jobs, and run side by side on a
+# machine of 48 GB they ran out of memory twice, and with fewer jobs each
+# the changed top's DRC would have run past the session (record of runs
+# P7, T7 and T8). Release 1.1's top is run without recording: its figures
+# stand in the record from its own release run, and its record check
+# compares them.
 .PHONY: signoff own-checks
 # A release run adds the release bars: make signoff SIGNOFF_RECORD="--record --release"
 SIGNOFF_RECORD := --record
-SIGNOFF_PAIR_JOBS := 5
-SIGNOFF_STAGGER_S := 1800
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-output_port SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" || status=1; \
 	$(MAKE) --no-print-directory gds-enargite_switch gds-floor views-floor || status=1; \
-	$(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) \
-	  SIGNOFF_FLAGS="$(filter-out --record,$(SIGNOFF_RECORD))" & first=$$!; \
-	for second in $$(seq $(SIGNOFF_STAGGER_S)); do kill -0 $$first 2> /dev/null || break; sleep 1; done; \
-	$(MAKE) --no-print-directory signoff-floor SIGNOFF_JOBS=$(SIGNOFF_PAIR_JOBS) SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" \
+	$(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_FLAGS="$(filter-out --record,$(SIGNOFF_RECORD))" \
 	  || status=1; \
-	wait $$first || status=1; \
+	$(MAKE) --no-print-directory signoff-floor SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-floor || status=1; \
 	exit $$status
