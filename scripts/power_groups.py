@@ -26,8 +26,8 @@ GROUPS = [
     ("top-level logic", ["inverters"]),
     ("clock tree", []),
     ("hold buffers", []),
-    ("the rest", ["ring", "promotion", "reset synchronizers", "port buffers", "rebuffers", "slew buffers",
-                  "remap buffers", "partition pins", "register-file pins"]),
+    ("the rest", ["ring", "promotion", "pressure floor logic", "reset synchronizers", "port buffers", "rebuffers",
+                  "slew buffers", "remap buffers", "partition pins", "register-file pins"]),
     ("physical cells", []),
 ]
 
@@ -43,6 +43,7 @@ NAME_RULES = [
     (r"hold\d+", "hold buffers", None),
     (r"u_ring\..*", "the rest", "ring"),
     (r"u_promotion\..*", "the rest", "promotion"),
+    (r"eco_floor_.*", "the rest", "pressure floor logic"),
     (r"u_(core|ring)_reset\..*", "the rest", "reset synchronizers"),
     (r"(input|output)\d+", "the rest", "port buffers"),
     (r"rebuffer\d+", "the rest", "rebuffers"),
