@@ -57,3 +57,15 @@ cells, with the partitions as blocks.
    "H3", "f53f99f", "both", "hand-off check", "", "", "", "", "", "23 of 24 read-backs within 18.75 ps"
    "E1", "2da5eec", "enargite_switch", "ECO rounds", "", "", "", "routed", "0", "five failed rounds: 4,581 to 277 cells added, repair on start cells and nets, slew misses"
    "E2", "2da5eec", "enargite_switch", "ECO, GDS", "+9.0 (flow)", "0", "+12.7 (flow)", "routed", "0", "release 1.2: 344 cells added, none moved, removed or resized"
+   "P7", "dd5c95f", "output_port", "sign-off", "+40.7", "0", "+10.2", "0", "0", "same layout as P6, SIGNOFF PASS"
+   "T7", "8dc2d7e", "enargite_switch", "sign-off, stopped", "+12.9", "0", "+12.6", "0", "", "release 1.1's top again: 22 checks passed, stopped for memory and time (record P7, T7, T8)"
+   "T8", "8dc2d7e", "enargite_switch", "sign-off", "+15.3", "0", "+12.6", "0", "0", "release 1.2, changed top: 114,324 cells, 41.98%, 181.7 mW, 344 added, none moved, PASS"
+   "F4", "8dc2d7e", "both", "flat timing", "+12.2", "0", "+10.8", "", "", "release 1.1's layouts, as F3"
+   "F5", "8dc2d7e", "both", "flat timing", "+12.8", "0", "+10.8", "", "", "changed top, every mode and corner met"
+   "I5", "8dc2d7e", "both", "IR at 1.25x", "", "", "", "", "", "release 1.1: 1.678% VDD, 1.791% VSS, seed 1"
+   "I6", "8dc2d7e", "both", "IR at 1.25x", "", "", "", "", "", "release 1.1: 1.771% VDD, 1.831% VSS, seed 70; 215.2 mW"
+   "I7", "8dc2d7e", "both", "IR at 1.25x", "", "", "", "", "", "changed top: 1.678% VDD, 1.792% VSS, seed 1"
+   "I8", "8dc2d7e", "both", "IR at 1.25x", "", "", "", "", "", "changed top: 1.772% VDD, 1.832% VSS, seed 70; 215.3 mW"
+   "S4", "8dc2d7e", "both", "own checks", "", "", "", "", "", "release 1.1: scan, reset, Vt, floorplan and wrapper checks pass"
+   "S5", "8dc2d7e", "enargite_switch", "own checks", "", "", "", "", "", "changed top: 48 chains (ring 544), reset, Vt 8.4%, floorplan, wrappers pass"
+   "H4", "8dc2d7e", "both", "hand-off check", "", "", "", "", "", "20 of 24 read-backs within 18.75 ps; the changed top's shift setup 26.8 to 62.1 ps apart"
