@@ -11,13 +11,16 @@ wiring their links, clocks, resets, ring and scan. The ports and their
 protocols are specified in the Enargite-SW interface specification, and the
 power grid in the Enargite-SW power grid.
 
-Every figure here names the run that made it. The top's layout is the one
-signed off in run T6, and the partition's the one signed off in run P6, of
-release 1.1. Both runs end SIGNOFF PASS, from one ``make signoff`` on a
-clean checkout (f53f99f). The own checks of the same layouts are runs F3
-(flat timing), I3 and I4 (drop of both levels added, at the workload's
-permutation and at seed 70's) and S3 (scan shift, reset, SLVT share and
-floorplans).
+Every figure here names the run that made it. The top handed off is
+release 1.2's, the changed top of run T8: release 1.1's top (run T6) with
+the pressure floor added by an ECO that adds 344 cells and moves none, so
+its outline, pins, placement and clock tree are release 1.1's. The
+partition is release 1.1's, signed off again unchanged in run P7 (the same
+layout and figures as P6). The own checks of the changed top are runs F5
+(flat timing), I7 and I8 (drop of both levels added, at the workload's
+permutation and at seed 70's) and S5 (scan shift, reset, SLVT share and
+floorplans). Figures that the ECO cannot move, such as the partition's,
+keep the release 1.1 runs that measured them.
 
 Hand-off
 ========
@@ -130,35 +133,37 @@ Current
      - Current per rail
      - Run
    * - Workload, as sign-off measured it
-     - 181.6 mW
-     - 259 mA
-     - T6
+     - 181.7 mW; each partition 4.252 mW; the floor's cells draw no measurable power with every floor at 0
+     - 260 mA
+     - T8
    * - Workload, as the drop map took it
-     - 185.4 mW
+     - 185.5 mW
      - 265 mA
-     - I3
+     - I7
    * - Seed 70's permutation, as the drop map took it
      - 212.2 mW
      - 303 mA
-     - I4
+     - I8
    * - 1.25 x seed 70's permutation, the peak drop map's load
-     - 265.2 mW
+     - 265.3 mW
      - 379 mA
-     - I4
+     - I8
    * - Average per bump at 1.25 x seed 70
      -
      - 11.8 mA
-     - I4
+     - I8
 
 The two switches draw twice this. The workload is the bench's fixed
 permutation with every ingress streaming at full rate. Each ingress's head
 now toggles only the lanes towards its flit's partition, so the power
 depends on the permutation: seed 70's, which sends every ingress to the
 side with its longer lanes, draws the most of the bench's seeds and is the
-peak for the drop. Of its 212.2 mW, the top's cells take 133.2 mW (most of
+peak for the drop. Of its 212.2 mW, the top's cells take 133.3 mW (most of
 it the head-lane repeaters), the 40 register files 40.0 mW at the
-specification's 1.0 mW each, and the eight partitions 38.9 mW (run I4).
-Release 1.0 drew 240.0 mW on the workload (run T5).
+specification's 1.0 mW each, and the eight partitions 38.9 mW (run I8).
+The pressure floor's cells draw no measurable power on the workload, whose
+floors are all 0. Release 1.1 drew 181.6 mW on the workload (run T6) and
+release 1.0 240.0 mW (run T5).
 
 Drop
 ----
@@ -180,25 +185,25 @@ theirs:
      - VSS
      - Run
    * - Top and partition added, worst instance, 1.25 x seed 70
-     - 1.771% (12.4 mV)
-     - 1.831% (12.8 mV)
-     - I4
+     - 1.772% (12.4 mV)
+     - 1.832% (12.8 mV)
+     - I8
    * - Left to bumps and package, 1.25 x seed 70
-     - 1.229% (8.6 mV)
-     - 1.169% (8.2 mV)
-     - I4
+     - 1.228% (8.6 mV)
+     - 1.168% (8.2 mV)
+     - I8
    * - Top and partition added, worst instance, 1.25 x workload
      - 1.678% (11.7 mV)
-     - 1.791% (12.5 mV)
-     - I3
+     - 1.792% (12.5 mV)
+     - I7
    * - Top alone, 1.0 x, sign-off
-     - 1.279%
      - 1.280%
-     - T6
+     - 1.280%
+     - T8
    * - Partition alone, 1.0 x, sign-off
      - 0.177%
      - 0.149%
-     - P6
+     - P7
 
 If the current divided evenly over the bumps, 8.6 mV at 11.8 mA would allow
 about 0.73 ohm from a VDD pad to the package plane, and 8.2 mV about 0.69
@@ -301,26 +306,30 @@ With these budgets the switch met every mode and corner in sign-off:
    :widths: 40 20 20 20
 
    * - Worst slack
-     - Top (T6)
-     - Partition (P6)
-     - Flat (F3)
+     - Top (T8)
+     - Partition (P7)
+     - Flat (F5)
    * - Setup, ``func``, SS
-     - +12.9 ps
+     - +15.3 ps
      - +40.7 ps
-     - +12.2 ps
+     - +12.8 ps
    * - Setup, ``shift``, SS
-     - +437.4 ps
+     - +311.8 ps
      - +5,669.8 ps
-     - +427.8 ps
+     - +249.7 ps
    * - Hold, both modes, FF
      - +12.6 ps
      - +10.2 ps
      - +10.8 ps
 
 The worst setup path of the top starts at a port, ``ing1_valid`` into
-``u_ingress1.req_allow[12]`` (run T6), so the switch's side of the ingress
-hop keeps 12.9 ps. Flat timing reads the top's worst path at +12.2 ps and
-the hops between the top and the partitions at +14.2 ps (run F3).
+``u_ingress1.req_allow[12]`` (run T8), so the switch's side of the ingress
+hop keeps +15.3 ps. Flat timing reads the top's worst path at +12.8 ps and
+the hops between the top and the partitions at +30.3 ps (run F5). In
+``shift`` mode the worst path is now release 1.2's transfer of the floor
+from ``u_ring.transfer_floor`` to ``u_promotion.lane_floor``, bounded to one
+core period like every crossing. The clock arrivals above are those of
+release 1.1's tree (run T6), to which the ECO added only the 48 new flops.
 
 Resets
 ======
@@ -379,14 +388,14 @@ Bits      Through                 Flops           Clock     Run
 ========  ======================  ==============  ========  ===
 0 to 31   chain c of ``u_portP``  1,104 or 1,105  core_clk  P6
           for bit 4P+c
-32 to 46  the top's core logic    1,105 or 1,106  core_clk  T6
-47        the ring node           512             ring_clk  T6
+32 to 46  the top's core logic    1,105 to 1,109  core_clk  T8
+47        the ring node           544             ring_clk  T8
 ========  ======================  ==============  ========  ===
 
 - ``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at
   1, which opens every clock gate and bypasses both reset synchronizers.
 - In ``shift`` both clocks run at 10 ns (100 MHz) and every port has 4 ns
-  each way. The longest chain takes 1,106 shifts, 11.06 us a load.
+  each way. The longest chain takes 1,109 shifts, 11.09 us a load.
 - The tester holds both resets still while it shifts.
 - The eight synchronizer flops are the only flops outside the chains. The
   register files are in no chain, and there is no memory test.
@@ -400,8 +409,10 @@ sign-off's +456.4 ps (hand-off check on the layout of T3b). Sign-off and
 ``make handoff-check`` both read copies of the sequential views without that
 condition.
 
-A shift simulation of the final netlists passes every chain (run S3, on the
-layout of T6). Capture was not simulated and no pattern was generated, and
+A shift simulation of the final netlists passes every chain (run S5, on the
+layout of T8). Release 1.2's 48 new flops sit on the chains of their own
+clocks: the 32 of the ring node on the ring chain, and each lane's two
+floors on its lane register's core chain. Capture was not simulated and no pattern was generated, and
 only the two signed-off modes were timed, so capture at speed is untimed.
 
 Register ring
@@ -461,20 +472,28 @@ partition instances.
 
 Run:
 
-- sign-off of both levels, SIGNOFF PASS, with the bench, gatesim,
-  coverage, mutants and every layout, timing, power, drop, DRC and LVS check
-  passing, and the goals on the outlines and on power met (T6, P6);
-- flat timing of the top with the eight partition netlists, both modes at
-  SS and FF (F3);
-- the drop map of both levels added at 1.25 times the workload (I3) and at
-  1.25 times seed 70's permutation (I4), and the power at seed 70's
-  permutation, 215.2 mW with each partition at release 1.0's 5.106 mW
-  (I4);
+- sign-off of the changed top, PASS, with the bench on the patched
+  RTL and netlists, gatesim, coverage, mutants, equivalence with the
+  patched RTL's synthesis, the frozen check against release 1.1's top and
+  every layout, timing, power, drop, DRC and LVS check (T8); sign-off of the
+  partition, SIGNOFF PASS (P7); release 1.1's top, SIGNOFF PASS on the same
+  layout (T6);
+- flat timing of the changed top with the eight partition netlists, both
+  modes at SS and FF (F5);
+- the drop map of both levels added at 1.25 times the workload (I7) and at
+  1.25 times seed 70's permutation (I8), and the power at seed 70's
+  permutation, 215.3 mW with each partition at release 1.0's 5.106 mW
+  (I8);
 - scan shift through every chain, the four-state reset check, the SLVT
-  share and the floorplan checks of both levels (S3);
+  share and the floorplan checks of the changed top (S5);
 - the read-back of every hand-off SDC against sign-off (``make
-  handoff-check``, run H3 on the layouts of T6 and P6): 23 of 24
-  comparisons within 18.75 ps. The partition's shift setup at SS reads +5,650.7 ps against
+  handoff-check``, run H4 on the layouts of T8 and P7): 20 of 24
+  comparisons within 18.75 ps. The changed top's shift setup reads 62.1,
+  38.9 and 26.8 ps worse than sign-off at SS, TT and FF, on the floor's
+  transfer from ``u_ring.transfer_floor`` to ``u_promotion.lane_floor``, a
+  crossing bounded to one core period; flat timing (F5) reads the same
+  +249.7 ps at SS as the hand-off session, against sign-off's +311.8 ps.
+  The cause was not found. The partition's shift setup at SS reads +5,650.7 ps against
   sign-off's +5,669.8 ps, 19.1 ps apart, and fails the comparison. Both
   time the same path from the ``core_rst_n`` port with the same input
   delay, but two gates after the reset buffer read 8.8 and 10.1 ps slower

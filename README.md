@@ -12,9 +12,9 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 |---|---|---|---|
 | 1.0 | e64f458 (layouts), ad9ca0f (documents, tag `v1.0`) | P5, T5 by `make signoff`; P5r, T5r with the release bars at 5352c33 | SIGNOFF PASS at both levels |
 | 1.1 | f53f99f (the layouts; later commits change documents, records, run labels, the open-items list and, at 3c527d4, the lane builder's code with the same placed database) | P6, T6 by `make signoff`, own checks F3, I3, I4, S3, hand-off H3 | SIGNOFF PASS at both levels, power goal met |
-| 1.2 | @@COMMIT@@ (release 1.1's layouts and the ECO) | P7, T7 (release 1.1's top), T8 (the changed top) by one `make signoff`, own checks F4, F5, I5 to I8, S4, S5, hand-off H4 | @@VERDICT@@ |
+| 1.2 | 8dc2d7e (release 1.1's layouts and the ECO; later commits change records, documents, the power groups and the order of the two top sign-offs in `make signoff`) | P7, T7 (release 1.1's top), T8 (the changed top) by one `make signoff`, own checks F4, F5, I5 to I8, S4, S5, hand-off H4 | SIGNOFF PASS for the partition (P7) and the changed top (T8); release 1.1's top rests on T6 (T7 not finished) |
 
-**Release 1.2** adds a floor under the pressure level that each ingress reports upstream, so that chip software can throttle an initiator from the switch. The ring register PRESS_FLOOR at 0x0C holds a 2-bit floor for each ingress; it travels to the core with the maps and thresholds, and `ingN_pressure` shows the higher of release 1.1's level and the floor two core edges after the core's copy (Enargite-SW interface specification, section Pressure floor). With every floor at 0 the switch behaves as release 1.1. The change is an ECO on release 1.1's final top: release 1.1's RTL, scripts and layouts stay as they are, `eco/` holds the RTL and bench patches that `make` applies to copies in the build folder, and `flow/enargite_switch/floor_eco.tcl` patches release 1.1's database at the changed registers' inputs. It adds 344 cells and moves, removes or resizes none (records E1 and E2). The partition is not touched. The changed top has its own sign-off configuration, `signoff/enargite_switch_floor.toml`, which includes the same locked limits and adds a `[frozen]` table started from release 1.1's final top and goals on the cells added, moved and removed. @@R12RUN@@
+**Release 1.2** adds a floor under the pressure level that each ingress reports upstream, so that chip software can throttle an initiator from the switch. The ring register PRESS_FLOOR at 0x0C holds a 2-bit floor for each ingress; it travels to the core with the maps and thresholds, and `ingN_pressure` shows the higher of release 1.1's level and the floor two core edges after the core's copy (Enargite-SW interface specification, section Pressure floor). With every floor at 0 the switch behaves as release 1.1. The change is an ECO on release 1.1's final top: release 1.1's RTL, scripts and layouts stay as they are, `eco/` holds the RTL and bench patches that `make` applies to copies in the build folder, and `flow/enargite_switch/floor_eco.tcl` patches release 1.1's database at the changed registers' inputs. It adds 344 cells and moves, removes or resizes none (records E1 and E2). The partition is not touched. The changed top has its own sign-off configuration, `signoff/enargite_switch_floor.toml`, which includes the same locked limits and adds a `[frozen]` table started from release 1.1's final top and goals on the cells added, moved and removed. One `make signoff` at 8dc2d7e, in a clean clone with an empty build folder, gave SIGNOFF PASS for the partition (P7, the same layout as P6) and for the changed top (T8, 31 checks, goals 10 of 10 met: 344 cells added and none moved or removed, 181.7 mW against the goal of 192.0). Release 1.1's top was not signed off again in that run (T7 stopped for memory and time after 22 checks had passed with T6's figures; see the open items), and stands signed off by T6 on the same layout.
 
 **Release 1.1** takes power out of the switch at the workload that sign-off measures: 181.6 mW at TT against release 1.0's 240.0 mW, below the goal of 192.0 mW, with every limit of the specification held. One `make signoff` from a clean checkout of f53f99f with an empty build folder rebuilt both levels and gave runs P6 and T6, with the own checks on the same layouts, and recorded their figures in `runs/signoff.csv`. After f53f99f the README, `doc/`, `runs/`, the hand-off files' run labels and seed, the stage-power default, `tb/pending` and the lane builder's code changed; the lane builder gives the same placed database, so the flow redid no later stage and the top's final DEF kept T6's checksum. The causes, the fixes and the power by group before and after are in the record of runs U1 to U5.
 
@@ -24,44 +24,48 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 
 ## Targets and results
 
-Figures from runs P6 and T6 (`make signoff` at f53f99f) and from the own checks of the same run, unless the row names another.
+Release 1.2's top is the changed top of run T8; its partition is release 1.1's, unchanged (run P7, the same layout and figures as P6). Release 1.1's column gives runs P6 and T6 (`make signoff` at f53f99f). Own checks are named by their runs.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Partition setup, SS, routed and extracted | >= 0 ps | +40.7 ps | P6 |
-| Partition hold, FF | >= 0 ps | +10.2 ps | P6 |
-| Top setup, SS, sign-off on the partition's views | >= 0 ps | +12.9 ps (func, `ing1_valid` to `u_ingress1.req_allow[12]`), +437.4 ps (shift), every mode and corner met | T6 |
-| Top hold, FF, sign-off on the partition's views | >= 0 ps | +12.6 ps, every mode and corner met | T6 |
-| Flat setup, SS, top and eight partition netlists | >= 0 ps | +12.2 ps (func), +427.8 ps (shift) | F3 |
-| Flat hold, FF, top and eight partition netlists | >= 0 ps | +10.8 ps (func and shift) | F3 |
-| Partition outline | <= 4,891 um2 (goal) | 4,890 um2, 53.70% utilization | P6 |
-| Top outline | <= 162,630 um2 (goal) | 162,627.9 um2 (805.248 x 201.960 um), 41.95% utilization | T6 |
-| Channels between partitions | <= 10 um | 4.320 um | T6 |
-| Static IR drop at 1.25x workload, top and partition added, every instance | <= 3% | 1.678% VDD, 1.791% VSS | I3 |
-| The same at seed 70's permutation, the peak since the lanes close | <= 3% | 1.771% VDD, 1.831% VSS | I4 |
-| Static IR drop, top alone, 1.0x workload (sign-off) | <= 1.9% | 1.279% VDD, 1.280% VSS | T6 |
-| Static IR drop, partition alone, 1.0x workload (sign-off) | <= 0.5% | 0.177% VDD, 0.149% VSS | P6 |
-| Power, workload at TT (sign-off) | <= 192.0 mW (goal of release 1.1) | 181.6 mW, against 240.0 mW in release 1.0 (T5); each partition 4.252 mW, against 5.106 | T6, P6 |
-| Power at seed 70's permutation, TT (own figure) | none set | 215.2 mW, partitions at release 1.0's 5.106 mW each | I4 |
-| DRC beyond a stock block's rules, LVS | none, clean | none, clean at both levels | T6, P6 |
-| Throughput, fixed permutation | >= 7.99 flits/cycle | 8.00 | bench workload |
-| Slowest egress | >= 0.998 | 1.00 | bench workload |
-| Uncontended latency | <= 8 cycles | 7 | bench workload |
-| Pressure latency | <= 5 cycles | 4 | bench pressure |
-| Rotating permutation, skewed starts / after a credit stall | >= 7.9 flits/cycle | 8.00 / 8.00 | bench workload |
-| Lone urgent flit behind a slow backlog | <= 64 cycles | 29 | bench congestion |
-| One flit in eight to a shared egress | >= 6.5 flits/cycle | 6.803 | bench destinations |
-| Uniform random destinations | none set (ideal head-of-line switch 4.94) | 3.033 flits/cycle | bench destinations |
-| Coverage, lines and branches, each level | >= 90% | 100% and 100% at both levels | P6, T6 |
-| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | partition 30 and 20, top 29 and 19 | P6, T6 |
-| SLVT share of cells | <= 35% | 4.5% partition, 8.4% top | S3 |
-| Partition cells | 16,000 (limit) | 7,928 synthesized, 12,479 placed | P6 |
-| Top's own cells | 96,000 (limit) | 58,929 synthesized, 113,980 placed | T6 |
-| Placed cells of the switch | about 209,000 | 213,812 (113,980 and 8 x 12,479) | T6, P6 |
+| Target | Specification | Release 1.2 | Release 1.1 | Runs (1.2 / 1.1) |
+|---|---|---|---|---|
+| Partition setup, SS, routed and extracted | >= 0 ps | +40.7 ps | +40.7 ps | P7 / P6 |
+| Partition hold, FF | >= 0 ps | +10.2 ps | +10.2 ps | P7 / P6 |
+| Top setup, SS, sign-off on the partition's views | >= 0 ps | +15.3 ps (func, `ing1_valid` to `u_ingress1.req_allow[12]`), +311.8 ps (shift, the floor's transfer to `u_promotion.lane_floor[15]`), every mode and corner met | +12.9 ps (func, `ing1_valid` to `u_ingress1.req_allow[12]`), +437.4 ps (shift) | T8 / T6 |
+| Top hold, FF, sign-off on the partition's views | >= 0 ps | +12.6 ps, every mode and corner met | +12.6 ps, every mode and corner met | T8 / T6 |
+| Flat setup, SS, top and eight partition netlists | >= 0 ps | +12.8 ps (func), +249.7 ps (shift) | +12.2 ps (func), +427.8 ps (shift) | F5 / F4 |
+| Flat hold, FF, top and eight partition netlists | >= 0 ps | +10.8 ps (func and shift) | +10.8 ps (func and shift) | F5 / F4 |
+| Partition outline | <= 4,891 um2 (goal) | 4,890 um2, 53.70% utilization | the same | P7 / P6 |
+| Top outline | <= 162,630 um2 (goal) | 162,627.9 um2 (805.248 x 201.960 um), 41.98% utilization | 162,627.9 um2, 41.95% utilization | T8 / T6 |
+| Channels between partitions | <= 10 um | 4.320 um | 4.320 um | S5 / T6 |
+| Static IR drop at 1.25x workload, top and partition added, every instance | <= 3% | 1.678% VDD, 1.792% VSS | 1.678% VDD, 1.791% VSS | I7 / I5 |
+| The same at seed 70's permutation, the peak since the lanes close | <= 3% | 1.772% VDD, 1.832% VSS | 1.771% VDD, 1.831% VSS | I8 / I6 |
+| Static IR drop, top alone, 1.0x workload (sign-off) | <= 1.9% | 1.280% VDD, 1.280% VSS | 1.279% VDD, 1.280% VSS | T8 / T6 |
+| Static IR drop, partition alone, 1.0x workload (sign-off) | <= 0.5% | 0.177% VDD, 0.149% VSS | the same | P7 / P6 |
+| Power, workload at TT (sign-off) | <= 192.0 mW (goal) | 181.7 mW; each partition 4.252 mW; the floor's cells draw no measurable power with every floor at 0 | 181.6 mW, against 240.0 mW in release 1.0 (T5); each partition 4.252 mW | T8 / T6 |
+| Power at seed 70's permutation, TT (own figure) | none set | 215.3 mW, partitions at 5.106 mW each; the floor's cells 0.00 mW | 215.2 mW, partitions at release 1.0's 5.106 mW each | I8 / I6 |
+| DRC beyond a stock block's rules, LVS | none, clean | none, clean | none, clean at both levels | T8, P7 / T6, P6 |
+| ECO: cells added, moved, removed, resized | <= 600 added, none moved or removed (goals) | 344 added, 0 moved, 0 removed, 0 resized; ports, pins, outline, placement and clock tree frozen | | T8 (E2) |
+| Equivalence with the patched RTL's synthesis, RTL check on the patched copy | pass | pass / pass | pass (release 1.1's RTL) | T8 / T6 |
+| Throughput, fixed permutation | >= 7.99 flits/cycle | 8.00 | 8.00 | bench workload |
+| Slowest egress | >= 0.998 | 1.00 | 1.00 | bench workload |
+| Uncontended latency | <= 8 cycles | 7 | 7 | bench workload |
+| Pressure latency, every floor at 0 | <= 5 cycles | 4 | 4 | bench pressure |
+| Pressure latency above a floor (goal of release 1.2) | <= 5 cycles | 4 | | bench pressure |
+| Rotating permutation, skewed starts / after a credit stall | >= 7.9 flits/cycle | 8.00 / 8.00 | 8.00 / 8.00 | bench workload |
+| Lone urgent flit behind a slow backlog | <= 64 cycles | 29 | 29 | bench congestion |
+| One flit in eight to a shared egress | >= 6.5 flits/cycle | 6.803 | 6.803 | bench destinations |
+| Uniform random destinations | none set (ideal head-of-line switch 4.94) | 3.033 flits/cycle | 3.033 flits/cycle | bench destinations |
+| Coverage, lines and branches, each level | >= 90% | 100% and 100% | 100% and 100% at both levels | T8 / T6 |
+| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 29 of 30 and 19 of 20, the same two survivors as release 1.1 | partition 30 and 20, top 29 and 19 | T8 / T6 |
+| SLVT share of cells | <= 35% | 8.4% top (114,324 cells), 4.5% partition | 8.4% top, 4.5% partition | S5 / S4 |
+| Partition cells | 16,000 (limit) | 7,928 synthesized, 12,479 placed | the same | P7 / P6 |
+| Top's own cells | 96,000 (limit) | 59,123 synthesized, 114,324 placed | 58,929 synthesized, 113,980 placed | T8 / T6 |
+| Placed cells of the switch | about 209,000 | 214,156 (114,324 and 8 x 12,479) | 213,812 | T8, P7 / T6, P6 |
 
 ## Open items and known weaknesses
 
 - **Setup margin at the top.** Sign-off reads +12.9 ps at SS in `func` (run T6), on `ing1_valid` into `u_ingress1.req_allow[12]`. The spine's longest pairs, ingress 0 to `u_port7` and ingress 7 to `u_port0`, and the ingress ports' paths into the request registers are the tightest. In runs U3 and U4 sign-off read two such paths 3.5 and 2.0 ps short where the router's own timer read +8.9 and +12.4 ps, so the flow's margin of 10 ps is about what the two timers differ by on the spine (record of runs U1 to U5).
+- **Release 1.1's top was not signed off again.** In the release run of 1.2 the two tops' sign-offs ran side by side, as the ECO's work order asked, and on this machine of 48 GB the kernel stopped the changed top's run twice for want of memory, while both runs held 13 to 20 GB in their power checks. With fewer jobs each, the changed top's DRC ran one window at a time and would have run past the session, so release 1.1's run (T7) was stopped after 22 of its checks had passed with T6's figures, DRC, mutants and the constraint audit unfinished, and the changed top ran alone (T8). Release 1.1's top stands signed off by T6, on the same DEF, GDS, netlist, bench and constraints. `make signoff` now runs the two tops one after the other (record of runs P7, T7 and T8).
 - **Two mutants survive sign-off's bench.** Sign-off's draw at the top stuck one side gate's enable pin at 1 (`u_spine.ingress[4].east.bit_lane[226].u_gate`, pin B) and bit 29 of FLITS_IN_1's increment at 0; both tops catch 29 of 30 and 19 of 20. The side-gate mutant changes no port of the switch: a partition loads ingress i's head only with its grant and `head_valid[i]`, which is set only at the flit's own partition on the open side, so only a check inside the switch sees the leaked bit. Sign-off's bench may not reach inside the design, and sign-off runs its mutants on a flattened copy in which the partitions' pins have no names. The counter mutant shows only after 2^29 accepted flits, some nine hours of simulation against the 40 s that sign-off allows all runs together, and a counter starts only at 0 and cannot be written over the ring. Two wrappers of the bench in `tb/internal/` catch both outside sign-off, as own checks: `make head-lanes head-lanes-netlist` checks the plan's rule for closed lanes at the partitions' pins at every edge, on the RTL and the final netlists, and `make counter-wrap` preloads the RTL's counters near their carries (RTL only). Both fail on their mutant and pass on the design.
 - **Partition power follows the top's bench.** The partition's sign-off takes its activity from the top-level bench's partition instances, so closing the lanes also brought each partition from 5.106 to 4.252 mW (run P6). At seed 70's permutation more drops toggle; the figure at seed 70 takes each partition at release 1.0's 5.106 mW, when every drop toggled, as an upper bound.
 - **Further hold savings not taken.** A trial on copies of run T5 (not signed off) found the hold repair padding ends that already meet its margin, the register files' early write clock arriving 0.4 ps early instead of 40 ps, and scan neighbours on different clock leaves. With the hold cells of this release, fixing all three gave 1.67 mW of hold buffers against 4.13 mW in T6 (record of runs U1 to U5).
@@ -70,7 +74,7 @@ Figures from runs P6 and T6 (`make signoff` at f53f99f) and from the own checks 
 - **Estimates.** The register files have a typical-only view, so timing into and out of the 40 banks (with a 10% derate), their power (the specification's 1.0 mW each) and the drop in the ingress rows are estimates. The top's sign-off takes each partition at the 4.252 mW of the partition's own run, because the partition's timing views carry no power.
 - **Size.** A partition has 7,928 synthesized cells against about 24,000 in the requirements, and the top 58,929 against about 17,000, because the request window and the allowance logic of each ingress sit in the top. The whole switch places 213,812 (113,980 and 8 x 12,479) against about 209,000.
 - **Models.** The Murphi models check the protocol at two ports, with queues of one to three flits and urgency at two levels at most (specification, section Model checking).
-- **Hand-off read-back.** The hand-off constraints read back against sign-off within 18.75 ps in 23 of 24 comparisons (run H3, layouts of P6 and T6). The partition's stand-alone shift constraints at SS read setup +5,650.7 ps against sign-off's +5,669.8 ps, 19.1 ps apart, as in release 1.0 (run H2): the partition's layout is unchanged. Both sessions time the same path from the `core_rst_n` port with the same input delay, but two gates after the reset buffer (an AO32 and an OA33) read 8.8 and 10.1 ps slower in the hand-off session, which reads the flow's SPEF where sign-off extracts its own. The flow's SPEF gives the reset buffer's net 4.68 fF against sign-off's 4.10 fF, the likely cause, which was not proved. The check's tolerance was left as it is, and the miss stands in `tb/pending`, the project's list of open items.
+- **Hand-off read-back.** The hand-off constraints read back against sign-off within 18.75 ps in 20 of 24 comparisons (run H4, layouts of T8 and P7). The partition's shift setup at SS misses by 19.1 ps as in H2 and H3 (+5,650.7 against +5,669.8 ps; the flow's SPEF gives the reset buffer's net 4.68 fF against sign-off's 4.10 fF, the likely cause, not proved). The changed top's shift setup reads 62.1, 38.9 and 26.8 ps worse than sign-off at SS, TT and FF (+249.7 against +311.8 ps at SS), on release 1.2's floor transfer from `u_ring.transfer_floor` to `u_promotion.lane_floor`, a crossing bounded to one core period; flat timing reads the same +249.7 ps as the hand-off session, so the difference lies in how sign-off times that bounded crossing in shift mode, which was not diagnosed. Both misses stand in `tb/pending`, the project's list of open items.
 - **Pressure floor, what the bench leaves out.** The bench finds the core's copy edge from the ports, since it may not reach inside the design, and checks the pin at exactly two edges after it on empty ingresses. A floor and an egress level that change in one cycle are checked only by the every-cycle comparison under random traffic, not at a chosen edge. After a core reset the bench checks the pins at 0 until two edges after the reset, then only against floor sets that the reload may carry, because the reload's copy edge cannot be found from the ports. A STATUS read within two ring cycles of a core reset can read bit 1 clear before the ring has seen the reload asked (interface specification, section Pressure floor).
 - **Reference model.** The model's two-clock system, which carries the configuration handshake, runs no traffic, so its reset cases with floors in traffic use the single-clock switch.
 - **Not run:** capture-mode timing at speed, pattern generation and memory test; resistance and current per bump of the bumps and the package; current density, for which the kit gives no limits; timing of the chip with both switches and their partners.
