@@ -24,7 +24,7 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 
 ## Targets and results
 
-Release 1.2's top is the changed top of run T8; its partition is release 1.1's, unchanged (run P7, the same layout and figures as P6). Release 1.1's column gives runs P6 and T6 (`make signoff` at f53f99f). Own checks are named by their runs.
+Release 1.2's column gives runs T8 and P7 and their own checks, all from one `make signoff` at 8dc2d7e in a clean clone with an empty build folder; the top is the changed top of run T8, and its partition is release 1.1's, unchanged (run P7, the same layout and figures as P6). Release 1.1's column gives runs P6 and T6 (`make signoff` at f53f99f). Own checks are named by their runs.
 
 | Target | Specification | Release 1.2 | Release 1.1 | Runs (1.2 / 1.1) |
 |---|---|---|---|---|
@@ -64,7 +64,7 @@ Release 1.2's top is the changed top of run T8; its partition is release 1.1's, 
 
 ## Open items and known weaknesses
 
-- **Setup margin at the top.** Sign-off reads +12.9 ps at SS in `func` (run T6), on `ing1_valid` into `u_ingress1.req_allow[12]`. The spine's longest pairs, ingress 0 to `u_port7` and ingress 7 to `u_port0`, and the ingress ports' paths into the request registers are the tightest. In runs U3 and U4 sign-off read two such paths 3.5 and 2.0 ps short where the router's own timer read +8.9 and +12.4 ps, so the flow's margin of 10 ps is about what the two timers differ by on the spine (record of runs U1 to U5).
+- **Setup margin at the top.** Sign-off reads +15.3 ps at SS in `func` on release 1.2's top (run T8) and +12.9 ps on release 1.1's (run T6), on the same path, `ing1_valid` into `u_ingress1.req_allow[12]`. The spine's longest pairs, ingress 0 to `u_port7` and ingress 7 to `u_port0`, and the ingress ports' paths into the request registers are the tightest. In runs U3 and U4 sign-off read two such paths 3.5 and 2.0 ps short where the router's own timer read +8.9 and +12.4 ps, so the flow's margin of 10 ps is about what the two timers differ by on the spine (record of runs U1 to U5).
 - **Release 1.1's top was not signed off again.** In the release run of 1.2 the two tops' sign-offs ran side by side, as the ECO's work order asked, and on this machine of 48 GB the kernel stopped the changed top's run twice for want of memory, while both runs held 13 to 20 GB in their power checks. With fewer jobs each, the changed top's DRC ran one window at a time and would have run past the session, so release 1.1's run (T7) was stopped after 22 of its checks had passed with T6's figures, DRC, mutants and the constraint audit unfinished, and the changed top ran alone (T8). Release 1.1's top stands signed off by T6, on the same DEF, GDS, netlist, bench and constraints. `make signoff` now runs the two tops one after the other (record of runs P7, T7 and T8).
 - **Two mutants survive sign-off's bench.** Sign-off's draw at the top stuck one side gate's enable pin at 1 (`u_spine.ingress[4].east.bit_lane[226].u_gate`, pin B) and bit 29 of FLITS_IN_1's increment at 0; both tops catch 29 of 30 and 19 of 20. The side-gate mutant changes no port of the switch: a partition loads ingress i's head only with its grant and `head_valid[i]`, which is set only at the flit's own partition on the open side, so only a check inside the switch sees the leaked bit. Sign-off's bench may not reach inside the design, and sign-off runs its mutants on a flattened copy in which the partitions' pins have no names. The counter mutant shows only after 2^29 accepted flits, some nine hours of simulation against the 40 s that sign-off allows all runs together, and a counter starts only at 0 and cannot be written over the ring. Two wrappers of the bench in `tb/internal/` catch both outside sign-off, as own checks: `make head-lanes head-lanes-netlist` checks the plan's rule for closed lanes at the partitions' pins at every edge, on the RTL and the final netlists, and `make counter-wrap` preloads the RTL's counters near their carries (RTL only). Both fail on their mutant and pass on the design.
 - **Partition power follows the top's bench.** The partition's sign-off takes its activity from the top-level bench's partition instances, so closing the lanes also brought each partition from 5.106 to 4.252 mW (run P6). At seed 70's permutation more drops toggle; the figure at seed 70 takes each partition at release 1.0's 5.106 mW, when every drop toggled, as an upper bound.
