@@ -236,26 +236,39 @@ include flow/enargite_switch/power.mk
 # recorded: the partition first, because both tops take the partitions'
 # power from its run, then the two tops, then the project's own checks on
 # both tops and their bad inputs. Every step runs, and the target fails at
-# the end if one failed.
+# the end if one failed. Release 1.1's top is run without recording: its
+# figures stand in the record from its own release run, and its record
+# check compares them.
 #
-# The two top runs go one after the other. Each holds 13 to 20 GB in its
-# power check and up to 5 GB in each of its jobs, and run side by side on a
-# machine of 48 GB they ran out of memory twice, and with fewer jobs each
-# the changed top's DRC would have run past the session (record of runs
-# P7, T7 and T8). Release 1.1's top is run without recording: its figures
-# stand in the record from its own release run, and its record check
-# compares them.
+# The two top runs go side by side where memory and swap together reach
+# PAIR_MEMORY_GB, each with PAIR_JOBS jobs, and one after the other with
+# SIGNOFF_JOBS jobs where they don't. Each holds 13 to 20 GB in its power
+# check and up to 5 GB in each of its jobs: side by side on 48 GB without
+# swap they ran out of memory twice (record of runs P7, T7 and T8).
 .PHONY: signoff own-checks
 # A release run adds the release bars: make signoff SIGNOFF_RECORD="--record --release"
 SIGNOFF_RECORD := --record
+PAIR_MEMORY_GB := 90
+PAIR_JOBS := 6
+MEMORY_GB := $(shell awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print int(kb / 1048576)}' /proc/meminfo)
+TOP_SIGNOFF := $(MAKE) --no-print-directory signoff-enargite_switch \
+  SIGNOFF_FLAGS="$(filter-out --record,$(SIGNOFF_RECORD))"
+FLOOR_SIGNOFF := $(MAKE) --no-print-directory signoff-floor SIGNOFF_FLAGS="$(SIGNOFF_RECORD)"
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-output_port SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" || status=1; \
 	$(MAKE) --no-print-directory gds-enargite_switch gds-floor views-floor || status=1; \
-	$(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_FLAGS="$(filter-out --record,$(SIGNOFF_RECORD))" \
-	  || status=1; \
-	$(MAKE) --no-print-directory signoff-floor SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" || status=1; \
+	if [ "$(MEMORY_GB)" -ge $(PAIR_MEMORY_GB) ]; then \
+	  echo "  the two tops side by side: $(MEMORY_GB) GB of memory and swap, $(PAIR_JOBS) jobs each"; \
+	  $(TOP_SIGNOFF) SIGNOFF_JOBS=$(PAIR_JOBS) & top=$$!; \
+	  $(FLOOR_SIGNOFF) SIGNOFF_JOBS=$(PAIR_JOBS) & floor=$$!; \
+	  wait $$top || status=1; wait $$floor || status=1; \
+	else \
+	  echo "  the two tops one after the other: $(MEMORY_GB) GB of memory and swap, under $(PAIR_MEMORY_GB)"; \
+	  $(TOP_SIGNOFF) || status=1; \
+	  $(FLOOR_SIGNOFF) || status=1; \
+	fi; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-floor || status=1; \
 	exit $$status
