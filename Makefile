@@ -251,9 +251,14 @@ SIGNOFF_RECORD := --record
 PAIR_MEMORY_GB := 90
 PAIR_JOBS := 6
 MEMORY_GB := $(shell awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print int(kb / 1048576)}' /proc/meminfo)
-TOP_SIGNOFF := $(MAKE) --no-print-directory signoff-enargite_switch \
-  SIGNOFF_FLAGS="$(filter-out --record,$(SIGNOFF_RECORD))"
-FLOOR_SIGNOFF := $(MAKE) --no-print-directory signoff-floor SIGNOFF_FLAGS="$(SIGNOFF_RECORD)"
+TOP_FLAGS := $(filter-out --record,$(SIGNOFF_RECORD))
+
+# Side by side, one make runs both tops, so that the stamps that both read
+# are judged once. Each run keeps its own flags.
+ifdef SIGNOFF_PAIR
+build/signoff/enargite_switch.stamp build/signoff/enargite_switch/verdict.txt: SIGNOFF_FLAGS = $(TOP_FLAGS)
+build/signoff/enargite_switch_floor.stamp build/signoff/enargite_switch_floor/verdict.txt: SIGNOFF_FLAGS = $(SIGNOFF_RECORD)
+endif
 
 signoff:
 	@status=0; \
@@ -261,13 +266,12 @@ signoff:
 	$(MAKE) --no-print-directory gds-enargite_switch gds-floor views-floor || status=1; \
 	if [ "$(MEMORY_GB)" -ge $(PAIR_MEMORY_GB) ]; then \
 	  echo "  the two tops side by side: $(MEMORY_GB) GB of memory and swap, $(PAIR_JOBS) jobs each"; \
-	  $(TOP_SIGNOFF) SIGNOFF_JOBS=$(PAIR_JOBS) & top=$$!; \
-	  $(FLOOR_SIGNOFF) SIGNOFF_JOBS=$(PAIR_JOBS) & floor=$$!; \
-	  wait $$top || status=1; wait $$floor || status=1; \
+	  $(MAKE) --no-print-directory -j 2 -k signoff-enargite_switch signoff-floor \
+	    SIGNOFF_PAIR=1 SIGNOFF_JOBS=$(PAIR_JOBS) || status=1; \
 	else \
 	  echo "  the two tops one after the other: $(MEMORY_GB) GB of memory and swap, under $(PAIR_MEMORY_GB)"; \
-	  $(TOP_SIGNOFF) || status=1; \
-	  $(FLOOR_SIGNOFF) || status=1; \
+	  $(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_FLAGS="$(TOP_FLAGS)" || status=1; \
+	  $(MAKE) --no-print-directory signoff-floor SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" || status=1; \
 	fi; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-floor || status=1; \
