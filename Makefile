@@ -254,10 +254,11 @@ MEMORY_GB := $(shell awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print int(kb
 TOP_FLAGS := $(filter-out --record,$(SIGNOFF_RECORD))
 
 # Side by side, one make runs both tops, so that the stamps that both read
-# are judged once. Each run keeps its own flags.
+# are judged once. Each run keeps its own flags, which its prerequisites,
+# the partition's run among them, do not take up.
 ifdef SIGNOFF_PAIR
-build/signoff/enargite_switch.stamp build/signoff/enargite_switch/verdict.txt: SIGNOFF_FLAGS = $(TOP_FLAGS)
-build/signoff/enargite_switch_floor.stamp build/signoff/enargite_switch_floor/verdict.txt: SIGNOFF_FLAGS = $(SIGNOFF_RECORD)
+build/signoff/enargite_switch.stamp build/signoff/enargite_switch/verdict.txt: private SIGNOFF_FLAGS = $(TOP_FLAGS)
+build/signoff/enargite_switch_floor.stamp build/signoff/enargite_switch_floor/verdict.txt: private SIGNOFF_FLAGS = $(SIGNOFF_RECORD)
 endif
 
 signoff:
