@@ -253,26 +253,28 @@ PAIR_JOBS := 6
 MEMORY_GB := $(shell awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print int(kb / 1048576)}' /proc/meminfo)
 TOP_FLAGS := $(filter-out --record,$(SIGNOFF_RECORD))
 
-# Side by side, one make runs both tops, so that the stamps that both read
-# are judged once. Each run keeps its own flags, which its prerequisites,
-# the partition's run among them, do not take up.
-ifdef SIGNOFF_PAIR
+# Each level's run keeps its own flags under SIGNOFF_BY_LEVEL, and its
+# prerequisites, the partition's run among them, do not take them up; the
+# partition's verdict then stands as its own run left it. Side by side, one
+# make runs both tops, so that the stamps that both read are judged once.
+ifdef SIGNOFF_BY_LEVEL
+build/signoff/output_port.stamp build/signoff/output_port/verdict.txt: private SIGNOFF_FLAGS = $(SIGNOFF_RECORD)
 build/signoff/enargite_switch.stamp build/signoff/enargite_switch/verdict.txt: private SIGNOFF_FLAGS = $(TOP_FLAGS)
 build/signoff/enargite_switch_floor.stamp build/signoff/enargite_switch_floor/verdict.txt: private SIGNOFF_FLAGS = $(SIGNOFF_RECORD)
 endif
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-output_port SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" || status=1; \
+	$(MAKE) --no-print-directory signoff-output_port SIGNOFF_BY_LEVEL=1 || status=1; \
 	$(MAKE) --no-print-directory gds-enargite_switch gds-floor views-floor || status=1; \
 	if [ "$(MEMORY_GB)" -ge $(PAIR_MEMORY_GB) ]; then \
 	  echo "  the two tops side by side: $(MEMORY_GB) GB of memory and swap, $(PAIR_JOBS) jobs each"; \
 	  $(MAKE) --no-print-directory -j 2 -k signoff-enargite_switch signoff-floor \
-	    SIGNOFF_PAIR=1 SIGNOFF_JOBS=$(PAIR_JOBS) || status=1; \
+	    SIGNOFF_BY_LEVEL=1 SIGNOFF_JOBS=$(PAIR_JOBS) || status=1; \
 	else \
 	  echo "  the two tops one after the other: $(MEMORY_GB) GB of memory and swap, under $(PAIR_MEMORY_GB)"; \
-	  $(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_FLAGS="$(TOP_FLAGS)" || status=1; \
-	  $(MAKE) --no-print-directory signoff-floor SIGNOFF_FLAGS="$(SIGNOFF_RECORD)" || status=1; \
+	  $(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_BY_LEVEL=1 || status=1; \
+	  $(MAKE) --no-print-directory signoff-floor SIGNOFF_BY_LEVEL=1 || status=1; \
 	fi; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-floor || status=1; \
