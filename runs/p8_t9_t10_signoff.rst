@@ -61,7 +61,11 @@ Figures
 and P7 (setup +40.7 ps func SS, hold +10.2 ps FF, shift setup
 +5,669.8 ps, 4.252 mW, drop 0.177%, 12,479 placed cells, 53.70%).
 
-The two tops' runs started side by side at 17:38 UTC. RESULTS_OF_TOPS
+The two tops' runs started side by side at 17:38 UTC. When this record was
+first committed, 95 minutes in, neither had a verdict yet: release 1.1's
+top (T9) had passed 22 checks and the changed top (T10) 24, none had
+failed, and both still ran their DRC and constraint audit. Memory and swap
+in use peaked at 45.5 GB and 14.7 GB.
 
 CI
 ==
