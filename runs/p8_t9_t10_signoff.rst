@@ -61,11 +61,83 @@ Figures
 and P7 (setup +40.7 ps func SS, hold +10.2 ps FF, shift setup
 +5,669.8 ps, 4.252 mW, drop 0.177%, 12,479 placed cells, 53.70%).
 
-The two tops' runs started side by side at 17:38 UTC. When this record was
-first committed, 95 minutes in, neither had a verdict yet: release 1.1's
-top (T9) had passed 22 checks and the changed top (T10) 24, none had
-failed, and both still ran their DRC and constraint audit. Memory and swap
-in use peaked at 45.5 GB and 14.7 GB.
+The two tops' runs started side by side at 17:38 UTC, 6 jobs each, and
+both passed: the changed top at 20:09 (151 minutes) and release 1.1's top
+at 20:11 (153 minutes). ``make signoff`` ended at 20:22 with exit 0, 165
+minutes in all. Sampled once a minute, memory in use peaked at 48.3 GB,
+all of the machine's memory, with 14.8 GB in swap at most; the kernel
+stopped nothing. Alone with 10 jobs the changed top had taken 156
+minutes (T8), so the pair took the time of one.
+
+**T9**, release 1.1's top, SIGNOFF PASS, 31 checks, not applicable
+antenna, faults and frozen; its record check compared 37 figures with
+release 1.1's recorded ones and passed::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS enargite_switch: 31 passed; not applicable: frozen, antenna, faults
+
+**T10**, the changed top, SIGNOFF PASS, 31 checks, goals 10 of 10, with
+T8's figures::
+
+    PASS  frozen       7 of 7 items passed, 954 s
+    PASS  sdc          21 of 21 items passed, 9047 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS enargite_switch_floor: 31 passed; not applicable: antenna, faults, record
+
+.. csv-table::
+   :header: "Figure", "T10, release 1.2", "T9, release 1.1"
+   :widths: 40, 30, 30
+
+   "setup, func, SS", "+15.3 ps", "+12.9 ps"
+   "setup, shift, SS", "+311.8 ps", "+437.4 ps"
+   "hold, FF", "+12.6 ps", "+12.6 ps"
+   "power, workload at TT", "181.7 mW (goal 192.0)", "181.6 mW"
+   "drop, top alone, 1.0x", "1.280%", "1.280%"
+   "placed cells", "114,324", "113,980"
+   "synthesized cells", "59,123", "58,929"
+   "utilization", "41.98%", "41.95%"
+   "mutants, all and control", "29 of 30, 19 of 20", "29 of 30, 19 of 20"
+   "cells added, moved, removed, resized", "344, 0, 0, 0", ""
+   "floor pressure latency", "4 cycles (goal 5)", ""
+
+Both tops' figures equal those of T8 and T6 to the last digit reported.
+
+Own checks
+==========
+
+The own checks of both tops ran first as ``make -k own-checks
+own-checks-floor`` with 4 threads in the same clone at 24ae394, beside the
+two tops' runs, and ended with exit 0 at 19:20. ``make signoff``'s own-check
+steps then ran again those that have no content stamp and took the stamped
+ones (flat timing, drop) as they stood; every step passed and every bad
+input failed. The figures equal runs F4, F5, I5 to I8, S4 and S5:
+
+- flat timing, release 1.1: setup +12.2 ps func SS, hold +10.8 ps func FF;
+  changed top +12.8 ps and +10.8 ps (runs F6 and F7);
+- drop of top and partition at 1.25 times the workload, seed 1: release
+  1.1 1.678% VDD and 1.791% VSS, changed top 1.678% and 1.792%; seed 70:
+  1.771% and 1.831%, and 1.772% and 1.832% (runs I9 to I12);
+- scan shift through 48 top and 4 partition chains, the four-state reset
+  check, SLVT share 8.4% (top) and 4.5% (partition), floorplan checks, the
+  head-lane wrappers on the RTL and the final netlists and the counter
+  wrapper pass on both tops (runs S6 and S7).
+
+Hand-off read-back miss on the changed top
+==========================================
+
+The hand-off and flat sessions read the changed top's shift setup on the
+floor transfer (``u_ring.transfer_floor[15]`` to
+``u_promotion.lane_floor[15]``, a crossing bounded to 937.5 ps without
+clock latency) 62.1 ps worse than sign-off at SS (run H4). Both read the
+flow's SPEF, and sign-off extracts its own. On that path's three long nets
+the flow's SPEF gives 21.6, 27.2 and 25.6 fF, sign-off's SS extraction
+16.9, 21.1 and 24.4 fF. Over every net of 5 fF or more, the flow's
+capacitance is 1.06 times sign-off's at the median (27,737 nets) and 1.14
+times on the 99 nets that the ECO named (``eco_floor_*``). The gap scales
+with the corner (62.1, 38.9 and 26.8 ps at SS, TT and FF), as a wire load
+would. This is the likely cause; it was not proved by timing the path
+on sign-off's SPEF, and the row stays in ``tb/pending``.
 
 CI
 ==

@@ -69,3 +69,14 @@ cells, with the partitions as blocks.
    "S4", "8dc2d7e", "both", "own checks", "", "", "", "", "", "release 1.1: scan, reset, Vt, floorplan and wrapper checks pass"
    "S5", "8dc2d7e", "enargite_switch", "own checks", "", "", "", "", "", "changed top: 48 chains (ring 544), reset, Vt 8.4%, floorplan, wrappers pass"
    "H4", "8dc2d7e", "both", "hand-off check", "", "", "", "", "", "20 of 24 read-backs within 18.75 ps; the changed top's shift setup 26.8 to 62.1 ps apart"
+   "P8", "8f4f4c1", "output_port", "sign-off", "+40.7", "0", "+10.2", "0", "0", "same layout as P6, SIGNOFF PASS, rebuilt on a replaced machine"
+   "T9", "24ae394", "enargite_switch", "sign-off", "+12.9", "0", "+12.6", "0", "0", "release 1.1's top again, beside T10: 113,980 cells, 181.6 mW, record 37 of 37, PASS"
+   "T10", "24ae394", "enargite_switch", "sign-off", "+15.3", "0", "+12.6", "0", "0", "release 1.2, changed top, beside T9: 344 added, none moved, 181.7 mW, PASS"
+   "F6", "24ae394", "both", "flat timing", "+12.2", "0", "+10.8", "", "", "release 1.1's layouts, as F3"
+   "F7", "24ae394", "both", "flat timing", "+12.8", "0", "+10.8", "", "", "changed top, as F5"
+   "I9", "24ae394", "both", "IR at 1.25x", "", "", "", "", "", "release 1.1: 1.678% VDD, 1.791% VSS, seed 1"
+   "I10", "24ae394", "both", "IR at 1.25x", "", "", "", "", "", "release 1.1: 1.771% VDD, 1.831% VSS, seed 70"
+   "I11", "24ae394", "both", "IR at 1.25x", "", "", "", "", "", "changed top: 1.678% VDD, 1.792% VSS, seed 1"
+   "I12", "24ae394", "both", "IR at 1.25x", "", "", "", "", "", "changed top: 1.772% VDD, 1.832% VSS, seed 70"
+   "S6", "24ae394", "both", "own checks", "", "", "", "", "", "release 1.1: scan, reset, Vt, floorplan and wrapper checks pass"
+   "S7", "24ae394", "enargite_switch", "own checks", "", "", "", "", "", "changed top: scan, reset, Vt, floorplan and wrapper checks pass"

@@ -12,9 +12,9 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 |---|---|---|---|
 | 1.0 | e64f458 (layouts), ad9ca0f (documents, tag `v1.0`) | P5, T5 by `make signoff`; P5r, T5r with the release bars at 5352c33 | SIGNOFF PASS at both levels |
 | 1.1 | f53f99f (the layouts; later commits change documents, records, run labels, the open-items list and, at 3c527d4, the lane builder's code with the same placed database) | P6, T6 by `make signoff`, own checks F3, I3, I4, S3, hand-off H3 | SIGNOFF PASS at both levels, power goal met |
-| 1.2 | 8dc2d7e (release 1.1's layouts and the ECO; later commits change records, documents, the power groups and the order of the two top sign-offs in `make signoff`) | P7, T7 (release 1.1's top), T8 (the changed top) by one `make signoff`, own checks F4, F5, I5 to I8, S4, S5, hand-off H4 | SIGNOFF PASS for the partition (P7) and the changed top (T8); release 1.1's top rests on T6 (T7 not finished) |
+| 1.2 | 24ae394 (release 1.1's layouts and the ECO as at 8dc2d7e; later commits change records, documents and the text of `tb/pending`) | P8, T9 (release 1.1's top) and T10 (the changed top) by one `make signoff` on a replaced machine, own checks F6, F7, I9 to I12, S6, S7; first release run at 8dc2d7e (P7, T8, T7 stopped), hand-off H4 | SIGNOFF PASS for the partition (P8), release 1.1's top (T9) and the changed top (T10) |
 
-**Release 1.2** adds a floor under the pressure level that each ingress reports upstream, so that chip software can throttle an initiator from the switch. The ring register PRESS_FLOOR at 0x0C holds a 2-bit floor for each ingress; it travels to the core with the maps and thresholds, and `ingN_pressure` shows the higher of release 1.1's level and the floor two core edges after the core's copy (Enargite-SW interface specification, section Pressure floor). With every floor at 0 the switch behaves as release 1.1. The change is an ECO on release 1.1's final top: release 1.1's RTL, scripts and layouts stay as they are, `eco/` holds the RTL and bench patches that `make` applies to copies in the build folder, and `flow/enargite_switch/floor_eco.tcl` patches release 1.1's database at the changed registers' inputs. It adds 344 cells and moves, removes or resizes none (records E1 and E2). The partition is not touched. The changed top has its own sign-off configuration, `signoff/enargite_switch_floor.toml`, which includes the same locked limits and adds a `[frozen]` table started from release 1.1's final top and goals on the cells added, moved and removed. One `make signoff` at 8dc2d7e, in a clean clone with an empty build folder, gave SIGNOFF PASS for the partition (P7, the same layout as P6) and for the changed top (T8, 31 checks, goals 10 of 10 met: 344 cells added and none moved or removed, 181.7 mW against the goal of 192.0). Release 1.1's top was not signed off again in that run (T7 stopped for memory and time after 22 checks had passed with T6's figures; see the open items), and stands signed off by T6 on the same layout.
+**Release 1.2** adds a floor under the pressure level that each ingress reports upstream, so that chip software can throttle an initiator from the switch. The ring register PRESS_FLOOR at 0x0C holds a 2-bit floor for each ingress; it travels to the core with the maps and thresholds, and `ingN_pressure` shows the higher of release 1.1's level and the floor two core edges after the core's copy (Enargite-SW interface specification, section Pressure floor). With every floor at 0 the switch behaves as release 1.1. The change is an ECO on release 1.1's final top: release 1.1's RTL, scripts and layouts stay as they are, `eco/` holds the RTL and bench patches that `make` applies to copies in the build folder, and `flow/enargite_switch/floor_eco.tcl` patches release 1.1's database at the changed registers' inputs. It adds 344 cells and moves, removes or resizes none (records E1 and E2). The partition is not touched. The changed top has its own sign-off configuration, `signoff/enargite_switch_floor.toml`, which includes the same locked limits and adds a `[frozen]` table started from release 1.1's final top and goals on the cells added, moved and removed. One `make signoff` at 24ae394, in a clean clone with an empty build folder on a replaced machine, rebuilt all three layouts to the checksums of P6, T6 and E2 and gave SIGNOFF PASS for the partition (P8, the same layout as P6), release 1.1's top (T9, its record check 37 of 37 against release 1.1's figures) and the changed top (T10, 31 checks, goals 10 of 10 met: 344 cells added and none moved or removed, 181.7 mW against the goal of 192.0), the two tops side by side, and the own checks passed on both tops (record of runs P8, T9 and T10). The first release run at 8dc2d7e had signed off the partition and the changed top (P7, T8) but not release 1.1's top, whose run was stopped for want of memory (record of runs P7, T7 and T8).
 
 **Release 1.1** takes power out of the switch at the workload that sign-off measures: 181.6 mW at TT against release 1.0's 240.0 mW, below the goal of 192.0 mW, with every limit of the specification held. One `make signoff` from a clean checkout of f53f99f with an empty build folder rebuilt both levels and gave runs P6 and T6, with the own checks on the same layouts, and recorded their figures in `runs/signoff.csv`. After f53f99f the README, `doc/`, `runs/`, the hand-off files' run labels and seed, the stage-power default, `tb/pending` and the lane builder's code changed; the lane builder gives the same placed database, so the flow redid no later stage and the top's final DEF kept T6's checksum. The causes, the fixes and the power by group before and after are in the record of runs U1 to U5.
 
@@ -24,7 +24,7 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 
 ## Targets and results
 
-Release 1.2's column gives runs T8 and P7 and their own checks, all from one `make signoff` at 8dc2d7e in a clean clone with an empty build folder; the top is the changed top of run T8, and its partition is release 1.1's, unchanged (run P7, the same layout and figures as P6). Release 1.1's column gives runs P6 and T6 (`make signoff` at f53f99f). Own checks are named by their runs.
+Release 1.2's column gives runs T8 and P7 and their own checks, from one `make signoff` at 8dc2d7e in a clean clone with an empty build folder; the top is the changed top of run T8, and its partition is release 1.1's, unchanged (run P7, the same layout and figures as P6). Release 1.1's column gives runs P6 and T6 (`make signoff` at f53f99f). The release run at 24ae394 repeated every figure of both columns to the last digit reported: T10 those of T8, T9 those of T6, P8 those of P6, and own checks F6, F7, I9 to I12, S6 and S7 those of F4, F5, I5 to I8, S4 and S5. Own checks are named by their runs.
 
 | Target | Specification | Release 1.2 | Release 1.1 | Runs (1.2 / 1.1) |
 |---|---|---|---|---|
@@ -65,7 +65,7 @@ Release 1.2's column gives runs T8 and P7 and their own checks, all from one `ma
 ## Open items and known weaknesses
 
 - **Setup margin at the top.** Sign-off reads +15.3 ps at SS in `func` on release 1.2's top (run T8) and +12.9 ps on release 1.1's (run T6), on the same path, `ing1_valid` into `u_ingress1.req_allow[12]`. The spine's longest pairs, ingress 0 to `u_port7` and ingress 7 to `u_port0`, and the ingress ports' paths into the request registers are the tightest. In runs U3 and U4 sign-off read two such paths 3.5 and 2.0 ps short where the router's own timer read +8.9 and +12.4 ps, so the flow's margin of 10 ps is about what the two timers differ by on the spine (record of runs U1 to U5).
-- **Release 1.1's top was not signed off again.** In the release run of 1.2 the two tops' sign-offs ran side by side, as the ECO's work order asked, and on this machine of 48 GB the kernel stopped the changed top's run twice for want of memory, while both runs held 13 to 20 GB in their power checks. With fewer jobs each, the changed top's DRC ran one window at a time and would have run past the session, so release 1.1's run (T7) was stopped after 22 of its checks had passed with T6's figures, DRC, mutants and the constraint audit unfinished, and the changed top ran alone (T8). Release 1.1's top stands signed off by T6, on the same DEF, GDS, netlist, bench and constraints. `make signoff` now runs the two tops one after the other (record of runs P7, T7 and T8).
+- **Memory for the two tops side by side.** Each top's sign-off holds 13 to 20 GB in its power check. `make signoff` runs the two tops side by side, with 6 jobs each, only where memory and swap together reach 90 GB, and one after the other with 10 jobs each below that. The release run at 24ae394 had 47 GB of memory and a swap file of 48 GB added by hand, outside the repository; it peaked at all of the memory and 14.8 GB of swap, and the pair took 153 minutes. On the same machine without swap the two runs were stopped by the kernel twice (record of runs P7, T7 and T8).
 - **Two mutants survive sign-off's bench.** Sign-off's draw at the top stuck one side gate's enable pin at 1 (`u_spine.ingress[4].east.bit_lane[226].u_gate`, pin B) and bit 29 of FLITS_IN_1's increment at 0; both tops catch 29 of 30 and 19 of 20. The side-gate mutant changes no port of the switch: a partition loads ingress i's head only with its grant and `head_valid[i]`, which is set only at the flit's own partition on the open side, so only a check inside the switch sees the leaked bit. Sign-off's bench may not reach inside the design, and sign-off runs its mutants on a flattened copy in which the partitions' pins have no names. The counter mutant shows only after 2^29 accepted flits, some nine hours of simulation against the 40 s that sign-off allows all runs together, and a counter starts only at 0 and cannot be written over the ring. Two wrappers of the bench in `tb/internal/` catch both outside sign-off, as own checks: `make head-lanes head-lanes-netlist` checks the plan's rule for closed lanes at the partitions' pins at every edge, on the RTL and the final netlists, and `make counter-wrap` preloads the RTL's counters near their carries (RTL only). Both fail on their mutant and pass on the design.
 - **Partition power follows the top's bench.** The partition's sign-off takes its activity from the top-level bench's partition instances, so closing the lanes also brought each partition from 5.106 to 4.252 mW (run P6). At seed 70's permutation more drops toggle; the figure at seed 70 takes each partition at release 1.0's 5.106 mW, when every drop toggled, as an upper bound.
 - **Further hold savings not taken.** A trial on copies of run T5 (not signed off) found the hold repair padding ends that already meet its margin, the register files' early write clock arriving 0.4 ps early instead of 40 ps, and scan neighbours on different clock leaves. With the hold cells of this release, fixing all three gave 1.67 mW of hold buffers against 4.13 mW in T6 (record of runs U1 to U5).
@@ -74,7 +74,7 @@ Release 1.2's column gives runs T8 and P7 and their own checks, all from one `ma
 - **Estimates.** The register files have a typical-only view, so timing into and out of the 40 banks (with a 10% derate), their power (the specification's 1.0 mW each) and the drop in the ingress rows are estimates. The top's sign-off takes each partition at the 4.252 mW of the partition's own run, because the partition's timing views carry no power.
 - **Size.** A partition has 7,928 synthesized cells against about 24,000 in the requirements, and the top 58,929 against about 17,000, because the request window and the allowance logic of each ingress sit in the top. The whole switch places 213,812 (113,980 and 8 x 12,479) against about 209,000.
 - **Models.** The Murphi models check the protocol at two ports, with queues of one to three flits and urgency at two levels at most (specification, section Model checking).
-- **Hand-off read-back.** The hand-off constraints read back against sign-off within 18.75 ps in 20 of 24 comparisons (run H4, layouts of T8 and P7). The partition's shift setup at SS misses by 19.1 ps as in H2 and H3 (+5,650.7 against +5,669.8 ps; the flow's SPEF gives the reset buffer's net 4.68 fF against sign-off's 4.10 fF, the likely cause, not proved). The changed top's shift setup reads 62.1, 38.9 and 26.8 ps worse than sign-off at SS, TT and FF (+249.7 against +311.8 ps at SS), on release 1.2's floor transfer from `u_ring.transfer_floor` to `u_promotion.lane_floor`, a crossing bounded to one core period; flat timing reads the same +249.7 ps as the hand-off session, so the difference lies in how sign-off times that bounded crossing in shift mode, which was not diagnosed. Both misses stand in `tb/pending`, the project's list of open items.
+- **Hand-off read-back.** The hand-off constraints read back against sign-off within 18.75 ps in 20 of 24 comparisons (run H4, layouts of T8 and P7). The partition's shift setup at SS misses by 19.1 ps as in H2 and H3 (+5,650.7 against +5,669.8 ps; the flow's SPEF gives the reset buffer's net 4.68 fF against sign-off's 4.10 fF, the likely cause, not proved). The changed top's shift setup reads 62.1, 38.9 and 26.8 ps worse than sign-off at SS, TT and FF (+249.7 against +311.8 ps at SS), on release 1.2's floor transfer from `u_ring.transfer_floor` to `u_promotion.lane_floor`, a crossing bounded to one core period; flat timing reads the same +249.7 ps as the hand-off session. Both read the flow's SPEF, which gives that path's three long nets 21.6, 27.2 and 25.6 fF against 16.9, 21.1 and 24.4 fF in sign-off's own extraction, and 1.14 times sign-off's capacitance on the ECO's nets against 1.06 times elsewhere (median), the likely cause, not proved by timing the path on sign-off's parasitics (record of runs P8, T9 and T10). Both misses stand in `tb/pending`, the project's list of open items.
 - **Pressure floor, what the bench leaves out.** The bench finds the core's copy edge from the ports, since it may not reach inside the design, and checks the pin at exactly two edges after it on empty ingresses. A floor and an egress level that change in one cycle are checked only by the every-cycle comparison under random traffic, not at a chosen edge. After a core reset the bench checks the pins at 0 until two edges after the reset, then only against floor sets that the reload may carry, because the reload's copy edge cannot be found from the ports. A STATUS read within two ring cycles of a core reset can read bit 1 clear before the ring has seen the reload asked (interface specification, section Pressure floor).
 - **Reference model.** The model's two-clock system, which carries the configuration handshake, runs no traffic, so its reset cases with floors in traffic use the single-clock switch.
 - **Not run:** capture-mode timing at speed, pattern generation and memory test; resistance and current per bump of the bumps and the package; current density, for which the kit gives no limits; timing of the chip with both switches and their partners.
@@ -88,7 +88,7 @@ The flow is driven by make. Every stage saves a database and is redone only when
     make signoff-output_port    # clock tree, routing, ECO, GDS, views, then the whole sign-off run
     make place-enargite_switch  # the top on the partition's views
     make signoff-enargite_switch
-    make signoff                # both levels and release 1.2's ECO from a clean checkout, the three sign-off runs and the own checks of both tops
+    make signoff                # both levels and release 1.2's ECO from a clean checkout, the three sign-off runs (the two tops side by side from 90 GB of memory and swap) and the own checks of both tops
     make eco-floor              # release 1.2: patched copies, their synthesis and the ECO on release 1.1's final top
     make signoff-floor          # the changed top's sign-off run
     make own-checks-floor       # the own checks on the changed top
