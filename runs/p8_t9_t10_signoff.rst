@@ -136,8 +136,14 @@ the flow's SPEF gives 21.6, 27.2 and 25.6 fF, sign-off's SS extraction
 capacitance is 1.06 times sign-off's at the median (27,737 nets) and 1.14
 times on the 99 nets that the ECO named (``eco_floor_*``). The gap scales
 with the corner (62.1, 38.9 and 26.8 ps at SS, TT and FF), as a wire load
-would. This is the likely cause; it was not proved by timing the path
-on sign-off's SPEF, and the row stays in ``tb/pending``.
+would. The same layout gives both sets of figures: the router's extraction
+of the ECO's final database, with or without its timing option, gives the
+flow's capacitances, and OpenROAD's extraction of sign-off's own database
+(``layout/final.odb``, read from the same DEF) with the same rules file
+gives sign-off's to the last digit. The two extractors differ on this
+layout, most on the ECO's nets. This is the likely cause of the read-back
+miss; it was not proved by timing the path on sign-off's parasitics, and
+the row stays in ``tb/pending``.
 
 CI
 ==

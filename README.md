@@ -74,7 +74,7 @@ Release 1.2's column gives runs T8 and P7 and their own checks, from one `make s
 - **Estimates.** The register files have a typical-only view, so timing into and out of the 40 banks (with a 10% derate), their power (the specification's 1.0 mW each) and the drop in the ingress rows are estimates. The top's sign-off takes each partition at the 4.252 mW of the partition's own run, because the partition's timing views carry no power.
 - **Size.** A partition has 7,928 synthesized cells against about 24,000 in the requirements, and the top 58,929 against about 17,000, because the request window and the allowance logic of each ingress sit in the top. The whole switch places 213,812 (113,980 and 8 x 12,479) against about 209,000.
 - **Models.** The Murphi models check the protocol at two ports, with queues of one to three flits and urgency at two levels at most (specification, section Model checking).
-- **Hand-off read-back.** The hand-off constraints read back against sign-off within 18.75 ps in 20 of 24 comparisons (run H4, layouts of T8 and P7). The partition's shift setup at SS misses by 19.1 ps as in H2 and H3 (+5,650.7 against +5,669.8 ps; the flow's SPEF gives the reset buffer's net 4.68 fF against sign-off's 4.10 fF, the likely cause, not proved). The changed top's shift setup reads 62.1, 38.9 and 26.8 ps worse than sign-off at SS, TT and FF (+249.7 against +311.8 ps at SS), on release 1.2's floor transfer from `u_ring.transfer_floor` to `u_promotion.lane_floor`, a crossing bounded to one core period; flat timing reads the same +249.7 ps as the hand-off session. Both read the flow's SPEF, which gives that path's three long nets 21.6, 27.2 and 25.6 fF against 16.9, 21.1 and 24.4 fF in sign-off's own extraction, and 1.14 times sign-off's capacitance on the ECO's nets against 1.06 times elsewhere (median), the likely cause, not proved by timing the path on sign-off's parasitics (record of runs P8, T9 and T10). Both misses stand in `tb/pending`, the project's list of open items.
+- **Hand-off read-back.** The hand-off constraints read back against sign-off within 18.75 ps in 20 of 24 comparisons (run H4, layouts of T8 and P7). The partition's shift setup at SS misses by 19.1 ps as in H2 and H3 (+5,650.7 against +5,669.8 ps; the flow's SPEF gives the reset buffer's net 4.68 fF against sign-off's 4.10 fF, the likely cause, not proved). The changed top's shift setup reads 62.1, 38.9 and 26.8 ps worse than sign-off at SS, TT and FF (+249.7 against +311.8 ps at SS), on release 1.2's floor transfer from `u_ring.transfer_floor` to `u_promotion.lane_floor`, a crossing bounded to one core period; flat timing reads the same +249.7 ps as the hand-off session. Both read the flow's SPEF, which gives that path's three long nets 21.6, 27.2 and 25.6 fF against 16.9, 21.1 and 24.4 fF in sign-off's own extraction, and 1.14 times sign-off's capacitance on the ECO's nets against 1.06 times elsewhere (median); the router's extractor and OpenROAD's, with the same rules, give these two sets of figures on the same layout. That is the likely cause, not proved by timing the path on sign-off's parasitics (record of runs P8, T9 and T10). Both misses stand in `tb/pending`, the project's list of open items.
 - **Pressure floor, what the bench leaves out.** The bench finds the core's copy edge from the ports, since it may not reach inside the design, and checks the pin at exactly two edges after it on empty ingresses. A floor and an egress level that change in one cycle are checked only by the every-cycle comparison under random traffic, not at a chosen edge. After a core reset the bench checks the pins at 0 until two edges after the reset, then only against floor sets that the reload may carry, because the reload's copy edge cannot be found from the ports. A STATUS read within two ring cycles of a core reset can read bit 1 clear before the ring has seen the reload asked (interface specification, section Pressure floor).
 - **Reference model.** The model's two-clock system, which carries the configuration handshake, runs no traffic, so its reset cases with floors in traffic use the single-clock switch.
 - **Not run:** capture-mode timing at speed, pattern generation and memory test; resistance and current per bump of the bumps and the package; current density, for which the kit gives no limits; timing of the chip with both switches and their partners.
