@@ -149,4 +149,5 @@ CI
 ==
 
 ``.ci/run`` on a clean clone of cf15b1d, under ``env -i`` and beside P8:
-9 of 9 steps passed in 957 seconds.
+9 of 9 steps passed in 957 seconds. Again on a clean clone of 79a918d,
+with the records of these runs: 9 of 9 in 908 seconds.
