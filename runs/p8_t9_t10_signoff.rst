@@ -41,7 +41,7 @@ of memory, and a swap file of 48 GB was added to it by hand for these runs
 together: from 90 GB on it runs the two tops side by side with 6 jobs each,
 below that one after the other with 10 jobs each.
 
-The first try at 24ae394's predecessor ran the two tops' ``make`` calls as
+The first try, at cf15b1d, ran the two tops' ``make`` calls as
 two processes side by side. Both judged the same content stamps at once,
 writing and comparing the same temporary files, and one of them took the
 top's synthesis for changed and started it again, removing the netlist.
