@@ -35,10 +35,12 @@ $(KIT)/lib/%.lib:
 # A stamp holds the sums of a stage's inputs and its settings, and is rewritten
 # only when they change, so a stage is redone on new content, never on a new date.
 # stamp FILES,SETTINGS
+# The new sums go to a file of the shell's own, so that two makes that judge
+# one stamp at once do not read each other's half-written sums.
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "  $@: inputs changed"; fi
+	@new=$@.new.$$$$; { md5sum $(1); echo '$(2)'; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "  $@: inputs changed"; fi
 endef
 
 # OUTPUT_PORT
