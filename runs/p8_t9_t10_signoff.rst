@@ -151,3 +151,16 @@ CI
 ``.ci/run`` on a clean clone of cf15b1d, under ``env -i`` and beside P8:
 9 of 9 steps passed in 957 seconds. Again on a clean clone of 79a918d,
 with the records of these runs: 9 of 9 in 908 seconds.
+
+Afterwards
+==========
+
+At 20:50, testing a change to the content stamps (the new sums now go to a
+file of each shell's own), ``make signoff-output_port
+signoff-enargite_switch signoff-floor`` was run in the same clone at the
+later commit whose ``tb/pending`` text had changed. The stamps judged that
+correctly as a new input: the partition's run was redone (SIGNOFF PASS, 27
+checks, the same figures as P8) and release 1.1's top's run started again,
+emptying T9's folder. It was stopped at 21:24 without a verdict. T9's
+figures above were read from its report before that; its folder in that
+build no longer holds them. No layout stage was redone.
