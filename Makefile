@@ -233,53 +233,32 @@ include flow/enargite_switch/power.mk
 
 
 # SIGN-OFF OF EVERY LEVEL
-# Both levels of release 1.1 from their sources to GDS, release 1.2's ECO
-# on release 1.1's top, and the whole sign-off run of each with its figures
-# recorded: the partition first, because both tops take the partitions'
-# power from its run, then the two tops, then the project's own checks on
-# both tops and their bad inputs. Every step runs, and the target fails at
-# the end if one failed. Release 1.1's top is run without recording: its
-# figures stand in the record from its own release run, and its record
-# check compares them.
-#
-# The two top runs go side by side where memory and swap together reach
-# PAIR_MEMORY_GB, each with PAIR_JOBS jobs, and one after the other with
-# SIGNOFF_JOBS jobs where they don't. Each holds 13 to 20 GB in its power
-# check and up to 5 GB in each of its jobs: side by side on 48 GB without
-# swap they ran out of memory twice (record of runs P7, T7 and T8).
+# Both levels from their sources to GDS, the whole sign-off run of each with
+# its figures recorded, and the project's own checks with their bad inputs.
+# The partition's run goes beside the top's flow, which needs only the
+# partition's views, and must end before the top's run starts, because the
+# top takes the partitions' power from it. The top's run holds about 31 GB
+# at 10 jobs, so it never runs beside another sign-off on a 48 GB machine
+# without swap. Every step runs, and the target fails at the end if one
+# failed.
 .PHONY: signoff own-checks
 # A release run adds the release bars: make signoff SIGNOFF_RECORD="--record --release"
 SIGNOFF_RECORD := --record
-PAIR_MEMORY_GB := 90
-PAIR_JOBS := 6
-MEMORY_GB := $(shell awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print int(kb / 1048576)}' /proc/meminfo)
-TOP_FLAGS := $(filter-out --record,$(SIGNOFF_RECORD))
 
 # Each level's run keeps its own flags under SIGNOFF_BY_LEVEL, and its
 # prerequisites, the partition's run among them, do not take them up; the
-# partition's verdict then stands as its own run left it. Side by side, one
-# make runs both tops, so that the stamps that both read are judged once.
+# partition's verdict then stands as its own run left it.
 ifdef SIGNOFF_BY_LEVEL
 build/signoff/output_port.stamp build/signoff/output_port/verdict.txt: private SIGNOFF_FLAGS = $(SIGNOFF_RECORD)
-build/signoff/enargite_switch.stamp build/signoff/enargite_switch/verdict.txt: private SIGNOFF_FLAGS = $(TOP_FLAGS)
-build/signoff/enargite_switch_floor.stamp build/signoff/enargite_switch_floor/verdict.txt: private SIGNOFF_FLAGS = $(SIGNOFF_RECORD)
+build/signoff/enargite_switch.stamp build/signoff/enargite_switch/verdict.txt: private SIGNOFF_FLAGS = $(SIGNOFF_RECORD)
 endif
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-output_port SIGNOFF_BY_LEVEL=1 || status=1; \
-	$(MAKE) --no-print-directory gds-enargite_switch gds-floor views-floor || status=1; \
-	if [ "$(MEMORY_GB)" -ge $(PAIR_MEMORY_GB) ]; then \
-	  echo "  the two tops side by side: $(MEMORY_GB) GB of memory and swap, $(PAIR_JOBS) jobs each"; \
-	  $(MAKE) --no-print-directory -j 2 -k signoff-enargite_switch signoff-floor \
-	    SIGNOFF_BY_LEVEL=1 SIGNOFF_JOBS=$(PAIR_JOBS) || status=1; \
-	else \
-	  echo "  the two tops one after the other: $(MEMORY_GB) GB of memory and swap, under $(PAIR_MEMORY_GB)"; \
-	  $(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_BY_LEVEL=1 || status=1; \
-	  $(MAKE) --no-print-directory signoff-floor SIGNOFF_BY_LEVEL=1 || status=1; \
-	fi; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-output_port gds-enargite_switch views-enargite_switch \
+	  SIGNOFF_BY_LEVEL=1 || status=1; \
+	$(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_BY_LEVEL=1 || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -k own-checks-floor || status=1; \
 	exit $$status
 
 own-checks: check-output_port check-enargite_switch scan-sim-output_port scan-sim-enargite_switch xcheck vt-share \
@@ -288,8 +267,7 @@ own-checks: check-output_port check-enargite_switch scan-sim-output_port scan-si
 
 # CI
 # Every step runs, so that one failure hides no other, and the run fails at
-# the end if any step failed. Release 1.2's bench runs on the patched copies
-# of the RTL and bench. The top is not placed here, so its early check
+# the end if any step failed. The top is not placed here, so its early check
 # reads the synthesized netlist. That synthesis needs the partition's views,
 # which take the partition through routing. Coverage (90% of lines and of
 # branches at each level) and mutants run on every landing, since every bench
@@ -311,12 +289,9 @@ ci:
 	-@$(CI_STEP) synth_enargite_switch $(MAKE) --no-print-directory synth-enargite_switch $(SRAM_POWER_LIB)
 	-@$(CI_STEP) early_enargite_switch --verdict signoff run signoff/enargite_switch.toml \
 	  --early build/enargite_switch/synth/enargite_switch.v -j $(THREADS) --out build/signoff/ci_enargite_switch.early
-	-@$(CI_STEP) sources_floor $(MAKE) --no-print-directory sources-floor
-	-@$(CI_STEP) rtl_floor --verdict signoff run signoff/enargite_switch_floor.toml --only lock,design,bench \
-	  -j $(THREADS) --out build/signoff/ci_floor
 	@echo "CI STEPS" && cat build/ci/steps.txt
 	@awk '$$2 == "PASS" { passed++ } $$2 != "PASS" { failed++ } \
-	  END { printf "ci: %d passed, %d failed\n", passed, failed; exit (failed > 0 || passed != 9) }' build/ci/steps.txt
+	  END { printf "ci: %d passed, %d failed\n", passed, failed; exit (failed > 0 || passed != 7) }' build/ci/steps.txt
 
 # EQUIVALENCE
 # The placed netlist, with its scan chains stitched, against the RTL. Shift
@@ -510,17 +485,13 @@ own-check-faults: $(CELL_MODELS) $(LIB_SS)
 	@grep '^VT FAIL' $(OWN_FAULTS)/slvt.txt | sed 's/^/  /'
 
 # DOCUMENT PICTURES
-# Copies of the layout pictures for the README, scaled to 960 pixels wide:
-# the partition and release 1.2's top.
+# Copies of the layout pictures for the README, scaled to 960 pixels wide
 .PHONY: doc-images
-doc-images: $(OP)/output_port.png build/enargite_switch_floor/enargite_switch.png
+doc-images: $(OP)/output_port.png $(SW)/enargite_switch.png
 	@mkdir -p doc/img
 	convert $(OP)/output_port.png -resize '960x>' -colors 64 PNG8:doc/img/output_port.png
-	convert build/enargite_switch_floor/enargite_switch.png -resize '960x>' -colors 64 PNG8:doc/img/enargite_switch.png
-
-# RELEASE 1.2
-# The ECO and the hand-off read the variables of the checks above, so they come last.
-include flow/enargite_switch/floor.mk
+	convert $(SW)/enargite_switch.png -resize '960x>' -colors 64 PNG8:doc/img/enargite_switch.png
 
 # HAND-OFF
+# It reads the variables of the checks above, so it comes last.
 include flow/handoff.mk

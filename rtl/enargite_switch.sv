@@ -129,6 +129,7 @@ module enargite_switch (
   logic [31:0]   count_event;           // flits in, promotions, flits out, stalls
   logic          config_load;
   logic [191:0]  transfer_map;
+  logic [15:0]   transfer_floor;
   logic          config_ready;
   logic [8:0]    thresholds;
 
@@ -412,6 +413,8 @@ module enargite_switch (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .thresholds         (thresholds),
+    .config_load        (config_load),
+    .transfer_floor     (transfer_floor),
     .lane_occupied      (lane_occupied),
     .lane_head_dest     (lane_head_dest),
     .lane_blocked_valid (lane_blocked_valid),
@@ -447,6 +450,7 @@ module enargite_switch (
     .count_event    (count_event),
     .config_load    (config_load),
     .transfer_map   (transfer_map),
+    .transfer_floor (transfer_floor),
     .config_ready   (config_ready),
     .thresholds     (thresholds)
   );

@@ -13,6 +13,7 @@ module ring_node (
   input  logic [31:0]  count_event,        // core domain, counter k at bit k
   output logic         config_load,
   output logic [191:0] transfer_map,       // ring domain, held during the transfer
+  output logic [15:0]  transfer_floor,     // ring domain, held during the transfer
   output logic         config_ready,
   output logic [8:0]   thresholds
 );
@@ -109,6 +110,7 @@ module ring_node (
   logic control_select;
   logic status_select;
   logic id_select;
+  logic floor_select;
   logic counter_select;
 
   assign map_select = address[7:3] == 5'h00;
@@ -116,11 +118,13 @@ module ring_node (
   assign control_select = address == 8'h09;
   assign status_select = address == 8'h0A;
   assign id_select = address == 8'h0B;
+  assign floor_select = address == 8'h0C;
   assign counter_select = (address[7:6] == 2'b00) & (address[5] ^ address[4]);
 
   // WORKING REGISTERS
   logic [7:0][23:0] map_working;
   logic [8:0]       thresholds_working;
+  logic [15:0]      floor_working;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -128,12 +132,16 @@ module ring_node (
         map_working[i] <= IDENTITY_MAP;
       end
       thresholds_working <= DEFAULT_THRESHOLDS;
+      floor_working <= '0;
     end else begin
       if (write && map_select) begin
         map_working[address[2:0]] <= write_data[23:0];
       end
       if (write && thresholds_select) begin
         thresholds_working <= write_data[8:0];
+      end
+      if (write && floor_select) begin
+        floor_working <= write_data[15:0];
       end
     end
   end
@@ -157,7 +165,7 @@ module ring_node (
       config_loading <= 1'b0;
       cfg_req <= 1'b0;
     end else begin
-      config_dirty <= (write & (map_select | thresholds_select)) | (config_dirty & ~config_start);
+      config_dirty <= (write & (map_select | thresholds_select | floor_select)) | (config_dirty & ~config_start);
       config_loading <= config_start;
       cfg_req <= config_loading | (cfg_req & ~cfg_ack_seen);
     end
@@ -173,6 +181,7 @@ module ring_node (
   always_ff @(posedge transfer_clk) begin
     transfer_map <= map_working;
     transfer_thresholds <= thresholds_working;
+    transfer_floor <= floor_working;
   end
 
   // SNAPSHOT
@@ -229,6 +238,9 @@ module ring_node (
     if (id_select) begin
       read_data = SWITCH_ID;
     end
+    if (floor_select) begin
+      read_data = {16'd0, floor_working};
+    end
     if (counter_select) begin
       read_data = counter_data;
     end
@@ -242,6 +254,9 @@ module ring_node (
     end
     if (write && thresholds_select) begin
       response = {23'd0, write_data[8:0]};
+    end
+    if (write && floor_select) begin
+      response = {16'd0, write_data[15:0]};
     end
   end
 

@@ -61,11 +61,17 @@ workload = "test=workload +phase=permutation"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
 
-# Release 1.1 takes a fifth off release 1.0's 240.0 mW (run T5) on the same
-# workload, window and register-file figure.
+# Release 1.2 read 181.7 mW in run T10. The saving to release 1.3's goal
+# comes from hold repair alone.
 [[goal]]
 figure = "power_mw"
-max = 192.0
+max = 180.0
+
+# A level above a floor reaches the sideband within the specification's
+# pressure latency, as a level does with every floor at 0.
+[[goal]]
+figure = "bench_floor_pressure_latency_cycles"
+max = 5
 
 # Both reset pins assert asynchronously and release through the two-stage
 # synchronizers u_core_reset and u_ring_reset.
@@ -95,7 +101,7 @@ reason = "four-phase request and acknowledge between the ring and core clocks, a
 # synchronized request.
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.transfer_map*", "u_ring.transfer_thresholds*", "u_ring.u_core.snapshot*"]
+from = ["u_ring.transfer_map*", "u_ring.transfer_thresholds*", "u_ring.transfer_floor*", "u_ring.u_core.snapshot*"]
 reason = "held by the four-phase handshake; the receiving side loads them only on the synchronized request or acknowledge"
 
 [[inserted]]

@@ -32,11 +32,7 @@ ir-seed70:
 # WORKLOAD WINDOW
 # The bench reports the steady-state window of its fixed permutation, the
 # workload run's first phase, which must pass on the RTL.
-# IR_DESIGN and IR_BENCH name another design description and bench, as
-# for the changed top of release 1.2.
-IR_DESIGN ?= design.json
-IR_BENCH ?= tb/enargite_tb.sv
-IR_RTL = $(shell python3 -c "import json; d = json.load(open('$(IR_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
+IR_RTL := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
 # CONTENT STAMP
 # Every stage below is redone when the content of any of these changes.
@@ -69,7 +65,7 @@ $(IR)/sim/workload.vcd: $(IR)/window/window.txt
 	@mkdir -p $(@D)
 	@python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --skip dff.v --out $(@D)/cells.v > /dev/null
 	@read start end < $<; printf '%s\n' $(@D)/cells.v $(IR_SRAM_MODEL) $(IR_SW)/enargite_switch.v \
-	  $(IR_OP)/views/output_port.v $(IR_BENCH) tb/power/power_dump.sv +test=workload +phase=permutation +seed=$(IR_SEED) \
+	  $(IR_OP)/views/output_port.v tb/enargite_tb.sv tb/power/power_dump.sv +test=workload +phase=permutation +seed=$(IR_SEED) \
 	  +dump_file=$@ +dump_from_ns=$$start +dump_to_ns=$$end > $(@D)/files.f
 	@echo "  workload dump of the final netlists"
 	@rm -f $@; $(call run_sim,$(@D)/files.f,power_dump,$(@D)/sim.log,,gates) \

@@ -23,10 +23,7 @@ POWER_PARTITION_MW ?= 4.252
 POWER_REGISTER_FILE_MW := 1.0
 POWER_MIN_DUMP_SHARE := 0.95            # of the pins, as the drop analysis takes it
 
-# POWER_DESIGN and POWER_BENCH name another design description and bench.
-POWER_DESIGN ?= design.json
-POWER_BENCH ?= tb/enargite_tb.sv
-POWER_RTL = $(shell python3 -c "import json; d = json.load(open('$(POWER_DESIGN)')); print(' '.join(d['files'] + d['bench']['files']))")
+POWER_RTL := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
 .PHONY: stage-power
 
@@ -77,7 +74,7 @@ $(POWER_NETLIST): $(POWER_OUT)/netlist.stamp
 # that the top's views of the partition came from, and the netlists' run must
 # report the RTL's window, or the dump would hold other traffic.
 POWER_DUMP_INPUTS = $(POWER_OP)/views/output_port.v $(POWER_SW)/partition/output_port.v.md5 $(SRAM_MODEL) \
-    $(POWER_BENCH) tb/power/power_dump.sv scripts/cell_models.py
+    tb/enargite_tb.sv tb/power/power_dump.sv scripts/cell_models.py
 
 $(POWER_OUT)/dump.stamp: FORCE
 	@$(call power_inputs,$(POWER_DUMP_INPUTS))
@@ -92,7 +89,7 @@ $(POWER_OUT)/sim/workload.vcd: $(POWER_OUT)/window/window.txt $(POWER_NETLIST) $
 	@mkdir -p $(@D)
 	@python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell --skip dff.v --out $(@D)/cells.v > /dev/null
 	@read start end < $<; printf '%s\n' $(@D)/cells.v $(SRAM_MODEL) $(POWER_NETLIST) $(POWER_OP)/views/output_port.v \
-	  $(POWER_BENCH) tb/power/power_dump.sv +test=workload +phase=permutation +seed=$(POWER_SEED) \
+	  tb/enargite_tb.sv tb/power/power_dump.sv +test=workload +phase=permutation +seed=$(POWER_SEED) \
 	  +dump_file=$@ +dump_from_ns=$$start +dump_to_ns=$$end > $(@D)/files.f
 	@echo "  workload dump of the netlists"
 	@rm -f $@; $(call run_sim,$(@D)/files.f,power_dump,$(@D)/sim.log,,gates) \
