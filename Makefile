@@ -263,12 +263,13 @@ signoff:
 
 own-checks: check-output_port check-enargite_switch scan-sim-output_port scan-sim-enargite_switch xcheck vt-share \
     flat-timing clock-skew ir ir-seed70 peak-power head-lanes head-lanes-netlist counter-wrap own-check-faults \
-    flat-timing-faults ir-fault check-enargite_switch-fault
+    flat-timing-faults ir-fault check-enargite_switch-fault fold-equiv fold-equiv-fault
 
 # CI
 # Every step runs, so that one failure hides no other, and the run fails at
 # the end if any step failed. The top is not placed here, so its early check
-# reads the synthesized netlist. That synthesis needs the partition's views,
+# reads the synthesized netlist, which is also proved equal to release 1.2's
+# RTL. That synthesis needs the partition's views,
 # which take the partition through routing. Coverage (90% of lines and of
 # branches at each level) and mutants run on every landing, since every bench
 # run passes.
@@ -289,15 +290,66 @@ ci:
 	-@$(CI_STEP) synth_enargite_switch $(MAKE) --no-print-directory synth-enargite_switch $(SRAM_POWER_LIB)
 	-@$(CI_STEP) early_enargite_switch --verdict signoff run signoff/enargite_switch.toml \
 	  --early build/enargite_switch/synth/enargite_switch.v -j $(THREADS) --out build/signoff/ci_enargite_switch.early
+	-@$(CI_STEP) fold_equiv $(MAKE) --no-print-directory fold-equiv
+	-@$(CI_STEP) fold_equiv_fault $(MAKE) --no-print-directory fold-equiv-fault
 	@echo "CI STEPS" && cat build/ci/steps.txt
 	@awk '$$2 == "PASS" { passed++ } $$2 != "PASS" { failed++ } \
-	  END { printf "ci: %d passed, %d failed\n", passed, failed; exit (failed > 0 || passed != 7) }' build/ci/steps.txt
+	  END { printf "ci: %d passed, %d failed\n", passed, failed; exit (failed > 0 || passed != 9) }' build/ci/steps.txt
 
 # EQUIVALENCE
 # The placed netlist, with its scan chains stitched, against the RTL. Shift
 # is held off, and the scan outputs, which the RTL ties low, are left out.
 equiv-output_port: $(OP)/2_place.odb $(LIB_SS)
 	$(call equiv_check,output_port,$(OP_RTL),$(OP)/2_place.v,$(OP)/synth/stages,$(OP)/equiv,core_clk,scan_out,scan_en)
+
+# FOLD OF RELEASE 1.2
+# Release 1.2 added the pressure floor as a patch on copies of release 1.1's
+# RTL, and rtl/ now holds that change. The patched RTL is rebuilt from the
+# release's commit, as its own make built it, and the top synthesized from
+# rtl/ must be proved equal to it. A copy of rtl/ with the reset value of
+# one floor bit flipped must then be proved different. The repository's
+# history is part of the check: without git or the commit it fails.
+.PHONY: fold-reference fold-equiv fold-equiv-fault fold-equiv-fault-proof
+FOLD_RELEASE := 24ae394
+FOLD := build/fold
+FOLD_REFERENCE := $(FOLD)/release_1.2
+FOLD_MACRO_LIBS = $(SRAM_LIB) $(call OP_LIB,ss)
+FOLD_FAULT := $(FOLD)/fault
+
+fold-reference:
+	@command -v git > /dev/null || { echo "FOLD FAIL git is not installed"; exit 1; }
+	@git cat-file -e $(FOLD_RELEASE)^{commit} 2> /dev/null \
+	  || { echo "FOLD FAIL release 1.2's commit $(FOLD_RELEASE) is not in this repository"; exit 1; }
+	@rm -rf $(FOLD_REFERENCE) && mkdir -p $(FOLD_REFERENCE)
+	@git archive -o $(FOLD)/release_1.2.tar $(FOLD_RELEASE) rtl eco
+	@tar -xf $(FOLD)/release_1.2.tar -C $(FOLD_REFERENCE)
+	@cd $(FOLD_REFERENCE) && patch -p1 --no-backup-if-mismatch < eco/rtl.patch > /dev/null \
+	  || { echo "FOLD FAIL eco/rtl.patch of $(FOLD_RELEASE) does not apply to its own rtl/"; exit 1; }
+	@echo "  $(FOLD_REFERENCE): rtl/ of $(FOLD_RELEASE) with its eco/rtl.patch"
+
+fold-equiv: fold-reference $(SW)/synth/enargite_switch.v $(LIB_SS)
+	$(call equiv_check,enargite_switch,$(addprefix $(FOLD_REFERENCE)/,$(SW_RTL)),$(SW)/synth/enargite_switch.v,\
+	  $(SW)/synth/stages,$(FOLD)/equiv,core_clk ring_clk,,,$(FOLD_MACRO_LIBS))
+
+# The broken copy is synthesized as the top is, and the proof runs in a make
+# of its own, so that its exit can be judged here.
+fold-equiv-fault: fold-reference $(SW)/synth/enargite_switch.v $(LIB_SS)
+	@echo "fault lane_floor_reset"
+	@rm -rf $(FOLD_FAULT) && mkdir -p $(FOLD_FAULT)/synth && cp -r rtl $(FOLD_FAULT)/
+	@sed -i "s/lane_floor <= '0;/lane_floor <= 16'h0001;/" $(FOLD_FAULT)/rtl/promotion_unit.sv
+	@! cmp -s rtl/promotion_unit.sv $(FOLD_FAULT)/rtl/promotion_unit.sv || { echo "  the copy is unchanged"; exit 1; }
+	@DESIGN=enargite_switch RTL_FILES="$(addprefix $(FOLD_FAULT)/,$(SW_RTL))" SDC_FILE=$(SW_FUNC_SDC) SDC_DIR=/opt/signoff \
+	  LIB_FILES="$(LIB_SS) $(FOLD_MACRO_LIBS)" CELL_LEFS="$(SW_LEFS)" DONT_USE="$(SW_DONT_USE)" \
+	  OUT_DIR=$(FOLD_FAULT)/synth $(call run_synthesis,$(FOLD_FAULT)/synth) || { tail -20 $(FOLD_FAULT)/synth/synth.log; exit 1; }
+	@if $(MAKE) --no-print-directory fold-equiv-fault-proof > $(FOLD_FAULT)/proof.txt 2>&1; then \
+	  sed 's/^/  /' $(FOLD_FAULT)/proof.txt; echo "  the broken copy was proved equal"; exit 1; fi
+	@sed 's/^/  /' $(FOLD_FAULT)/proof.txt
+	@grep -q '^equivalence of enargite_switch: exit 1 ' $(FOLD_FAULT)/proof.txt \
+	  || { echo "  the checker did not prove the broken copy different"; exit 1; }
+
+fold-equiv-fault-proof:
+	$(call equiv_check,enargite_switch,$(addprefix $(FOLD_REFERENCE)/,$(SW_RTL)),$(FOLD_FAULT)/synth/enargite_switch.v,\
+	  $(FOLD_FAULT)/synth/stages,$(FOLD_FAULT)/equiv,core_clk ring_clk,,,$(FOLD_MACRO_LIBS))
 
 # GATE FAULTS
 # Broken copies of the constraints and of the floorplan, each of which the
