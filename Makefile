@@ -237,10 +237,10 @@ include flow/enargite_switch/power.mk
 # its figures recorded, and the project's own checks with their bad inputs.
 # The partition's run goes beside the top's flow, which needs only the
 # partition's views, and must end before the top's run starts, because the
-# top takes the partitions' power from it. The top's run holds about 31 GB
-# at 10 jobs, so it never runs beside another sign-off on a 48 GB machine
-# without swap. Every step runs, and the target fails at the end if one
-# failed.
+# top takes the partitions' power from it. The top's run holds 13 to 20 GB
+# in its power check beside timing sessions of 2 to 5 GB each, so it never
+# runs beside another sign-off on a 48 GB machine without swap. Every step
+# runs, and the target fails at the end if one failed.
 .PHONY: signoff own-checks
 # A release run adds the release bars: make signoff SIGNOFF_RECORD="--record --release"
 SIGNOFF_RECORD := --record
