@@ -220,8 +220,8 @@ runs table.
    lane registers behind the egress select), and removing the old cones strips the repeaters of
    the pressure hop.", "serious", "The ECO patches at the register inputs and keeps every old
    cone: an OR term into each response bit, exact since 0x0C answers 0 in release 1.1, and one
-   maximum stage at each lane register; only cells that release 1.1 lacks are added (plan,
-   section Release 1.2).", "frozen check and goals of run T8: 344 cells added, none removed or
+   maximum stage at each lane register; only cells that release 1.1 lacks are added (plan at
+   24ae394, section Release 1.2).", "frozen check and goals of run T8: 344 cells added, none removed or
    moved (record E1 and E2)"
    "EC-2", "The flow's ECO legalization locks only cells that kept their master, so a start cell
    that repair upsizes pushes its neighbours.", "minor", "Every start cell and start net is
@@ -241,4 +241,5 @@ runs table.
    e+4 (FIGURE floor_pressure_latency_cycles 4) and one at or below it never"
    "EC-5", "The top's crossing table names the transfer registers by pattern, so the new transfer
    copy would fall outside it.", "minor", "The changed top's sign-off configuration names
-   u_ring.transfer_floor* with the other transfer registers.", "crossings check of run T8"
+   u_ring.transfer_floor* with the other transfer registers, and so does the top's since the
+   floor is in the RTL.", "crossings check of run T8"

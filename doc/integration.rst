@@ -11,10 +11,13 @@ wiring their links, clocks, resets, ring and scan. The ports and their
 protocols are specified in the Enargite-SW interface specification, and the
 power grid in the Enargite-SW power grid.
 
-Every figure here names the run that made it. The top handed off is
-release 1.2's, the changed top of run T8: release 1.1's top (run T6) with
-the pressure floor added by an ECO that adds 344 cells and moves none, so
-its outline, pins, placement and clock tree are release 1.1's. The
+Every figure here names the run that made it. The figures are those of
+release 1.2's hand-off, the changed top of run T8: release 1.1's top (run
+T6) with the pressure floor added by an ECO that adds 344 cells and moves
+none, so its outline, pins, placement and clock tree are release 1.1's.
+Release 1.3 holds the floor in the RTL and builds the top from it with the
+same floorplan, outline and pins, and its figures replace these once its
+runs are made. The
 partition is release 1.1's, signed off again unchanged in run P7 (the same
 layout and figures as P6). The own checks of the changed top are runs F5
 (flat timing), I7 and I8 (drop of both levels added, at the workload's

@@ -134,7 +134,7 @@ pressure back.
 - ``ingN_pressure`` holds a level from 0 to 3 in every cycle. A change of
   the ingress's own state (blocked urgency, head destination, empty queue)
   shows on it within 4 cycles, and it is 0 for an ingress that has held no
-  flit for 4 cycles. In release 1.2 it is never below the ingress's floor
+  flit for 4 cycles. Since release 1.2 it is never below the ingress's floor
   in use, and an ingress that has held no flit for 4 cycles shows its floor
   (section Pressure floor).
 
@@ -154,7 +154,7 @@ Egress link
 - The count has 7 bits, so the partner may hold at most 127 credits out.
 - ``egrN_pressure`` is sampled at every edge. A level driven from edge e
   reaches ``ingM_pressure`` after edge e+4 for every ingress M whose head
-  waits on egress N. In release 1.2 this holds for a level above the floor
+  waits on egress N. Since release 1.2 this holds for a level above the floor
   of ingress M. A level at or below the floor does not show.
 
 Reset timing at the pins
@@ -230,9 +230,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - held at 0
    * - State
      - flits dropped, counters cleared, shadows to defaults and floors in
-       use to 0 (release 1.2), reload asked, working registers and last
+       use to 0 (since release 1.2), reload asked, working registers and last
        snapshot kept, config ready at once while the ring is in reset
-     - working registers to defaults (PRESS_FLOOR to 0 in release 1.2),
+     - working registers to defaults (PRESS_FLOOR to 0 since release 1.2),
        configuration and floors in use, counters and traffic kept
 
 Ring protocol
@@ -286,7 +286,7 @@ Address     Name          Access  Reset         Contents
 0x0B        ID            ro      0x454E5357    block identifier
 0x0C        PRESS_FLOOR   rw      0x00000000    pressure floor of ingress N at
                                                 bits 2N+1:2N, bits 31:16 read 0
-                                                (release 1.2)
+                                                (since release 1.2)
 0x10..0x17  FLITS_IN_N    ro      0             flits accepted by ingress N
 0x18..0x1F  PROMOTED_N    ro      0             flits of ingress N sent promoted
 0x20..0x27  FLITS_OUT_N   ro      0             flits sent on egress N
@@ -333,8 +333,8 @@ Configuration
   configuration in use. The next transfer carries every register, so
   software must rewrite the whole configuration.
 
-Pressure floor (release 1.2)
-----------------------------
+Pressure floor (since release 1.2)
+----------------------------------
 
 Software can throttle an initiator by a floor under the pressure level that
 its ingress reports. Bits 2N+1:2N of PRESS_FLOOR hold the floor of ingress N.
@@ -435,20 +435,20 @@ Concurrent requests
      - The transfer under way carries the set loaded at its start. The write
        causes another transfer after it, and the core never sees part of a
        set.
-   * - A PRESS_FLOOR write during a configuration transfer (release 1.2)
+   * - A PRESS_FLOOR write during a configuration transfer (since release 1.2)
      - As for the other registers. The floors of the transfer under way
        load with its maps and thresholds at one edge, and the written
        floors follow with the next transfer. A write at the ring edge that
        loads the transfer copy misses that copy and causes the next one.
-   * - A PRESS_FLOOR write and a core reset (release 1.2)
+   * - A PRESS_FLOOR write and a core reset (since release 1.2)
      - The working register keeps the write. The floors in use are 0 from
        the reset until the reload's copy, which carries the written floors.
-   * - A PRESS_FLOOR write and a ring reset (release 1.2)
+   * - A PRESS_FLOOR write and a ring reset (since release 1.2)
      - A write performed before the reset is lost from the working register,
        and one sent during it is ignored. The floors in use keep the value
        of the last completed copy until the next transfer.
    * - A floor and an egress level of one ingress change in one cycle
-       (release 1.2)
+       (since release 1.2)
      - The pin shows the higher of the two as each reaches the lane
        register, the floor at L+2 and the level with its own latency.
    * - A counter increment in the cycle of its snapshot

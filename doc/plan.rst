@@ -82,11 +82,11 @@ Top level (``enargite_switch``):
   partitions on lanes of repeaters, through a gate at the start of each
   side's lanes (section Head lanes).
 - ``promotion_unit`` (``u_promotion``), one lane per ingress. Forms the
-  lane's pressure from the blocked urgency and the head's egress, and marks
-  the flits sent promoted.
+  lane's pressure from the blocked urgency, the head's egress and the lane's
+  floor in use, and marks the flits sent promoted.
 - ``ring_node`` (``u_ring``) on ``ring_clk``. The switch's node on the chip's
-  register ring, with the working configuration registers and the ring side
-  of both handshakes.
+  register ring, with the working configuration registers (maps, thresholds
+  and PRESS_FLOOR) and the ring side of both handshakes.
 - ``ring_core_regs`` (``u_ring.u_core``) on ``core_clk``. The shadows of the
   maps and thresholds, the 32 event counters, their snapshot registers and
   the core side of both handshakes.
@@ -473,14 +473,28 @@ head's destination while the ingress holds a flit, and 0 otherwise. It is
 registered in the lane (E3) and again in the output register at the
 ``ingN_pressure`` pin (E4).
 
+Software can put a floor under each lane's pressure through the ring
+register PRESS_FLOOR at 0x0C (Enargite-SW interface specification, section
+Pressure floor), which holds 2 bits per ingress, the floor of ingress N at
+bits 2N+1:2N. The promotion unit keeps the 16 floors in use, two beside each
+lane's pressure register. The lane register takes the higher of the level
+above and the lane's floor, for an empty ingress too, so an empty ingress
+reports its floor instead of 0. The maximum is taken at the lane register's
+D input and adds no cycle. With every floor at 0 the switch behaves exactly
+as release 1.1.
+
 A change on ``egrN_pressure`` sampled at E1 reaches ``ingN_pressure`` after
 E4, 4 cycles against the limit of 5, for every ingress whose head waits on
-egress N.
+egress N. This holds for a level above the lane's floor. A change at or
+below the floor does not show on the sideband, so the bench's pressure run
+keeps every floor at 0 while it measures the pressure latency, and then
+raises egress levels above a set of floors for the floor's own figure.
 
-Release 1.2 puts a floor under each lane's pressure, set by software
-(section Release 1.2). The lane register then takes the higher of the level
-above and the lane's floor in use, for an empty ingress too. The 4-cycle
-latency holds for a level above the floor.
+The floors in use load at the copy edge L of a configuration transfer (see
+Configuration and counters), with the thresholds. The lane register takes
+them at L+1 and the pin register at L+2, so ``ingN_pressure`` shows a new
+floor two edges after the copy. The bench checks the pin at exactly that
+edge, so the floor's path must not be retimed.
 
 Credits
 =======
@@ -530,13 +544,15 @@ reaches the core through a transfer copy and a four-phase handshake:
 
 #. When the handshake is idle and the working registers were written since
    the last transfer (dirty), or the core asks for a reload, the ring loads
-   the transfer copy with all maps and thresholds and raises ``cfg_req``.
-#. The core copies the transfer copy into its shadows on a rising
-   synchronized ``cfg_req`` only, in one cycle, and raises ``cfg_ack``.
+   the transfer copy with all maps, the thresholds and PRESS_FLOOR and
+   raises ``cfg_req``.
+#. The core copies the transfer copy into its shadows and floors in use on
+   a rising synchronized ``cfg_req`` only, in one cycle (``config_load``),
+   and raises ``cfg_ack``.
 #. The ring drops ``cfg_req``, and the core then drops ``cfg_ack``.
 
-In release 1.2 the transfer copy also carries PRESS_FLOOR, and the core's
-floors load with the thresholds.
+A write to MAP_N, THRESH or PRESS_FLOOR sets dirty. The transfer copy is
+192 map bits, 9 threshold bits and 16 floor bits.
 
 The transfer copy has no reset and does not change while a transfer is under
 way. A write during a transfer sets dirty again and causes another transfer
@@ -586,9 +602,9 @@ Core reset alone:
 - It drops every queued, in-flight and staged flit.
 - It holds ``ingN_credit``, ``ingN_pressure`` and ``egrN_valid`` at 0, and
   ignores ``ingN_valid``, ``egrN_credit`` and ``egrN_pressure``.
-- It clears the counters, sets the shadows to the defaults (and in release
-  1.2 the floors in use to 0) and asks for a reload. The snapshot registers
-  keep the last snapshot.
+- It clears the counters, sets the shadows to the defaults and the floors
+  in use to 0, and asks for a reload. Until that transfer the pressure
+  shows no floor. The snapshot registers keep the last snapshot.
 - It leaves the ring's working registers as they are, and the ring keeps
   serving messages.
 
@@ -598,9 +614,9 @@ traffic runs on the defaults.
 
 Ring reset alone:
 
-- It returns the working registers to the defaults (PRESS_FLOOR to 0 in
-  release 1.2), clears dirty and starts no transfer unless the core asks
-  for a reload.
+- It returns the working registers to the defaults (PRESS_FLOOR to 0),
+  clears dirty and starts no transfer unless the core asks for a reload.
+  The core keeps the floors in use.
 - It holds ``ring_out_valid`` low and ignores ``ring_in_valid``.
 - It leaves the configuration in use, the counters and the traffic as they
   are.
@@ -789,8 +805,12 @@ register, the slots and the send register.
 
 The crossings are the two handshakes, ``cfg_reload`` and the ring's reset
 into the core. Every control bit crosses through ``sync_bit``. The data
-(transfer copy into shadows, snapshot registers into the ring's read path) is
-stable while it is sampled. Every path between the two clocks is bounded by
+(transfer copy into shadows and floors, snapshot registers into the ring's
+read path) is stable while it is sampled. The sign-off crossing table names
+the transfer registers by pattern (``u_ring.transfer_map*``,
+``u_ring.transfer_thresholds*``, ``u_ring.transfer_floor*``). The floor's
+transfer bits run from the ring node to each lane of the promotion unit, up
+to about 400 um, as the map bits do. Every path between the two clocks is bounded by
 a maximum delay of one core period (937.5 ps) in both directions, well inside
 the two cycles of a synchronizer, with no hold check.
 
@@ -850,9 +870,12 @@ Flops are swapped for SDFH scan flops after the floorplan and stitched by
 location after global placement. The RTL ties ``scan_out`` to 0.
 
 - The partition has 4 chains of about 1,100 flops.
-- The top has 15 core chains of at most about 1,200 flops and one ring chain.
-  Top scan bits 4p+c go straight to ``u_portP`` chain c, bits 32 to 46 are
-  the top's core chains and bit 47 is the ring chain.
+- The top has 15 core chains of at most about 1,200 flops and one ring chain
+  of 544 flops, which holds the ring node's 32 floor flops (16 working, 16
+  transfer copy) beside the 512 of release 1.1. Each lane's two floors in
+  use sit on the core chain of its lane register, 16 flops in all. Top scan
+  bits 4p+c go straight to ``u_portP`` chain c, bits 32 to 46 are the
+  top's core chains and bit 47 is the ring chain.
 - ``scan_en`` gets a buffer tree, and the clock gates take it as their test
   enable.
 - No chain ends on a synchronizer's first stage.
@@ -920,7 +943,9 @@ The cell limits of the levels are 16,000 for the partition, twice its
 planned size since the first synthesis moved the request window to the top,
 and 96,000 for the top, and the sign-off size check allows 1.5 times each.
 The head lanes' side gates add 3,976 kit AND cells and 56 flops to the top
-(section Head lanes). The partition is
+(section Head lanes), and the pressure floor 48 flops (16 working, 16
+transfer copy, 16 in use) with their decode, next state and eight 2-bit
+maximum stages. The partition is
 far below its limit. Its crossbar column and staging map into about 3,300
 logic cells where the estimate allowed up to 20,000. Depth 6 comes nearer
 the estimate than depth 5, so it is kept.
@@ -950,7 +975,10 @@ The bench prints these lines, which the top's goals read:
   0.998.
 - ``FIGURE uncontended_latency_cycles`` from every run with zero-load
   flits, the largest at most 8.
-- ``FIGURE pressure_latency_cycles`` from bench run test=pressure, at most 5.
+- ``FIGURE pressure_latency_cycles`` from bench run test=pressure, every
+  floor at 0, at most 5.
+- ``FIGURE floor_pressure_latency_cycles`` from the same run, for a level
+  above a floor, at most 5.
 
 Bench run test=workload is also the workload for power. Every ingress
 streams random data at full rate under permutation traffic, with the ring
@@ -1075,126 +1103,26 @@ The models found:
 The reset cases are variants of the message model, and the link models of
 the bench share the core reset with the switch.
 
-Release 1.2: pressure floor
-===========================
+Releases of the pressure floor
+==============================
 
-Chip software needs to throttle an initiator from the switch. Release 1.2
-adds a floor under the pressure level that each ingress reports upstream,
-set by the ring register PRESS_FLOOR at 0x0C (Enargite-SW interface
-specification, section Pressure floor). Release 1.1 is the frozen design.
-Its RTL, scripts and layouts stay as they are, and ``make`` still rebuilds
-its databases. The change is made as an ECO on release 1.1's routed top.
-The partition is not touched, so its layout, views and sign-off stay those
-of release 1.1.
+Release 1.2 added the pressure floor as a functional ECO on release 1.1's
+routed top. Its RTL and bench changes were patches applied to copies in the
+build folder, and a script placed the new cells on release 1.1's database
+with every start cell locked. It added 344 cells and moved, removed or
+resized none (runs E1, E2 and T8). The partition was not touched.
 
-Function
---------
-
-- The ring node holds 16 working bits at 0x0C. A write marks the
-  configuration for transfer as MAP_N and THRESH do, and the transfer copy
-  gains 16 bits.
-- The promotion unit holds the 16 floors in use, two beside each lane's
-  pressure register. They load at ``config_load`` with the thresholds and
-  clear on a core reset.
-- Each lane register takes the higher of release 1.1's level and its floor
-  at its D input, so the pressure path gains no cycle. With every floor at 0
-  the switch behaves exactly as release 1.1.
-- The new flops are scan flops on the chains of their own clock: the 32
-  ring flops on the ring chain, which grows from 512 to 544, and each pair
-  of lane floors on its lane register's core chain, 16 more in all.
-
-Timing of the floor
--------------------
-
-The core's floors load at the copy edge L, the lane register takes them at
-L+1 and the pin register at L+2, so ``ingN_pressure`` shows a new floor two
-edges after the copy. A level of an egress or of the ingress's own state at
-or below the floor does not show, so the bench's pressure run, which gives
-the pressure latency figure, keeps every floor at 0, and another run raises
-an egress level above a floor.
-
-ECO method
-----------
-
-- ``eco/`` holds the RTL patch and the bench patch. ``make`` applies both to
-  copies of ``rtl/``, ``tb/`` and the design description in the build
-  folder, and synthesizes the patched RTL with release 1.1's settings. That
-  netlist is the reference for equivalence, and sign-off's RTL check and
-  bench read the patched copies.
-- The patch is made at the changed registers' inputs, and every old cone is
-  kept. The response data takes the new register through an OR term at each
-  of the 16 response registers' inputs, which is exact because 0x0C answers
-  0 in release 1.1. ``config_dirty`` takes the new write through an OR term.
-  Each lane register takes one stage of maximum at its input. Only cells
-  that release 1.1's netlist lacks are added, and no old cell is removed, so
-  the repeaters of the pressure hop stay as they are.
-- Every register output is an inverting QN pin, so the patch takes each
-  signal from the buffer and inverter tree of its source in the polarity
-  that its gate needs. A start net whose driver lies more than 10 um from
-  the new gate is taken through a new buffer beside its driver, so that the
-  long wire is a new net that repair may buffer.
-- The script starts from release 1.1's final top database, places the new
-  cells with every start cell locked, stitches the new flops, and routes the
-  touched nets. Timing repair then works on extracted wires, with every
-  start cell and start net set don't-touch: it buffers and sizes the new
-  cells and nets, and never resizes, moves or removes a start cell. Repair
-  rounds go on until no slew, load or fanout violation is left, three at
-  most. Fill gives way to the new cells and is placed again around them.
-- The ECO's sign-off configuration includes the same locked limits, and its
-  ``[frozen]`` table keeps release 1.1's ports, pins, pin order, outline,
-  placement and clock tree, with the new registers named as the only new
-  clock sinks.
-
-Size of the ECO
----------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 15
-
-   * - Cells
-     - Estimate
-   * - flops: 16 working, 16 transfer copy, 16 floors in use
-     - 48
-   * - address decode and write enables (node id, address, op)
-     - 15
-   * - working register next state, transfer copy inputs
-     - 32
-   * - response OR terms and ``config_dirty``
-     - 17
-   * - floors in use, next state
-     - 16
-   * - maximum stages, 7 cells a lane with the reset gating
-     - 56
-   * - inverters for a missing polarity and taps on far start nets, up to
-     - 60
-   * - scan entry hold cells
-     - 9
-   * - repeaters on the 16 transfer nets, up to 400 um each at about 100 um,
-       and on the decode's far inputs
-     - 80
-   * - hold cells on the new scan and configuration paths
-     - 30
-   * - total
-     - 363
-
-The ECO's goal allows at most 600 added cells, about 1.65 times this
-estimate, and none moved or removed.
-
-Hazards
--------
-
-- The transfer bus widens by 16 bits. They cross from ``ring_clk`` to
-  ``core_clk`` under the existing handshake and stay still while the
-  request is high. The sign-off crossing table of the changed top names
-  ``u_ring.transfer_floor*`` beside the other transfer registers.
-- The floor's transfer bits run from the ring node to each lane, up to
-  about 400 um, as the map bits do today, within the 937.5 ps that bounds
-  every crossing path.
-- The lane register's clear for an empty ingress changes from 0 to the
-  floor, and the bench's check of an empty ingress changes with it.
-- The ring scan chain grows by 32 flops and the core chains by 16, and the
-  scan shift bench runs the new lengths.
+Release 1.3 folds that RTL patch into ``rtl/`` as it stands and rebuilds
+the top from RTL with release 1.1's floorplan, outline, pins, grid, spine
+and lane gates. The flow places the working and transfer copy bits beside
+the ring node's threshold registers and the floors in use beside each
+lane's pressure register. The bench is release 1.2's, locked. The fold is
+checked by equivalence: ``make fold-equiv`` rebuilds release 1.2's patched
+RTL from its commit (24ae394) and proves the top synthesized from ``rtl/``
+equal to it, and ``make fold-equiv-fault`` must find a copy of ``rtl/``
+with the reset value of one floor bit flipped different. Sign-off's own
+equivalence check then runs on the new layout. Release 1.2 stays buildable
+from its own commit.
 
 Risks
 =====

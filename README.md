@@ -1,10 +1,10 @@
 # Enargite-SW
 
-Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera fabric of a mobile application processor, in ASAP7 at 1.0667 GHz (937.5 ps). Eight credit-based ingress links of 284-bit flits write into 64-flit queues, each held in five 64x64 two-port SRAMs. Eight hardened output-port partitions (`output_port`, placed as `u_port0` to `u_port7`) each grant one ingress per cycle by effective urgency and then age, and send one flit per cycle. The top level (`enargite_switch`) holds the ingress controllers, the head spine, the promotion unit and the register ring node on its own 100 MHz clock. Release 1.2 adds a pressure floor that software sets through the register ring, made as an ECO on release 1.1's routed top.
+Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera fabric of a mobile application processor, in ASAP7 at 1.0667 GHz (937.5 ps). Eight credit-based ingress links of 284-bit flits write into 64-flit queues, each held in five 64x64 two-port SRAMs. Eight hardened output-port partitions (`output_port`, placed as `u_port0` to `u_port7`) each grant one ingress per cycle by effective urgency and then age, and send one flit per cycle. The top level (`enargite_switch`) holds the ingress controllers, the head spine, the promotion unit and the register ring node on its own 100 MHz clock. Release 1.2 added a pressure floor that software sets through the register ring, made as an ECO on release 1.1's routed top. Release 1.3 holds the floor in the RTL and builds the top from it.
 
 ![The routed top level](doc/img/enargite_switch.png)
 
-*The routed top level of release 1.2 (805.2 x 202.0 um): the eight partitions along the north edge, the head spine below them, and the ingress rows with their 40 register files along the south edge. Drawn by `make picture-floor` and scaled by `make doc-images`, layout of run T8.*
+*The routed top level of release 1.2 (805.2 x 202.0 um): the eight partitions along the north edge, the head spine below them, and the ingress rows with their 40 register files along the south edge. Drawn by `make picture-floor` at 24ae394 and scaled by `make doc-images`, layout of run T8.*
 
 ## Releases
 
@@ -14,13 +14,17 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 | 1.1 | f53f99f (the layouts; later commits change documents, records, run labels, the open-items list and, at 3c527d4, the lane builder's code with the same placed database) | P6, T6 by `make signoff`, own checks F3, I3, I4, S3, hand-off H3 | SIGNOFF PASS at both levels, power goal met |
 | 1.2 | 24ae394 (release 1.1's layouts and the ECO as at 8dc2d7e; later commits change records, documents and the text of `tb/pending`) | P8, T9 (release 1.1's top) and T10 (the changed top) by one `make signoff` on a replaced machine, own checks F6, F7, I9 to I12, S6, S7; first release run at 8dc2d7e (P7, T8, T7 stopped), hand-off H4 | SIGNOFF PASS for the partition (P8), release 1.1's top (T9) and the changed top (T10) |
 
-**Release 1.2** adds a floor under the pressure level that each ingress reports upstream, so that chip software can throttle an initiator from the switch. The ring register PRESS_FLOOR at 0x0C holds a 2-bit floor for each ingress; it travels to the core with the maps and thresholds, and `ingN_pressure` shows the higher of release 1.1's level and the floor two core edges after the core's copy (Enargite-SW interface specification, section Pressure floor). With every floor at 0 the switch behaves as release 1.1. The change is an ECO on release 1.1's final top: release 1.1's RTL, scripts and layouts stay as they are, `eco/` holds the RTL and bench patches that `make` applies to copies in the build folder, and `flow/enargite_switch/floor_eco.tcl` patches release 1.1's database at the changed registers' inputs. It adds 344 cells and moves, removes or resizes none (records E1 and E2). The partition is not touched. The changed top has its own sign-off configuration, `signoff/enargite_switch_floor.toml`, which includes the same locked limits and adds a `[frozen]` table started from release 1.1's final top and goals on the cells added, moved and removed. One `make signoff` at 24ae394, in a clean clone with an empty build folder on a replaced machine, rebuilt all three layouts to the checksums of P6, T6 and E2 and gave SIGNOFF PASS for the partition (P8, the same layout as P6), release 1.1's top (T9, its record check 37 of 37 against release 1.1's figures) and the changed top (T10, 31 checks, goals 10 of 10 met: 344 cells added and none moved or removed, 181.7 mW against the goal of 192.0), the two tops side by side, and the own checks passed on both tops (record of runs P8, T9 and T10). The first release run at 8dc2d7e had signed off the partition and the changed top (P7, T8) but not release 1.1's top, whose run was stopped for want of memory (record of runs P7, T7 and T8).
+**Release 1.2** adds a floor under the pressure level that each ingress reports upstream, so that chip software can throttle an initiator from the switch. The ring register PRESS_FLOOR at 0x0C holds a 2-bit floor for each ingress; it travels to the core with the maps and thresholds, and `ingN_pressure` shows the higher of release 1.1's level and the floor two core edges after the core's copy (Enargite-SW interface specification, section Pressure floor). With every floor at 0 the switch behaves as release 1.1. The change was an ECO on release 1.1's final top: at 24ae394 release 1.1's RTL, scripts and layouts stay as they are, `eco/` holds the RTL and bench patches that `make` applies to copies in the build folder, and `flow/enargite_switch/floor_eco.tcl` patches release 1.1's database at the changed registers' inputs. It adds 344 cells and moves, removes or resizes none (records E1 and E2). The partition is not touched. The changed top has its own sign-off configuration there, `signoff/enargite_switch_floor.toml`, which includes the same locked limits and adds a `[frozen]` table started from release 1.1's final top and goals on the cells added, moved and removed. One `make signoff` at 24ae394, in a clean clone with an empty build folder on a replaced machine, rebuilt all three layouts to the checksums of P6, T6 and E2 and gave SIGNOFF PASS for the partition (P8, the same layout as P6), release 1.1's top (T9, its record check 37 of 37 against release 1.1's figures) and the changed top (T10, 31 checks, goals 10 of 10 met: 344 cells added and none moved or removed, 181.7 mW against the goal of 192.0), the two tops side by side, and the own checks passed on both tops (record of runs P8, T9 and T10). The first release run at 8dc2d7e had signed off the partition and the changed top (P7, T8) but not release 1.1's top, whose run was stopped for want of memory (record of runs P7, T7 and T8).
 
 **Release 1.1** takes power out of the switch at the workload that sign-off measures: 181.6 mW at TT against release 1.0's 240.0 mW, below the goal of 192.0 mW, with every limit of the specification held. One `make signoff` from a clean checkout of f53f99f with an empty build folder rebuilt both levels and gave runs P6 and T6, with the own checks on the same layouts, and recorded their figures in `runs/signoff.csv`. After f53f99f the README, `doc/`, `runs/`, the hand-off files' run labels and seed, the stage-power default, `tb/pending` and the lane builder's code changed; the lane builder gives the same placed database, so the flow redid no later stage and the top's final DEF kept T6's checksum. The causes, the fixes and the power by group before and after are in the record of runs U1 to U5.
 
+**Release 1.2** is rebuilt from its own commit: clone the repository, check out 24ae394 into a clean folder and run `make signoff` with an empty build folder. That rebuilds release 1.1's partition and top, applies the patches of `eco/` to copies in the build folder, makes the ECO on release 1.1's final top, and signs off the partition and both tops. Its sign-off against today's lock fails the lock check on the bench: `signoff run ... --only lock` at 24ae394 names `tb/enargite_tb.sv` as changed for the partition and both tops, because that commit's `tb/` holds release 1.1's bench and the floor's bench only as a patch in `eco/`, while the locked bench is release 1.2's with the patch applied. Its limits files match today's lock. Under the files of its own commit it passed (runs P8, T9 and T10).
+
 **Release 1.0** is rebuilt from its own commit: check out e64f458 (or tag `v1.0`) into a clean folder and run `make signoff` with an empty build folder. Its sign-off against today's lock fails the lock check, since the specification's limits changed after it (outline goals on the die area of both levels, and the partition's cell limit of 16,000): `signoff run ... --only lock` at e64f458 names both limits files, and the bench, which gained two checks at 65236c2, before the locked copy. Under the files of its own commit it passed (runs P5 and T5, and P5r and T5r with the bench of 5352c33).
 
-**RTL freeze** is declared again at c16df4f, the last change of `rtl/`. The power report of run T5 gave its reason: every head toggled its lane along the whole spine, and the spine's repeaters drew 102.2 of the 240.0 mW. Each ingress now closes the lanes on the side away from its flit's partition with two side registers and 3,976 kit AND gates (plan, section Head lanes). The change was reviewed by a reader who had no part in it (rows PR and GR of the design review), and the locked bench, gatesim, coverage and mutants pass at both levels (P6, T6). The request path is unchanged, so the reference model and the protocol models were not run again. A later RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze** is declared again at 689ade9, which folds release 1.2's RTL patch into `rtl/` as it stands, so that main holds one design and one top: the released ECO comes back into the RTL, and the top is built from it with release 1.1's floorplan, outline and pins. `make fold-equiv` proves the top synthesized from `rtl/` equal to release 1.2's patched RTL, rebuilt from 24ae394, and `make fold-equiv-fault` proves a copy with one floor bit's reset value flipped different. The locked bench, which is release 1.2's, passes on the folded RTL at both levels (`signoff run ... --only lock,design,bench`). No other RTL change was made, and a later one needs a reason from a report, a review or a failing test.
+
+The freeze before it was declared at c16df4f, the last change of `rtl/` in release 1.1. The power report of run T5 gave its reason: every head toggled its lane along the whole spine, and the spine's repeaters drew 102.2 of the 240.0 mW. Each ingress now closes the lanes on the side away from its flit's partition with two side registers and 3,976 kit AND gates (plan, section Head lanes). The change was reviewed by a reader who had no part in it (rows PR and GR of the design review), and the locked bench, gatesim, coverage and mutants pass at both levels (P6, T6). The request path is unchanged, so the reference model and the protocol models were not run again.
 
 ## Targets and results
 
@@ -65,7 +69,7 @@ Release 1.2's column gives runs T8 and P7 and their own checks, from one `make s
 ## Open items and known weaknesses
 
 - **Setup margin at the top.** Sign-off reads +15.3 ps at SS in `func` on release 1.2's top (run T8) and +12.9 ps on release 1.1's (run T6), on the same path, `ing1_valid` into `u_ingress1.req_allow[12]`. The spine's longest pairs, ingress 0 to `u_port7` and ingress 7 to `u_port0`, and the ingress ports' paths into the request registers are the tightest. In runs U3 and U4 sign-off read two such paths 3.5 and 2.0 ps short where the router's own timer read +8.9 and +12.4 ps, so the flow's margin of 10 ps is about what the two timers differ by on the spine (record of runs U1 to U5).
-- **Memory for the two tops side by side.** Each top's sign-off holds 13 to 20 GB in its power check. `make signoff` runs the two tops side by side, with 6 jobs each, only where memory and swap together reach 90 GB, and one after the other with 10 jobs each below that. The release run at 24ae394 had 47 GB of memory and a swap file of 48 GB added by hand, outside the repository; it peaked at all of the memory and 14.8 GB of swap, and the pair took 153 minutes. On the same machine without swap the two runs were stopped by the kernel twice (record of runs P7, T7 and T8).
+- **Memory for the top's sign-off.** The top's sign-off holds 13 to 20 GB in its power check beside timing sessions of 2 to 5 GB each, so `make signoff` never runs it beside another sign-off. In release 1.2 two tops run side by side on 48 GB without swap were stopped by the kernel twice (record of runs P7, T7 and T8), and the release run at 24ae394 needed a swap file of 48 GB added by hand (record of runs P8, T9 and T10). Main now has one top, and only the partition's sign-off runs beside the top's flow.
 - **Two mutants survive sign-off's bench.** Sign-off's draw at the top stuck one side gate's enable pin at 1 (`u_spine.ingress[4].east.bit_lane[226].u_gate`, pin B) and bit 29 of FLITS_IN_1's increment at 0; both tops catch 29 of 30 and 19 of 20. The side-gate mutant changes no port of the switch: a partition loads ingress i's head only with its grant and `head_valid[i]`, which is set only at the flit's own partition on the open side, so only a check inside the switch sees the leaked bit. Sign-off's bench may not reach inside the design, and sign-off runs its mutants on a flattened copy in which the partitions' pins have no names. The counter mutant shows only after 2^29 accepted flits, some nine hours of simulation against the 40 s that sign-off allows all runs together, and a counter starts only at 0 and cannot be written over the ring. Two wrappers of the bench in `tb/internal/` catch both outside sign-off, as own checks: `make head-lanes head-lanes-netlist` checks the plan's rule for closed lanes at the partitions' pins at every edge, on the RTL and the final netlists, and `make counter-wrap` preloads the RTL's counters near their carries (RTL only). Both fail on their mutant and pass on the design.
 - **Partition power follows the top's bench.** The partition's sign-off takes its activity from the top-level bench's partition instances, so closing the lanes also brought each partition from 5.106 to 4.252 mW (run P6). At seed 70's permutation more drops toggle; the figure at seed 70 takes each partition at release 1.0's 5.106 mW, when every drop toggled, as an upper bound.
 - **Further hold savings not taken.** A trial on copies of run T5 (not signed off) found the hold repair padding ends that already meet its margin, the register files' early write clock arriving 0.4 ps early instead of 40 ps, and scan neighbours on different clock leaves. With the hold cells of this release, fixing all three gave 1.67 mW of hold buffers against 4.13 mW in T6 (record of runs U1 to U5).
@@ -88,24 +92,23 @@ The flow is driven by make. Every stage saves a database and is redone only when
     make signoff-output_port    # clock tree, routing, ECO, GDS, views, then the whole sign-off run
     make place-enargite_switch  # the top on the partition's views
     make signoff-enargite_switch
-    make signoff                # both levels and release 1.2's ECO from a clean checkout, the three sign-off runs (the two tops side by side from 90 GB of memory and swap) and the own checks of both tops
-    make eco-floor              # release 1.2: patched copies, their synthesis and the ECO on release 1.1's final top
-    make signoff-floor          # the changed top's sign-off run
-    make own-checks-floor       # the own checks on the changed top
+    make signoff                # both levels from a clean checkout: the partition's sign-off beside the top's flow, then the top's, then the own checks
+    make fold-equiv             # the top's synthesis proved equal to release 1.2's patched RTL, rebuilt from 24ae394
+    make fold-equiv-fault       # the same proof must fail on a copy with one floor bit's reset value flipped
     make flat-timing clock-skew # the top with the eight partition netlists, one mode and corner a session
     make ir                     # the static drop of both levels at 1.25 times the workload
     make ir-seed70              # the same at seed 70's permutation, the peak since the head lanes close
     make stage-power            # the top's power by group at a stage (POWER_STAGE=2_place ... 5_eco, POWER_SEED=N)
     make peak-power             # the final layout's power at seed 70's permutation
-    make own-checks             # scan shift, four-state reset, SLVT share, floorplans, flat timing, drop at both seeds, power at seed 70, the head-lane and counter wrappers, and their bad inputs
-    make handoff                # GDS, LEF, SS/TT/FF timing views, netlist, SPEF and constraints of the partition and release 1.2's top in build/handoff
+    make own-checks             # scan shift, four-state reset, SLVT share, floorplans, flat timing, drop at both seeds, power at seed 70, the head-lane and counter wrappers, the fold's equivalence, and their bad inputs
+    make handoff                # GDS, LEF, SS/TT/FF timing views, netlist, SPEF and constraints of the partition and the top in build/handoff
     make handoff-check          # each hand-off SDC read back against the signed-off slacks
     make handoff-reports        # the drop map and flat timing that go with the hand-off views
     make model                  # the protocol models (outside CI)
 
 A release run adds the release bars to the whole sign-off of both levels, after a recording run: `make signoff-output_port signoff-enargite_switch SIGNOFF_FLAGS=--release`. Besides the four tools and `signoff`, the hand-off script needs tcllib and `make model` needs rumur, both Debian packages.
 
-`make ci` runs the bench, coverage and mutants through sign-off at both levels, release 1.2's bench on the patched copies, the partition flow through placement with its gates (unconstrained endpoint, constraint matching nothing, illegal macro, unconnected supply), the equivalence proof of the placed netlist, the four-state reset check, the reference model's tests, and the early sign-off of both levels.
+`make ci` runs the bench, coverage and mutants through sign-off at both levels, the partition flow through placement with its gates (unconstrained endpoint, constraint matching nothing, illegal macro, unconnected supply), the equivalence proof of the placed netlist, the four-state reset check, the reference model's tests, the early sign-off of both levels, and the proof that the top's synthesis equals release 1.2's patched RTL, with its broken copy.
 
 The tools that synthesize, place and route, simulate and prove equivalence are named, with their versions and the step each runs, in `tools/README.rst`. Sign-off is the installed `signoff` command, configured in `signoff/`; the project needs it and writes no check that repeats it.
 
@@ -118,8 +121,7 @@ The tools that synthesize, place and route, simulate and prove equivalence are n
 | `model/`, `tests/cases/` | the Python reference model and its directed cases |
 | `proto/` | the Murphi models of the request protocol |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the Tcl flow: shared procedures, then setup, floorplan, grid, placement, clock, routing and ECO files per level, and release 1.2's ECO |
-| `eco/` | release 1.2's RTL and bench patches, applied by `make` to copies in the build folder |
+| `flow/` | the Tcl flow: shared procedures, then setup, floorplan, grid, placement, clock, routing and ECO files per level |
 | `tools/` | tool commands, the synthesis script and tool notes |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `scripts/` | analysis and check scripts |
