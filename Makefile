@@ -1,4 +1,5 @@
 include tools/tools.mk
+include flow/extract.mk
 
 SHELL := /bin/bash
 export THREADS ?= 8
@@ -142,8 +143,17 @@ $(OP)/views/views.sdc: $(OP_FUNC_SDC)
 	@mkdir -p $(@D)
 	@grep -v '^set_driving_cell' $< > $@
 
-$(OP)/views.stamp: FORCE $(OP)/5_eco.odb $(OP)/views/views.sdc $(LIB_TT) $(LIB_FF)
-	$(call stamp,$(OP)/5_eco.def $(OP)/views/views.sdc $(OP_FLOW) flow/lib/views.tcl flow/output_port/views.tcl,$(PNR_VERSION))
+$(OP)/spef.stamp: FORCE $(OP)/5_eco.odb
+	$(call stamp,$(OP)/5_eco.def flow/lib/extract.tcl,$(EXTRACT_VERSION))
+
+$(OP)/views/output_port.spef: $(OP)/spef.stamp
+	@mkdir -p $(@D)
+	@echo "  extraction of output_port"
+	@$(call extract,$(OP)/5_eco.def,$@,$(CELL_LEFS),$(OP)/logs/5_eco_spef.log)
+
+$(OP)/views.stamp: FORCE $(OP)/5_eco.odb $(OP)/views/output_port.spef $(OP)/views/views.sdc $(LIB_TT) $(LIB_FF)
+	$(call stamp,$(OP)/5_eco.def $(OP)/views/output_port.spef $(OP)/views/views.sdc $(OP_FLOW) flow/lib/views.tcl \
+	  flow/output_port/views.tcl,$(PNR_VERSION))
 
 $(OP)/views/output_port.lef: $(OP)/views.stamp
 	@echo "  views of output_port"

@@ -1,15 +1,13 @@
 # RUNS
 # The sign-off runs of the layouts in the build folder. Every generated file
 # and every check line names them.
-HANDOFF_RUN_output_port := P7
-HANDOFF_RUN_enargite_switch := T8
+HANDOFF_RUN_output_port := P9
+HANDOFF_RUN_enargite_switch := T11
 
-# The top handed off is release 1.2's, the ECO on release 1.1's top, with
-# the sign-off configuration and recorded figures of its own.
-HANDOFF_TOP := $(FL)
-HANDOFF_TOP_GDS := $(FL_GDS)
+HANDOFF_TOP := $(SW)
+HANDOFF_TOP_GDS := $(SW_GDS)
 HANDOFF_SIGNOFF_output_port := output_port
-HANDOFF_SIGNOFF_enargite_switch := enargite_switch_floor
+HANDOFF_SIGNOFF_enargite_switch := enargite_switch
 
 HANDOFF := build/handoff
 HANDOFF_CHECK := build/handoff_check
@@ -33,10 +31,11 @@ HANDOFF_COPIES := $(HANDOFF)/output_port/output_port.gds $(addprefix $(HANDOFF)/
     $(HANDOFF)/enargite_switch/enargite_switch.spef $(addprefix $(HANDOFF)/enargite_switch/,$(HANDOFF_SW_VIEWS))
 
 $(HANDOFF)/output_port/output_port.gds: $(OP_GDS)
-$(addprefix $(HANDOFF)/output_port/,$(HANDOFF_OP_VIEWS)): $(HANDOFF)/output_port/%: $(OP)/views/output_port.lef
+$(addprefix $(HANDOFF)/output_port/,$(HANDOFF_OP_VIEWS)): $(HANDOFF)/output_port/%: $(OP)/views/output_port.lef \
+    $(OP)/views/output_port.spef
 $(HANDOFF)/enargite_switch/enargite_switch.gds: $(HANDOFF_TOP_GDS)
-$(HANDOFF)/enargite_switch/enargite_switch.v $(HANDOFF)/enargite_switch/enargite_switch.spef: \
-    $(HANDOFF)/enargite_switch/%: $(HANDOFF_TOP)/5_eco.odb
+$(HANDOFF)/enargite_switch/enargite_switch.v: $(HANDOFF_TOP)/5_eco.odb
+$(HANDOFF)/enargite_switch/enargite_switch.spef: $(HANDOFF_TOP)/enargite_switch.spef
 $(addprefix $(HANDOFF)/enargite_switch/,$(HANDOFF_SW_VIEWS)): $(HANDOFF)/enargite_switch/%: \
     $(HANDOFF_TOP)/views/enargite_switch.lef
 
@@ -115,10 +114,10 @@ $(filter $(HANDOFF)/enargite_switch/%,$(HANDOFF_SDCS)): $(HANDOFF)/enargite_swit
 	  || { grep -h 'HANDOFF FAIL\|Error' $(HANDOFF_CHECK)/logs/enargite_switch_$*.write.log | tail -5; rm -f $@; exit 1; }
 
 # HAND-OFF FOLDER
-# GDS, LEF, the timing views of SS, TT and FF, the final netlist and its
-# SPEF, and the constraints of each mode and corner, for each level. The
-# copies of the mode constraints that sign-off reads are removed, because
-# they need the sign-off tool's helper.
+# GDS, LEF, the timing views of SS, TT and FF, the final netlist, its SPEF
+# from sign-off's extraction, and the constraints of each mode and corner,
+# for each level. The copies of the mode constraints that sign-off reads are
+# removed, because they need the sign-off tool's helper.
 handoff: $(HANDOFF_COPIES) $(HANDOFF_SDCS)
 	@rm -f $(HANDOFF)/*/func.sdc $(HANDOFF)/*/shift.sdc
 	@cd $(HANDOFF) && find . -type f ! -name MD5SUMS | sort | xargs md5sum > MD5SUMS
@@ -191,7 +190,7 @@ HANDOFF_LAYOUTS = $(HANDOFF_RUN_enargite_switch)/$(HANDOFF_RUN_output_port)
 
 handoff-reports: $(HANDOFF_COPIES)
 	@$(MAKE) --no-print-directory ir IR=$(HANDOFF_REPORTS)/ir IR_SEED=70 IR_RUN="$(HANDOFF_LAYOUTS)" IR_SW=$(HANDOFF_TOP) \
-	  IR_SOURCES=$(HANDOFF_TOP)/grid IR_DESIGN=$(FL_SOURCES)/design.json IR_BENCH=$(FL_SOURCES)/tb/enargite_tb.sv
+	  IR_SOURCES=$(HANDOFF_TOP)/grid
 	@$(MAKE) --no-print-directory flat-timing clock-skew FLAT=$(HANDOFF_REPORTS)/flat \
 	  FLAT_TOP_DIR=$(HANDOFF)/enargite_switch FLAT_PARTITION_VIEWS=$(HANDOFF)/output_port \
 	  FLAT_PARTITION_SUM=$(OP_NETLIST_SUM) FLAT_RUN="$(HANDOFF_LAYOUTS)"

@@ -1,4 +1,5 @@
 source flow/enargite_switch/setup.tcl
+source flow/lib/scan.tcl
 
 read_corners $repair_corners
 read_db $build/2_place.odb
@@ -208,6 +209,43 @@ close $report
 global_connect
 detailed_placement
 
+# SCAN CHAINS BY CLOCK LEAF
+# Neighbours on different leaves see the skew between them, which took
+# hold buffers on most shift paths. Each chain keeps its flops, head and
+# tail, and its inside is taken leaf by leaf.
+proc same_leaf_pairs {chains} {
+    set pairs 0
+    foreach chain $chains {
+        foreach before [lrange $chain 0 end-1] after [lrange $chain 1 end] {
+            if {[[$before findITerm CLK] getNet] eq [[$after findITerm CLK] getNet]} {
+                incr pairs
+            }
+        }
+    }
+    return $pairs
+}
+
+set chains {}
+foreach {first_bit count} [concat $core_chains $ring_chains] {
+    for {set bit $first_bit} {$bit < $first_bit + $count} {incr bit} {
+        lappend chains [trace_scan_chain "scan_in\[$bit\]" $scan_cell $scan_output]
+    }
+}
+set pairs_before [same_leaf_pairs $chains]
+set chains [lmap chain $chains { order_by_clock_leaf $chain $synchronizer_stage }]
+foreach chain $chains {
+    restitch_chain $chain $scan_output
+}
+set idle [remove_idle_buffers]
+set report [open $build/reports/cts_scan_leaves.rpt w]
+puts $report "chains [llength $chains]"
+puts $report "flops [llength [concat {*}$chains]]"
+puts $report "pairs on one leaf before $pairs_before"
+puts $report "pairs on one leaf after [same_leaf_pairs $chains]"
+puts $report "idle buffers removed $idle"
+close $report
+global_connect
+
 # PORT BUDGETS
 # Read again now that the tree stands, so that every port delay counts from
 # the mean clock arrival at the registers.
@@ -217,7 +255,7 @@ unset_case_analysis [get_ports scan_en]
 
 # REPAIR
 estimate_parasitics -placement
-repair_top_slack $setup_margin $hold_margin
+repair_top_setup $setup_margin
 
 # DETAILED PLACEMENT
 detailed_placement

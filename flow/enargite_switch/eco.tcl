@@ -9,19 +9,25 @@ read_sdc $::env(FUNC_SDC)
 set_dont_use $::env(DONT_USE)
 
 # TIMING BEFORE
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+# The routed wires as sign-off's extraction gives them
+read_spef $::env(ROUTE_SPEF)
 report_corner_slack $build/reports/eco_before_slack.rpt $repair_corners
 
 # REPAIR
-# The last slew, setup and hold misses are mended on extracted wires, with
-# the margins of the earlier repairs, because flat timing across the
-# partitions reads a few ps worse than the views do. Scan paths are timed as
-# functional ones here too, for their hold.
+# The last slew and setup misses and every hold miss are mended on those
+# wires, with the margins of the earlier repairs, because flat timing across
+# the partitions reads a few ps worse than the views do. Scan paths are
+# timed as functional ones here too, for their hold.
 remove_fillers
 set insts_before [instance_snapshot]
 set nets_before [net_snapshot]
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
+
+# Nets that repair changes take estimates from their global routes, and
+# every other net keeps sign-off's extraction.
+estimate_parasitics -global_routing
+read_spef $::env(ROUTE_SPEF)
 repair_top_slack $setup_margin $hold_margin
 
 # LEGALIZATION
@@ -44,11 +50,9 @@ check_antennas -report_file $build/reports/eco_antenna.rpt
 save_stage 5_eco
 
 # TIMING AFTER
+# On the router's own extraction. The stage after it times the layout on
+# sign-off's extraction, which also gives the SPEF of the hand-off.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 extract_parasitics -ext_model_file $extraction_rules -for_timing
-
-# HAND-OFF
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 write_verilog $build/$design.v
-write_spef $build/$design.spef
 report_stage eco $repair_corners -internal_latency

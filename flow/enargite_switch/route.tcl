@@ -1,4 +1,5 @@
 source flow/enargite_switch/setup.tcl
+source flow/enargite_switch/clock_lead.tcl
 
 read_corners $repair_corners
 read_db $build/3_cts.odb
@@ -39,11 +40,13 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 report_corner_slack $build/reports/grt_before_slack.rpt $repair_corners
 
-# REPAIR ON GLOBAL ROUTES
+# REGISTER FILE CLOCKS AND REPAIR ON GLOBAL ROUTES
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_top_slack $setup_margin $hold_margin
+hang_register_file_clocks $sram_clock_lead $sram_source_weight $build/reports/grt_register_files.rpt
+estimate_parasitics -global_routing
+repair_top_setup $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 check_congestion $build/reports/congestion_repair.rpt

@@ -113,14 +113,17 @@ set clock_max_skew 20
 set clock_max_slew 50                     ;# SS; about 38 ps at TT against the 60 ps limit
 set sram_clock_pins {rclk wclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_clock_lead 40                    ;# ps ahead of the column's registers, SS
-set sram_buffer_delay 20                  ;# ps, the buffer beside the pins
-set sram_source_weight 1.0                ;# ps of arrival error worth one um of wire
+set sram_clock_lead 90                    ;# ps ahead of the column's registers at SS, 60 ps at FF (plan, section Clock tree)
+set sram_buffer_delay 20                  ;# ps, the buffer beside the pins, at the clock tree
+set sram_source_weight 0.2                ;# ps of arrival error worth one um of wire
 
 # TIMING REPAIR
 # Both corners are repaired together. Hold is kept 10 ps clear everywhere,
 # because the register files' typical-only view and flat timing across the
-# partitions can each read a few ps worse than the flow does.
+# partitions can each read a few ps worse than the flow does. Hold is
+# repaired only in the ECO stage, on the routed wires as sign-off extracts
+# them: estimated wires made earlier rounds pad ends that met the margin
+# once routed, and repair never takes a buffer out again.
 set repair_corners {SS FF}
 set setup_margin 10
 set hold_margin 10
@@ -134,12 +137,22 @@ set hold_margin 10
 # (record of the power recovery). No other repair may use these cells.
 set hold_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 
-proc repair_top_slack {setup_margin hold_margin} {
-    global hold_cells
+proc repair_top_setup {setup_margin} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin
+}
+
+# Hold buffers go only on ends that miss the hold margin, and keep the setup
+# margin. Setup is repaired again after them, and hold checked once more.
+proc repair_top_slack {setup_margin hold_margin} {
+    global hold_cells
+    repair_top_setup $setup_margin
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+    set_dont_use [get_lib_cells $hold_cells]
+    repair_timing -setup -setup_margin $setup_margin
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
     set_dont_use [get_lib_cells $hold_cells]
 }
 

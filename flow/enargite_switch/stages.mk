@@ -55,7 +55,7 @@ grid-enargite_switch: $(SW)/reports/grid_ir.rpt
 place-enargite_switch: $(SW)/2_place.odb $(SW)/reports/place_timing.rpt
 cts-enargite_switch: $(SW)/3_cts.odb
 route-enargite_switch: $(SW)/4_route.odb
-eco-enargite_switch: $(SW)/5_eco.odb
+eco-enargite_switch: $(SW)/5_eco.odb $(SW)/enargite_switch.spef $(SW)/reports/final_slack.rpt
 gds-enargite_switch: $(SW_GDS) $(SW)/enargite_switch.png
 picture-enargite_switch: $(SW)/enargite_switch.png
 bumps-enargite_switch: signoff/enargite_switch.bumps.toml
@@ -109,7 +109,7 @@ $(SW)/2_place.odb $(SW)/reports/place_timing.rpt &: $(SW)/place.stamp
 # CLOCK TREE
 $(SW)/cts.stamp: FORCE $(SW)/2_place.odb $(LIB_FF)
 	$(call stamp,$(SW)/2_place.def $(SW_FUNC_SDC) $(SW_FLOW) $(LIB_FF) $(SRAM_LIB) $(call OP_LIB,ss) $(call OP_LIB,ff) \
-	  flow/enargite_switch/clock.tcl,$(PNR_VERSION))
+	  flow/lib/scan.tcl flow/enargite_switch/clock.tcl,$(PNR_VERSION))
 
 $(SW)/3_cts.odb: $(SW)/cts.stamp
 	@echo "  clock tree of enargite_switch"
@@ -120,7 +120,8 @@ $(SW)/3_cts.odb: $(SW)/cts.stamp
 # ROUTING
 # Global routing stops the stage on any overflow, ahead of detailed routing.
 $(SW)/route.stamp: FORCE $(SW)/3_cts.odb
-	$(call stamp,$(SW)/3_cts.def $(SW_FUNC_SDC) $(SW_FLOW) $(LIB_FF) flow/enargite_switch/route.tcl,$(PNR_VERSION))
+	$(call stamp,$(SW)/3_cts.def $(SW_FUNC_SDC) $(SW_FLOW) $(LIB_FF) flow/enargite_switch/clock_lead.tcl \
+	  flow/enargite_switch/route.tcl,$(PNR_VERSION))
 
 $(SW)/4_route.odb: $(SW)/route.stamp
 	@echo "  routing of enargite_switch"
@@ -128,17 +129,51 @@ $(SW)/4_route.odb: $(SW)/route.stamp
 	  || { tail -20 $(SW)/logs/4_route.log; exit 1; }
 	@cat $(SW)/reports/route_slack.rpt
 
+# SIGN-OFF'S EXTRACTION
+# OpenROAD's extraction with the platform's rules, the one that sign-off
+# runs, for the ECO round's repair, the final timing and every SPEF that
+# leaves the flow.
+$(SW)/route_spef.stamp: FORCE $(SW)/4_route.odb
+	$(call stamp,$(SW)/4_route.def flow/lib/extract.tcl,$(EXTRACT_VERSION))
+
+$(SW)/4_route.spef: $(SW)/route_spef.stamp
+	@echo "  extraction of the routed enargite_switch"
+	@$(call extract,$(SW)/4_route.def,$@,$(SW_LEFS),$(SW)/logs/4_route_spef.log)
+
 # ECO
 # A scripted round on the routed database against extracted wires. It runs
 # and reports even when it has nothing to mend.
-$(SW)/eco.stamp: FORCE $(SW)/4_route.odb
-	$(call stamp,$(SW)/4_route.def $(SW_FUNC_SDC) $(SW_FLOW) $(LIB_FF) flow/lib/eco.tcl flow/enargite_switch/eco.tcl,$(PNR_VERSION))
+$(SW)/eco.stamp: FORCE $(SW)/4_route.odb $(SW)/4_route.spef
+	$(call stamp,$(SW)/4_route.def $(SW)/4_route.spef $(SW_FUNC_SDC) $(SW_FLOW) $(LIB_FF) flow/lib/eco.tcl \
+	  flow/enargite_switch/eco.tcl,$(PNR_VERSION))
 
 $(SW)/5_eco.odb: $(SW)/eco.stamp
 	@echo "  ECO of enargite_switch"
-	@$(SW_ENV) $(call run_pnr,flow/enargite_switch/eco.tcl,$(SW)/logs/5_eco.log) \
+	@$(SW_ENV) ROUTE_SPEF=$(SW)/4_route.spef $(call run_pnr,flow/enargite_switch/eco.tcl,$(SW)/logs/5_eco.log) \
 	  || { tail -20 $(SW)/logs/5_eco.log; exit 1; }
 	@cat $(SW)/reports/eco.rpt $(SW)/reports/eco_slack.rpt
+
+# FINAL PARASITICS AND TIMING
+# Views, flat timing, power, drop and the hand-off read this SPEF. ASAP7
+# has one set of extraction rules, so it serves every corner.
+$(SW)/final_spef.stamp: FORCE $(SW)/5_eco.odb
+	$(call stamp,$(SW)/5_eco.def flow/lib/extract.tcl,$(EXTRACT_VERSION))
+
+$(SW)/enargite_switch.spef: $(SW)/final_spef.stamp
+	@echo "  extraction of the final enargite_switch"
+	@$(call extract,$(SW)/5_eco.def,$@,$(SW_LEFS),$(SW)/logs/5_eco_spef.log)
+
+$(SW)/final.stamp: FORCE $(SW)/enargite_switch.spef
+	$(call stamp,$(SW)/5_eco.def $(SW)/enargite_switch.spef $(SW_FUNC_SDC) $(SW_FLOW) \
+	  flow/enargite_switch/clock_lead.tcl flow/enargite_switch/final.tcl,$(PNR_VERSION))
+
+$(SW)/reports/final_slack.rpt: $(SW)/final.stamp
+	@for corner in SS FF; do \
+	  $(SW_ENV) CORNER=$$corner $(call run_pnr,flow/enargite_switch/final.tcl,$(SW)/logs/final_$$corner.log) \
+	    || { tail -20 $(SW)/logs/final_$$corner.log; exit 1; }; \
+	done
+	@cat $(SW)/reports/final_slack_ss.rpt $(SW)/reports/final_slack_ff.rpt > $@
+	@cat $@; tail -qn1 $(SW)/reports/final_register_files_ss.rpt $(SW)/reports/final_register_files_ff.rpt
 
 # VIEWS
 # The chip holds two switches, so the top has views of its own for chip
@@ -148,7 +183,8 @@ $(SW)/views/views.sdc: $(SW_FUNC_SDC)
 	@mkdir -p $(@D)
 	@grep -v '^set_driving_cell' $< > $@
 
-$(SW)/views.stamp: FORCE $(SW)/5_eco.odb $(SW)/views/views.sdc $(LIB_TT) $(LIB_FF)
+$(SW)/views.stamp: FORCE $(SW)/5_eco.odb $(SW)/enargite_switch.spef $(SW)/reports/final_slack.rpt $(SW)/views/views.sdc \
+    $(LIB_TT) $(LIB_FF)
 	$(call stamp,$(SW)/5_eco.def $(SW)/enargite_switch.spef $(SW)/views/views.sdc $(SW_FLOW) \
 	  flow/lib/views.tcl flow/enargite_switch/views.tcl $(call OP_LIB,ss) $(call OP_LIB,tt) $(call OP_LIB,ff),$(PNR_VERSION))
 
@@ -231,3 +267,5 @@ signoff-enargite_switch: build/signoff/enargite_switch/verdict.txt
 
 clean-enargite_switch:
 	rm -rf $(SW)
+
+include flow/enargite_switch/hold_trial.mk

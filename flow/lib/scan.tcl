@@ -158,3 +158,132 @@ proc write_scan_chains {chains in_port out_port file} {
     }
     close $out
 }
+
+# The scan flop that a net reaches through SI, across the buffers and
+# inverters that repair put on the way, or NULL where the net reaches none
+proc scan_successor {net cell_pattern} {
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SI" && [regexp $cell_pattern $master]} {
+                return $inst
+            }
+            if {[regexp {^(BUF|HB|INV)} $master]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return NULL
+}
+
+# The flops of a chain in shift order, from its scan input port
+proc trace_scan_chain {in_port cell_pattern output_pin} {
+    set chain {}
+    set inst [scan_successor [[[ord::get_db_block] findBTerm $in_port] getNet] $cell_pattern]
+    while {$inst ne "NULL"} {
+        lappend chain $inst
+        set inst [scan_successor [[$inst findITerm $output_pin] getNet] $cell_pattern]
+    }
+    return $chain
+}
+
+# Reorder the inside of a chain so that neighbours share a clock leaf where
+# they can: the flops are taken by leaf net in the order that the leaves
+# first appear along the chain. The head and the tail keep their places, so
+# the ports stay as they are, and the second stage of a synchronizer keeps
+# following its first stage. Returns the new order.
+proc order_by_clock_leaf {chain synchronizer_pattern} {
+    set units {}
+    set skip ""
+    foreach inst $chain {
+        if {$inst eq $skip} {
+            continue
+        }
+        set unit [list $inst]
+        if {[regexp $synchronizer_pattern [$inst getName] match owner stage] && $stage == 0} {
+            set next [lindex $chain [expr {[lsearch -exact $chain $inst] + 1}]]
+            lappend unit $next
+            set skip $next
+        }
+        lappend units $unit
+    }
+    if {[llength $units] < 3} {
+        return $chain
+    }
+    set head [lindex $units 0]
+    set tail [lindex $units end]
+    set groups [dict create]
+    foreach unit [lrange $units 1 end-1] {
+        dict lappend groups [[[[lindex $unit 0] findITerm CLK] getNet] getName] $unit
+    }
+    set head_leaf [[[[lindex $head 0] findITerm CLK] getNet] getName]
+    set tail_leaf [[[[lindex $tail 0] findITerm CLK] getNet] getName]
+    set keys [dict keys $groups]
+    if {[dict exists $groups $head_leaf]} {
+        set keys [concat [list $head_leaf] [lsearch -all -inline -not -exact $keys $head_leaf]]
+    }
+    if {$tail_leaf ne $head_leaf && [dict exists $groups $tail_leaf]} {
+        set keys [concat [lsearch -all -inline -not -exact $keys $tail_leaf] [list $tail_leaf]]
+    }
+    set order $head
+    foreach key $keys {
+        foreach unit [dict get $groups $key] {
+            lappend order {*}$unit
+        }
+    }
+    lappend order {*}$tail
+    return $order
+}
+
+# Connect each SI of a chain after its head to the output of the flop before
+proc restitch_chain {chain output_pin} {
+    set previous [lindex $chain 0]
+    foreach inst [lrange $chain 1 end] {
+        set iterm [$inst findITerm SI]
+        $iterm disconnect
+        $iterm connect [output_net $previous $output_pin]
+        set previous $inst
+    }
+}
+
+# Remove buffers and inverters that drive nothing, as a restitched chain
+# leaves them, and any that fed only those. Returns the count.
+proc remove_idle_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}

@@ -9,12 +9,8 @@ set ::clock_tree_built 1
 read_sdc $build/views/views.sdc
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, so the slow session writes the one
-# SPEF that serves every corner.
-if {$corner eq "SS"} {
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $build/views/$design.spef
-}
+# Sign-off's extraction, made ahead of the views. ASAP7 has one set of
+# extraction rules, so one SPEF serves every corner.
 read_spef $build/views/$design.spef
 
 # VIEWS
