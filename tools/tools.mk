@@ -10,8 +10,9 @@ run_synthesis = $(SYNTH) --run-record $(1)/run.json $(SYNTH_SCRIPT) > $(1)/synth
 PNR := laypnr
 PNR_VERSION = $(shell $(PNR) -version 2>/dev/null | head -1)
 
-# run_pnr SCRIPT LOG
-run_pnr = $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null
+# run_pnr SCRIPT LOG: the flow's scripts reach the router's own options
+# through the procs of PNR_HOOKS
+run_pnr = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null
 
 # SIMULATION AND EQUIVALENCE
 SIM := poppy
