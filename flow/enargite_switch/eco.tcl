@@ -53,6 +53,6 @@ save_stage 5_eco
 # On the router's own extraction. The stage after it times the layout on
 # sign-off's extraction, which also gives the SPEF of the hand-off.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing $extraction_rules
 write_verilog $build/$design.v
 report_stage eco $repair_corners -internal_latency

@@ -85,7 +85,7 @@ unset_case_analysis [get_ports scan_en]
 if {"once" in $fixes} {
     global_route -start_incremental
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+    repair_hold_missed $hold_margin $setup_margin
     set_dont_use [get_lib_cells $hold_cells]
     detailed_placement
     global_route -end_incremental

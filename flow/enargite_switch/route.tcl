@@ -69,5 +69,5 @@ save_stage 4_route
 
 # REPORTS
 # The database is saved first, since extraction drops the router's patches.
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing $extraction_rules
 report_stage route $repair_corners

@@ -148,11 +148,11 @@ proc repair_top_slack {setup_margin hold_margin} {
     global hold_cells
     repair_top_setup $setup_margin
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+    repair_hold_missed $hold_margin $setup_margin
     set_dont_use [get_lib_cells $hold_cells]
     repair_timing -setup -setup_margin $setup_margin
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
+    repair_hold_missed $hold_margin $setup_margin
     set_dont_use [get_lib_cells $hold_cells]
 }
 

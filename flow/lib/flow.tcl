@@ -1,3 +1,9 @@
+# Procs for the router's own options, from the environment of every run
+if {![info exists ::env(PNR_HOOKS)] || ![file readable $::env(PNR_HOOKS)]} {
+    error "PNR_HOOKS names no readable file of the router's procs"
+}
+source $::env(PNR_HOOKS)
+
 proc read_technology {} {
     read_lef $::env(TECH_LEF)
     foreach lef $::env(CELL_LEFS) {

@@ -10,7 +10,7 @@ read_sdc $::env(FUNC_SDC)
 set_dont_use $::env(DONT_USE)
 
 # TIMING BEFORE
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing $extraction_rules
 report_corner_slack $build/reports/eco_before_slack.rpt $repair_corners
 
 # REPAIR
@@ -44,5 +44,5 @@ save_stage 5_eco
 
 # TIMING AFTER
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing $extraction_rules
 report_stage eco $repair_corners
