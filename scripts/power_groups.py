@@ -42,6 +42,7 @@ NAME_RULES = [
     (r"clkbuf_.*|clock_root|clock_centre.*|clock_tap_.*|clock_branch_.*", "clock tree", None),
     (r"hold\d+", "hold buffers", None),
     (r"u_ring\.(floor_working|transfer_floor).*|u_promotion\.lane_floor.*", "the rest", "pressure floor logic"),
+    (r"eco_floor_.*", "the rest", "pressure floor logic"),   # release 1.2's ECO cells, for comparisons
     (r"u_ring\..*", "the rest", "ring"),
     (r"u_promotion\..*", "the rest", "promotion"),
     (r"u_(core|ring)_reset\..*", "the rest", "reset synchronizers"),
