@@ -814,6 +814,62 @@ to about 400 um, as the map bits do. Every path between the two clocks is bounde
 a maximum delay of one core period (937.5 ps) in both directions, well inside
 the two cycles of a synchronizer, with no hold check.
 
+Register file clock lead
+------------------------
+
+Each register file has one BUFx12f beside its clock pins that drives both
+``wclk`` and ``rclk``. The buffer hangs on a net of its column's tree that
+arrives ahead of the column's flops, so that the view's hold at the 78
+inputs is met by the clock and not by hold buffers, which would toggle with
+every write.
+
+We derive the lead at FF, where hold binds. A flop's data reaches a
+register-file input about 55 ps after its clock (SDFHx1 clock to QN about
+36 ps, and the inverter that restores the polarity about 20 ps). The view
+asks for 50 ps of hold, the clock for 8 ps of uncertainty and the flow for
+a 10 ps margin, and a launching flop can sit up to about 30 ps later or
+earlier in the column than its mean. About 40 ps at FF covers that. The tree
+is 1.46 times slower at SS than at FF (a column's flops see 645 against
+441 ps on average), so the flow aims at 90 ps at SS, which also leaves room
+for the spread of the 40 buffers' sources.
+
+- The lead is set on the arrivals of global routing, because those of the
+  clock tree step ran about 35 ps late at the flops and left release 1.2
+  with a median lead of 1 ps.
+- The read clock takes the same lead, so the read enable and address lose
+  it as setup at SS, as the write side does. Both sides have the slack, as
+  the table shows, so the read clock keeps the shared buffer.
+- Every figure here rests on the register file's typical-only view and is
+  an estimate.
+
+=================  ============  ============  ============  ============
+Register file pin  Release 1.2   Release 1.3   Release 1.2   Release 1.3
+                   setup SS      setup SS      hold FF       hold FF
+=================  ============  ============  ============  ============
+``wen_in``         218.0         174.9         27.7          59.1
+``waddr_in``       436.4         494.4         18.6          31.6
+``wdata_in``       496.9         463.6         20.6          24.6
+``ren_in``         290.4         138.8         31.7          62.1
+``raddr_in``       461.5         503.5         16.7          34.7
+=================  ============  ============  ============  ============
+
+Worst slack in ps over the 40 register files, on sign-off's extraction of
+the final tops (release 1.2 run T10, with its 2,479 hold buffers on these
+pins, and release 1.3 run T11, with none). The write lead reads a median
+of 0.4 ps (least -22.1) at SS on release 1.2's top, and 86.6 ps (least
+66.0) at SS and 51.4 ps (least 38.9) at FF on release 1.3's.
+
+Hold repair
+-----------
+
+The top repairs hold once, in the ECO round on the routed layout, and only
+at ends that miss the 10 ps margin. It times the layout on sign-off's
+extraction, and nets that the repair changes take estimates from their
+global routes. Earlier rounds on estimated wires padded ends that met the
+margin once routed, and repair never removes a buffer, so release 1.2 kept
+about 4,000 such buffers. Setup is repaired again after the hold buffers,
+with its 10 ps margin kept by the hold repair.
+
 Power grid and IR drop
 ======================
 
@@ -879,6 +935,12 @@ location after global placement. The RTL ties ``scan_out`` to 0.
 - ``scan_en`` gets a buffer tree, and the clock gates take it as their test
   enable.
 - No chain ends on a synchronizer's first stage.
+- Once the top's clock tree stands, the inside of each top chain is
+  stitched again leaf by leaf. A chain keeps its flops, its head and its
+  tail, and neighbours share a clock leaf where they can (14,212 of the
+  17,125 pairs, against 8,284 before), because neighbours on different
+  leaves see the skew between them and took most of release 1.2's 7,848
+  hold buffers on shift paths.
 
 The SRAMs are not in any chain, and no memory test is planned.
 

@@ -113,7 +113,7 @@ set clock_max_skew 20
 set clock_max_slew 50                     ;# SS; about 38 ps at TT against the 60 ps limit
 set sram_clock_pins {rclk wclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-set sram_clock_lead 90                    ;# ps ahead of the column's registers at SS, 60 ps at FF (plan, section Clock tree)
+set sram_clock_lead 90                    ;# ps ahead of the column's flops at SS (plan, section Register file clock lead)
 set sram_buffer_delay 20                  ;# ps, the buffer beside the pins, at the clock tree
 set sram_source_weight 0.2                ;# ps of arrival error worth one um of wire
 
