@@ -15,13 +15,14 @@ through gating the head spine, and a sixth read the change that followed
 scripts and the locked bench, running the bench, four-state and mutant
 cases of its own on copies. For release 1.2 a seventh reading took the
 plan's section on the pressure floor, the interface specification and the
-released RTL of the ring node and promotion unit. Each reading worked concrete cases through the plan step by step,
+released RTL of the ring node and promotion unit, and for release 1.3 an
+eighth read the requirements, the whole plan and the project's records. Each reading worked concrete cases through the plan step by step,
 recomputed its budgets, and kept only the faults it could show with a
 failing case. A finding that two readings reported is listed once. The plan
 was fixed after each review, and the specification holds the fixes.
 
 Rows carry the review's prefix, DR for the first, R2 for the second, R3
-for the third, R4 for the fourth, PR for the fifth, GR for the sixth and EC for the seventh. Rows M come from the model check of the protocol and from the
+for the third, R4 for the fourth, PR for the fifth, GR for the sixth, EC for the seventh and RS for the eighth. Rows M come from the model check of the protocol and from the
 reference model written beside it. A serious finding breaks a target or a
 rule of the requirements, and a minor one misses no target. A bench run is
 named by its plusarg (test=NAME), and a run of the flow by its ID in the
@@ -243,3 +244,22 @@ runs table.
    copy would fall outside it.", "minor", "The changed top's sign-off configuration names
    u_ring.transfer_floor* with the other transfer registers, and so does the top's since the
    floor is in the RTL.", "crossings check of run T8"
+   "RS-1", "The 180.0 mW goal rested on a trial of release 1.0's top (T5), which lacked the head
+   lanes' 4,008 hold buffers and U4's scan-input repeaters, and whose 1.67 against 4.14 mW
+   compares two layouts; a repair on the router's extraction also padded 1,880 buffers on
+   release 1.1's own ends (E1b).", "minor", "The plan names T5, and the saving was measured first
+   on copies of release 1.2's top by power group, before the rebuild; the goal stays.", "trial
+   runs V1 to V5 (at most 1.42 mW saved), then sign-off's power check of run T11; the goal is
+   missed and listed in tb/pending with its figures"
+   "RS-2", "The register files' read and write clocks hang on one buffer, so a clock lead also costs
+   setup at rclk on the read enable and address, and at FF the lead shrinks while the view's
+   50 ps hold stays.", "minor", "The plan derives the lead at FF and scales it to SS (section
+   Register file clock lead), and lists the read side's setup beside the write side's at SS and
+   its hold at FF, as estimates on the typical-only view; the read clock keeps the shared
+   buffer.", "the plan's table from run T11's layout on sign-off's extraction: ren_in +138.8 ps at
+   SS, wdata_in +24.6 ps hold at FF, with no hold buffer on a register file pin; sign-off's
+   timing of run T11"
+   "RS-3", "A full re-place closes on the router's timer and extraction, which twice passed spine
+   paths that sign-off failed (U3 -3.5 ps, U4 -2.0 ps).", "minor", "The ECO round repairs on
+   sign-off's extraction, and a final stage times the top on it at SS and FF.", "the flow's final
+   slack beside sign-off's in the record of release 1.3 (runs R2 and T11)"
