@@ -80,3 +80,12 @@ cells, with the partitions as blocks.
    "I12", "24ae394", "both", "IR at 1.25x", "", "", "", "", "", "changed top: 1.772% VDD, 1.832% VSS, seed 70"
    "S6", "24ae394", "both", "own checks", "", "", "", "", "", "release 1.1: scan, reset, Vt, floorplan and wrapper checks pass"
    "S7", "24ae394", "enargite_switch", "own checks", "", "", "", "", "", "changed top: scan, reset, Vt, floorplan and wrapper checks pass"
+   "V1", "b120678", "enargite_switch", "hold trial", "", "", "+10.1 (global routes)", "", "", "copy of T10, untouched: 20,841 hold buffers, 182.90 mW stage power"
+   "V2", "b120678", "enargite_switch", "hold trial", "", "", "+3.7 (global routes)", "", "", "hold once at missed ends: 10,439 buffers, 181.92 mW"
+   "V3", "b120678", "enargite_switch", "hold trial", "", "", "+2.5 (global routes)", "", "", "V2 and register file lead: 9,523 buffers, 181.48 mW"
+   "V4", "b120678", "enargite_switch", "hold trial", "", "", "+4.1 (global routes)", "", "", "V2 and scan by leaf: 8,510 buffers, 181.91 mW"
+   "V5", "b120678", "enargite_switch", "hold trial", "", "", "+6.0 (global routes)", "", "", "all three fixes: 7,335 buffers, 181.48 mW"
+   "R1", "working tree", "enargite_switch", "final timing", "-20.2 (flow)", "-5,177", "+7.5 (flow)", "routed", "", "hold in the ECO round with stock padding: 14,962 cells added, 750 setup ends"
+   "R2", "b120678", "enargite_switch", "final timing", "+2.7 (flow)", "0", "+9.9 (flow)", "routed", "", "release 1.3's layout: 5,824 hold buffers, 181.56 mW stage, sign-off slack +8.8 / +9.9, power 180.7 mW"
+   "R3", "working tree", "enargite_switch", "final timing", "-16.0 (flow)", "-61.5", "+10.1 (flow)", "routed", "", "register file clock sources nearer: 182.11 mW stage"
+   "R4", "working tree", "enargite_switch", "final timing", "+1.1 (flow)", "0", "+7.7 (flow)", "routed", "", "R3 with a lead of 70 ps: 181.47 mW stage"
