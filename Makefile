@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/extract.mk
 
 SHELL := /bin/bash
+comma := ,
 export THREADS ?= 8
 export TMPDIR := /tmp
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -195,9 +196,12 @@ check-output_port: $(OP)/2_place.odb
 # SIGN-OFF RUNS
 # A level's sign-off runs again only when the content of what it reads
 # changes: the project's sources, the level's configuration and the files
-# that it includes, and the level's built files. The verdict file is written only on SIGNOFF PASS, so a run that
-# ends otherwise runs again at the next call. runs/signoff.csv is left out,
-# since a recording run rewrites it.
+# that it includes, and the level's built files. The verdict file is written
+# on SIGNOFF PASS, and on SIGNOFF OPEN, where every failure stands in the
+# pending list, so that a level above can still be judged; make signoff
+# fails at its end unless every verdict is a pass. A run that ends otherwise
+# runs again at the next call. runs/signoff.csv is left out, since a
+# recording run rewrites it.
 SIGNOFF_SOURCES = $(shell git ls-files rtl tb constraints designs design.json doc/plan.rst)
 
 # signoff_level NAME,CONFIG,JOBS,BUILT: the rules of one level's run, where
@@ -212,7 +216,7 @@ build/signoff/$(1)/verdict.txt: build/signoff/$(1).stamp
 	@signoff run $(2) -j $(3) $$(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1; \
 	  last=$$$$(grep -v '^[[:space:]]*$$$$' build/signoff/$(1).log | tail -n 1); \
 	  grep -E '^(FAIL|ERROR|OPEN) ' build/signoff/$(1).log; echo "  $$$$last"; \
-	  case "$$$$last" in "SIGNOFF PASS"*) echo "$$$$last" > $$@ ;; *) exit 1 ;; esac
+	  case "$$$$last" in "SIGNOFF PASS"* | "SIGNOFF OPEN"*) echo "$$$$last" > $$@ ;; *) exit 1 ;; esac
 endef
 
 OP_SIGNED := signoff/output_port.toml signoff/output_port.limits.toml \
@@ -269,11 +273,17 @@ signoff:
 	  SIGNOFF_BY_LEVEL=1 || status=1; \
 	$(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_BY_LEVEL=1 || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	for level in output_port enargite_switch; do \
+	  verdict=$$(cat build/signoff/$$level/verdict.txt 2>/dev/null); \
+	  echo "  $$level: $${verdict:-no verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
 	exit $$status
 
 own-checks: check-output_port check-enargite_switch scan-sim-output_port scan-sim-enargite_switch xcheck vt-share \
     flat-timing clock-skew ir ir-seed70 peak-power head-lanes head-lanes-netlist counter-wrap own-check-faults \
-    flat-timing-faults ir-fault check-enargite_switch-fault fold-equiv fold-equiv-fault
+    flat-timing-faults ir-fault check-enargite_switch-fault fold-equiv fold-equiv-fault pressure-netlist \
+    pressure-netlist-fault
 
 # CI
 # Every step runs, so that one failure hides no other, and the run fails at
@@ -506,6 +516,34 @@ head-lanes-netlist: $(CELL_MODELS) $(SW_NETLIST)
 counter-wrap:
 	@echo "counter wrap on the RTL"
 	@$(call wrapper_sim,$(DFT)/counter_wrap,$(INSIDE_RTL) tb/internal/counter_wrap_tb.sv,counter_wrap_tb,$(COUNTER_WRAP_RUNS))
+
+# PARTITION NETLIST UNDER THE TOP'S RTL
+# Sign-off's gate simulation of the partition runs the top's RTL around the
+# partition's final netlist in Verilator, where the pressure reaches the
+# ingress one edge later than on the RTL, so the floor checks of the pressure
+# run fail (tb/pending). The same files run here in the event-driven
+# simulator, and a copy of the netlist with the two pressure bits crossed
+# must fail.
+PRESSURE_RUNS := +test=pressure,+seed=1 +test=pressure,+seed=2 +test=pressure,+seed=3
+PRESSURE_FILES = $(CELL_MODELS) $(SRAM_MODEL) $(SW_RTL) $(1) tb/enargite_tb.sv
+.PHONY: pressure-netlist pressure-netlist-fault
+pressure-netlist pressure-netlist-fault: THREADS := 4
+
+pressure-netlist: $(CELL_MODELS)
+	@$(op_netlist_current)
+	@echo "pressure run on the top's RTL and the partition's final netlist"
+	@$(call wrapper_sim,$(DFT)/pressure_netlist,$(call PRESSURE_FILES,$(OP_NETLIST)),enargite_tb,$(PRESSURE_RUNS),gates)
+
+pressure-netlist-fault: $(CELL_MODELS)
+	@$(op_netlist_current)
+	@mkdir -p $(DFT)/pressure_fault
+	@sed -e 's/\.Y(port_pressure\[0\])/.Y(PRESSURE_BIT)/' -e 's/\.Y(port_pressure\[1\])/.Y(port_pressure[0])/' \
+	  -e 's/\.Y(PRESSURE_BIT)/.Y(port_pressure[1])/' $(OP_NETLIST) > $(DFT)/pressure_fault/output_port.v
+	@! cmp -s $(OP_NETLIST) $(DFT)/pressure_fault/output_port.v || { echo "fault pressure_bits: the copy is unchanged"; exit 1; }
+	@echo "fault pressure_bits"
+	@if ( $(call wrapper_sim,$(DFT)/pressure_fault,$(call PRESSURE_FILES,$(DFT)/pressure_fault/output_port.v),enargite_tb,\
+	  +test=pressure$(comma)+seed=1,gates) ) > $(DFT)/pressure_fault/result.txt; then echo "  the pressure run passed"; exit 1; fi
+	@sed 's/^/ /' $(DFT)/pressure_fault/result.txt
 
 # VT SHARE
 # Each level counts its own cells. The partitions and register files in the
