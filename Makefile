@@ -269,6 +269,7 @@ endif
 
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory gds-output_port views-output_port || status=1; \
 	$(MAKE) --no-print-directory -j 2 -k signoff-output_port gds-enargite_switch views-enargite_switch \
 	  SIGNOFF_BY_LEVEL=1 || status=1; \
 	$(MAKE) --no-print-directory signoff-enargite_switch SIGNOFF_BY_LEVEL=1 || status=1; \

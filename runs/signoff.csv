@@ -4,6 +4,7 @@ enargite_switch,bench_alternating_latency_cycles,7
 enargite_switch,bench_alternating_pair_latency_cycles,7
 enargite_switch,bench_alternating_throughput_flits_per_cycle,1
 enargite_switch,bench_cycles,9961
+enargite_switch,bench_floor_pressure_latency_cycles,4
 enargite_switch,bench_lone_urgent_worst_cycles,29
 enargite_switch,bench_one_in_eight_flits_per_cycle,6.803
 enargite_switch,bench_permutation_latency_cycles,7
@@ -21,19 +22,19 @@ enargite_switch,bench_uncontended_latency_cycles,7
 enargite_switch,bench_urgency_burst_egress_flits_per_cycle,1
 enargite_switch,bench_workload_window_end_ns,2367.5
 enargite_switch,bench_workload_window_start_ns,491.5
-enargite_switch,cell_area_um2,17441.6
+enargite_switch,cell_area_um2,16493.4
 enargite_switch,core_area_um2,158295
 enargite_switch,die_area_um2,162628
-enargite_switch,excepted_endpoints,7478
+enargite_switch,excepted_endpoints,7606
 enargite_switch,exceptions,14
-enargite_switch,hold_slack_ns,0.012638
+enargite_switch,hold_slack_ns,0.009862
 enargite_switch,max_delays_ns,10.9375
 enargite_switch,period_ns,0.9375
-enargite_switch,power_mw,181.592
-enargite_switch,setup_slack_ns,0.012876
-enargite_switch,synth_cells,58929
-enargite_switch,timed_endpoints,117584
-enargite_switch,wire_length_um,3.60599e+06
+enargite_switch,power_mw,180.737
+enargite_switch,setup_slack_ns,0.008845
+enargite_switch,synth_cells,59109
+enargite_switch,timed_endpoints,117776
+enargite_switch,wire_length_um,3.61607e+06
 enargite_switch_floor,bench_alternating_all_throughput_flits_per_cycle,8
 enargite_switch_floor,bench_alternating_latency_cycles,7
 enargite_switch_floor,bench_alternating_pair_latency_cycles,7
@@ -71,6 +72,7 @@ enargite_switch_floor,synth_cells,59123
 enargite_switch_floor,timed_endpoints,117776
 enargite_switch_floor,wire_length_um,3.61964e+06
 output_port,bench_cycles,9961
+output_port,bench_floor_pressure_latency_cycles,4
 output_port,bench_lone_urgent_worst_cycles,29
 output_port,bench_permutation_latency_cycles,7
 output_port,bench_pressure_latency_cycles,4
