@@ -12,18 +12,13 @@ protocols are specified in the Enargite-SW interface specification, and the
 power grid in the Enargite-SW power grid.
 
 Every figure here names the run that made it. The figures are those of
-release 1.2's hand-off, the changed top of run T8: release 1.1's top (run
-T6) with the pressure floor added by an ECO that adds 344 cells and moves
-none, so its outline, pins, placement and clock tree are release 1.1's.
-Release 1.3 holds the floor in the RTL and builds the top from it with the
-same floorplan, outline and pins, and its figures replace these once its
-runs are made. The
-partition is release 1.1's, signed off again unchanged in run P7 (the same
-layout and figures as P6). The own checks of the changed top are runs F5
-(flat timing), I7 and I8 (drop of both levels added, at the workload's
-permutation and at seed 70's) and S5 (scan shift, reset, SLVT share and
-floorplans). Figures that the ECO cannot move, such as the partition's,
-keep the release 1.1 runs that measured them.
+release 1.3's hand-off: the top rebuilt from the RTL that holds the
+pressure floor (run T11), with release 1.1's floorplan, outline, pins,
+grid and spine, and release 1.1's partition, signed off again unchanged in
+run P9 (the same layout and figures as P6). The own checks of these
+layouts are runs F8 (flat timing), I13 and I14 (drop of both levels added,
+at the workload's permutation and at seed 70's) and S8 (scan shift, reset,
+SLVT share and floorplans), and the hand-off read-back is run H5.
 
 Hand-off
 ========
@@ -52,7 +47,10 @@ ask a helper of the sign-off tool for that arrival. The hand-off files carry
 numbers instead. The arrival moves with the corner, so there is one file
 per mode and corner, and each states the register it was measured at and
 the early and late figures that it folded into the budgets. ASAP7 has one
-set of extraction rules, so one SPEF per level serves every corner.
+set of extraction rules, so one SPEF per level serves every corner. Both
+SPEF files come from OpenROAD's extraction with the platform's rules, the
+extraction that sign-off runs; release 1.2's came from the router's own,
+which read about 6% more capacitance.
 
 Outline and pins
 ================

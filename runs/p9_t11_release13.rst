@@ -1,6 +1,6 @@
-=====================================
-Release 1.3: runs V1 to V5, R1 to R4
-=====================================
+=================================================
+Release 1.3: runs V1 to V5, R1 to R4, P9 and T11
+=================================================
 
 Release 1.3 folds release 1.2's pressure floor into ``rtl/`` and builds
 the top from it with release 1.1's floorplan, outline, pins, grid, spine
@@ -145,3 +145,163 @@ from the mean clock arrival, and the input registers' clock arrives about
 padding there. The slowest hold cell gives about 40 ps, so most bits take
 two (``ing3_flit[100]``: HB3xp67 and HB4xp67, 69 ps, hold +29.3 ps). The goal stays in ``tb/pending`` with
 these figures.
+
+The floor in the rebuilt top
+============================
+
+Synthesis of the folded RTL gives 59,109 cells against release 1.1's
+58,929: 48 flops, 130 logic cells and 2 buffers more. Release 1.2's ECO
+had added 344 cells to the routed top, most of them repeaters on the
+transfer bits. In R2 the placer put the floor's registers as follows
+(distances between cell origins in the final DEF):
+
+.. csv-table::
+   :header: "Registers", "Flops", "Where they stand"
+   :widths: 26, 8, 50
+
+   "``u_ring.floor_working``", "16", "14 um from the centre of the ring's threshold registers"
+   "``u_ring.transfer_floor``", "16", "within 94 um of their own centre, beside the ring node"
+   "``u_promotion.lane_floor``", "16", "a median of 53 um (9 to 331 um) from the same bit's lane pressure register"
+
+The lane floors stand in their lanes' columns (x from 99 to 703 um), but
+not beside their pressure registers, as the plan asks: the flow places the
+floor's registers freely, with no guide. The transfer bits, which cross to
+those columns within one core period, carry 15 buffers and inverters. The
+floor's paths meet timing (none is among the worst of the final stage or
+of sign-off), so the rebuild was not repeated for their placement, and the
+item stands open in the README. The floor's 48 flops draw 0.02 mW in stage power.
+
+Release run
+===========
+
+``make signoff`` ran twice from a clean clone with an empty build folder,
+with ``THREADS=8`` on 15 cores and 48 GB without swap.
+
+- **At caa04f5** it rebuilt both levels (final DEFs bf48782, P6's, and
+  3b1b2515, R2's) and signed off the partition, which failed on its gate
+  simulation of the locked bench's pressure run::
+
+      FAIL  gatesim      9 of 10 items passed, 363 s
+            fail final/test=pressure: fails from seed1, seed2, seed3, ones: BENCH FAIL 15 errors
+            in test pressure, after: BENCH ERROR cycle 7333: floors 5595: egress level 3 driven
+            from edge 7321 over floor 2: ingress 3 shows 3 after edge 7326, expected 3 after edge 7325
+
+  The top's sign-off waits for the partition's verdict, so it did not run,
+  and the call was stopped in its own checks.
+- The same bench, RTL and partition netlist run in the event-driven
+  simulator give a pressure latency of 4 and pass every check, where
+  sign-off's simulation, in Verilator, gives 5 (``FIGURE
+  pressure_latency_cycles 5`` in its log). Sign-off's equivalence check
+  proves the netlist equal to its RTL, and the top's gate simulation, on the
+  top's netlist, passes the same run. Release 1.1's partition runs took the
+  pressure run's older check of at most 5 cycles, which hid the extra edge.
+  The item stands in ``tb/pending`` with the reason ``tool:``, ``make
+  pressure-netlist`` stands in for it among the own checks, and it fails on
+  a netlist with the two pressure bits crossed. A level's verdict file is
+  now written on SIGNOFF OPEN too, so that the top is judged, and ``make
+  signoff`` fails at its end unless both verdicts are passes.
+- **At e241bd7** it rebuilt the same two DEFs and ran both sign-offs and the
+  own checks in 99 min 26 s (5,966 s), exit 1 because neither verdict is a pass.
+  The machine held at most 37.9 GB in use (sampled every 20 s over
+  the whole machine, with a CI run beside it for 11 minutes).
+
+.. csv-table::
+   :header: "Run", "Level", "Verdict", "Setup SS (ps)", "Hold FF (ps)", "Power (mW)", "Drop (VDD / VSS)"
+   :widths: 6, 14, 26, 12, 10, 10, 14
+
+   "P9", "output_port", "OPEN: 26 passed, gatesim open", "+40.7", "+10.2", "4.252", "0.177% / 0.149%"
+   "T11", "enargite_switch", "OPEN: 28 passed, levels and goals open", "+8.8", "+9.9", "180.7", "1.436% / 1.347%"
+
+T11's open items are the partition's OPEN verdict (levels) and the power
+goal::
+
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail output_port: build/signoff/output_port/report.json says OPEN
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail power_mw: 180.74 (at most 180)
+
+Every other check passed: bench, coverage (100% lines and branches),
+mutants (29 of 30, 19 of 20), gate simulation, equivalence (17,149
+registers), crossings, timing in both modes at SS, TT and FF, clocks (port
+skew 20.0 ps against 46.9), electrical, grid, drop, DRC and LVS. Sign-off's
+worst setup is ``ing3_valid`` to ``u_ingress3.req_run[14]`` at +8.8 ps, its
+worst hold ``u_ring.u_core.counter[991]`` to its snapshot at +9.9 ps. The
+top has 99,155 placed cells against release 1.2's 114,324.
+
+The flow's last slack against sign-off's (RS-3)
+-----------------------------------------------
+
+.. csv-table::
+   :header: "Timer", "Parasitics", "Setup SS (ps)", "Hold FF (ps)"
+   :widths: 34, 30, 12, 12
+
+   "the ECO round's report (router)", "router's extraction", "+0.6", "+9.9"
+   "the flow's final stage (router)", "sign-off's extraction", "+2.7", "+9.9"
+   "sign-off (T11)", "sign-off's extraction", "+8.8", "+9.9"
+
+On the same parasitics the flow's timer reads 6.1 ps less setup than
+sign-off and the same hold. Both name an ingress port's path into a
+request register, ``ing2_flit[260]`` and ``ing3_valid``. The router's own
+extraction reads 2.1 ps less again.
+
+Own checks
+==========
+
+.. csv-table::
+   :header: "Run", "Check", "Result"
+   :widths: 6, 30, 50
+
+   "F8", "flat timing, top and eight partition netlists", "setup +10.2 ps (func SS), +424.4 ps (shift SS); hold +5.5 ps (FF, both modes), on ``ing4_valid`` into ``u_ingress4.queue_count[0]``"
+   "I13", "drop at 1.25 times the workload, seed 1", "1.837% VDD, 1.679% VSS against 3%"
+   "I14", "the same at seed 70's permutation", "1.857% VDD, 1.813% VSS against 3%; power 212.0 mW with the partitions at 5.106 mW each"
+   "S8", "scan, reset, SLVT, floorplans, wrappers, fold, pressure run", "scan shift on 48 chains (the ring's 544 flops), four-state reset, SLVT 12.1% top and 4.5% partition, floorplans, head-lane wrapper on RTL and netlists, counter wrapper, fold equivalence (its broken copy fails), pressure run on the partition's netlist (its crossed copy fails): all pass"
+   "H5", "hand-off read-back", "24 of 24 within 18.75 ps; widest the partition's shift setup at SS, 18.2 ps"
+
+Flat hold at FF fell from +10.8 ps (F5) to +5.5 ps: the ingress inputs now
+carry only the padding that their ends miss, and the flat session, with
+each partition's own netlist, reads a few ps less than sign-off's +9.9 ps.
+The drop at 1.25 times rose on VDD from 1.678% to 1.837%, at the clock
+buffer ``clkbuf_2_3__f__019829_`` beside the east ingress rows.
+
+The hand-off (H5) ran in a working build whose final DEFs have the
+checksums of P9 and T11, with those runs' reports and ``runs/signoff.csv``
+copied in. Its SPEF is now sign-off's extraction: the partition's shift
+setup at SS came from 19.1 to 18.2 ps apart, and the top's widest gap is
+2.7 ps (hold at TT), against 62.1 ps in release 1.2 (H4).
+
+The partition's gate simulation, traced
+=======================================
+
+Sign-off's command is now at version 1.6d. Its gate simulation of the
+partition alone (``signoff run signoff/output_port.toml --only gatesim``
+on a rebuilt partition with final DEF bf48782) still fails the pressure
+run with the same error at edge 7333. To find the cause, the command's
+own Verilator build line, from its ``build.log.cmd``, was run again in a
+folder outside the repository with one more source file, a module bound
+into ``output_port`` that prints the pin ``egr_pressure``, the
+netlist's net behind it (``core_rst_n & egr_pressure[0]``, the D input
+of ``pressure_in[0]``) and the two registers at each clock edge::
+
+    bind output_port dbg_port2 dbg_port2_i(core_clk, egr_pressure, n_so3731,
+        _s9626_0, _s9627_0, _s9624_0, _s9625_0, n_so3, n_so6, port_pressure);
+
+Its output at ``u_port2``, seed 1 (times in ns)::
+
+    t=6855.373 clk=1 egr=0 d0=0 pin=00 preg=00
+    t=6855.842 clk=0 egr=1 d0=0 pin=00 preg=00
+    t=6856.311 clk=1 egr=1 d0=0 pin=00 preg=00
+    t=6856.311 d0 change -> 1
+    t=6857.249 pin change -> 01
+    t=6858.656 clk=0 egr=1 d0=1 pin=01 preg=01 port=1
+
+The bench drives the level at the falling edge (6855.842), and the pin
+shows it there, but the netlist's continuous assignment behind the pin
+keeps the old value until the next rising edge and changes only after
+the flop has sampled (6856.311), so ``pressure_in`` takes the level one
+edge late and ``port_pressure`` follows three edges after the drive
+instead of two. The same build with the RTL partition, which samples the
+pin itself, shows ``port_pressure`` two edges after the drive and passes.
+The netlist holds the two registers of the RTL, and the event-driven
+simulator runs the same files with the level at the register after one
+edge. The row in ``tb/pending`` keeps the reason ``tool:`` and now gives
+this cause; ``make pressure-netlist`` stands in for the item.

@@ -4,7 +4,7 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 
 ![The routed top level](doc/img/enargite_switch.png)
 
-*The routed top level of release 1.2 (805.2 x 202.0 um): the eight partitions along the north edge, the head spine below them, and the ingress rows with their 40 register files along the south edge. Drawn by `make picture-floor` at 24ae394 and scaled by `make doc-images`, layout of run T8.*
+*The routed top level of release 1.3 (805.2 x 202.0 um): the eight partitions along the north edge, the head spine below them, and the ingress rows with their 40 register files along the south edge. Drawn by `make picture-enargite_switch` and scaled by `make doc-images`, layout of run T11 (final DEF 3b1b2515).*
 
 ## Releases
 
@@ -13,6 +13,9 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 | 1.0 | e64f458 (layouts), ad9ca0f (documents, tag `v1.0`) | P5, T5 by `make signoff`; P5r, T5r with the release bars at 5352c33 | SIGNOFF PASS at both levels |
 | 1.1 | f53f99f (the layouts; later commits change documents, records, run labels, the open-items list and, at 3c527d4, the lane builder's code with the same placed database) | P6, T6 by `make signoff`, own checks F3, I3, I4, S3, hand-off H3 | SIGNOFF PASS at both levels, power goal met |
 | 1.2 | 24ae394 (release 1.1's layouts and the ECO as at 8dc2d7e; later commits change records, documents and the text of `tb/pending`) | P8, T9 (release 1.1's top) and T10 (the changed top) by one `make signoff` on a replaced machine, own checks F6, F7, I9 to I12, S6, S7; first release run at 8dc2d7e (P7, T8, T7 stopped), hand-off H4 | SIGNOFF PASS for the partition (P8), release 1.1's top (T9) and the changed top (T10) |
+| 1.3 | e241bd7 (the fold, the rebuilt top and its flow; later commits change records and documents) | P9, T11 by one `make signoff` in a clean clone with an empty build folder, own checks F8, I13, I14, S8, hand-off H5; rebuild runs R1 to R4, hold trials V1 to V5 | SIGNOFF OPEN at both levels: the partition's gate simulation of the pressure run (a fault of the command's simulation, `tool:` row) and the top's power goal (180.7 mW against 180.0) stand in `tb/pending`; every other check passes |
+
+**Release 1.3** folds release 1.2's pressure floor into `rtl/` and builds the top from it with release 1.1's floorplan, outline, pins, grid, spine and lane gates; the partition's RTL and layout do not change (its final DEF keeps P6's checksum, bf48782). `make fold-equiv` proves the top synthesized from `rtl/` equal to release 1.2's patched RTL. Hold repair takes three fixes: buffers only at ends that miss the margin after extraction, the register files' clock lead derived per corner (plan, section Register file clock lead) and set on global routes, and the top's scan chains restitched leaf by leaf after the clock tree. The top's last repair, its final timing and every SPEF that leaves the flow use sign-off's extraction (OpenROAD's, with the platform's rules), so the hand-off now reads the capacitances that sign-off reads. The top's hold buffers fell from 20,841 (4.13 mW) to 5,824 (1.06 mW), but the top draws 180.7 mW at sign-off against 181.7 mW in release 1.2, short of the goal of 180.0 mW: the register files' input capacitance that the removed buffers switched is now switched by their drivers, and the buffers left pad the ingress inputs' hold. The trial on copies of release 1.2's top, the three rebuilds and the figures by group are in the record of release 1.3 (runs V1 to V5, R1 to R4, P9 and T11). One `make signoff` at e241bd7, from a clean clone with an empty build folder on 15 cores and 48 GB without swap, rebuilt both levels (final DEFs bf48782 and 3b1b2515) and ran both sign-offs and the own checks in 99 min 26 s (5,966 s), with at most 37.9 GB of memory in use. A first call at caa04f5 had stopped after the partition's sign-off failed on its gate simulation, which held back the top's.
 
 **Release 1.2** adds a floor under the pressure level that each ingress reports upstream, so that chip software can throttle an initiator from the switch. The ring register PRESS_FLOOR at 0x0C holds a 2-bit floor for each ingress; it travels to the core with the maps and thresholds, and `ingN_pressure` shows the higher of release 1.1's level and the floor two core edges after the core's copy (Enargite-SW interface specification, section Pressure floor). With every floor at 0 the switch behaves as release 1.1. The change was an ECO on release 1.1's final top: at 24ae394 release 1.1's RTL, scripts and layouts stay as they are, `eco/` holds the RTL and bench patches that `make` applies to copies in the build folder, and `flow/enargite_switch/floor_eco.tcl` patches release 1.1's database at the changed registers' inputs. It adds 344 cells and moves, removes or resizes none (records E1 and E2). The partition is not touched. The changed top has its own sign-off configuration there, `signoff/enargite_switch_floor.toml`, which includes the same locked limits and adds a `[frozen]` table started from release 1.1's final top and goals on the cells added, moved and removed. One `make signoff` at 24ae394, in a clean clone with an empty build folder on a replaced machine, rebuilt all three layouts to the checksums of P6, T6 and E2 and gave SIGNOFF PASS for the partition (P8, the same layout as P6), release 1.1's top (T9, its record check 37 of 37 against release 1.1's figures) and the changed top (T10, 31 checks, goals 10 of 10 met: 344 cells added and none moved or removed, 181.7 mW against the goal of 192.0), the two tops side by side, and the own checks passed on both tops (record of runs P8, T9 and T10). The first release run at 8dc2d7e had signed off the partition and the changed top (P7, T8) but not release 1.1's top, whose run was stopped for want of memory (record of runs P7, T7 and T8).
 
@@ -28,57 +31,61 @@ The freeze before it was declared at c16df4f, the last change of `rtl/` in relea
 
 ## Targets and results
 
-Release 1.2's column gives runs T8 and P7 and their own checks, from one `make signoff` at 8dc2d7e in a clean clone with an empty build folder; the top is the changed top of run T8, and its partition is release 1.1's, unchanged (run P7, the same layout and figures as P6). Release 1.1's column gives runs P6 and T6 (`make signoff` at f53f99f). The release run at 24ae394 repeated every figure of both columns to the last digit reported: T10 those of T8, T9 those of T6, P8 those of P6, and own checks F6, F7, I9 to I12, S6 and S7 those of F4, F5, I5 to I8, S4 and S5. Own checks are named by their runs.
+Release 1.3's column gives runs P9 and T11 and their own checks, from one `make signoff` at e241bd7 in a clean clone with an empty build folder. Release 1.2's column gives its changed top and partition (runs T8 and P7, repeated to the last digit reported by T10 and P8 at 24ae394). Own checks are named by their runs.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Runs (1.2 / 1.1) |
+| Target | Specification | Release 1.3 | Release 1.2 | Runs (1.3 / 1.2) |
 |---|---|---|---|---|
-| Partition setup, SS, routed and extracted | >= 0 ps | +40.7 ps | +40.7 ps | P7 / P6 |
-| Partition hold, FF | >= 0 ps | +10.2 ps | +10.2 ps | P7 / P6 |
-| Top setup, SS, sign-off on the partition's views | >= 0 ps | +15.3 ps (func, `ing1_valid` to `u_ingress1.req_allow[12]`), +311.8 ps (shift, the floor's transfer to `u_promotion.lane_floor[15]`), every mode and corner met | +12.9 ps (func, `ing1_valid` to `u_ingress1.req_allow[12]`), +437.4 ps (shift) | T8 / T6 |
-| Top hold, FF, sign-off on the partition's views | >= 0 ps | +12.6 ps, every mode and corner met | +12.6 ps, every mode and corner met | T8 / T6 |
-| Flat setup, SS, top and eight partition netlists | >= 0 ps | +12.8 ps (func), +249.7 ps (shift) | +12.2 ps (func), +427.8 ps (shift) | F5 / F4 |
-| Flat hold, FF, top and eight partition netlists | >= 0 ps | +10.8 ps (func and shift) | +10.8 ps (func and shift) | F5 / F4 |
-| Partition outline | <= 4,891 um2 (goal) | 4,890 um2, 53.70% utilization | the same | P7 / P6 |
-| Top outline | <= 162,630 um2 (goal) | 162,627.9 um2 (805.248 x 201.960 um), 41.98% utilization | 162,627.9 um2, 41.95% utilization | T8 / T6 |
-| Channels between partitions | <= 10 um | 4.320 um | 4.320 um | S5 / T6 |
-| Static IR drop at 1.25x workload, top and partition added, every instance | <= 3% | 1.678% VDD, 1.792% VSS | 1.678% VDD, 1.791% VSS | I7 / I5 |
-| The same at seed 70's permutation, the peak since the lanes close | <= 3% | 1.772% VDD, 1.832% VSS | 1.771% VDD, 1.831% VSS | I8 / I6 |
-| Static IR drop, top alone, 1.0x workload (sign-off) | <= 1.9% | 1.280% VDD, 1.280% VSS | 1.279% VDD, 1.280% VSS | T8 / T6 |
-| Static IR drop, partition alone, 1.0x workload (sign-off) | <= 0.5% | 0.177% VDD, 0.149% VSS | the same | P7 / P6 |
-| Power, workload at TT (sign-off) | <= 192.0 mW (goal) | 181.7 mW; each partition 4.252 mW; the floor's cells draw no measurable power with every floor at 0 | 181.6 mW, against 240.0 mW in release 1.0 (T5); each partition 4.252 mW | T8 / T6 |
-| Power at seed 70's permutation, TT (own figure) | none set | 215.3 mW, partitions at 5.106 mW each; the floor's cells 0.00 mW | 215.2 mW, partitions at release 1.0's 5.106 mW each | I8 / I6 |
-| DRC beyond a stock block's rules, LVS | none, clean | none, clean | none, clean at both levels | T8, P7 / T6, P6 |
-| ECO: cells added, moved, removed, resized | <= 600 added, none moved or removed (goals) | 344 added, 0 moved, 0 removed, 0 resized; ports, pins, outline, placement and clock tree frozen | | T8 (E2) |
-| Equivalence with the patched RTL's synthesis, RTL check on the patched copy | pass | pass / pass | pass (release 1.1's RTL) | T8 / T6 |
+| Partition setup, SS, routed and extracted | >= 0 ps | +40.7 ps | +40.7 ps | P9 / P7 |
+| Partition hold, FF | >= 0 ps | +10.2 ps | +10.2 ps | P9 / P7 |
+| Top setup, SS, sign-off on the partition's views | >= 0 ps | +8.8 ps (func, `ing3_valid` to `u_ingress3.req_run[14]`), +425.4 ps (shift), every mode and corner met | +15.3 ps (func, `ing1_valid` to `u_ingress1.req_allow[12]`), +311.8 ps (shift) | T11 / T8 |
+| Top hold, FF, sign-off on the partition's views | >= 0 ps | +9.9 ps, every mode and corner met | +12.6 ps, every mode and corner met | T11 / T8 |
+| Flat setup, SS, top and eight partition netlists | >= 0 ps | +10.2 ps (func), +424.4 ps (shift) | +12.8 ps (func), +249.7 ps (shift) | F8 / F5 |
+| Flat hold, FF, top and eight partition netlists | >= 0 ps | +5.5 ps (func and shift) | +10.8 ps (func and shift) | F8 / F5 |
+| Partition outline | <= 4,891 um2 (goal) | 4,890 um2, 53.70% utilization | the same | P9 / P7 |
+| Top outline | <= 162,630 um2 (goal) | 162,627.9 um2 (805.248 x 201.960 um), 41.35% utilization | 162,627.9 um2, 41.98% utilization | T11 / T8 |
+| Channels between partitions | <= 10 um | 4.320 um | 4.320 um | S8 / S5 |
+| Static IR drop at 1.25x workload, top and partition added, every instance | <= 3% | 1.837% VDD, 1.679% VSS | 1.678% VDD, 1.792% VSS | I13 / I7 |
+| The same at seed 70's permutation, the peak since the lanes close | <= 3% | 1.857% VDD, 1.813% VSS | 1.772% VDD, 1.832% VSS | I14 / I8 |
+| Static IR drop, top alone, 1.0x workload (sign-off) | <= 1.9% | 1.436% VDD, 1.347% VSS | 1.280% VDD, 1.280% VSS | T11 / T8 |
+| Static IR drop, partition alone, 1.0x workload (sign-off) | <= 0.5% | 0.177% VDD, 0.149% VSS | the same | P9 / P7 |
+| Power, workload at TT (sign-off) | <= 180.0 mW (goal of release 1.3; 192.0 before) | 180.7 mW, missed (`tb/pending`); each partition 4.252 mW; hold buffers 1.06 mW in stage power | 181.7 mW; hold buffers 4.13 mW in stage power | T11, R2 / T8, T10 |
+| Power at seed 70's permutation, TT (own figure) | none set | 212.0 mW, partitions at 5.106 mW each | 215.3 mW, partitions at 5.106 mW each | I14 / I8 |
+| Hold buffers of the top | none set | 5,824 | 20,841 | R2 / T10 |
+| DRC beyond a stock block's rules, LVS | none, clean | none, clean | none, clean | T11, P9 / T8, P7 |
+| Equivalence: sign-off's, and the fold's with release 1.2's patched RTL | pass | pass, and `make fold-equiv` pass (`fold-equiv-fault` fails as it must) | pass (ECO against the patched RTL's synthesis) | T11, S8 / T8 |
+| Gate simulation of the locked bench | pass | top pass; partition open on the pressure run's floor checks in sign-off's simulation, pass in the event-driven simulator (`make pressure-netlist`) | pass (release 1.1's bench at the partition) | T11, P9, S8 / T8, P7 |
 | Throughput, fixed permutation | >= 7.99 flits/cycle | 8.00 | 8.00 | bench workload |
 | Slowest egress | >= 0.998 | 1.00 | 1.00 | bench workload |
 | Uncontended latency | <= 8 cycles | 7 | 7 | bench workload |
 | Pressure latency, every floor at 0 | <= 5 cycles | 4 | 4 | bench pressure |
-| Pressure latency above a floor (goal of release 1.2) | <= 5 cycles | 4 | | bench pressure |
+| Pressure latency above a floor (goal) | <= 5 cycles | 4 | 4 | bench pressure |
 | Rotating permutation, skewed starts / after a credit stall | >= 7.9 flits/cycle | 8.00 / 8.00 | 8.00 / 8.00 | bench workload |
 | Lone urgent flit behind a slow backlog | <= 64 cycles | 29 | 29 | bench congestion |
 | One flit in eight to a shared egress | >= 6.5 flits/cycle | 6.803 | 6.803 | bench destinations |
 | Uniform random destinations | none set (ideal head-of-line switch 4.94) | 3.033 flits/cycle | 3.033 flits/cycle | bench destinations |
-| Coverage, lines and branches, each level | >= 90% | 100% and 100% | 100% and 100% at both levels | T8 / T6 |
-| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 29 of 30 and 19 of 20, the same two survivors as release 1.1 | partition 30 and 20, top 29 and 19 | T8 / T6 |
-| SLVT share of cells | <= 35% | 8.4% top (114,324 cells), 4.5% partition | 8.4% top, 4.5% partition | S5 / S4 |
-| Partition cells | 16,000 (limit) | 7,928 synthesized, 12,479 placed | the same | P7 / P6 |
-| Top's own cells | 96,000 (limit) | 59,123 synthesized, 114,324 placed | 58,929 synthesized, 113,980 placed | T8 / T6 |
-| Placed cells of the switch | about 209,000 | 214,156 (114,324 and 8 x 12,479) | 213,812 | T8, P7 / T6, P6 |
+| Coverage, lines and branches, each level | >= 90% | 100% and 100% | 100% and 100% | T11, P9 / T8 |
+| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 29 of 30 and 19 of 20, the same two survivors | 29 of 30 and 19 of 20 | T11, P9 / T8 |
+| SLVT share of cells | <= 35% | 12.1% top (99,155 cells), 4.5% partition | 8.4% top (114,324 cells), 4.5% partition | S8 / S5 |
+| Partition cells | 16,000 (limit) | 7,928 synthesized, 12,479 placed | the same | P9 / P7 |
+| Top's own cells | 96,000 (limit) | 59,109 synthesized, 99,155 placed | 59,123 synthesized, 114,324 placed | T11 / T8 |
+| Placed cells of the switch | about 209,000 | 198,987 (99,155 and 8 x 12,479) | 214,156 (114,324 and 8 x 12,479) | T11, P9 / T8, P7 |
+| Hand-off read-back within 2% of the period | 24 of 24 | 24 of 24, the widest 18.2 ps apart (the partition's shift setup at SS) | 20 of 24 | H5 / H4 |
 
 ## Open items and known weaknesses
 
-- **Setup margin at the top.** Sign-off reads +15.3 ps at SS in `func` on release 1.2's top (run T8) and +12.9 ps on release 1.1's (run T6), on the same path, `ing1_valid` into `u_ingress1.req_allow[12]`. The spine's longest pairs, ingress 0 to `u_port7` and ingress 7 to `u_port0`, and the ingress ports' paths into the request registers are the tightest. In runs U3 and U4 sign-off read two such paths 3.5 and 2.0 ps short where the router's own timer read +8.9 and +12.4 ps, so the flow's margin of 10 ps is about what the two timers differ by on the spine (record of runs U1 to U5).
-- **Memory for the top's sign-off.** The top's sign-off holds 13 to 20 GB in its power check beside timing sessions of 2 to 5 GB each, so `make signoff` never runs it beside another sign-off. In release 1.2 two tops run side by side on 48 GB without swap were stopped by the kernel twice (record of runs P7, T7 and T8), and the release run at 24ae394 needed a swap file of 48 GB added by hand (record of runs P8, T9 and T10). Main now has one top, and only the partition's sign-off runs beside the top's flow.
-- **Two mutants survive sign-off's bench.** Sign-off's draw at the top stuck one side gate's enable pin at 1 (`u_spine.ingress[4].east.bit_lane[226].u_gate`, pin B) and bit 29 of FLITS_IN_1's increment at 0; both tops catch 29 of 30 and 19 of 20. The side-gate mutant changes no port of the switch: a partition loads ingress i's head only with its grant and `head_valid[i]`, which is set only at the flit's own partition on the open side, so only a check inside the switch sees the leaked bit. Sign-off's bench may not reach inside the design, and sign-off runs its mutants on a flattened copy in which the partitions' pins have no names. The counter mutant shows only after 2^29 accepted flits, some nine hours of simulation against the 40 s that sign-off allows all runs together, and a counter starts only at 0 and cannot be written over the ring. Two wrappers of the bench in `tb/internal/` catch both outside sign-off, as own checks: `make head-lanes head-lanes-netlist` checks the plan's rule for closed lanes at the partitions' pins at every edge, on the RTL and the final netlists, and `make counter-wrap` preloads the RTL's counters near their carries (RTL only). Both fail on their mutant and pass on the design.
+- **Setup margin at the top.** Sign-off reads +8.8 ps at SS in `func`, on `ing3_valid` into `u_ingress3.req_run[14]`, on release 1.3's top (run T11), against +15.3 ps on release 1.2's (run T8). The ingress ports' paths into the request registers are the tightest. The flow's final stage, on sign-off's extraction, read +2.7 ps where sign-off read +8.8 ps in its slack check of the same layout (run R2): the flow times one corner a session on the views of the partition as sign-off does, but its worst path differs, so its margin of 10 ps is not held exactly at sign-off (record of release 1.3).
+- **Power goal missed.** The top draws 180.7 mW at sign-off (run T11) against the goal of 180.0 mW, from release 1.2's 181.7 mW. The three hold fixes took the top's hold buffers from 20,841 to 5,824 and from 4.13 to 1.06 mW, but about 1.4 mW of that was the register files' input capacitance, which their drivers switch now, and most of the buffers left pad the ingress inputs, whose minimum input delay of 0 ps from the mean clock arrival needs about 50 ps at FF on every bit. Three rebuilds (R2 to R4) and the trial on copies of release 1.2 (V1 to V5) found no more in hold repair. The goal stands in `tb/pending` (record of release 1.3).
+- **Partition gate simulation in sign-off.** Sign-off's gate simulation of the partition runs the top's RTL around the partition's netlist in Verilator, and there reads the egress pressure one edge later at the ingress than the RTL (5 cycles against 4), so every floor check of the locked bench's pressure run fails by one edge (run P9). The same RTL, netlist and bench in the event-driven simulator read 4 cycles and pass (`make pressure-netlist`, an own check, which fails on a netlist with the two pressure bits crossed), sign-off's equivalence check proves the netlist equal to its RTL, and the top's gate simulation, with the top's netlist, passes. A traced copy of the command's own simulation build (signoff 1.6d) shows why: the bench drives the level at the falling edge and the partition's pin takes it there, but the netlist's continuous assignment behind the pin keeps the old value until the next rising edge, after the first register has sampled; the RTL partition samples the pin itself. The row stands in `tb/pending` with the reason `tool:` and this cause (record of release 1.3, section The partition's gate simulation, traced). Release 1.1's partition runs had taken the pressure run's older check of at most 5 cycles.
+- **Memory and time of `make signoff`.** The top's sign-off holds 13 to 20 GB in its power check beside timing sessions of 2 to 5 GB each, so it runs alone; only the partition's sign-off runs beside the top's flow. At e241bd7 `make signoff` took 99 min 26 s (5,966 s) on 15 cores with 48 GB and no swap, and the machine held at most 37.9 GB in use, some of it other work beside the run (record of release 1.3).
+- **Two mutants survive sign-off's bench.** Sign-off's draw at the top stuck one side gate's enable pin at 1 (`u_spine.ingress[4].east.bit_lane[226].u_gate`, pin B) and bit 29 of FLITS_IN_1's increment at 0; release 1.3's top catches 29 of 30 and 19 of 20, as release 1.2's did 29 of 30 and 19 of 20. The side-gate mutant changes no port of the switch: a partition loads ingress i's head only with its grant and `head_valid[i]`, which is set only at the flit's own partition on the open side, so only a check inside the switch sees the leaked bit. Sign-off's bench may not reach inside the design, and sign-off runs its mutants on a flattened copy in which the partitions' pins have no names. The counter mutant shows only after 2^29 accepted flits, some nine hours of simulation against the 40 s that sign-off allows all runs together, and a counter starts only at 0 and cannot be written over the ring. Two wrappers of the bench in `tb/internal/` catch both outside sign-off, as own checks: `make head-lanes head-lanes-netlist` checks the plan's rule for closed lanes at the partitions' pins at every edge, on the RTL and the final netlists, and `make counter-wrap` preloads the RTL's counters near their carries (RTL only). Both fail on their mutant and pass on the design.
 - **Partition power follows the top's bench.** The partition's sign-off takes its activity from the top-level bench's partition instances, so closing the lanes also brought each partition from 5.106 to 4.252 mW (run P6). At seed 70's permutation more drops toggle; the figure at seed 70 takes each partition at release 1.0's 5.106 mW, when every drop toggled, as an upper bound.
-- **Further hold savings not taken.** A trial on copies of run T5 (not signed off) found the hold repair padding ends that already meet its margin, the register files' early write clock arriving 0.4 ps early instead of 40 ps, and scan neighbours on different clock leaves. With the hold cells of this release, fixing all three gave 1.67 mW of hold buffers against 4.13 mW in T6 (record of runs U1 to U5).
+- **Floor registers placed freely.** The plan puts the floor's working and transfer bits beside the ring node's threshold registers and the floors in use beside each lane's pressure register. The flow gives them no guide: in the final layout the working bits stand 14 um from the threshold registers, but the lane floors stand a median of 53 um (up to 331 um) from their pressure registers. Their paths meet timing (record of release 1.3).
 - **Bench seeds.** The bench runs seed 1, which meets every threshold. In the reference model, seed 10 carries the skewed rotating permutation at 7.70 flits per cycle against 7.9, because how fast the ingresses part after a collision depends on the hold-off draws and the traffic's random urgencies, and no rule bounds that settling time (record W3).
 - **Uniform random traffic** runs at 3.03 flits per cycle, against 4.94 for an ideal head-of-line switch on the same traffic. Grants are wasted where ingresses contend. The requirements set no figure for it.
 - **Estimates.** The register files have a typical-only view, so timing into and out of the 40 banks (with a 10% derate), their power (the specification's 1.0 mW each) and the drop in the ingress rows are estimates. The top's sign-off takes each partition at the 4.252 mW of the partition's own run, because the partition's timing views carry no power.
-- **Size.** A partition has 7,928 synthesized cells against about 24,000 in the requirements, and the top 58,929 against about 17,000, because the request window and the allowance logic of each ingress sit in the top. The whole switch places 213,812 (113,980 and 8 x 12,479) against about 209,000.
+- **Size.** A partition has 7,928 synthesized cells against about 24,000 in the requirements, and the top 59,109 against about 17,000, because the request window and the allowance logic of each ingress sit in the top. The whole switch places 198,987 (99,155 and 8 x 12,479) against about 209,000.
 - **Models.** The Murphi models check the protocol at two ports, with queues of one to three flits and urgency at two levels at most (specification, section Model checking).
-- **Hand-off read-back.** The hand-off constraints read back against sign-off within 18.75 ps in 20 of 24 comparisons (run H4, layouts of T8 and P7). The partition's shift setup at SS misses by 19.1 ps as in H2 and H3 (+5,650.7 against +5,669.8 ps; the flow's SPEF gives the reset buffer's net 4.68 fF against sign-off's 4.10 fF, the likely cause, not proved). The changed top's shift setup reads 62.1, 38.9 and 26.8 ps worse than sign-off at SS, TT and FF (+249.7 against +311.8 ps at SS), on release 1.2's floor transfer from `u_ring.transfer_floor` to `u_promotion.lane_floor`, a crossing bounded to one core period; flat timing reads the same +249.7 ps as the hand-off session. Both read the flow's SPEF, which gives that path's three long nets 21.6, 27.2 and 25.6 fF against 16.9, 21.1 and 24.4 fF in sign-off's own extraction, and 1.14 times sign-off's capacitance on the ECO's nets against 1.06 times elsewhere (median); the router's extractor and OpenROAD's, with the same rules, give these two sets of figures on the same layout. That is the likely cause, not proved by timing the path on sign-off's parasitics (record of runs P8, T9 and T10). Both misses stand in `tb/pending`, the project's list of open items.
+- **Hand-off read-back.** The hand-off constraints, read with the SPEF of sign-off's extraction, read back within 18.75 ps in 24 of 24 comparisons (run H5, layouts of T11 and P9). The widest is the partition's shift setup at SS, 18.2 ps apart (+5,651.6 against +5,669.8 ps), on the path from `core_rst_n` that missed by 19.1 ps on the router's SPEF in releases 1.0 to 1.2; sign-off's extraction took 0.9 ps of that gap, and the rest was not explained. The run was made in a working build whose final DEFs have the checksums of T11 and P9, with those runs' reports copied in (record of release 1.3).
 - **Pressure floor, what the bench leaves out.** The bench finds the core's copy edge from the ports, since it may not reach inside the design, and checks the pin at exactly two edges after it on empty ingresses. A floor and an egress level that change in one cycle are checked only by the every-cycle comparison under random traffic, not at a chosen edge. After a core reset the bench checks the pins at 0 until two edges after the reset, then only against floor sets that the reload may carry, because the reload's copy edge cannot be found from the ports. A STATUS read within two ring cycles of a core reset can read bit 1 clear before the ring has seen the reload asked (interface specification, section Pressure floor).
 - **Reference model.** The model's two-clock system, which carries the configuration handshake, runs no traffic, so its reset cases with floors in traffic use the single-clock switch.
 - **Not run:** capture-mode timing at speed, pattern generation and memory test; resistance and current per bump of the bumps and the package; current density, for which the kit gives no limits; timing of the chip with both switches and their partners.
@@ -100,13 +107,14 @@ The flow is driven by make. Every stage saves a database and is redone only when
     make ir-seed70              # the same at seed 70's permutation, the peak since the head lanes close
     make stage-power            # the top's power by group at a stage (POWER_STAGE=2_place ... 5_eco, POWER_SEED=N)
     make peak-power             # the final layout's power at seed 70's permutation
-    make own-checks             # scan shift, four-state reset, SLVT share, floorplans, flat timing, drop at both seeds, power at seed 70, the head-lane and counter wrappers, the fold's equivalence, and their bad inputs
-    make handoff                # GDS, LEF, SS/TT/FF timing views, netlist, SPEF and constraints of the partition and the top in build/handoff
+    make own-checks             # scan shift, four-state reset, SLVT share, floorplans, flat timing, drop at both seeds, power at seed 70, the head-lane and counter wrappers, the fold's equivalence, the pressure run on the partition's netlist, and their bad inputs
+    make hold-trial             # hold repair tried again on a copy of a final top (TRIAL_START, TRIAL_FIXES="once lead leaves")
+    make handoff                # GDS, LEF, SS/TT/FF timing views, netlist, SPEF (sign-off's extraction) and constraints of both levels in build/handoff
     make handoff-check          # each hand-off SDC read back against the signed-off slacks
     make handoff-reports        # the drop map and flat timing that go with the hand-off views
     make model                  # the protocol models (outside CI)
 
-A release run adds the release bars to the whole sign-off of both levels, after a recording run: `make signoff-output_port signoff-enargite_switch SIGNOFF_FLAGS=--release`. Besides the four tools and `signoff`, the hand-off script needs tcllib and `make model` needs rumur, both Debian packages.
+A release run adds the release bars to the whole sign-off of both levels, after a recording run: `make signoff-output_port signoff-enargite_switch SIGNOFF_FLAGS=--release`. Besides the four tools and `signoff`, the flow runs OpenROAD's extraction (`openroad`, installed with the layout tools), the hand-off script needs tcllib and `make model` needs rumur, both Debian packages.
 
 `make ci` runs the bench, coverage and mutants through sign-off at both levels, the partition flow through placement with its gates (unconstrained endpoint, constraint matching nothing, illegal macro, unconnected supply), the equivalence proof of the placed netlist, the four-state reset check, the reference model's tests, the early sign-off of both levels, and the proof that the top's synthesis equals release 1.2's patched RTL, with its broken copy.
 
