@@ -153,23 +153,59 @@ Synthesis of the folded RTL gives 59,109 cells against release 1.1's
 58,929: 48 flops, 130 logic cells and 2 buffers more. Release 1.2's ECO
 had added 344 cells to the routed top, most of them repeaters on the
 transfer bits. In R2 the placer put the floor's registers as follows
-(distances between cell origins in the final DEF):
+(``scripts/floor_distances.py`` on the final DEF, Manhattan distances
+between cell origins):
 
 .. csv-table::
-   :header: "Registers", "Flops", "Where they stand"
+   :header: "Registers", "Flops", "Where they stand (median, least to most)"
    :widths: 26, 8, 50
 
-   "``u_ring.floor_working``", "16", "14 um from the centre of the ring's threshold registers"
-   "``u_ring.transfer_floor``", "16", "within 94 um of their own centre, beside the ring node"
-   "``u_promotion.lane_floor``", "16", "a median of 53 um (9 to 331 um) from the same bit's lane pressure register"
+   "``u_ring.floor_working``", "16", "15.7 um (8.1 to 18.7 um) from the centre of the ring's threshold registers"
+   "``u_ring.transfer_floor``", "16", "44.5 um (5.5 to 116.7 um) from the same centre"
+   "``u_promotion.lane_floor``", "16", "45.6 um (9.4 to 330.8 um) from the same bit's lane pressure register"
 
 The lane floors stand in their lanes' columns (x from 99 to 703 um), but
 not beside their pressure registers, as the plan asks: the flow places the
 floor's registers freely, with no guide. The transfer bits, which cross to
 those columns within one core period, carry 15 buffers and inverters. The
 floor's paths meet timing (none is among the worst of the final stage or
-of sign-off), so the rebuild was not repeated for their placement, and the
-item stands open in the README. The floor's 48 flops draw 0.02 mW in stage power.
+of sign-off). The floor's 48 flops draw 0.02 mW in stage power.
+
+Guided floor placement (R5 to R7, not taken)
+--------------------------------------------
+
+After the release run a guide was tried in the placement stage: after
+global placement each lane floor went to the place of the same bit's
+lane pressure register, and the working and transfer bits to the centre
+of the ring's threshold registers, for detailed placement to legalize.
+It placed them as the plan asks, the lane floors a median of 1.3 um
+(0.6 to 9.2 um) from their pressure bits and the ring's bits 2.5 and
+2.1 um from the thresholds' centre, but the re-placed top did not close
+hold, and the flow went back to R2's:
+
+.. csv-table::
+   :header: "Run", "Change", "Final stage: setup SS / hold FF (ps)"
+   :widths: 6, 50, 20
+
+   "R5", "the guide, the flow otherwise as R2", "+11.1 / -0.4 (6 ends)"
+   "R6", "R5 and a second hold round on sign-off's extraction of the repaired layout, SS and FF loaded", "+11.1 / -0.3 (4 ends)"
+   "R7", "R6 with the second round at FF alone", "-84.3 (466 ends) / +7.4"
+
+The six ends are ingress inputs (``ing5_valid`` into
+``u_ingress5.queue_count[6]`` the worst). The ECO round and R6's second
+round, which load SS and FF together, read them at +8.6 and +9.8 ps on
+the same parasitics where the final stage, with FF alone, reads -0.4 ps.
+Sign-off's SDC helper, which the constraints source, counts the port budgets from one register's
+clock pin, the nearest to the mean arrival; in a session with both corners
+it picks one pin for both, and sign-off and the final stage, one corner at
+a time, pick the nearest at each. The ingress inputs' hold at FF thus
+reads up to 10 ps apart between the flow's repair sessions and sign-off.
+In R2 every such end stayed above the margin in both views, so the
+difference did not show. R7's round at FF alone saw the ingress inputs'
+hold 10 ps lower, padded 392 ends and resized 1,065 cells, and broke
+setup at SS on the same inputs, which it could not see. A repair that
+times each corner as sign-off does was not built in this release. The
+placement of the floor's registers stays an open item in the README.
 
 Release run
 ===========

@@ -89,3 +89,15 @@ cells, with the partitions as blocks.
    "R2", "b120678", "enargite_switch", "final timing", "+2.7 (flow)", "0", "+9.9 (flow)", "routed", "", "release 1.3's layout: 5,824 hold buffers, 181.56 mW stage, sign-off slack +8.8 / +9.9, power 180.7 mW"
    "R3", "working tree", "enargite_switch", "final timing", "-16.0 (flow)", "-61.5", "+10.1 (flow)", "routed", "", "register file clock sources nearer: 182.11 mW stage"
    "R4", "working tree", "enargite_switch", "final timing", "+1.1 (flow)", "0", "+7.7 (flow)", "routed", "", "R3 with a lead of 70 ps: 181.47 mW stage"
+   "P9a", "caa04f5", "output_port", "sign-off", "+40.7", "0", "+10.2", "0", "0", "first release call: gatesim FAIL on the pressure run, the top not run"
+   "P9", "e241bd7", "output_port", "sign-off", "+40.7", "0", "+10.2", "0", "0", "same layout as P6, SIGNOFF OPEN: gatesim pressure run (tool: row), 4.252 mW, drop 0.177%"
+   "T11", "e241bd7", "enargite_switch", "sign-off", "+8.8", "0", "+9.9", "0", "0", "release 1.3: 99,155 cells, 180.7 mW against the goal of 180.0, drop 1.436%, SIGNOFF OPEN"
+   "F8", "e241bd7", "both", "flat timing", "+10.2", "0", "+5.5", "", "", "shift +424.4 ps"
+   "I13", "e241bd7", "both", "IR at 1.25x", "", "", "", "", "", "1.837% VDD, 1.679% VSS, seed 1"
+   "I14", "e241bd7", "both", "IR at 1.25x", "", "", "", "", "", "1.857% VDD, 1.813% VSS, seed 70; 212.0 mW"
+   "S8", "e241bd7", "both", "own checks", "", "", "", "", "", "48 chains (ring 544), reset, Vt 12.1% / 4.5%, floorplans, wrappers, fold equivalence, pressure run on the netlist pass"
+   "H5", "working tree", "both", "hand-off check", "", "", "", "", "", "24 of 24 read-backs within 18.75 ps; widest the partition's shift setup, 18.2 ps"
+   "P9g", "d81d14a", "output_port", "gatesim alone", "", "", "", "", "", "signoff 1.6d: the pressure run still fails by one edge; traced in a copy of its build"
+   "R5", "working tree", "enargite_switch", "final timing", "+11.1 (flow)", "0", "-0.4 (flow)", "routed", "", "floor registers guided beside their partners: hold missed at 6 ingress inputs; not taken"
+   "R6", "working tree", "enargite_switch", "final timing", "+11.1 (flow)", "0", "-0.3 (flow)", "routed", "", "R5 and a second hold round, SS and FF loaded: 5 cells added; not taken"
+   "R7", "working tree", "enargite_switch", "final timing", "-84.3 (flow)", "-14,696", "+7.4 (flow)", "routed", "", "second hold round at FF alone: 392 cells added, 1,065 resized; not taken"

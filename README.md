@@ -79,7 +79,8 @@ Release 1.3's column gives runs P9 and T11 and their own checks, from one `make 
 - **Memory and time of `make signoff`.** The top's sign-off holds 13 to 20 GB in its power check beside timing sessions of 2 to 5 GB each, so it runs alone; only the partition's sign-off runs beside the top's flow. At e241bd7 `make signoff` took 99 min 26 s (5,966 s) on 15 cores with 48 GB and no swap, and the machine held at most 37.9 GB in use, some of it other work beside the run (record of release 1.3).
 - **Two mutants survive sign-off's bench.** Sign-off's draw at the top stuck one side gate's enable pin at 1 (`u_spine.ingress[4].east.bit_lane[226].u_gate`, pin B) and bit 29 of FLITS_IN_1's increment at 0; release 1.3's top catches 29 of 30 and 19 of 20, as release 1.2's did 29 of 30 and 19 of 20. The side-gate mutant changes no port of the switch: a partition loads ingress i's head only with its grant and `head_valid[i]`, which is set only at the flit's own partition on the open side, so only a check inside the switch sees the leaked bit. Sign-off's bench may not reach inside the design, and sign-off runs its mutants on a flattened copy in which the partitions' pins have no names. The counter mutant shows only after 2^29 accepted flits, some nine hours of simulation against the 40 s that sign-off allows all runs together, and a counter starts only at 0 and cannot be written over the ring. Two wrappers of the bench in `tb/internal/` catch both outside sign-off, as own checks: `make head-lanes head-lanes-netlist` checks the plan's rule for closed lanes at the partitions' pins at every edge, on the RTL and the final netlists, and `make counter-wrap` preloads the RTL's counters near their carries (RTL only). Both fail on their mutant and pass on the design.
 - **Partition power follows the top's bench.** The partition's sign-off takes its activity from the top-level bench's partition instances, so closing the lanes also brought each partition from 5.106 to 4.252 mW (run P6). At seed 70's permutation more drops toggle; the figure at seed 70 takes each partition at release 1.0's 5.106 mW, when every drop toggled, as an upper bound.
-- **Floor registers placed freely.** The plan puts the floor's working and transfer bits beside the ring node's threshold registers and the floors in use beside each lane's pressure register. The flow gives them no guide: in the final layout the working bits stand 14 um from the threshold registers, but the lane floors stand a median of 53 um (up to 331 um) from their pressure registers. Their paths meet timing (record of release 1.3).
+- **Floor registers placed freely.** The plan puts the floor's working and transfer bits beside the ring node's threshold registers and the floors in use beside each lane's pressure register. The release's flow gives them no guide: in the final layout the working bits stand a median of 15.7 um from the threshold registers' centre, the transfer bits 44.5 um, and the lane floors 45.6 um (up to 330.8 um) from their pressure registers (`scripts/floor_distances.py`). Their paths meet timing. A guide in the placement stage put them within a few um (runs R5 to R7), but the re-placed top missed hold at FF by 0.3 to 0.4 ps on a few ingress inputs, and a second hold round at FF alone broke setup at SS; the flow went back to R2's (record of release 1.3, section Guided floor placement).
+- **Port budgets in the flow's two-corner sessions.** The constraints count port budgets from the register clock pin nearest the mean arrival, chosen by sign-off's SDC helper. The flow's repair sessions load SS and FF together and get one pin for both, where sign-off and the flow's final stage, one corner at a time, take the nearest at each, so the ingress inputs' hold at FF can read up to 10 ps apart between the repair and sign-off (runs R5 to R7). R2, the released layout, meets the margin in both views; a repair that times each corner on its own was not built.
 - **Bench seeds.** The bench runs seed 1, which meets every threshold. In the reference model, seed 10 carries the skewed rotating permutation at 7.70 flits per cycle against 7.9, because how fast the ingresses part after a collision depends on the hold-off draws and the traffic's random urgencies, and no rule bounds that settling time (record W3).
 - **Uniform random traffic** runs at 3.03 flits per cycle, against 4.94 for an ideal head-of-line switch on the same traffic. Grants are wasted where ingresses contend. The requirements set no figure for it.
 - **Estimates.** The register files have a typical-only view, so timing into and out of the 40 banks (with a 10% derate), their power (the specification's 1.0 mW each) and the drop in the ingress rows are estimates. The top's sign-off takes each partition at the 4.252 mW of the partition's own run, because the partition's timing views carry no power.
