@@ -12,13 +12,14 @@ protocols are specified in the Enargite-SW interface specification, and the
 power grid in the Enargite-SW power grid.
 
 Every figure here names the run that made it. The figures are those of
-release 1.3's hand-off: the top rebuilt from the RTL that holds the
-pressure floor (run T11), with release 1.1's floorplan, outline, pins,
-grid and spine, and release 1.1's partition, signed off again unchanged in
-run P9 (the same layout and figures as P6). The own checks of these
-layouts are runs F8 (flat timing), I13 and I14 (drop of both levels added,
-at the workload's permutation and at seed 70's) and S8 (scan shift, reset,
-SLVT share and floorplans), and the hand-off read-back is run H5.
+release 1.3's release run at d81d14a: the top rebuilt from the RTL that
+holds the pressure floor (run T12, the same layout and figures as T11),
+with release 1.1's floorplan, outline, pins, grid and spine, and release
+1.1's partition, signed off again unchanged in run P10 (the same layout
+and figures as P6 and P9). The own checks of these layouts are runs F9
+(flat timing), I15 and I16 (drop of both levels added, at the workload's
+permutation and at seed 70's) and S9 (scan shift, reset, SLVT share and
+floorplans), and the hand-off read-back is run H6.
 
 Hand-off
 ========
@@ -134,37 +135,38 @@ Current
      - Current per rail
      - Run
    * - Workload, as sign-off measured it
-     - 181.7 mW; each partition 4.252 mW; the floor's cells draw no measurable power with every floor at 0
-     - 260 mA
-     - T8
+     - 180.7 mW; each partition 4.252 mW
+     - 258 mA
+     - T12
    * - Workload, as the drop map took it
-     - 185.5 mW
-     - 265 mA
-     - I7
+     - 182.1 mW
+     - 260 mA
+     - I15
    * - Seed 70's permutation, as the drop map took it
-     - 212.2 mW
-     - 303 mA
-     - I8
+     - 208.5 mW
+     - 298 mA
+     - I16
    * - 1.25 x seed 70's permutation, the peak drop map's load
-     - 265.3 mW
-     - 379 mA
-     - I8
+     - 260.6 mW
+     - 372 mA
+     - I16
    * - Average per bump at 1.25 x seed 70
      -
-     - 11.8 mA
-     - I8
+     - 11.6 mA
+     - I16
 
 The two switches draw twice this. The workload is the bench's fixed
 permutation with every ingress streaming at full rate. Each ingress's head
 now toggles only the lanes towards its flit's partition, so the power
 depends on the permutation: seed 70's, which sends every ingress to the
 side with its longer lanes, draws the most of the bench's seeds and is the
-peak for the drop. Of its 212.2 mW, the top's cells take 133.3 mW (most of
+peak for the drop. Of its 208.5 mW, the top's cells take 130.1 mW (most of
 it the head-lane repeaters), the 40 register files 40.0 mW at the
-specification's 1.0 mW each, and the eight partitions 38.9 mW (run I8).
-The pressure floor's cells draw no measurable power on the workload, whose
-floors are all 0. Release 1.1 drew 181.6 mW on the workload (run T6) and
-release 1.0 240.0 mW (run T5).
+specification's 1.0 mW each, and the eight partitions 38.4 mW (run I16).
+The pressure floor's 48 flops and their logic draw 0.02 mW at seed 70's
+permutation, whose floors are all 0 (run I16). Release 1.2 drew 181.7 mW
+on the workload (run T10), release 1.1 181.6 mW (run T6) and release 1.0
+240.0 mW (run T5).
 
 Drop
 ----
@@ -186,28 +188,28 @@ theirs:
      - VSS
      - Run
    * - Top and partition added, worst instance, 1.25 x seed 70
-     - 1.772% (12.4 mV)
-     - 1.832% (12.8 mV)
-     - I8
+     - 1.857% (13.0 mV)
+     - 1.813% (12.7 mV)
+     - I16
    * - Left to bumps and package, 1.25 x seed 70
-     - 1.228% (8.6 mV)
-     - 1.168% (8.2 mV)
-     - I8
+     - 1.143% (8.0 mV)
+     - 1.187% (8.3 mV)
+     - I16
    * - Top and partition added, worst instance, 1.25 x workload
-     - 1.678% (11.7 mV)
-     - 1.792% (12.5 mV)
-     - I7
+     - 1.837% (12.9 mV)
+     - 1.679% (11.8 mV)
+     - I15
    * - Top alone, 1.0 x, sign-off
-     - 1.280%
-     - 1.280%
-     - T8
+     - 1.436%
+     - 1.347%
+     - T12
    * - Partition alone, 1.0 x, sign-off
      - 0.177%
      - 0.149%
-     - P7
+     - P10
 
-If the current divided evenly over the bumps, 8.6 mV at 11.8 mA would allow
-about 0.73 ohm from a VDD pad to the package plane, and 8.2 mV about 0.69
+If the current divided evenly over the bumps, 8.0 mV at 11.6 mA would allow
+about 0.69 ohm from a VDD pad to the package plane, and 8.3 mV about 0.72
 ohm on VSS.
 The analysis takes the pads as ideal sources and gives no current per bump,
 so a bump beside the hottest places (the register-file clock buffers in the
@@ -239,31 +241,31 @@ plus the mean insertion delay, within the uncertainty.
      - TT
      - FF
      - Run
-   * - ``core_clk``, 3,262 port registers, sign-off
-     - 586.0
-     - 470.6
-     - 402.0
-     - T6
+   * - ``core_clk``, 3,264 port registers, sign-off
+     - 604.0
+     - 485.5
+     - 415.0
+     - T12
    * - ``core_clk``, farthest port register from that mean
-     - 20.3
-     - 14.5
-     - 11.9
-     - T6
-   * - ``ring_clk``, 303 port registers, sign-off
-     - 426.9
-     - 338.1
-     - 287.1
-     - T6
+     - 20.0
+     - 14.1
+     - 11.1
+     - T12
+   * - ``ring_clk``, 319 port registers, sign-off
+     - 404.4
+     - 322.7
+     - 275.7
+     - T12
    * - ``core_clk`` in the hand-off SDC, early and late
-     - 523.4, 601.0
-     - 417.2, 477.5
-     - 355.0, 404.1
-     - T6
+     - 565.1, 642.5
+     - 453.1, 517.5
+     - 388.3, 441.5
+     - H6
    * - ``ring_clk`` in the hand-off SDC, early and late
-     - 388.0, 440.5
-     - 302.7, 347.8
-     - 257.8, 292.2
-     - T6
+     - 382.5, 431.3
+     - 301.2, 346.7
+     - 256.2, 295.4
+     - H6
 
 Sign-off holds the port registers within 46.9 ps (5% of the period) of the
 mean. The partitions' clock pins sit on the trunk, and a partition adds 141.4 to
@@ -294,8 +296,8 @@ Resets, ``func``       ``core_rst_n``, ``ring_rst_n``                   937.5 ma
 =====================  ===============================================  =========  =========  ============================
 
 The hand-off SDC gives the same budgets from the edge at the pin: at SS an
-ingress input may arrive 1,071.0 ps after the pin's edge (470 + 601.0), and
-at FF it must hold until 355.0 ps after it (run T6). In ``func`` mode the
+ingress input may arrive 1,112.5 ps after the pin's edge (470 + 642.5), and
+at FF it must hold until 388.3 ps after it (run H6). In ``func`` mode the
 reset pins carry no input delay. Their paths to the synchronizers' first
 stages are bounded to one core period and have no hold check, and in
 ``shift`` mode they are bounded to 10 ns.
@@ -307,30 +309,31 @@ With these budgets the switch met every mode and corner in sign-off:
    :widths: 40 20 20 20
 
    * - Worst slack
-     - Top (T8)
-     - Partition (P7)
-     - Flat (F5)
+     - Top (T12)
+     - Partition (P10)
+     - Flat (F9)
    * - Setup, ``func``, SS
-     - +15.3 ps
+     - +8.8 ps
      - +40.7 ps
-     - +12.8 ps
-   * - Setup, ``shift``, SS
-     - +311.8 ps
-     - +5,669.8 ps
-     - +249.7 ps
-   * - Hold, both modes, FF
-     - +12.6 ps
      - +10.2 ps
-     - +10.8 ps
+   * - Setup, ``shift``, SS
+     - +425.4 ps
+     - +5,669.8 ps
+     - +424.4 ps
+   * - Hold, both modes, FF
+     - +9.9 ps
+     - +10.2 ps
+     - +5.5 ps
 
-The worst setup path of the top starts at a port, ``ing1_valid`` into
-``u_ingress1.req_allow[12]`` (run T8), so the switch's side of the ingress
-hop keeps +15.3 ps. Flat timing reads the top's worst path at +12.8 ps and
-the hops between the top and the partitions at +30.3 ps (run F5). In
-``shift`` mode the worst path is now release 1.2's transfer of the floor
-from ``u_ring.transfer_floor`` to ``u_promotion.lane_floor``, bounded to one
-core period like every crossing. The clock arrivals above are those of
-release 1.1's tree (run T6), to which the ECO added only the 48 new flops.
+The worst setup path of the top starts at a port, ``ing3_valid`` into
+``u_ingress3.req_run[14]`` (run T12), so the switch's side of the ingress
+hop keeps +8.8 ps. Flat timing reads the top's own worst path at +12.6 ps
+and the hops between the top and the partitions at +10.2 ps, from
+``u_ingress0.head_east[0]`` to ``u_port7``'s head register, and the worst
+hold at +5.5 ps on the ingress input ``ing4_valid`` (run F9). In ``shift``
+mode the worst path runs from the ring's snapshot to ``ring_out_data``. The
+clock arrivals above are those of release 1.3's tree, built with the
+rebuilt top (run T12).
 
 Resets
 ======
@@ -374,8 +377,8 @@ A core reset of the switch without its partners cannot be recovered. The
 bench checks each reset alone in mid-traffic, an access in the first cycle
 after each, and partners whose first credits come from 32 cycles early to
 31 cycles late (test=core_reset, test=ring_reset, test=ring_reset_write,
-test=reset_skew). All four pass on the RTL and on the final netlists (run
-T6).
+test=reset_skew). All four pass on the RTL and on the final netlists (runs
+T12 and P10).
 
 Scan
 ====
@@ -389,14 +392,14 @@ Bits      Through                 Flops           Clock     Run
 ========  ======================  ==============  ========  ===
 0 to 31   chain c of ``u_portP``  1,104 or 1,105  core_clk  P6
           for bit 4P+c
-32 to 46  the top's core logic    1,105 to 1,109  core_clk  T8
-47        the ring node           544             ring_clk  T8
+32 to 46  the top's core logic    1,106 or 1,107  core_clk  T12
+47        the ring node           544             ring_clk  T12
 ========  ======================  ==============  ========  ===
 
 - ``func`` holds ``scan_en`` and ``test_mode`` at 0. ``shift`` holds both at
   1, which opens every clock gate and bypasses both reset synchronizers.
 - In ``shift`` both clocks run at 10 ns (100 MHz) and every port has 4 ns
-  each way. The longest chain takes 1,109 shifts, 11.09 us a load.
+  each way. The longest chain takes 1,107 shifts, 11.07 us a load.
 - The tester holds both resets still while it shifts.
 - The eight synchronizer flops are the only flops outside the chains. The
   register files are in no chain, and there is no memory test.
@@ -410,10 +413,11 @@ sign-off's +456.4 ps (hand-off check on the layout of T3b). Sign-off and
 ``make handoff-check`` both read copies of the sequential views without that
 condition.
 
-A shift simulation of the final netlists passes every chain (run S5, on the
-layout of T8). Release 1.2's 48 new flops sit on the chains of their own
-clocks: the 32 of the ring node on the ring chain, and each lane's two
-floors on its lane register's core chain. Capture was not simulated and no pattern was generated, and
+A shift simulation of the final netlists passes every chain (run S9, on the
+layout of T12). The floor's 48 flops sit on the chains of their own
+clocks: the 32 of the ring node on the ring chain and the 16 lane floors
+on the top's core chains, which the flow stitches again leaf by leaf after
+the clock tree (plan, section Scan and test). Capture was not simulated and no pattern was generated, and
 only the two signed-off modes were timed, so capture at speed is untimed.
 
 Register ring
@@ -467,41 +471,37 @@ estimates:
 - the drop in the ingress rows, where the worst places lie.
 
 The top's sign-off also takes each partition at the 4.252 mW of the
-partition's own run (P6), because the partition's timing views carry no
+partition's own run (P10, as in P6), because the partition's timing views carry no
 power. The partition's run takes its activity from the top-level bench's
 partition instances.
 
 Run:
 
-- sign-off of the changed top, PASS, with the bench on the patched
-  RTL and netlists, gatesim, coverage, mutants, equivalence with the
-  patched RTL's synthesis, the frozen check against release 1.1's top and
-  every layout, timing, power, drop, DRC and LVS check (T8); sign-off of the
-  partition, SIGNOFF PASS (P7); release 1.1's top, SIGNOFF PASS on the same
-  layout (T6);
-- flat timing of the changed top with the eight partition netlists, both
-  modes at SS and FF (F5);
-- the drop map of both levels added at 1.25 times the workload (I7) and at
-  1.25 times seed 70's permutation (I8), and the power at seed 70's
-  permutation, 215.3 mW with each partition at release 1.0's 5.106 mW
-  (I8);
+- sign-off of the top, SIGNOFF OPEN (T12): every check passes, with the
+  bench on the RTL and the final netlists, gatesim, coverage, mutants,
+  equivalence and every layout, timing, power, drop, DRC and LVS check,
+  but the power goal (180.7 mW against 180.0 mW) and the partition's
+  verdict stay open; sign-off of the partition, SIGNOFF OPEN (P10), whose
+  gate simulation of the bench's pressure run fails in the command's own
+  simulation by one edge (listed in ``tb/pending`` as a fault of the
+  command's simulation; the same run on the partition's netlist passes in
+  the event-driven simulator, ``make pressure-netlist``);
+- flat timing of the top with the eight partition netlists, both modes at
+  SS and FF (F9);
+- the drop map of both levels added at 1.25 times the workload (I15) and
+  at 1.25 times seed 70's permutation (I16), and the power at seed 70's
+  permutation, 212.0 mW with each partition at release 1.0's 5.106 mW
+  (I16);
 - scan shift through every chain, the four-state reset check, the SLVT
-  share and the floorplan checks of the changed top (S5);
+  share and the floorplan checks (S9);
 - the read-back of every hand-off SDC against sign-off (``make
-  handoff-check``, run H4 on the layouts of T8 and P7): 20 of 24
-  comparisons within 18.75 ps. The changed top's shift setup reads 62.1,
-  38.9 and 26.8 ps worse than sign-off at SS, TT and FF, on the floor's
-  transfer from ``u_ring.transfer_floor`` to ``u_promotion.lane_floor``, a
-  crossing bounded to one core period; flat timing (F5) reads the same
-  +249.7 ps at SS as the hand-off session, against sign-off's +311.8 ps.
-  The cause was not found. The partition's shift setup at SS reads +5,650.7 ps against
-  sign-off's +5,669.8 ps, 19.1 ps apart, and fails the comparison. Both
-  time the same path from the ``core_rst_n`` port with the same input
-  delay, but two gates after the reset buffer read 8.8 and 10.1 ps slower
-  in the hand-off session, which reads the flow's SPEF where sign-off
-  extracts its own. The flow's SPEF gives the reset buffer's net 4.68 fF
-  against sign-off's 4.10 fF, the likely cause, which was not proved. The same check
-  fails, as it must, on constraints with one input delay moved by 50 ps.
+  handoff-check``, run H6 on the layouts of T12 and P10): 24 of 24
+  comparisons within 18.75 ps. The widest is the partition's shift setup
+  at SS, +5,651.6 ps against sign-off's +5,669.8 ps, 18.2 ps apart, on the
+  path from the ``core_rst_n`` port; the top's widest is 2.7 ps (hold at
+  TT). Release 1.2's read-back, on the router's SPEF, had missed on four
+  comparisons (run H4). The same check fails, as it must, on constraints
+  with one input delay moved by 50 ps.
 
 Not run, or open:
 

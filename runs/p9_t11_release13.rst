@@ -240,6 +240,19 @@ with ``THREADS=8`` on 15 cores and 48 GB without swap.
   own checks in 99 min 26 s (5,966 s), exit 1 because neither verdict is a pass.
   The machine held at most 37.9 GB in use (sampled every 20 s over
   the whole machine, with a CI run beside it for 11 minutes).
+- **At d81d14a**, on a replaced machine (15 cores, 48 GB, no swap), it
+  rebuilt the same two DEFs (bf48782 and 3b1b2515) and ran both
+  sign-offs and the own checks in 93 min 29 s (5,609 s), exit 2 from make
+  because neither verdict is a pass (runs P10, T12, F9, I15, I16 and S9).
+  Every figure that P9, T11 and their own checks report came out the same
+  to the last digit: the partition OPEN with 26 passed and gatesim open,
+  the top OPEN with 28 passed and levels and goals open, setup +8.8 ps,
+  shift +425.4 ps, hold +9.9 ps, 180.74 mW, drop 1.436% and 1.347%,
+  flat +10.2, +424.4 and +5.5 ps, drop at 1.25 times 1.837% and 1.679%,
+  and at seed 70 1.857% and 1.813% with 212.0 mW. The machine held at
+  most 29.3 GB in use (sampled every 20 s), with CI for 12 minutes and
+  the trial flows of R5 to R7 beside the run for part of it; the largest
+  process held 17.6 GB. The top's sign-off took about 55 minutes.
 
 .. csv-table::
    :header: "Run", "Level", "Verdict", "Setup SS (ps)", "Hold FF (ps)", "Power (mW)", "Drop (VDD / VSS)"
@@ -304,6 +317,12 @@ checksums of P9 and T11, with those runs' reports and ``runs/signoff.csv``
 copied in. Its SPEF is now sign-off's extraction: the partition's shift
 setup at SS came from 19.1 to 18.2 ps apart, and the top's widest gap is
 2.7 ps (hold at TT), against 62.1 ps in release 1.2 (H4).
+
+The hand-off was made again in the release clone at d81d14a after its
+``make signoff`` (run H6): ``make handoff handoff-check handoff-reports
+handoff-check-fault`` read back 24 of 24 within 18.75 ps with the same
+figures as H5. Its files name the runs P9 and T11, whose layouts and
+figures P10 and T12 repeat.
 
 The partition's gate simulation, traced
 =======================================

@@ -101,3 +101,10 @@ cells, with the partitions as blocks.
    "R5", "working tree", "enargite_switch", "final timing", "+11.1 (flow)", "0", "-0.4 (flow)", "routed", "", "floor registers guided beside their partners: hold missed at 6 ingress inputs; not taken"
    "R6", "working tree", "enargite_switch", "final timing", "+11.1 (flow)", "0", "-0.3 (flow)", "routed", "", "R5 and a second hold round, SS and FF loaded: 5 cells added; not taken"
    "R7", "working tree", "enargite_switch", "final timing", "-84.3 (flow)", "-14,696", "+7.4 (flow)", "routed", "", "second hold round at FF alone: 392 cells added, 1,065 resized; not taken"
+   "P10", "d81d14a", "output_port", "sign-off", "+40.7", "0", "+10.2", "0", "0", "release run on a replaced machine: as P9, SIGNOFF OPEN (gatesim pressure run, tool: row)"
+   "T12", "d81d14a", "enargite_switch", "sign-off", "+8.8", "0", "+9.9", "0", "0", "release run: as T11, 180.7 mW against the goal of 180.0, SIGNOFF OPEN; make signoff 93 min 29 s, 29.3 GB"
+   "F9", "d81d14a", "both", "flat timing", "+10.2", "0", "+5.5", "", "", "as F8"
+   "I15", "d81d14a", "both", "IR at 1.25x", "", "", "", "", "", "as I13: 1.837% VDD, 1.679% VSS"
+   "I16", "d81d14a", "both", "IR at 1.25x", "", "", "", "", "", "as I14: 1.857% VDD, 1.813% VSS; 212.0 mW"
+   "S9", "d81d14a", "both", "own checks", "", "", "", "", "", "as S8, every bad input fails"
+   "H6", "d81d14a", "both", "hand-off check", "", "", "", "", "", "24 of 24 within 18.75 ps, as H5"

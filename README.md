@@ -13,9 +13,9 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 | 1.0 | e64f458 (layouts), ad9ca0f (documents, tag `v1.0`) | P5, T5 by `make signoff`; P5r, T5r with the release bars at 5352c33 | SIGNOFF PASS at both levels |
 | 1.1 | f53f99f (the layouts; later commits change documents, records, run labels, the open-items list and, at 3c527d4, the lane builder's code with the same placed database) | P6, T6 by `make signoff`, own checks F3, I3, I4, S3, hand-off H3 | SIGNOFF PASS at both levels, power goal met |
 | 1.2 | 24ae394 (release 1.1's layouts and the ECO as at 8dc2d7e; later commits change records, documents and the text of `tb/pending`) | P8, T9 (release 1.1's top) and T10 (the changed top) by one `make signoff` on a replaced machine, own checks F6, F7, I9 to I12, S6, S7; first release run at 8dc2d7e (P7, T8, T7 stopped), hand-off H4 | SIGNOFF PASS for the partition (P8), release 1.1's top (T9) and the changed top (T10) |
-| 1.3 | e241bd7 (the fold, the rebuilt top and its flow; later commits change records and documents) | P9, T11 by one `make signoff` in a clean clone with an empty build folder, own checks F8, I13, I14, S8, hand-off H5; rebuild runs R1 to R4, hold trials V1 to V5 | SIGNOFF OPEN at both levels: the partition's gate simulation of the pressure run (a fault of the command's simulation, `tool:` row) and the top's power goal (180.7 mW against 180.0) stand in `tb/pending`; every other check passes |
+| 1.3 | d81d14a (the fold, the rebuilt top and its flow as at e241bd7, with `make signoff`'s order and the text of `tb/pending` changed after it; later commits change records, documents and a measuring script) | P10, T12 by one `make signoff` in a clean clone with an empty build folder, own checks F9, I15, I16, S9, hand-off H6; the same layouts and figures as the first release run at e241bd7 (P9, T11, F8, I13, I14, S8, hand-off H5); rebuild runs R1 to R7, hold trials V1 to V5 | SIGNOFF OPEN at both levels: the partition's gate simulation of the pressure run (a fault of the command's simulation, `tool:` row) and the top's power goal (180.7 mW against 180.0) stand in `tb/pending`; every other check passes |
 
-**Release 1.3** folds release 1.2's pressure floor into `rtl/` and builds the top from it with release 1.1's floorplan, outline, pins, grid, spine and lane gates; the partition's RTL and layout do not change (its final DEF keeps P6's checksum, bf48782). `make fold-equiv` proves the top synthesized from `rtl/` equal to release 1.2's patched RTL. Hold repair takes three fixes: buffers only at ends that miss the margin after extraction, the register files' clock lead derived per corner (plan, section Register file clock lead) and set on global routes, and the top's scan chains restitched leaf by leaf after the clock tree. The top's last repair, its final timing and every SPEF that leaves the flow use sign-off's extraction (OpenROAD's, with the platform's rules), so the hand-off now reads the capacitances that sign-off reads. The top's hold buffers fell from 20,841 (4.13 mW) to 5,824 (1.06 mW), but the top draws 180.7 mW at sign-off against 181.7 mW in release 1.2, short of the goal of 180.0 mW: the register files' input capacitance that the removed buffers switched is now switched by their drivers, and the buffers left pad the ingress inputs' hold. The trial on copies of release 1.2's top, the three rebuilds and the figures by group are in the record of release 1.3 (runs V1 to V5, R1 to R4, P9 and T11). One `make signoff` at e241bd7, from a clean clone with an empty build folder on 15 cores and 48 GB without swap, rebuilt both levels (final DEFs bf48782 and 3b1b2515) and ran both sign-offs and the own checks in 99 min 26 s (5,966 s), with at most 37.9 GB of memory in use. A first call at caa04f5 had stopped after the partition's sign-off failed on its gate simulation, which held back the top's.
+**Release 1.3** folds release 1.2's pressure floor into `rtl/` and builds the top from it with release 1.1's floorplan, outline, pins, grid, spine and lane gates; the partition's RTL and layout do not change (its final DEF keeps P6's checksum, bf48782). `make fold-equiv` proves the top synthesized from `rtl/` equal to release 1.2's patched RTL. Hold repair takes three fixes: buffers only at ends that miss the margin after extraction, the register files' clock lead derived per corner (plan, section Register file clock lead) and set on global routes, and the top's scan chains restitched leaf by leaf after the clock tree. The top's last repair, its final timing and every SPEF that leaves the flow use sign-off's extraction (OpenROAD's, with the platform's rules), so the hand-off now reads the capacitances that sign-off reads. The top's hold buffers fell from 20,841 (4.13 mW) to 5,824 (1.06 mW), but the top draws 180.7 mW at sign-off against 181.7 mW in release 1.2, short of the goal of 180.0 mW: the register files' input capacitance that the removed buffers switched is now switched by their drivers, and the buffers left pad the ingress inputs' hold. The trial on copies of release 1.2's top, the three rebuilds and the figures by group are in the record of release 1.3 (runs V1 to V5, R1 to R4, P9 and T11). One `make signoff` at d81d14a, from a clean clone with an empty build folder on a replaced machine with 15 cores and 48 GB without swap, rebuilt both levels to the same final DEFs (bf48782 and 3b1b2515) and ran both sign-offs and the own checks in 93 min 29 s (5,609 s), with at most 29.3 GB of memory in use on the machine; every figure of P10, T12 and their own checks repeats those of the run at e241bd7 (P9, T11, 99 min 26 s, 37.9 GB) to the last digit reported. A first call at caa04f5 had stopped after the partition's sign-off failed on its gate simulation, which held back the top's.
 
 **Release 1.2** adds a floor under the pressure level that each ingress reports upstream, so that chip software can throttle an initiator from the switch. The ring register PRESS_FLOOR at 0x0C holds a 2-bit floor for each ingress; it travels to the core with the maps and thresholds, and `ingN_pressure` shows the higher of release 1.1's level and the floor two core edges after the core's copy (Enargite-SW interface specification, section Pressure floor). With every floor at 0 the switch behaves as release 1.1. The change was an ECO on release 1.1's final top: at 24ae394 release 1.1's RTL, scripts and layouts stay as they are, `eco/` holds the RTL and bench patches that `make` applies to copies in the build folder, and `flow/enargite_switch/floor_eco.tcl` patches release 1.1's database at the changed registers' inputs. It adds 344 cells and moves, removes or resizes none (records E1 and E2). The partition is not touched. The changed top has its own sign-off configuration there, `signoff/enargite_switch_floor.toml`, which includes the same locked limits and adds a `[frozen]` table started from release 1.1's final top and goals on the cells added, moved and removed. One `make signoff` at 24ae394, in a clean clone with an empty build folder on a replaced machine, rebuilt all three layouts to the checksums of P6, T6 and E2 and gave SIGNOFF PASS for the partition (P8, the same layout as P6), release 1.1's top (T9, its record check 37 of 37 against release 1.1's figures) and the changed top (T10, 31 checks, goals 10 of 10 met: 344 cells added and none moved or removed, 181.7 mW against the goal of 192.0), the two tops side by side, and the own checks passed on both tops (record of runs P8, T9 and T10). The first release run at 8dc2d7e had signed off the partition and the changed top (P7, T8) but not release 1.1's top, whose run was stopped for want of memory (record of runs P7, T7 and T8).
 
@@ -31,7 +31,7 @@ The freeze before it was declared at c16df4f, the last change of `rtl/` in relea
 
 ## Targets and results
 
-Release 1.3's column gives runs P9 and T11 and their own checks, from one `make signoff` at e241bd7 in a clean clone with an empty build folder. Release 1.2's column gives its changed top and partition (runs T8 and P7, repeated to the last digit reported by T10 and P8 at 24ae394). Own checks are named by their runs.
+Release 1.3's column gives runs P9 and T11 and their own checks, from one `make signoff` at e241bd7 in a clean clone with an empty build folder; the release run at d81d14a (P10, T12, F9, I15, I16, S9) repeated every figure of the column to the last digit reported, and the hand-off read-back was run again on it (H6). Release 1.2's column gives its changed top and partition (runs T8 and P7, repeated to the last digit reported by T10 and P8 at 24ae394). Own checks are named by their runs.
 
 | Target | Specification | Release 1.3 | Release 1.2 | Runs (1.3 / 1.2) |
 |---|---|---|---|---|
@@ -69,14 +69,14 @@ Release 1.3's column gives runs P9 and T11 and their own checks, from one `make 
 | Partition cells | 16,000 (limit) | 7,928 synthesized, 12,479 placed | the same | P9 / P7 |
 | Top's own cells | 96,000 (limit) | 59,109 synthesized, 99,155 placed | 59,123 synthesized, 114,324 placed | T11 / T8 |
 | Placed cells of the switch | about 209,000 | 198,987 (99,155 and 8 x 12,479) | 214,156 (114,324 and 8 x 12,479) | T11, P9 / T8, P7 |
-| Hand-off read-back within 2% of the period | 24 of 24 | 24 of 24, the widest 18.2 ps apart (the partition's shift setup at SS) | 20 of 24 | H5 / H4 |
+| Hand-off read-back within 2% of the period | 24 of 24 | 24 of 24, the widest 18.2 ps apart (the partition's shift setup at SS) | 20 of 24 | H5, H6 / H4 |
 
 ## Open items and known weaknesses
 
 - **Setup margin at the top.** Sign-off reads +8.8 ps at SS in `func`, on `ing3_valid` into `u_ingress3.req_run[14]`, on release 1.3's top (run T11), against +15.3 ps on release 1.2's (run T8). The ingress ports' paths into the request registers are the tightest. The flow's final stage, on sign-off's extraction, read +2.7 ps where sign-off read +8.8 ps in its slack check of the same layout (run R2): the flow times one corner a session on the views of the partition as sign-off does, but its worst path differs, so its margin of 10 ps is not held exactly at sign-off (record of release 1.3).
 - **Power goal missed.** The top draws 180.7 mW at sign-off (run T11) against the goal of 180.0 mW, from release 1.2's 181.7 mW. The three hold fixes took the top's hold buffers from 20,841 to 5,824 and from 4.13 to 1.06 mW, but about 1.4 mW of that was the register files' input capacitance, which their drivers switch now, and most of the buffers left pad the ingress inputs, whose minimum input delay of 0 ps from the mean clock arrival needs about 50 ps at FF on every bit. Three rebuilds (R2 to R4) and the trial on copies of release 1.2 (V1 to V5) found no more in hold repair. The goal stands in `tb/pending` (record of release 1.3).
 - **Partition gate simulation in sign-off.** Sign-off's gate simulation of the partition runs the top's RTL around the partition's netlist in Verilator, and there reads the egress pressure one edge later at the ingress than the RTL (5 cycles against 4), so every floor check of the locked bench's pressure run fails by one edge (run P9). The same RTL, netlist and bench in the event-driven simulator read 4 cycles and pass (`make pressure-netlist`, an own check, which fails on a netlist with the two pressure bits crossed), sign-off's equivalence check proves the netlist equal to its RTL, and the top's gate simulation, with the top's netlist, passes. A traced copy of the command's own simulation build (signoff 1.6d) shows why: the bench drives the level at the falling edge and the partition's pin takes it there, but the netlist's continuous assignment behind the pin keeps the old value until the next rising edge, after the first register has sampled; the RTL partition samples the pin itself. The row stands in `tb/pending` with the reason `tool:` and this cause (record of release 1.3, section The partition's gate simulation, traced). Release 1.1's partition runs had taken the pressure run's older check of at most 5 cycles.
-- **Memory and time of `make signoff`.** The top's sign-off holds 13 to 20 GB in its power check beside timing sessions of 2 to 5 GB each, so it runs alone; only the partition's sign-off runs beside the top's flow. At e241bd7 `make signoff` took 99 min 26 s (5,966 s) on 15 cores with 48 GB and no swap, and the machine held at most 37.9 GB in use, some of it other work beside the run (record of release 1.3).
+- **Memory and time of `make signoff`.** The top's sign-off holds 13 to 20 GB in its power check beside timing sessions of 2 to 5 GB each, so it runs alone; only the partition's sign-off runs beside the top's flow. At d81d14a `make signoff` took 93 min 29 s (5,609 s) on 15 cores with 48 GB and no swap; the machine held at most 29.3 GB in use, with CI and a trial flow of the top beside the run for part of it, and the largest process 17.6 GB. At e241bd7 it took 99 min 26 s, with at most 37.9 GB in use (record of release 1.3).
 - **Two mutants survive sign-off's bench.** Sign-off's draw at the top stuck one side gate's enable pin at 1 (`u_spine.ingress[4].east.bit_lane[226].u_gate`, pin B) and bit 29 of FLITS_IN_1's increment at 0; release 1.3's top catches 29 of 30 and 19 of 20, as release 1.2's did 29 of 30 and 19 of 20. The side-gate mutant changes no port of the switch: a partition loads ingress i's head only with its grant and `head_valid[i]`, which is set only at the flit's own partition on the open side, so only a check inside the switch sees the leaked bit. Sign-off's bench may not reach inside the design, and sign-off runs its mutants on a flattened copy in which the partitions' pins have no names. The counter mutant shows only after 2^29 accepted flits, some nine hours of simulation against the 40 s that sign-off allows all runs together, and a counter starts only at 0 and cannot be written over the ring. Two wrappers of the bench in `tb/internal/` catch both outside sign-off, as own checks: `make head-lanes head-lanes-netlist` checks the plan's rule for closed lanes at the partitions' pins at every edge, on the RTL and the final netlists, and `make counter-wrap` preloads the RTL's counters near their carries (RTL only). Both fail on their mutant and pass on the design.
 - **Partition power follows the top's bench.** The partition's sign-off takes its activity from the top-level bench's partition instances, so closing the lanes also brought each partition from 5.106 to 4.252 mW (run P6). At seed 70's permutation more drops toggle; the figure at seed 70 takes each partition at release 1.0's 5.106 mW, when every drop toggled, as an upper bound.
 - **Floor registers placed freely.** The plan puts the floor's working and transfer bits beside the ring node's threshold registers and the floors in use beside each lane's pressure register. The release's flow gives them no guide: in the final layout the working bits stand a median of 15.7 um from the threshold registers' centre, the transfer bits 44.5 um, and the lane floors 45.6 um (up to 330.8 um) from their pressure registers (`scripts/floor_distances.py`). Their paths meet timing. A guide in the placement stage put them within a few um (runs R5 to R7), but the re-placed top missed hold at FF by 0.3 to 0.4 ps on a few ingress inputs, and a second hold round at FF alone broke setup at SS; the flow went back to R2's (record of release 1.3, section Guided floor placement).
@@ -86,7 +86,7 @@ Release 1.3's column gives runs P9 and T11 and their own checks, from one `make 
 - **Estimates.** The register files have a typical-only view, so timing into and out of the 40 banks (with a 10% derate), their power (the specification's 1.0 mW each) and the drop in the ingress rows are estimates. The top's sign-off takes each partition at the 4.252 mW of the partition's own run, because the partition's timing views carry no power.
 - **Size.** A partition has 7,928 synthesized cells against about 24,000 in the requirements, and the top 59,109 against about 17,000, because the request window and the allowance logic of each ingress sit in the top. The whole switch places 198,987 (99,155 and 8 x 12,479) against about 209,000.
 - **Models.** The Murphi models check the protocol at two ports, with queues of one to three flits and urgency at two levels at most (specification, section Model checking).
-- **Hand-off read-back.** The hand-off constraints, read with the SPEF of sign-off's extraction, read back within 18.75 ps in 24 of 24 comparisons (run H5, layouts of T11 and P9). The widest is the partition's shift setup at SS, 18.2 ps apart (+5,651.6 against +5,669.8 ps), on the path from `core_rst_n` that missed by 19.1 ps on the router's SPEF in releases 1.0 to 1.2; sign-off's extraction took 0.9 ps of that gap, and the rest was not explained. The run was made in a working build whose final DEFs have the checksums of T11 and P9, with those runs' reports copied in (record of release 1.3).
+- **Hand-off read-back.** The hand-off constraints, read with the SPEF of sign-off's extraction, read back within 18.75 ps in 24 of 24 comparisons (runs H5 and H6, layouts of T11 and P9, which T12 and P10 repeat). The widest is the partition's shift setup at SS, 18.2 ps apart (+5,651.6 against +5,669.8 ps), on the path from `core_rst_n` that missed by 19.1 ps on the router's SPEF in releases 1.0 to 1.2; sign-off's extraction took 0.9 ps of that gap, and the rest was not explained. H5 was made in a working build whose final DEFs have the checksums of T11 and P9, with those runs' reports copied in, and H6 in the release clone at d81d14a after its `make signoff` (record of release 1.3).
 - **Pressure floor, what the bench leaves out.** The bench finds the core's copy edge from the ports, since it may not reach inside the design, and checks the pin at exactly two edges after it on empty ingresses. A floor and an egress level that change in one cycle are checked only by the every-cycle comparison under random traffic, not at a chosen edge. After a core reset the bench checks the pins at 0 until two edges after the reset, then only against floor sets that the reload may carry, because the reload's copy edge cannot be found from the ports. A STATUS read within two ring cycles of a core reset can read bit 1 clear before the ring has seen the reload asked (interface specification, section Pressure floor).
 - **Reference model.** The model's two-clock system, which carries the configuration handshake, runs no traffic, so its reset cases with floors in traffic use the single-clock switch.
 - **Not run:** capture-mode timing at speed, pattern generation and memory test; resistance and current per bump of the bumps and the package; current density, for which the kit gives no limits; timing of the chip with both switches and their partners.
