@@ -254,6 +254,20 @@ with ``THREADS=8`` on 15 cores and 48 GB without swap.
   the trial flows of R5 to R7 beside the run for part of it; the largest
   process held 17.6 GB. The top's sign-off took about 55 minutes.
 
+  The last lines of that ``make signoff``::
+
+      output_port: SIGNOFF OPEN output_port (not signed off): 26 passed; open: gatesim;
+        not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+      enargite_switch: SIGNOFF OPEN enargite_switch (not signed off): 28 passed; open: levels, goals;
+        not applicable: frozen, antenna, faults, record
+
+  and of the top's report, the open goal and the worst slacks::
+
+      fail power_mw: 180.74 (at most 180)
+      setup/func/SS 0.008845 ns (at least 0), ing3_valid to u_ingress3.req_run[14]$_DFF_P_/D
+      hold/func/FF 0.009862 ns (at least 0), u_ring.u_core.counter[991]$_DFF_P_/QN to u_ring.u_core.snapshot[991]$_DFF_P_/D
+      setup/shift/SS 0.42541 ns (at least 0), u_ring.u_core.snapshot[608]$_DFF_P_/QN to u_ring.ring_out_data[0]$_DFF_P_/D
+
 .. csv-table::
    :header: "Run", "Level", "Verdict", "Setup SS (ps)", "Hold FF (ps)", "Power (mW)", "Drop (VDD / VSS)"
    :widths: 6, 14, 26, 12, 10, 10, 14
