@@ -15,7 +15,7 @@ Enargite-SW is an 8x8 urgency-aware QoS packet switch for the display and camera
 | 1.2 | 24ae394 (release 1.1's layouts and the ECO as at 8dc2d7e; later commits change records, documents and the text of `tb/pending`) | P8, T9 (release 1.1's top) and T10 (the changed top) by one `make signoff` on a replaced machine, own checks F6, F7, I9 to I12, S6, S7; first release run at 8dc2d7e (P7, T8, T7 stopped), hand-off H4 | SIGNOFF PASS for the partition (P8), release 1.1's top (T9) and the changed top (T10) |
 | 1.3 | d81d14a (the fold, the rebuilt top and its flow as at e241bd7, with `make signoff`'s order and the text of `tb/pending` changed after it; later commits change records, documents and a measuring script) | P10, T12 by one `make signoff` in a clean clone with an empty build folder, own checks F9, I15, I16, S9, hand-off H6; the same layouts and figures as the first release run at e241bd7 (P9, T11, F8, I13, I14, S8, hand-off H5); rebuild runs R1 to R7, hold trials V1 to V5 | SIGNOFF OPEN at both levels: the partition's gate simulation of the pressure run (a fault of the command's simulation, `tool:` row) and the top's power goal (180.7 mW against 180.0) stand in `tb/pending`; every other check passes |
 
-**Release 1.3** folds release 1.2's pressure floor into `rtl/` and builds the top from it with release 1.1's floorplan, outline, pins, grid, spine and lane gates; the partition's RTL and layout do not change (its final DEF keeps P6's checksum, bf48782). `make fold-equiv` proves the top synthesized from `rtl/` equal to release 1.2's patched RTL. Hold repair takes three fixes: buffers only at ends that miss the margin after extraction, the register files' clock lead derived per corner (plan, section Register file clock lead) and set on global routes, and the top's scan chains restitched leaf by leaf after the clock tree. The top's last repair, its final timing and every SPEF that leaves the flow use sign-off's extraction (OpenROAD's, with the platform's rules), so the hand-off now reads the capacitances that sign-off reads. The top's hold buffers fell from 20,841 (4.13 mW) to 5,824 (1.06 mW), but the top draws 180.7 mW at sign-off against 181.7 mW in release 1.2, short of the goal of 180.0 mW: the register files' input capacitance that the removed buffers switched is now switched by their drivers, and the buffers left pad the ingress inputs' hold. The trial on copies of release 1.2's top, the three rebuilds and the figures by group are in the record of release 1.3 (runs V1 to V5, R1 to R4, P9 and T11). One `make signoff` at d81d14a, from a clean clone with an empty build folder on a replaced machine with 15 cores and 48 GB without swap, rebuilt both levels to the same final DEFs (bf48782 and 3b1b2515) and ran both sign-offs and the own checks in 93 min 29 s (5,609 s), with at most 29.3 GB of memory in use on the machine; every figure of P10, T12 and their own checks repeats those of the run at e241bd7 (P9, T11, 99 min 26 s, 37.9 GB) to the last digit reported. A first call at caa04f5 had stopped after the partition's sign-off failed on its gate simulation, which held back the top's.
+**Release 1.3** folds release 1.2's pressure floor into `rtl/` and builds the top from it with release 1.1's floorplan, outline, pins, grid, spine and lane gates; the partition's RTL and layout do not change (its final DEF keeps P6's checksum, bf48782). `make fold-equiv` proves the top synthesized from `rtl/` equal to release 1.2's patched RTL. Hold repair takes three fixes: buffers only at ends that miss the margin after extraction, the register files' clock lead derived per corner (plan, section Register file clock lead) and set on global routes, and the top's scan chains restitched leaf by leaf after the clock tree. The top's last repair, its final timing and every SPEF that leaves the flow use sign-off's extraction (OpenROAD's, with the platform's rules), so the hand-off now reads the capacitances that sign-off reads. The top's hold buffers fell from 20,841 (4.13 mW) to 5,824 (1.06 mW), but the top draws 180.7 mW at sign-off against 181.7 mW in release 1.2, short of the goal of 180.0 mW: the register files' input capacitance that the removed buffers switched is now switched by their drivers, and the buffers left pad the ingress inputs' hold. The trial on copies of release 1.2's top, the three rebuilds and the figures by group are in the record of release 1.3 (runs V1 to V5, R1 to R4, P9 and T11; a guided placement of the floor's registers, runs R5 to R7, was not taken). One `make signoff` at d81d14a, from a clean clone with an empty build folder on a replaced machine with 15 cores and 48 GB without swap, rebuilt both levels to the same final DEFs (bf48782 and 3b1b2515) and ran both sign-offs and the own checks in 93 min 29 s (5,609 s), with at most 29.3 GB of memory in use on the machine; every figure of P10, T12 and their own checks repeats those of the run at e241bd7 (P9, T11, 99 min 26 s, 37.9 GB) to the last digit reported. A first call at caa04f5 had stopped after the partition's sign-off failed on its gate simulation, which held back the top's.
 
 **Release 1.2** adds a floor under the pressure level that each ingress reports upstream, so that chip software can throttle an initiator from the switch. The ring register PRESS_FLOOR at 0x0C holds a 2-bit floor for each ingress; it travels to the core with the maps and thresholds, and `ingN_pressure` shows the higher of release 1.1's level and the floor two core edges after the core's copy (Enargite-SW interface specification, section Pressure floor). With every floor at 0 the switch behaves as release 1.1. The change was an ECO on release 1.1's final top: at 24ae394 release 1.1's RTL, scripts and layouts stay as they are, `eco/` holds the RTL and bench patches that `make` applies to copies in the build folder, and `flow/enargite_switch/floor_eco.tcl` patches release 1.1's database at the changed registers' inputs. It adds 344 cells and moves, removes or resizes none (records E1 and E2). The partition is not touched. The changed top has its own sign-off configuration there, `signoff/enargite_switch_floor.toml`, which includes the same locked limits and adds a `[frozen]` table started from release 1.1's final top and goals on the cells added, moved and removed. One `make signoff` at 24ae394, in a clean clone with an empty build folder on a replaced machine, rebuilt all three layouts to the checksums of P6, T6 and E2 and gave SIGNOFF PASS for the partition (P8, the same layout as P6), release 1.1's top (T9, its record check 37 of 37 against release 1.1's figures) and the changed top (T10, 31 checks, goals 10 of 10 met: 344 cells added and none moved or removed, 181.7 mW against the goal of 192.0), the two tops side by side, and the own checks passed on both tops (record of runs P8, T9 and T10). The first release run at 8dc2d7e had signed off the partition and the changed top (P7, T8) but not release 1.1's top, whose run was stopped for want of memory (record of runs P7, T7 and T8).
 
