@@ -97,7 +97,7 @@ cells, with the partitions as blocks.
    "I14", "e241bd7", "both", "IR at 1.25x", "", "", "", "", "", "1.857% VDD, 1.813% VSS, seed 70; 212.0 mW"
    "S8", "e241bd7", "both", "own checks", "", "", "", "", "", "48 chains (ring 544), reset, Vt 12.1% / 4.5%, floorplans, wrappers, fold equivalence, pressure run on the netlist pass"
    "H5", "working tree", "both", "hand-off check", "", "", "", "", "", "24 of 24 read-backs within 18.75 ps; widest the partition's shift setup, 18.2 ps"
-   "P9g", "d81d14a", "output_port", "gatesim alone", "", "", "", "", "", "signoff 1.6d: the pressure run still fails by one edge; traced in a copy of its build"
+   "P9g", "fdb6100", "output_port", "gatesim alone", "", "", "", "", "", "signoff 1.6d: the pressure run still fails by one edge; traced in a copy of its build"
    "R5", "working tree", "enargite_switch", "final timing", "+11.1 (flow)", "0", "-0.4 (flow)", "routed", "", "floor registers guided beside their partners: hold missed at 6 ingress inputs; not taken"
    "R6", "working tree", "enargite_switch", "final timing", "+11.1 (flow)", "0", "-0.3 (flow)", "routed", "", "R5 and a second hold round, SS and FF loaded: 5 cells added; not taken"
    "R7", "working tree", "enargite_switch", "final timing", "-84.3 (flow)", "-14,696", "+7.4 (flow)", "routed", "", "second hold round at FF alone: 392 cells added, 1,065 resized; not taken"
