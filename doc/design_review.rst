@@ -105,10 +105,11 @@ runs table.
    cycle.", "test=alternating (at least 1.5)"
    "R3-2", "After refusals the contending ingresses request again in the same phase and stay
    locked, so a rotating permutation with ingress i starting i cycles late fell to 0.89 flits per
-   cycle.", "serious", "Partly fixed by recovery, the urgency condition of the prefix rule and a
-   backoff of 0 to 3 empty slots from a per-ingress LFSR. The skewed rotating permutation stays
-   open at 3.81 and the stalled one at 3.77, against 8.0.", "test=workload (fails),
-   test=destinations, test=random"
+   cycle.", "serious", "Recovery, the urgency condition of the prefix rule and a drawn backoff
+   took it to 3.81, and the allowances of record W3 with a hold-off of 0 to 7 edges to 8.0 at
+   bench seed 1 and in steady state at every seed. Within the bench's window the skewed and
+   stalled cases miss 7.9 at 8 of 64 seeds (worst 6.99 and 7.72, record W4); the target is
+   listed as missed.", "test=workload, test=destinations, test=random, W4"
    "R3-3", "A core reset while the ring is held in reset waits for a configuration copy that
    never comes, so no ingress returns credits.", "serious", "A ring in reset counts as config
    ready, seen through a synchronizer, with default shadows. The reload stays asked. ``ring_clk``

@@ -510,6 +510,7 @@ Not run, or open:
 - capture mode, pattern generation and any memory test;
 - timing of the chip with both switches, their partners and the chip's
   clock tree;
-- bench seeds other than 1 on the RTL. In the reference model, seed 10
-  carries the skewed rotating permutation at 7.70 flits per cycle against
-  7.9.
+- bench seeds other than 1 on the RTL, but for the workload run at seeds 1
+  to 64 (record W4), where the skewed and stalled rotating permutations
+  miss 7.9 flits per cycle within the bench's window at 8 of 64 seeds
+  (worst 6.99 and 7.72) and carry 8.0 after it.

@@ -403,10 +403,10 @@ script on the same traffic.
      - 4.94
    * - Rotating permutation, ingress i starting i cycles late, so that all
        ask one egress at once
-     - 8.0
+     - 8.0; worst of 64 draws 6.99, missed
      - 8.0
    * - Rotating permutation after a 4-cycle credit stall at one egress
-     - 8.0
+     - 8.0; worst of 64 draws 7.72, missed
      - 8.0
    * - Two ingresses alternating over one shared egress (E0, E3, .. and
        E0, E4, ..)
@@ -429,12 +429,22 @@ partition. A lone urgency-7 flit that meets an urgency-1 backlog at an
 egress draining one flit in four leaves within 29 cycles, because its
 allowance is present when a staging slot frees.
 
-The rotating figures depend on how fast the ingresses fall out of step, and
-that depends on the traffic's random urgencies and on the hold-off draws.
-Over bench seeds 1 to 16 the skewed and stalled rotating permutations reach
-7.9 in 15 seeds. Seed 10 gives 7.70 for the skewed case, because the
-ingresses take longer than the bench's 300 warm-up cycles to settle. The
-bench runs seed 1.
+The rotating permutations are cases of the bench's workload run, after its
+fixed permutation and an aligned rotating permutation. Each ingress is
+backlogged at full rate and sends its k-th flit to egress (i + k) mod 8,
+with a raw urgency drawn from 0 to 7 by the bench's generator. In the
+stalled case, 300 cycles in, egress 5's receiver withholds its credits
+until the egress has spent its 64, then returns them one per cycle. The
+target is 7.9 flits per cycle over the 2,000 cycles that follow 300 warm-up
+cycles (in the stalled case, from egress 5's next flit). The figure depends
+on how fast the ingresses fall out of step after a collision, which depends
+on the urgency draws and on the hold-off draws, and no rule bounds that
+settling time. The bench runs seed 1. Over bench seeds 1 to 64 (record W4,
+the same figures on the RTL and the model) the skewed case falls below 7.9
+at 6 seeds, worst 6.99, and the stalled case at 2, worst 7.72, so the target
+is missed. Every seed carries 8.0 in the 2,000 cycles after the window. From
+a core reset, over 3,000 cycles after 300, the skewed case's worst is 7.80,
+and a 74-cycle credit withholding at one egress leaves at least 7.97.
 
 Urgency map, promotion and effective urgency
 ============================================
@@ -1201,7 +1211,7 @@ Risks
 - Speculative allowances waste grants where ingresses contend, so uniform
   random traffic runs at about 3.0 flits per cycle against 4.9 for an
   ideal head-of-line switch, and the rotating permutations settle to 8.0
-  only as fast as the hold-off draws separate the ingresses (15 of 16 bench
-  seeds within the bench's warm-up).
+  only as fast as the hold-off draws separate the ingresses (below 7.9 in
+  the bench's window at 8 of 64 seeds, record W4).
 - The SRAM view is typical-only and its power is an estimate, so the IR
   figures of the ingress rows are estimates too.

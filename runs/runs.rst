@@ -108,3 +108,4 @@ cells, with the partitions as blocks.
    "I16", "d81d14a", "both", "IR at 1.25x", "", "", "", "", "", "as I14: 1.857% VDD, 1.813% VSS; 212.0 mW"
    "S9", "d81d14a", "both", "own checks", "", "", "", "", "", "as S8, every bad input fails"
    "H6", "d81d14a", "both", "hand-off check", "", "", "", "", "", "24 of 24 within 18.75 ps, as H5"
+   "W4", "763c073", "enargite_switch", "model and RTL bench", "", "", "", "", "", "rotating permutations over 64 urgency draws: worst 6.99 skewed, 7.72 stalled, against 7.9"
