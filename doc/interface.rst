@@ -89,8 +89,10 @@ Port                Dir  Width  Clock  Budget, max / min    Edge
 Ingress i occupies ``head_flit[284i+283:284i]``, ``req_allow[3i+2:3i]``,
 ``req_urgency[3i+2:3i]``, ``req_run[2i+1:2i]`` and bit i of ``head_valid`` and
 ``grant``. ``req_allow`` is 0 to 4 and ``req_run`` 0 to 3, as the plan's
-section "Requests, grants and sends" defines them. ``ring_event[0]`` marks
-a flit sent and ``ring_event[1]`` a credit-stall cycle. ``core_rst_n`` is the
+section "Requests, grants and sends" defines them. ``ring_event[0]`` is high
+in each cycle of ``egr_valid``, and ``ring_event[1]`` in the cycle after each
+credit-stall cycle, one in which a flit has landed or waits in staging and
+the credit count is 0. ``core_rst_n`` is the
 top's synchronized reset, synchronous and active low. The head pins are
 ordered bit by bit, bit k of ingress 0 to 7 side by side, alternating M3 and
 M5.
@@ -130,13 +132,15 @@ pressure back.
   leaves the queue. The credit for a flit that leaves at send edge c can
   appear from edge c+1 on, behind any credits still pending.
 - Credits returned never exceed the flits accepted by more than 64. Once
-  every accepted flit has left the switch, they exceed them by exactly 64.
+  every accepted flit has left the queue and the pending credits have gone
+  out, they exceed them by exactly 64.
 - ``ingN_pressure`` holds a level from 0 to 3 in every cycle. A change of
   the ingress's own state (blocked urgency, head destination, empty queue)
-  shows on it within 4 cycles, and it is 0 for an ingress that has held no
-  flit for 4 cycles. Since release 1.2 it is never below the ingress's floor
-  in use, and an ingress that has held no flit for 4 cycles shows its floor
-  (section Pressure floor).
+  shows on it within 4 cycles, each part with its own latency, so for a
+  cycle the pin can combine a new head with the blocked urgency before. It
+  is 0 for an ingress that has held no flit for 4 cycles. Since release 1.2
+  it is never below the ingress's floor in use, and an ingress that has held
+  no flit for 4 cycles shows its floor (section Pressure floor).
 
 A flit driven from edge e that finds an empty queue and a free egress with a
 credit appears on the egress named in its header after edge e+7.
@@ -290,8 +294,10 @@ Address     Name          Access  Reset         Contents
 0x10..0x17  FLITS_IN_N    ro      0             flits accepted by ingress N
 0x18..0x1F  PROMOTED_N    ro      0             flits of ingress N sent promoted
 0x20..0x27  FLITS_OUT_N   ro      0             flits sent on egress N
-0x28..0x2F  STALLS_N      ro      0             cycles in which egress N held a
-                                                flit in staging with no credit
+0x28..0x2F  STALLS_N      ro      0             cycles in which egress N had a
+                                                flit to send, landed or in
+                                                staging, and a credit count
+                                                of 0
 ==========  ============  ======  ============  ===================================
 
 MAP_N, THRESH and PRESS_FLOOR take their reset values from a ring reset. The counters take
@@ -305,7 +311,9 @@ synchronized ``snap_ack``. Bit 1 is the OR of dirty, the synchronized
 ``cfg_req`` and the synchronized ``cfg_ack``. Each bit is set at the ring
 edge that performs the write that asks for its work (CTRL for bit 0, MAP_N,
 THRESH or PRESS_FLOOR for bit 1), so a STATUS read right behind the write reads 1. Each
-clears only after the ring has seen the acknowledge fall. STATUS
+clears only after the ring has seen the acknowledge fall. While both clocks
+run at their rated periods and neither domain is in reset, each bit clears
+within 16 ring cycles of the last write that set it. STATUS
 reads 0 after a ring reset, except that bit 1 reads 1 while the core asks
 for a reload.
 
@@ -347,7 +355,8 @@ The floor is configuration and travels with the maps and thresholds.
 - ``ingN_pressure`` is the higher of release 1.1's level and the floor of
   ingress N in use. The lane register takes a new floor at edge L+1 and the
   pin register at L+2, so the pin shows it after edge L+2. This holds for an
-  empty ingress too, which then shows its floor instead of 0.
+  empty ingress too, which then shows its floor instead of 0. New thresholds
+  reach the pin one edge later, after L+3.
 - Every ``ingN_pressure`` after the response of a STATUS read with bit 1
   clear, which follows the write, reflects the written floor. After a core
   reset this holds only once the ring has seen the reload asked, through
@@ -383,9 +392,10 @@ Snapshots
   counter addresses return the snapshot, which stays stable until the next
   one.
 - Without a core reset in between, every counter in the snapshot lies
-  between the count of port events before the ring edge that sampled the
-  CTRL write and the count before the ring edge that performed the first
-  STATUS read with bit 0 clear.
+  between the count of its events (port events, promoted sends for
+  PROMOTED_N and credit-stall cycles for STALLS_N) before the ring edge that
+  sampled the CTRL write and the count before the ring edge that performed
+  the first STATUS read with bit 0 clear.
 - A core reset clears the counters but not the snapshot registers, so the
   last snapshot stays readable, and the first snapshot after a core reset
   holds the counts since that reset.

@@ -412,8 +412,8 @@ script on the same traffic.
        E0, E4, ..)
      - 2.0
      - 2.0
-   * - Ingresses 1 to 7 sending one flit in eight to a shared egress and the
-       rest to their own, worst of three trials
+   * - Ingresses 1 to 7 sending every eighth flit to a shared egress and
+       the rest to their own, worst of three trials
      - 6.80
      - 7.0
    * - Hot spot, eight ingresses to one egress
@@ -481,7 +481,9 @@ and 6) that the blocked urgency reaches, and 0 when nothing is blocked. The
 lane's pressure is the larger of that level and ``port_pressure`` of the
 head's destination while the ingress holds a flit, and 0 otherwise. It is
 registered in the lane (E3) and again in the output register at the
-``ingN_pressure`` pin (E4).
+``ingN_pressure`` pin (E4). The blocked level is registered before the lane
+register, so the blocked urgency and new thresholds reach the pin one edge
+after the head's egress.
 
 Software can put a floor under each lane's pressure through the ring
 register PRESS_FLOOR at 0x0C (Enargite-SW interface specification, section

@@ -61,7 +61,7 @@ Release 1.3's column gives runs P9 and T11 and their own checks, from one `make 
 | Pressure latency above a floor (goal) | <= 5 cycles | 4 | 4 | bench pressure |
 | Rotating permutation, skewed starts / after a credit stall, over the 2,000 cycles after 300 (plan, section Throughput under contention) | >= 7.9 flits/cycle | 8.00 / 8.00 at seed 1; missed: worst 6.99 / 7.72 over seeds 1 to 64 | the same RTL: 8.00 / 8.00 at seed 1; missed | bench workload, W4 |
 | Lone urgent flit behind a slow backlog | <= 64 cycles | 29 | 29 | bench congestion |
-| One flit in eight to a shared egress | >= 6.5 flits/cycle | 6.803 | 6.803 | bench destinations |
+| Every eighth flit to a shared egress | >= 6.5 flits/cycle | 6.803 | 6.803 | bench destinations |
 | Uniform random destinations | none set (ideal head-of-line switch 4.94) | 3.033 flits/cycle | 3.033 flits/cycle | bench destinations |
 | Coverage, lines and branches, each level | >= 90% | 100% and 100% | 100% and 100% | T11, P9 / T8 |
 | Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 29 of 30 and 19 of 20, the same two survivors | 29 of 30 and 19 of 20 | T11, P9 / T8 |
