@@ -406,8 +406,8 @@ model-test:
 # bench seeds SEEDS: the reference model's figures (model/rotating_draws.py),
 # and the bench's workload run on the RTL at each seed, whose skewed and
 # stalled figures the model's bench columns give again. A run that ends
-# without both figures, or with a bench error other than a rotating figure
-# below its threshold, fails the target.
+# without both figures, or with a bench error other than the skewed or
+# stalled figure below its threshold, fails the target.
 ROTATING := build/rotating
 SEEDS ?= 1-64
 SEED_LIST = $(shell python3 -c "import sys; sys.path.insert(0, 'model'); from rotating_draws import parse_seeds; \
@@ -428,7 +428,7 @@ rotating-draws:
 	@status=0; for seed in $(SEED_LIST); do log=$(ROTATING)/seed$$seed/sim.log; \
 	  skewed=$$(awk '$$1 == "FIGURE" && $$2 == "skewed_rotating_flits_per_cycle" { print $$3 }' $$log); \
 	  stalled=$$(awk '$$1 == "FIGURE" && $$2 == "stalled_rotating_flits_per_cycle" { print $$3 }' $$log); \
-	  other=$$(grep -E '^BENCH ERROR' $$log | grep -v -E 'rotating permutation (below|did not recover to) 7\.9'); \
+	  other=$$(grep -E '^BENCH ERROR' $$log | grep -v -E '^BENCH ERROR cycle [0-9]+: (skewed rotating permutation below|rotating permutation did not recover to) 7\.9 flits per cycle'); \
 	  if [ -z "$$skewed" ] || [ -z "$$stalled" ] || [ -n "$$other" ] || ! grep -q '^BENCH \(PASS\|FAIL\)' $$log; then \
 	    echo "seed $$seed: the run ended without its figures or with another error"; echo "$$other" | head -3; status=1; \
 	  else printf '%5s %13s %13s\n' $$seed $$skewed $$stalled >> $(ROTATING)/rtl.txt; fi; done; \

@@ -46,7 +46,7 @@ every core reset.
   states) and gives its skewed and stalled figures.
 
 The target fails if a run ends without its figures or with any bench or
-model error other than a rotating figure below 7.9. It was seen to fail on
+model error other than the skewed or stalled figure below 7.9. It was seen to fail on
 two bad inputs: with the register-file model left out of the RTL's file
 list, every seed's run stopped at compilation and the target failed; and a
 copy of the reference model that drops one egress flit at its 3,000th edge
