@@ -253,8 +253,8 @@ runs table.
    runs V1 to V5 (at most 1.42 mW saved), then sign-off's power check of run T11; the goal is
    missed and listed in tb/pending with its figures"
    "RS-2", "The register files' read and write clocks hang on one buffer, so a clock lead also costs
-   setup at rclk on the read enable and address, and at FF the lead shrinks while the view's
-   50 ps hold stays.", "minor", "The plan derives the lead at FF and scales it to SS (section
+   setup at rclk on the read enable and address, and at FF the clock lead shrinks while the
+   view's 50 ps hold stays.", "minor", "The plan derives the clock lead at FF and scales it to SS (section
    Register file clock lead), and lists the read side's setup beside the write side's at SS and
    its hold at FF, as estimates on the typical-only view; the read clock keeps the shared
    buffer.", "the plan's table from run T11's layout on sign-off's extraction: ren_in +138.8 ps at

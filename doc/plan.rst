@@ -835,7 +835,7 @@ arrives ahead of the column's flops, so that the view's hold at the 78
 inputs is met by the clock and not by hold buffers, which would toggle with
 every write.
 
-We derive the lead at FF, where hold binds. A flop's data reaches a
+The clock lead is derived at FF, where hold binds. A flop's data reaches a
 register-file input about 55 ps after its clock (SDFHx1 clock to QN about
 36 ps, and the inverter that restores the polarity about 20 ps). The view
 asks for 50 ps of hold, the clock for 8 ps of uncertainty and the flow for
@@ -845,7 +845,7 @@ is 1.46 times slower at SS than at FF (a column's flops see 645 against
 441 ps on average), so the flow aims at 90 ps at SS, which also leaves room
 for the spread of the 40 buffers' sources.
 
-- The lead is set on the arrivals of global routing, because those of the
+- The clock lead is set on the arrivals of global routing, because those of the
   clock tree step ran about 35 ps late at the flops and left release 1.2
   with a median lead of 1 ps.
 - The read clock takes the same lead, so the read enable and address lose

@@ -1,7 +1,7 @@
 # REGISTER FILE CLOCK LEAD
 # The register files' clock buffers were hung at the clock tree on its
 # estimated arrivals, which ran about 35 ps late at the registers against
-# the routed tree, so the lead came out near zero. They are hung again on
+# the routed tree, so the clock lead came out near zero. They are hung again on
 # the arrivals of global routing.
 
 proc pin_centre {iterm} {

@@ -7,7 +7,7 @@ source flow/lib/scan.tcl
 # on the copy's global routes. The copy is saved as a routed stage, so that
 # the power of the stage reads the same global routes.
 #   once    hold repaired once, on the routed layout
-#   lead    register file clocks hung for the lead at SS
+#   lead    register file clocks hung for the clock lead at SS
 #   leaves  scan chains restitched by clock leaf
 set fixes $::env(FIXES)
 read_corners $repair_corners
