@@ -434,6 +434,30 @@ rotating-draws:
 	  else printf '%5s %13s %13s\n' $$seed $$skewed $$stalled >> $(ROTATING)/rtl.txt; fi; done; \
 	  echo "RTL figures in $(ROTATING)/rtl.txt"; exit $$status
 
+# ROTATING PERMUTATIONS FROM A CORE RESET
+# The two cases from a core reset of the plan's section Throughput under
+# contention at bench seeds SEEDS: the reference model's figures
+# (model/rotating_draws.py --reset-only) and the RTL's, from
+# tests/rtl/reset_rotating_tb.sv in the simulator, one run a case and seed.
+# scripts/reset_draws.py sets them side by side; a run without its figures,
+# any error, or a figure of the RTL that differs from the model's fails.
+RESET_DRAWS := build/reset_draws
+DRAW_JOBS ?= 8
+RESET_BENCH = tb/models/AND2x2_ASAP7_75t_R.sv tb/models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODEL) $(sort $(SW_RTL) $(OP_RTL)) \
+  tests/rtl/reset_rotating_tb.sv
+.PHONY: reset-draws
+reset-draws: THREADS := 1
+reset-draws:
+	@rm -rf $(RESET_DRAWS) && mkdir -p $(RESET_DRAWS)
+	cd model && python3 rotating_draws.py --reset-only --seeds $(SEEDS) --jobs $(DRAW_JOBS) \
+	  > $(abspath $(RESET_DRAWS))/model.txt; status=$$?; tail -7 $(abspath $(RESET_DRAWS))/model.txt; exit $$status
+	@echo $(SEED_LIST) | tr ' ' '\n' | xargs -P $(DRAW_JOBS) -I{} sh -c 'mkdir -p $(RESET_DRAWS)/seed{} && \
+	  for case in skewed stalled; do { printf "%s\n" $(RESET_BENCH) +case=$$case +seed={}; } > $(RESET_DRAWS)/seed{}/$$case.f && \
+	  { $(call run_sim,$(RESET_DRAWS)/seed{}/$$case.f,reset_rotating_tb,$(RESET_DRAWS)/seed{}/$$case.log) || true; }; done'
+	@python3 scripts/reset_draws.py --model $(RESET_DRAWS)/model.txt --logs $(RESET_DRAWS) \
+	  --label "make reset-draws SEEDS=$(SEEDS)" > $(RESET_DRAWS)/table.txt; status=$$?; \
+	  grep -v '^ *[0-9]' $(RESET_DRAWS)/table.txt | grep -v '^#' | tail -12; echo "table in $(RESET_DRAWS)/table.txt"; exit $$status
+
 # PROTOCOL MODELS
 # Outside CI. Each model stops after five minutes, which counts as a failure.
 .PHONY: model

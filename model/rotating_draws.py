@@ -3,23 +3,29 @@
 
 Two cases of the plan's section Throughput under contention, each from a core
 reset with the default configuration and the bench's link partners (every
-receiver holds 64 credits and returns each one after its flit arrives):
+receiver holds 64 credits and returns each one after its flit arrives). R is
+the first core edge that samples core_rst_n high, and edges are counted as
+the bench counts them. Every ingress is backlogged at full rate and sends its
+k-th flit to egress (i + k) mod 8.
 
-skewed   Every ingress is backlogged at full rate; ingress i sends its k-th
-         flit to egress (i + k) mod 8 and starts i cycles after ingress 0, so
-         the eight heads first ask for one egress. The rate is taken over the
-         3,000 cycles that follow the first 300.
-stalled  The same traffic with every ingress starting in the same cycle.
-         200 cycles in, egress 5's receiver withholds its credits for 74
-         cycles, so that egress spends its 64 credits and stalls; then it
-         returns them one per cycle. The rate is taken over 3,000 cycles after
-         a further 300.
+skewed   Ingress 0's first flit is sampled at edge R+176 and ingress i's i
+         edges later, so the eight heads first ask for one egress. The rate
+         is taken over the 3,000 edges from R+476.
+stalled  Every first flit is sampled at R+176. Egress 4's receiver drives no
+         credit at edges R+377 to R+450, so the egress spends its 64 credits
+         and stalls; then it returns the credits it owes one per cycle. The
+         rate is taken over 3,000 edges after 300 warm-up edges counted from
+         egress 4's next flit.
+
+For each case the script also gives the rate over the first 2,000 edges of
+the window and over the 2,000 edges after it. tests/rtl/reset_rotating_tb.sv
+runs the same cases on the RTL with the same draws.
 
 Each flit's raw urgency is drawn from 0 to 7 by the bench's generator, so the
 bench seed selects the urgency draws; the hold-off LFSRs restart with every
-core reset. For each case the script also gives the rate over the 2,000
-cycles after the window, and the bench's own workload run at the same seed
-(300 warm-up cycles, 2,000-cycle window, a 4-cycle stall at egress 5).
+core reset. Unless --reset-only is given, the script also runs the bench's own
+workload run at the same seed (300 warm-up cycles, 2,000-cycle window, a
+4-cycle stall at egress 5), extended by 2,000 cycles after each window.
 
 The script fails if the model or the bench's scoreboard reports an error,
 since a figure from such a run means nothing.
@@ -29,16 +35,19 @@ import argparse
 import multiprocessing
 import sys
 
-from bench_runs import PORTS, STREAM_ROTATE, URGENCY_RANDOM, Bench, BenchError
+from bench_runs import PORTS, RELEASE_CYCLE, STREAM_ROTATE, URGENCY_RANDOM, Bench, BenchError
 from enargite_ref import Switch
 
 TARGET = 7.9
+R_EDGE = RELEASE_CYCLE + 1
+FIRST_FLIT = 176
 WARM = 300
 WINDOW = 3000
+SHORT_WINDOW = 2000
 AFTER = 2000
-STALL_START = 200
-STALL_CYCLES = 74
-STALL_EGRESS = 5
+STALL_EGRESS = 4
+STALL_FIRST = 377
+STALL_LAST = 450
 BENCH_FIGURES = ("skewed_rotating_flits_per_cycle", "stalled_rotating_flits_per_cycle")
 
 
@@ -46,25 +55,46 @@ def run_case(seed, case):
     bench = Bench(Switch, seed, quiet=True)
     result = {}
 
+    def until(edge):
+        # returns at the falling edge before edge `edge`: a setting made now drives that edge, and the
+        # switch samples what that edge drives at the next one
+        while bench.cycle < edge - 1:
+            yield
+
+    def count_before(edge):
+        yield from until(edge)
+        return sum(bench.flits_out)
+
     def task():
         yield from bench.start_up()
+        if bench.cycle >= R_EDGE + FIRST_FLIT - 2:
+            bench.fail("the start-up ended after the traffic's start")
+        yield from until(R_EDGE + FIRST_FLIT - 1)
         for i in range(PORTS):
             bench.start_stream(i, STREAM_ROTATE, 0, 0, URGENCY_RANDOM, 0)
             if case == "skewed":
                 bench.stream_wait[i] = i
-        warm = WARM
+        start = R_EDGE + FIRST_FLIT + WARM
         if case == "stalled":
-            yield from bench.wait_cycles(STALL_START)
+            yield from until(R_EDGE + STALL_FIRST - 1)
             bench.return_enable[STALL_EGRESS] = False
-            yield from bench.wait_cycles(STALL_CYCLES)
+            yield from until(R_EDGE + STALL_LAST)
             bench.return_enable[STALL_EGRESS] = True
-            start = bench.last_output_cycle[STALL_EGRESS]
-            while bench.last_output_cycle[STALL_EGRESS] == start and warm > 0:
+            idle_from = bench.last_output_cycle[STALL_EGRESS] + 1
+            while bench.last_output_cycle[STALL_EGRESS] < idle_from:
                 yield
-                warm -= 1
-            result["stall"] = bench.last_output_cycle[STALL_EGRESS] - start - 1
-        result["rate"] = yield from bench.measure_rate(warm, WINDOW)
-        result["after"] = yield from bench.measure_rate(0, AFTER)
+                if bench.cycle > R_EDGE + STALL_LAST + 200:
+                    bench.fail(f"egress {STALL_EGRESS} did not resume")
+                    raise BenchError("no resume")
+            result["stall"] = (idle_from - R_EDGE, bench.last_output_cycle[STALL_EGRESS] - R_EDGE)
+            start = bench.last_output_cycle[STALL_EGRESS] + WARM
+        first = yield from count_before(start)
+        short = yield from count_before(start + SHORT_WINDOW)
+        full = yield from count_before(start + WINDOW)
+        after = yield from count_before(start + WINDOW + AFTER)
+        result["rate"] = (full - first) / WINDOW
+        result["short"] = (short - first) / SHORT_WINDOW
+        result["after"] = (after - full) / AFTER
 
     try:
         bench.run(task())
@@ -112,9 +142,15 @@ def run_bench(seed, figure):
     return {"rate": bench.rate, "after": bench.after, "errors": errors}
 
 
-def one_seed(seed):
-    return (seed, run_case(seed, "skewed"), run_case(seed, "stalled"), run_bench(seed, BENCH_FIGURES[0]),
-            run_bench(seed, BENCH_FIGURES[1]))
+def one_seed(seed, reset_only=False):
+    results = [run_case(seed, "skewed"), run_case(seed, "stalled")]
+    if not reset_only:
+        results += [run_bench(seed, BENCH_FIGURES[0]), run_bench(seed, BENCH_FIGURES[1])]
+    return (seed, *results)
+
+
+def one_reset_seed(seed):
+    return one_seed(seed, reset_only=True)
 
 
 def parse_seeds(text):
@@ -129,48 +165,71 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--seeds", default="1-64", help="bench seeds, as 1-64 or 1,5,9-12")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--reset-only", action="store_true", help="only the two cases from a core reset")
     options = parser.parse_args()
     seeds = parse_seeds(options.seeds)
 
     with multiprocessing.Pool(options.jobs) as pool:
-        rows = pool.map(one_seed, seeds)
+        rows = pool.map(one_reset_seed if options.reset_only else one_seed, seeds)
 
-    cases = ("skewed", "stalled", "bench skewed", "bench stalled")
-    print(f"# Generated by model/rotating_draws.py --seeds {options.seeds} on the reference model (enargite_ref.Switch).")
-    print(f"# skewed, stalled: from a core reset, rate over {WINDOW} cycles after {WARM} (stalled: {WARM} after the")
-    print("# withholding ends); bench skewed, bench stalled: the bench's workload run, 2000 cycles after 300;")
-    print(f"# after: the {AFTER} cycles that follow the window; stall: cycles egress {STALL_EGRESS} sent nothing.")
-    print(f"{'seed':>5}" + "".join(f" {name:>13} {'after':>7}" for name in cases) + f" {'stall':>6}")
+    cases = ("skewed", "stalled") if options.reset_only else ("skewed", "stalled", "bench skewed", "bench stalled")
+    print(f"# Generated by model/rotating_draws.py --seeds {options.seeds}{' --reset-only' if options.reset_only else ''}"
+          " on the reference model (enargite_ref.Switch).")
+    print(f"# skewed, stalled: from a core reset, flits per cycle over the {WINDOW} and the first {SHORT_WINDOW} edges")
+    print(f"# of the window (skewed: from R+{FIRST_FLIT + WARM}; stalled: {WARM} edges after egress {STALL_EGRESS}'s"
+          " next flit), and")
+    print(f"# after: over the {AFTER} edges after the window; idle, next: egress {STALL_EGRESS}'s first idle edge and"
+          " next flit, from R.")
+    if not options.reset_only:
+        print("# bench skewed, bench stalled: the bench's workload run, 2000 cycles after 300, and the 2000 after.")
+    header = f"{'seed':>5}"
+    for name in cases[:2]:
+        header += f" {name:>9} {'2000':>7} {'after':>7}"
+    header += f" {'idle':>5} {'next':>5}"
+    for name in cases[2:]:
+        header += f" {name:>13} {'after':>7}"
+    print(header)
     failed = False
     good = []
     for seed, *results in rows:
+        seed_failed = False
         for name, result in zip(cases, results):
             for cycle, text in result["errors"]:
                 print(f"ERROR seed {seed} {name} cycle {cycle}: {text}")
-                failed = True
+                seed_failed = True
             if result.get("rate") is None or result.get("after") is None:
                 print(f"ERROR seed {seed} {name}: the run ended without its figures")
-                failed = True
+                seed_failed = True
         if "stall" not in results[1]:
-            print(f"ERROR seed {seed} stalled: no stall length")
-            failed = True
-        if not failed:
-            good.append((seed, results))
-            print(f"{seed:5d}" + "".join(f" {r['rate']:13.4f} {r['after']:7.4f}" for r in results)
-                  + f" {results[1]['stall']:6d}")
+            print(f"ERROR seed {seed} stalled: no stall edges")
+            seed_failed = True
+        failed = failed or seed_failed
+        if seed_failed:
+            continue
+        good.append((seed, results))
+        line = f"{seed:5d}"
+        for r in results[:2]:
+            line += f" {r['rate']:9.4f} {r['short']:7.4f} {r['after']:7.4f}"
+        line += f" {results[1]['stall'][0]:5d} {results[1]['stall'][1]:5d}"
+        for r in results[2:]:
+            line += f" {r['rate']:13.4f} {r['after']:7.4f}"
+        print(line)
     if failed:
         print("RESULT ERROR: at least one run reported an error or no figure; no summary is given")
         return 1
 
     for index, name in enumerate(cases):
-        for key, label in (("rate", name), ("after", name + " after")):
+        keys = (("rate", name), ("short", name + " 2000"), ("after", name + " after"))
+        for key, label in keys[:1] + (keys[1:2] if index < 2 else ()) + keys[2:]:
             values = [(seed, results[index][key]) for seed, results in good]
             worst_seed, worst = min(values, key=lambda item: (item[1], item[0]))
             below = [seed for seed, value in values if value < TARGET]
+            listed = f" (seeds {', '.join(map(str, below))})" if below and len(below) <= 20 else ""
             print(f"{label:20s} worst {worst:.4f} (seed {worst_seed}), {len(below)} of {len(values)} below {TARGET}"
-                  + (f" (seeds {', '.join(map(str, below))})" if below else ""))
-    stalls = [results[1]["stall"] for _, results in good]
-    print(f"{'stall length':20s} {min(stalls)} to {max(stalls)} cycles")
+                  + listed)
+    stalls = sorted({results[1]["stall"] for _, results in good})
+    print(f"{'stalled egress':20s} idle from R+{min(s[0] for s in stalls)} to R+{max(s[0] for s in stalls)},"
+          f" next flit from R+{min(s[1] for s in stalls)} to R+{max(s[1] for s in stalls)}")
     return 0
 
 

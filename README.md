@@ -114,6 +114,7 @@ The flow is driven by make. Every stage saves a database and is redone only when
     make handoff-check          # each hand-off SDC read back against the signed-off slacks
     make handoff-reports        # the drop map and flat timing that go with the hand-off views
     make rotating-draws         # the rotating permutations at bench seeds SEEDS=1-64, on the reference model and the RTL (record W4)
+    make reset-draws            # the rotating permutations from a core reset at bench seeds SEEDS, on the reference model and the RTL, which must agree (record W5)
     make model                  # the protocol models (outside CI)
 
 A release run adds the release bars to the whole sign-off of both levels, after a recording run: `make signoff-output_port signoff-enargite_switch SIGNOFF_FLAGS=--release`. Besides the four tools and `signoff`, the flow runs OpenROAD's extraction (`openroad`, installed with the layout tools), the hand-off script needs tcllib and `make model` needs rumur, both Debian packages.
