@@ -513,4 +513,7 @@ Not run, or open:
 - bench seeds other than 1 on the RTL, but for the workload run at seeds 1
   to 64 (record W4), where the skewed and stalled rotating permutations
   miss 7.9 flits per cycle within the bench's window at 8 of 64 seeds
-  (worst 6.99 and 7.72) and carry 8.0 after it.
+  (worst 6.99 and 7.72) and carry 8.0 after it, and for the two rotating
+  cases from a core reset at seeds 1 to 1,000 (record W5, the same figures
+  as the reference model), whose worst draws carry 7.44 and 7.49 over
+  3,000 cycles after 300 and every draw 8.0 after the window.

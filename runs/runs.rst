@@ -109,3 +109,4 @@ cells, with the partitions as blocks.
    "S9", "d81d14a", "both", "own checks", "", "", "", "", "", "as S8, every bad input fails"
    "H6", "d81d14a", "both", "hand-off check", "", "", "", "", "", "24 of 24 within 18.75 ps, as H5"
    "W4", "763c073", "enargite_switch", "model and RTL bench", "", "", "", "", "", "rotating permutations over 64 urgency draws: worst 6.99 skewed, 7.72 stalled, against 7.9"
+   "W5", "3ce80a7", "enargite_switch", "model and RTL harness", "", "", "", "", "", "rotating permutations from a core reset over 1,000 draws, RTL equal to the model: worst 7.44 skewed, 7.49 after a 74-cycle withholding (3,000 after 300), not floors"

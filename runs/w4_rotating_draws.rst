@@ -89,3 +89,7 @@ Not run
 - Urgency sequences chosen by hand (fixed sequences), and draws other than
   the bench generator's.
 - The cases from a core reset on the RTL.
+
+Record W5 later ran the cases from a core reset on the RTL and the model, at
+the edges that the plan's section Throughput under contention then gave
+(first flits at R+176, a withholding at egress 4), over 1,000 draws.

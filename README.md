@@ -81,7 +81,7 @@ Release 1.3's column gives runs P9 and T11 and their own checks, from one `make 
 - **Partition power follows the top's bench.** The partition's sign-off takes its activity from the top-level bench's partition instances, so closing the lanes also brought each partition from 5.106 to 4.252 mW (run P6). At seed 70's permutation more drops toggle; the figure at seed 70 takes each partition at release 1.0's 5.106 mW, when every drop toggled, as an upper bound.
 - **Floor registers placed freely.** The plan puts the floor's working and transfer bits beside the ring node's threshold registers and the floors in use beside each lane's pressure register. The release's flow gives them no guide: in the final layout the working bits stand a median of 15.7 um from the threshold registers' centre, the transfer bits 44.5 um, and the lane floors 45.6 um (up to 330.8 um) from their pressure registers (`scripts/floor_distances.py`). Their paths meet timing. A guide in the placement stage put them within a few um (runs R5 to R7), but the re-placed top missed hold at FF by 0.3 to 0.4 ps on a few ingress inputs, and a second hold round at FF alone broke setup at SS; the flow went back to R2's (record of release 1.3, section Guided floor placement).
 - **Port budgets in the flow's two-corner sessions.** The constraints count port budgets from the register clock pin nearest the mean arrival, chosen by sign-off's SDC helper. The flow's repair sessions load SS and FF together and get one pin for both, where sign-off and the flow's final stage, one corner at a time, take the nearest at each, so the ingress inputs' hold at FF can read up to 10 ps apart between the repair and sign-off (runs R5 to R7). R2, the released layout, meets the margin in both views; a repair that times each corner on its own was not built.
-- **Rotating permutations missed over urgency draws.** The target of 7.9 flits per cycle over the 2,000 cycles after 300 warm-up cycles is met at seed 1, which the bench runs, and missed at other draws of the traffic's urgencies: over bench seeds 1 to 64 the skewed case falls below it at 6 seeds (worst 6.99, seed 17) and the stalled case at 2 (worst 7.72, seed 44), with the same figures on the RTL and the reference model; from a core reset, over 3,000 cycles after 300, the skewed case's worst is 7.80 (record W4). Every seed carries 8.00 in the 2,000 cycles after the window, so permutation traffic sustains eight flits per cycle in steady state, as the requirements ask. How fast the ingresses part after a collision depends on the hold-off and urgency draws, and no rule bounds that settling time. Three attempts are on record (W1 to W3); meeting the target would need another redesign of the request protocol.
+- **Rotating permutations missed over urgency draws.** The target of 7.9 flits per cycle over the 2,000 cycles after 300 warm-up cycles is met at seed 1, which the bench runs, and missed at other draws of the traffic's urgencies: over bench seeds 1 to 64 the skewed case falls below it at 6 seeds (worst 6.99, seed 17) and the stalled case at 2 (worst 7.72, seed 44), with the same figures on the RTL and the reference model (record W4). From a core reset, at the edges that the plan gives, over 1,000 draws on the RTL (the same figures as the model at every draw), the skewed case's worst is 7.44 over 3,000 cycles after 300 (7.17 over 2,000) and a 74-cycle credit withholding's worst is 7.49 (7.24), with 44 and 23 draws below 7.9 (record W5); these are the worst of the draws run, not floors, since other draws may go lower. Every draw carries 8.00 in the 2,000 cycles after its window, so permutation traffic sustains eight flits per cycle in steady state, as the requirements ask. How fast the ingresses part after a collision depends on the hold-off and urgency draws, and no rule bounds that settling time. Three attempts are on record (W1 to W3); meeting the target would need another redesign of the request protocol.
 - **Uniform random traffic** runs at 3.03 flits per cycle, against 4.94 for an ideal head-of-line switch on the same traffic. Grants are wasted where ingresses contend. The requirements set no figure for it.
 - **Estimates.** The register files have a typical-only view, so timing into and out of the 40 banks (with a 10% derate), their power (the specification's 1.0 mW each) and the drop in the ingress rows are estimates. The top's sign-off takes each partition at the 4.252 mW of the partition's own run, because the partition's timing views carry no power.
 - **Size.** A partition has 7,928 synthesized cells against about 24,000 in the requirements, and the top 59,109 against about 17,000, because the request window and the allowance logic of each ingress sit in the top. The whole switch places 198,987 (99,155 and 8 x 12,479) against about 209,000.
