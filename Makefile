@@ -305,7 +305,7 @@ ci:
 	-@$(CI_STEP) rtl_enargite_switch --verdict signoff run signoff/enargite_switch.toml --only lock,design,bench,coverage,mutants \
 	  -j $(THREADS) --out build/signoff/ci_enargite_switch
 	-@$(CI_STEP) flow_output_port $(MAKE) --no-print-directory place-output_port check-output_port equiv-output_port
-	-@$(CI_STEP) own_checks $(MAKE) --no-print-directory xcheck model-test
+	-@$(CI_STEP) own_checks $(MAKE) --no-print-directory xcheck model-test reset-draws SEEDS=1-8 DRAW_JOBS=4
 	-@$(CI_STEP) early_output_port --verdict signoff run signoff/output_port.toml --early $(OP)/2_place.def \
 	  -j $(THREADS) --out build/signoff/ci_output_port.early
 	-@$(CI_STEP) synth_enargite_switch $(MAKE) --no-print-directory synth-enargite_switch $(SRAM_POWER_LIB)

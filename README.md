@@ -119,7 +119,7 @@ The flow is driven by make. Every stage saves a database and is redone only when
 
 A release run adds the release bars to the whole sign-off of both levels, after a recording run: `make signoff-output_port signoff-enargite_switch SIGNOFF_FLAGS=--release`. Besides the four tools and `signoff`, the flow runs OpenROAD's extraction (`openroad`, installed with the layout tools), the hand-off script needs tcllib and `make model` needs rumur, both Debian packages.
 
-`make ci` runs the bench, coverage and mutants through sign-off at both levels, the partition flow through placement with its gates (unconstrained endpoint, constraint matching nothing, illegal macro, unconnected supply), the equivalence proof of the placed netlist, the four-state reset check, the reference model's tests, the early sign-off of both levels, and the proof that the top's synthesis equals release 1.2's patched RTL, with its broken copy.
+`make ci` runs the bench, coverage and mutants through sign-off at both levels, the partition flow through placement with its gates (unconstrained endpoint, constraint matching nothing, illegal macro, unconnected supply), the equivalence proof of the placed netlist, the four-state reset check, the reference model's tests, the rotating permutations from a core reset on the RTL and the model at seeds 1 to 8 (which must agree), the early sign-off of both levels, and the proof that the top's synthesis equals release 1.2's patched RTL, with its broken copy.
 
 The tools that synthesize, place and route, simulate and prove equivalence are named, with their versions and the step each runs, in `tools/README.rst`. Sign-off is the installed `signoff` command, configured in `signoff/`; the project needs it and writes no check that repeats it.
 
