@@ -442,9 +442,23 @@ on the urgency draws and on the hold-off draws, and no rule bounds that
 settling time. The bench runs seed 1. Over bench seeds 1 to 64 (record W4,
 the same figures on the RTL and the model) the skewed case falls below 7.9
 at 6 seeds, worst 6.99, and the stalled case at 2, worst 7.72, so the target
-is missed. Every seed carries 8.0 in the 2,000 cycles after the window. From
-a core reset, over 3,000 cycles after 300, the skewed case's worst is 7.80,
-and a 74-cycle credit withholding at one egress leaves at least 7.97.
+is missed. Every seed carries 8.0 in the 2,000 cycles after the window.
+
+The same two cases were also run from a core reset, with the default
+configuration and the bench's link partners. R is the first core edge that
+samples ``core_rst_n`` high. In the skewed case ingress 0's first flit is
+sampled at edge R+176 and ingress i's i edges later, and the rate is taken
+over the 3,000 edges from R+476. In the withholding case every first flit
+is sampled at R+176 and egress 4's receiver drives no credit at edges R+377
+to R+450, so the egress spends its 64 credits; its next flit comes at R+454,
+and the rate is taken over the 3,000 edges after 300 warm-up edges counted
+from it. These rates have no floor, since they depend on the urgency draws
+and no rule bounds the settling time. Over 1,000 draws of the bench's
+generator (record W5, the same figures on the RTL and the model at every
+draw) the worst are 7.44 in the skewed case and 7.49 with the withholding
+over 3,000 cycles after 300 (7.17 and 7.24 over 2,000), with 44 and 23
+draws below 7.9. They are the worst of the draws run, and other draws may
+go lower. Every draw carries 8.0 in the 2,000 cycles after its window.
 
 Urgency map, promotion and effective urgency
 ============================================
