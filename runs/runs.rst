@@ -109,4 +109,10 @@ cells, with the partitions as blocks.
    "S9", "d81d14a", "both", "own checks", "", "", "", "", "", "as S8, every bad input fails"
    "H6", "d81d14a", "both", "hand-off check", "", "", "", "", "", "24 of 24 within 18.75 ps, as H5"
    "W4", "763c073", "enargite_switch", "model and RTL bench", "", "", "", "", "", "rotating permutations over 64 urgency draws: worst 6.99 skewed, 7.72 stalled, against 7.9"
+   "P11", "1c448d1", "output_port", "sign-off", "+40.7", "0", "+10.2", "0", "0", "make signoff on a replaced machine, empty build folder: final DEF bf48782 again, as P10; SIGNOFF OPEN (gatesim pressure run, tool: row, tried again with signoff 1.6d)"
+   "T13", "1c448d1", "enargite_switch", "sign-off", "+8.8", "0", "+9.9", "0", "0", "same run: final DEF 3b1b2515 again, as T12, 180.7 mW against 180.0, SIGNOFF OPEN; make signoff 1 h 38 min, largest process 17.6 GB"
+   "F10", "1c448d1", "both", "flat timing", "+10.2", "0", "+5.5", "", "", "as F9"
+   "I17", "1c448d1", "both", "IR at 1.25x", "", "", "", "", "", "as I15: 1.837% VDD, 1.679% VSS"
+   "I18", "1c448d1", "both", "IR at 1.25x", "", "", "", "", "", "as I16: 1.857% VDD, 1.813% VSS"
+   "S10", "1c448d1", "both", "own checks", "", "", "", "", "", "as S9, every bad input fails"
    "W5", "3ce80a7", "enargite_switch", "model and RTL harness", "", "", "", "", "", "rotating permutations from a core reset over 1,000 draws, RTL equal to the model: worst 7.44 skewed, 7.49 after a 74-cycle withholding (3,000 after 300), not floors"
