@@ -130,6 +130,7 @@ The tools that synthesize, place and route, simulate and prove equivalence are n
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench, scan and reset benches, simulation models of the SRAM and clock gate, `pending` |
 | `model/`, `tests/cases/` | the Python reference model and its directed cases |
+| `tests/rtl/` | a harness of the RTL for the rotating permutations from a core reset, beside the reference model (`make reset-draws`) |
 | `proto/` | the Murphi models of the request protocol |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the Tcl flow: shared procedures, then setup, floorplan, grid, placement, clock, routing and ECO files per level |
