@@ -115,4 +115,6 @@ cells, with the partitions as blocks.
    "I17", "1c448d1", "both", "IR at 1.25x", "", "", "", "", "", "as I15: 1.837% VDD, 1.679% VSS"
    "I18", "1c448d1", "both", "IR at 1.25x", "", "", "", "", "", "as I16: 1.857% VDD, 1.813% VSS"
    "S10", "1c448d1", "both", "own checks", "", "", "", "", "", "as S9, every bad input fails"
+   "P12", "a87c38b", "output_port", "sign-off", "+40.7", "0", "+10.2", "0", "0", "make signoff after the plan's change (sign-off only, layouts unchanged): as P11, SIGNOFF OPEN (gatesim pressure run, tool: row)"
+   "T14", "a87c38b", "enargite_switch", "sign-off", "+8.8", "0", "+9.9", "0", "0", "same run: as T13, 180.7 mW against 180.0, SIGNOFF OPEN; make signoff 1 h 29 min, largest process 23.4 GB; own checks with unchanged inputs not redone, their bad inputs failed again"
    "W5", "3ce80a7", "enargite_switch", "model and RTL harness", "", "", "", "", "", "rotating permutations from a core reset over 1,000 draws, RTL equal to the model: worst 7.44 skewed, 7.49 after a 74-cycle withholding (3,000 after 300), not floors"

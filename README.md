@@ -75,7 +75,7 @@ Release 1.3's column gives runs P9 and T11 and their own checks, from one `make 
 
 - **Setup margin at the top.** Sign-off reads +8.8 ps at SS in `func`, on `ing3_valid` into `u_ingress3.req_run[14]`, on release 1.3's top (run T11), against +15.3 ps on release 1.2's (run T8). The ingress ports' paths into the request registers are the tightest. The flow's final stage, on sign-off's extraction, read +2.7 ps where sign-off read +8.8 ps in its slack check of the same layout (run R2): the flow times one corner a session on the views of the partition as sign-off does, but its worst path differs, so its margin of 10 ps is not held exactly at sign-off (record of release 1.3).
 - **Power goal missed.** The top draws 180.7 mW at sign-off (run T11) against the goal of 180.0 mW, from release 1.2's 181.7 mW. The three hold fixes took the top's hold buffers from 20,841 to 5,824 and from 4.13 to 1.06 mW, but about 1.4 mW of that was the register files' input capacitance, which their drivers switch now, and most of the buffers left pad the ingress inputs, whose minimum input delay of 0 ps from the mean clock arrival needs about 50 ps at FF on every bit. Three rebuilds (R2 to R4) and the trial on copies of release 1.2 (V1 to V5) found no more in hold repair. The goal stands in `tb/pending` (record of release 1.3).
-- **Partition gate simulation in sign-off.** Sign-off's gate simulation of the partition runs the top's RTL around the partition's netlist in Verilator, and there reads the egress pressure one edge later at the ingress than the RTL (5 cycles against 4), so every floor check of the locked bench's pressure run fails by one edge (run P9). The same RTL, netlist and bench in the event-driven simulator read 4 cycles and pass (`make pressure-netlist`, an own check, which fails on a netlist with the two pressure bits crossed), sign-off's equivalence check proves the netlist equal to its RTL, and the top's gate simulation, with the top's netlist, passes. A traced copy of the command's own simulation build (signoff 1.6d) shows why: the bench drives the level at the falling edge and the partition's pin takes it there, but the netlist's continuous assignment behind the pin keeps the old value until the next rising edge, after the first register has sampled; the RTL partition samples the pin itself. The row stands in `tb/pending` with the reason `tool:` and this cause (record of release 1.3, section The partition's gate simulation, traced). Release 1.1's partition runs had taken the pressure run's older check of at most 5 cycles.
+- **Partition gate simulation in sign-off.** Sign-off's gate simulation of the partition runs the top's RTL around the partition's netlist in Verilator, and there reads the egress pressure one edge later at the ingress than the RTL (5 cycles against 4), so every floor check of the locked bench's pressure run fails by one edge (run P9). The same RTL, netlist and bench in the event-driven simulator read 4 cycles and pass (`make pressure-netlist`, an own check, which fails on a netlist with the two pressure bits crossed), sign-off's equivalence check proves the netlist equal to its RTL, and the top's gate simulation, with the top's netlist, passes. A traced copy of the command's own simulation build (signoff 1.6d) shows why: the bench drives the level at the falling edge and the partition's pin takes it there, but the netlist's continuous assignment behind the pin keeps the old value until the next rising edge, after the first register has sampled; the RTL partition samples the pin itself. The row stands in `tb/pending` with the reason `tool:` and this cause (record of release 1.3, section The partition's gate simulation, traced). Tried again with signoff 1.6d on a replaced machine (runs P11 and P12), it fails the same way. Release 1.1's partition runs had taken the pressure run's older check of at most 5 cycles.
 - **Memory and time of `make signoff`.** The top's sign-off holds 13 to 20 GB in its power check beside timing sessions of 2 to 5 GB each, so it runs alone; only the partition's sign-off runs beside the top's flow. At d81d14a `make signoff` took 93 min 29 s (5,609 s) on 15 cores with 48 GB and no swap; the machine held at most 29.3 GB in use, with CI and a trial flow of the top beside the run for part of it, and the largest process 17.6 GB. At e241bd7 it took 99 min 26 s, with at most 37.9 GB in use (record of release 1.3).
 - **Two mutants survive sign-off's bench.** Sign-off's draw at the top stuck one side gate's enable pin at 1 (`u_spine.ingress[4].east.bit_lane[226].u_gate`, pin B) and bit 29 of FLITS_IN_1's increment at 0; release 1.3's top catches 29 of 30 and 19 of 20, as release 1.2's did 29 of 30 and 19 of 20. The side-gate mutant changes no port of the switch: a partition loads ingress i's head only with its grant and `head_valid[i]`, which is set only at the flit's own partition on the open side, so only a check inside the switch sees the leaked bit. Sign-off's bench may not reach inside the design, and sign-off runs its mutants on a flattened copy in which the partitions' pins have no names. The counter mutant shows only after 2^29 accepted flits, some nine hours of simulation against the 40 s that sign-off allows all runs together, and a counter starts only at 0 and cannot be written over the ring. Two wrappers of the bench in `tb/internal/` catch both outside sign-off, as own checks: `make head-lanes head-lanes-netlist` checks the plan's rule for closed lanes at the partitions' pins at every edge, on the RTL and the final netlists, and `make counter-wrap` preloads the RTL's counters near their carries (RTL only). Both fail on their mutant and pass on the design.
 - **Partition power follows the top's bench.** The partition's sign-off takes its activity from the top-level bench's partition instances, so closing the lanes also brought each partition from 5.106 to 4.252 mW (run P6). At seed 70's permutation more drops toggle; the figure at seed 70 takes each partition at release 1.0's 5.106 mW, when every drop toggled, as an upper bound.
