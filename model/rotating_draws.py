@@ -219,8 +219,9 @@ def main():
         return 1
 
     for index, name in enumerate(cases):
-        keys = (("rate", name), ("short", name + " 2000"), ("after", name + " after"))
-        for key, label in keys[:1] + (keys[1:2] if index < 2 else ()) + keys[2:]:
+        # the bench's cases have no 2,000-edge column of their own
+        keys = [("rate", name)] + ([("short", name + " 2000")] if index < 2 else []) + [("after", name + " after")]
+        for key, label in keys:
             values = [(seed, results[index][key]) for seed, results in good]
             worst_seed, worst = min(values, key=lambda item: (item[1], item[0]))
             below = [seed for seed, value in values if value < TARGET]

@@ -136,7 +136,8 @@ module reset_rotating_tb;
   longint last_stall_egress_flit = -1;
   bit ran_dry = 1'b0;                          // egress 4 spent its credits in the withholding
   longint window_start = 64'h3FFF_FFFF_FFFF_FFFF;
-  longint count_at [4] = '{default: -1};       // total_out before the samples of edge window_start + mark
+  localparam int MARK [4] = '{0, SHORT_WINDOW, WINDOW, WINDOW + AFTER};
+  longint count_at [4] = '{default: -1};       // total_out before the samples of edge window_start + MARK[k]
 
   // RANDOM NUMBERS, as the top-level bench draws them
   function automatic logic [31:0] random32();
@@ -272,10 +273,7 @@ module reset_rotating_tb;
 
   always @(posedge core_clk) begin
     cycle = cycle + 1;
-    for (int k = 0; k < 4; k++)
-      if (count_at[k] < 0 && cycle == window_start + ((k == 0) ? 0 : (k == 1) ? SHORT_WINDOW : (k == 2) ? WINDOW :
-                                                     WINDOW + AFTER))
-        count_at[k] = total_out;
+    for (int k = 0; k < 4; k++) if (count_at[k] < 0 && cycle == window_start + MARK[k]) count_at[k] = total_out;
     monitor_egress();
     monitor_ingress();
     if (cycle > r_edge + STALL_FIRST && cycle <= r_edge + STALL_LAST && switch_credits[STALL_EGRESS] == 0) ran_dry = 1'b1;
