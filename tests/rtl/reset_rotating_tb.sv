@@ -22,6 +22,11 @@
 // 3,000 and the 2,000 edges from the window's start, and in the 2,000 edges
 // after the 3,000. A run with a scoreboard, credit or start-up error prints
 // RESULT ERROR and fails, since its figures mean nothing.
+//
+// The generator and the link partners repeat the top-level bench's code, so
+// that a seed draws the same urgencies here, in the bench and in the
+// reference model; the bench itself runs only its own sequences of cases
+// and is not changed.
 module reset_rotating_tb;
 
   localparam int PORTS = 8;
