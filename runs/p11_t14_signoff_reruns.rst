@@ -1,6 +1,6 @@
-==================================================================
+=====================================================================
 P11, P12, T13 and T14: release 1.3's layouts signed off again on main
-==================================================================
+=====================================================================
 
 Two calls of ``make signoff`` on main after release 1.3, on a replaced
 machine (15 cores, 48 GB, no swap) with the build folder empty for the
