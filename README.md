@@ -31,7 +31,7 @@ The freeze before it was declared at c16df4f, the last change of `rtl/` in relea
 
 ## Targets and results
 
-Release 1.3's column gives runs P9 and T11 and their own checks, from one `make signoff` at e241bd7 in a clean clone with an empty build folder; the release run at d81d14a (P10, T12, F9, I15, I16, S9) repeated every figure of the column to the last digit reported, and the hand-off read-back was run again on it (H6). Release 1.2's column gives its changed top and partition (runs T8 and P7, repeated to the last digit reported by T10 and P8 at 24ae394). Own checks are named by their runs.
+Release 1.3's column gives runs P9 and T11 and their own checks, from one `make signoff` at e241bd7 in a clean clone with an empty build folder; the release run at d81d14a (P10, T12, F9, I15, I16, S9) repeated every figure of the column to the last digit reported, and the hand-off read-back was run again on it (H6). On main after the release, `make signoff` at 1c448d1 from an empty build folder on a replaced machine rebuilt the same final DEFs, and at a87c38b signed them off again after the plan's change; both repeated the column's sign-off figures and verdicts (runs P11 to T14, record of runs P11, P12, T13 and T14). The rotating permutations' figures come from records W4 (at 763c073) and W5 (at 3ce80a7). Release 1.2's column gives its changed top and partition (runs T8 and P7, repeated to the last digit reported by T10 and P8 at 24ae394). Own checks are named by their runs.
 
 | Target | Specification | Release 1.3 | Release 1.2 | Runs (1.3 / 1.2) |
 |---|---|---|---|---|
